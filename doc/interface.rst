@@ -1,0 +1,546 @@
+Pipit-SSM interface
+===================
+
+Pipit-SSM (``pipit_ssm``) schedules up to 1,024 streams on a calendar wheel
+and builds one 64-byte frame header for each frame decision. It serves one
+400GbE port of the network-test chip. Headers leave on a valid/ready bus to
+the frame assembler, which adds payload and FCS. Configuration, memories and
+counters are reached over a daisy-chained register ring.
+
+This page describes what you see at the ports and through the registers. It
+is the reference for the testbench and the reference model. How the block is
+built is in the plan (Pipit-SSM plan).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Range
+     - Default
+     - Meaning
+   * - ``NUM_MOD``
+     - 3 to 6
+     - 4
+     - Modifier lanes, so modifiers applied per frame
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - Core clock, 850 MHz (1.176 ns)
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 125 MHz (8.0 ns), asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - async
+     - Reset of both clock domains, active low
+   * - ``hdr_data[511:0]``
+     - out
+     - clk
+     - Header, byte 0 (first on the wire) in bits 511:504
+   * - ``hdr_desc[63:0]``
+     - out
+     - clk
+     - Frame descriptor
+   * - ``hdr_valid``
+     - out
+     - clk
+     - Header and descriptor valid
+   * - ``hdr_ready``
+     - in
+     - clk
+     - The frame assembler takes the header
+   * - ``port_start``
+     - in
+     - clk
+     - One-cycle pulse: start the port
+   * - ``port_stop``
+     - in
+     - clk
+     - One-cycle pulse: stop the port
+   * - ``time_tick``
+     - in
+     - clk
+     - One-cycle pulse: advance the slot time by one slot
+   * - ``ring_in_vld``, ``ring_in_sop``, ``ring_in_dat[31:0]``
+     - in
+     - ring_clk
+     - Ring words from the previous node
+   * - ``ring_out_vld``, ``ring_out_sop``, ``ring_out_dat[31:0]``
+     - out
+     - ring_clk
+     - Ring words to the next node
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     -
+     - Test mode: synchronised resets follow ``rst_n`` directly
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     -
+     - Scan chain inputs and outputs
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0.
+
+Clocks and reset
+----------------
+
+``rst_n`` is synchronised into each clock domain. Hold it low for at least
+three ``ring_clk`` periods (24 ns) with both clocks running. A shorter pulse
+that only one domain samples still resets both: each domain enters reset on
+its own synchronised request or on the request of the other domain, and
+leaves reset only after the other domain has been seen in reset. With both
+clocks running, the core leaves reset at most 40 ns after ``rst_n`` rises,
+and the ring node at most 48 ns after.
+
+While the core is in reset, ``hdr_valid`` is 0 and ``port_start``,
+``port_stop``, ``time_tick`` and ``hdr_ready`` are ignored. While the ring node
+is in reset, ``ring_out_vld`` is 0 and every ring word is dropped. From the
+first cycle after a domain leaves reset, its inputs are taken.
+
+Reset clears the port state (idle), the calendar occupancy, the displacement
+of every stream, every queue, register and counter, and the LFSR states. It
+does not clear the memories: write the stream configuration, stream state,
+templates, descriptor sets and lists after power-up.
+
+Header bus
+----------
+
+A header moves in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both 1.
+``hdr_valid`` never depends on ``hdr_ready`` in the same cycle. While
+``hdr_valid`` is 1 and ``hdr_ready`` is 0, ``hdr_data`` and ``hdr_desc`` hold.
+Headers leave in the order of their frame decisions.
+
+.. list-table:: Frame descriptor ``hdr_desc``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:54
+     - Stream ID
+   * - 53:40
+     - Frame length in bytes, from the stream configuration
+   * - 39:8
+     - Sequence number of the frame
+   * - 7:0
+     - Template number
+
+Port control
+------------
+
+The port has four states: idle, seeding, running and draining.
+
+* ``port_start`` in idle starts seeding. In draining it is held, and acts when
+  the port reaches idle. In seeding or running it is ignored and counted as an
+  ignored start.
+* ``port_stop`` in seeding or running starts draining. In every state it
+  cancels a held start. A stop and a start in the same cycle act as a stop.
+* Seeding places each enabled stream, in stream order and one a cycle, at its
+  start slot in lap 0, or in the first slot after it with a free entry. The
+  port then runs.
+* Draining: no slot is scanned any more. Visits already taken out of the
+  calendar emit all their frames. When every queue and pipeline stage is
+  empty, the calendar is emptied, every displacement is cleared, and the port
+  is idle. Stream state (sequence, fraction, list index) is kept, so a later
+  start continues each stream's sequence.
+
+``time_tick`` advances the slot time ``now`` by one while the port runs.
+``now`` starts at 0 (lap 0, slot 0) at each start.
+
+Scheduler
+---------
+
+Slot time
+~~~~~~~~~
+
+A slot time is 15 bits: lap (6 bits) and slot (9 bits), so 512 slots a lap
+and 64 laps before the slot time wraps. Each slot holds four entries. An
+entry holds a stream ID and the lap in which the stream falls due.
+
+The scan reads the slot at slot time ``scan``, one slot a cycle at most, while
+``scan`` is not after ``now``. An entry of that slot falls due when its lap is
+the scan's lap. Due streams are visited, entries of one slot in entry order.
+``now`` runs at most 256 slots ahead of ``scan``. A tick that would take it
+further is lost: ``now`` holds and the lost-tick counter counts.
+
+Visits
+~~~~~~
+
+A visit of stream ``i`` with burst ``B`` makes ``B`` frame decisions on
+consecutive cycles, unless the header bus holds them back. Frame ``j`` of
+the visit (``j`` = 0 to ``B`` - 1) carries:
+
+* sequence ``Q + j``, where ``Q`` is the stream's stored sequence,
+* list index ``(X + j) mod LL``, where ``X`` is the stored list index and
+  ``LL`` the list length.
+
+The visit stores sequence ``Q + B``, list index ``(X + B) mod LL`` and
+fraction ``(A + F) mod 2^24``, where ``A`` is the stored fraction and ``F`` the
+fraction gap. The carry ``c`` is 1 when ``A + F`` reaches ``2^24``.
+
+Reinsertion
+~~~~~~~~~~~
+
+Each stream has a scheduled slot time ``sched`` and a displacement ``disp``
+(0 to 31 slots) by which it was placed after it. The visit aims the stream at
+
+``t = sched + G + c``
+
+where ``G`` is the integer gap. ``t`` is the new scheduled slot time.
+
+* Late insert: if ``t`` lies less than 3 slots after ``scan`` (or before it:
+  a wrapped distance ``(t - scan) mod 2^15`` above 32,001 counts as before), the
+  search starts at ``scan + 3`` instead, and the late-insert counter counts.
+* Spill: the stream takes the first free entry of the first of the four
+  slots from the search start that has one. Placed ``d`` slots after the
+  search start (``d`` = 1, 2 or 3) counts a spill of depth ``d``.
+* Overflow: with no free entry in those four slots, the stream waits in a
+  retry queue, counted as an overflow, and is placed later by the same rule
+  from the next four slots. It is never lost.
+* The displacement stored is the placed slot time less ``t``, at most 31;
+  beyond that the schedule slips and only 31 is stored.
+
+``scan`` in these rules is the scan position at the time of the insert. The
+insert is visible to a scan read of the same slot from the eighth cycle
+after the stream's own slot was read, so a stream with a burst of 8 and a
+gap of 8 fills the line at one tick a cycle. An entry written for a later lap
+is never taken as due in the current lap.
+
+Seeding places a stream with ``sched`` equal to its placed slot time and
+``disp`` 0.
+
+Rate
+~~~~
+
+A stream with gap ``G + F / 2^24`` is visited once per ``G + F / 2^24`` slots
+over a long run, within one visit, while the wheel is not oversubscribed and
+no tick is lost. The decision rate is one frame decision a cycle while enough
+visits are due.
+
+Header edits
+------------
+
+Each frame decision builds a header from its stream's template and
+descriptor set, in this order.
+
+1. The header starts as template ``T`` (64 bytes). 16-bit word ``w`` (0 to 31)
+   is bytes ``2w`` (high) and ``2w + 1`` (low).
+2. Modifiers. For ``k`` = 0 to ``NUM_MOD`` - 1, record ``k`` of descriptor set
+   ``D`` writes its value into word ``offset_k`` unless its type is off. A
+   later record overrides an earlier one on the same word.
+3. Signature, when enabled: word ``SO`` gets ``{6'b0, stream ID}``, words
+   ``SO + 1`` and ``SO + 2`` the frame's sequence, high half first. These
+   override modifiers.
+4. CRC-32, when the signature is enabled: the CRC-32 of IEEE 802.3 (the zlib
+   ``crc32``) over bytes 0 to 63 in order, with the IPv4 checksum word (when
+   IPv4 is enabled), the L4 checksum word (when an L4 kind is set) and the
+   two CRC words taken as zero. It is written to words ``SO + 3`` and
+   ``SO + 4``, high half first. A receiver that zeroes those words and
+   computes the CRC-32 of the header gets the same value.
+5. IPv4 checksum, when enabled: the IPv4 header is words ``IO`` to ``IO + 9``
+   (IHL 5). Word ``IO + 5`` gets the one's complement of the one's-complement
+   sum of those ten words, with word ``IO + 5`` taken as zero.
+6. L4 checksum, when the kind is UDP or TCP: the coverage is words ``IO + 6``
+   to 31 except word ``LO``. With ``old`` the template's L4 checksum, the new
+   checksum is
+
+   ``~fold(~old + sum over covered w of (new_w + ~old_w))``
+
+   in 16 bits, where ``old_w`` is the template's word, ``new_w`` the word after
+   steps 2 to 5, the sum is taken in integers, and ``fold`` adds the carries
+   above bit 15 back in until the value fits 16 bits. For UDP a template
+   checksum of 0 stays 0 (no checksum), and a new checksum of 0x0000 is sent
+   as 0xFFFF. For TCP the result is sent as computed.
+
+Offsets are 5-bit word indices. Fields must lie inside the header
+(``SO`` at most 27, ``IO`` at most 22); otherwise the result is not
+specified.
+
+Modifier values
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Value (16 bits)
+   * - off
+     - 0
+     - none
+   * - increment
+     - 1
+     - ``(P[15:0] + P[31:16] * seq) mod 2^16``
+   * - LFSR random
+     - 2
+     - ``(P[31:16] & ~P[15:0]) | (lfsr_k[15:0] & P[15:0])``
+   * - list word
+     - 3
+     - word ``P[2:0]`` of the frame's list row
+
+``P`` is the record's 32-bit parameter and ``seq`` the frame's sequence.
+
+Each lane ``k`` has a 32-bit LFSR. A frame uses the lane's state, and every
+lane then steps once, for every frame decision whatever the record's type.
+A step is ``s = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)``. Writing lane ``k``'s
+register sets its state. The n-th frame decision after the write (n = 0, 1,
+...) uses the state after n steps. A seed written while the port runs
+applies from some later decision; which one is not specified.
+
+The frame's list row is ``(LB + list index) mod 256``. List word 0 is row bits
+127:112, word 7 is bits 15:0.
+
+Memories
+--------
+
+Every memory row is reached over the ring in 32-bit words: word ``w`` of a row
+is row bits ``32w + 31`` to ``32w``.
+
+.. list-table:: Stream configuration, one 128-bit row per stream
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Enable
+   * - 15:1
+     - Integer gap ``G``, 1 to 32,000 slots
+   * - 39:16
+     - Fraction gap ``F``, in 2^-24 slots
+   * - 42:40
+     - Burst ``B`` less 1
+   * - 50:43
+     - Template ``T``
+   * - 58:51
+     - Descriptor set ``D``
+   * - 66:59
+     - List base ``LB``
+   * - 74:67
+     - List length ``LL`` less 1
+   * - 83:75
+     - Start slot
+   * - 97:84
+     - Frame length
+   * - 127:98
+     - Zero
+
+.. list-table:: Stream state, one 64-bit row per stream
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - List index ``X``
+   * - 31:8
+     - Fraction ``A``
+   * - 63:32
+     - Sequence ``Q``
+
+A template is four 128-bit rows: row ``k`` holds bytes ``16k`` to
+``16k + 15``, byte ``16k + m`` in bits ``127 - 8m`` to ``120 - 8m``.
+
+.. list-table:: Descriptor set, 256 bits (two rows: row 0 is bits 127:0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``39k + 1 : 39k``
+     - Record ``k`` type (``k`` = 0 to 5; records from ``NUM_MOD`` on are unused)
+   * - ``39k + 6 : 39k + 2``
+     - Record ``k`` word offset
+   * - ``39k + 38 : 39k + 7``
+     - Record ``k`` parameter ``P``
+   * - 238:234
+     - IPv4 header word offset ``IO``
+   * - 239
+     - IPv4 checksum enable
+   * - 244:240
+     - L4 checksum word offset ``LO``
+   * - 246:245
+     - L4 kind: 0 none, 1 UDP, 2 TCP, 3 none
+   * - 251:247
+     - Signature word offset ``SO``
+   * - 252
+     - Signature enable
+   * - 255:253
+     - Zero
+
+The field table uses 6 x 39 + 22 = 256 bits, so every value of ``NUM_MOD``
+fits.
+
+A list row is 128 bits: eight 16-bit list words.
+
+Register ring
+-------------
+
+Words
+~~~~~
+
+A ring word moves on each ``ring_clk`` cycle with ``ring_*_vld`` = 1. A packet
+is a run of words with ``vld`` = 1, the first with ``sop`` = 1. The node forwards
+every word two ``ring_clk`` cycles after it arrives, changed only as below.
+
+.. list-table:: Packet header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - Hop count
+   * - 27
+     - Done
+   * - 26
+     - 1 read, 0 write
+   * - 25:20
+     - Word count less 1 (1 to 64 words)
+   * - 19:16
+     - Wait words (reads)
+   * - 15:0
+     - First word address
+
+* A header with done = 1 passes unchanged, with its packet.
+* A header with done = 0 and a hop count above 0 leaves with the hop count
+  less 1.
+* A header with done = 0 and hop count 0 is taken: it leaves with done = 1.
+
+A taken write carries its data words after the header. Word ``j`` is written
+to address ``A + j``. The words pass unchanged.
+
+A taken read is followed by the wait words, then one slot for each word read,
+then one status word. The node fills slot ``j`` with the word at ``A + j``. When
+a word is not ready as its slot passes, the slot passes unchanged. The node
+replaces the status word with 1 if every slot was filled and 0 otherwise. A
+read with at least 8 wait words is always ready while the ring runs at
+125 MHz.
+
+A header that arrives before the previous packet's words are complete ends
+that packet, and counts as a ring error.
+
+Into the core, words cross through a FIFO of 8 words. A word that arrives
+while it is full is lost; each run of lost words counts as one ring error.
+The core empties it one word a cycle, so this happens only while ``clk`` is
+slow or stopped.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - read
+     - ``0x5353_0000 + NUM_MOD``
+   * - 0x0001
+     - STATUS
+     - read
+     - bits 1:0 port state (0 idle, 1 seeding, 2 running, 3 draining), bit 2 start held
+   * - 0x0002
+     - TIME
+     - read
+     - bits 14:0 ``now``, bits 30:16 ``scan``
+   * - 0x0003
+     - SCRATCH
+     - read, write
+     - 32 bits, no effect
+   * - 0x0010 + ``k``
+     - LFSR ``k``
+     - read, write
+     - lane ``k``'s LFSR state (``k`` below ``NUM_MOD``)
+   * - 0x0020 + 2 ``c``
+     - counter ``c``, low
+     - read, write
+     - bits 31:0
+   * - 0x0021 + 2 ``c``
+     - counter ``c``, high
+     - read, write
+     - bits 47:32 in bits 15:0
+   * - 0x1000 + 4 ``i`` + ``w``
+     - stream configuration
+     - read, write
+     - stream ``i``, word ``w``
+   * - 0x2000 + 16 ``t`` + ``w``
+     - template
+     - read, write
+     - template ``t``, word ``w`` (row ``w / 4``, word ``w mod 4``)
+   * - 0x3000 + 8 ``d`` + ``w``
+     - descriptor set
+     - read, write
+     - set ``d``, word ``w`` (row ``w / 4``, word ``w mod 4``)
+   * - 0x3800 + 4 ``r`` + ``w``
+     - list
+     - read, write
+     - row ``r``, word ``w``
+   * - 0x4000 + 2 ``i`` + ``w``
+     - stream state
+     - read, write when idle
+     - stream ``i``, word ``w``
+
+Any other address reads as 0; a write there is dropped and counts as a ring
+error.
+
+.. list-table:: Counters, 48 bits
+   :header-rows: 1
+
+   * - ``c``
+     - Counts
+   * - 0
+     - Frames: headers moved on the header bus
+   * - 1
+     - Visits
+   * - 2, 3, 4
+     - Spills of depth 1, 2 and 3
+   * - 5
+     - Overflows
+   * - 6
+     - Late inserts
+   * - 7
+     - Lost ticks
+   * - 8
+     - Ready stalls: cycles with ``hdr_valid`` 1 and ``hdr_ready`` 0
+   * - 9
+     - Ring errors
+   * - 10
+     - Ignored starts
+
+Reading a counter's low word also captures its high half, which the next
+read of a high word returns. A write to either word clears the counter; a
+count in the same cycle is lost.
+
+Memory rows are written whole. The words of a row may be written in any
+order, with its last word (word 3, or word 1 of the stream state) last: that
+write writes the row, with the other words as last written to any row of that
+memory. A row of the stream configuration whose gap is 0 or above 32,000 is
+refused and counts as a ring error. A stream state write while the port is
+not idle is refused and counts as a ring error. Other memories may be written
+at any time; while the port runs, a write takes effect from the next read of
+that row, which is not specified more closely.
+
+Scan
+----
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) the 16 chains shift one bit a
+clock from ``scan_in[k]`` to ``scan_out[k]``. Chains of ``ring_clk`` flops are
+shifted by ``ring_clk``, the others by ``clk``. Each chain's length and clock
+are listed in the integration notes (Pipit-SSM integration notes).

@@ -1,0 +1,232 @@
+Pipit-SSM plan
+==============
+
+Pipit-SSM is built as one flat block, ``pipit_ssm``, in ASAP7 at 850 MHz, with
+about 50,000 instances and 23 SRAMs. This plan gives the units, their
+pipelines and interfaces, the memories, the clocks and resets, the floorplan
+and the test structures. What the block does at its ports is in the
+interface description (Pipit-SSM interface).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Reset control
+     - ``ssm_reset``
+     - both
+     - Reset synchronisers and the reset handshake between domains
+   * - Ring node (RN)
+     - ``ssm_ring_node``
+     - ring_clk
+     - Hop counts, packet parsing, in-place read slots
+   * - Ring FIFOs
+     - ``ssm_async_fifo``
+     - both
+     - 8 words each way, Gray pointers over two-flop synchronisers
+   * - Configuration master (CM)
+     - ``ssm_cfg_master``
+     - clk
+     - Registers, counters, row staging, memory access
+   * - Scheduler
+     - ``ssm_scheduler``
+     - clk
+     - Port control (PC), wheel scan (WS), reinsertion (RI), frame expander (FX); CAL, ST and CFG
+   * - Header pipeline
+     - ``ssm_header``
+     - clk
+     - Header fetch (HF), modifiers (MOD), modifier apply (MA), checksums (CS), output stage (OS); TPL, DSC and LST
+
+SRAMs sit behind ``ssm_ram_256x128`` and ``ssm_rf_128x64``, synchronisers
+behind ``ssm_sync``. Clock gates are inferred in synthesis, with their test
+enable on ``scan_en``.
+
+Interfaces between units
+------------------------
+
+Memory port (CM to scheduler ``sch_*``, CM to header pipeline ``hmem_*``)
+   CM raises ``req`` with ``we``, the memory select, ``addr`` and ``wdata``, and
+   holds them until ``ack`` is 1 for one cycle. ``ack`` comes from a register,
+   at the earliest one cycle after ``req`` rises. For a read, ``rvalid`` is 1
+   for one cycle with ``rdata``, one or more cycles after ``ack``. CM has one
+   request open at a time. The scheduler answers a stream state write while
+   the port is not idle with ``ack`` and ``sch_refused`` together and writes
+   nothing.
+
+   ``sch_addr`` is the stream; ``sch_sel_st`` picks ST (64 bits, in
+   ``rdata[63:0]``) over CFG. ``hmem_addr`` is ``{template, row}`` for TPL,
+   ``{set, 1'b0, row}`` for DSC and ``{row, 2'b00}`` for LST.
+
+Frame decisions (scheduler to header pipeline ``dec_*``)
+   Valid/ready. ``dec_ready`` is a register of the header pipeline. A decision
+   moves in a cycle with both high; the scheduler holds it while ``dec_ready``
+   is low. ``dec_list_row`` is already ``(LB + list index) mod 256``.
+
+LFSR access
+   ``lfsr_we`` for one cycle writes ``lfsr_wdata`` to lane ``lfsr_lane``.
+   ``lfsr_state`` holds every lane's state, lane ``k`` in bits ``32k + 31`` to
+   ``32k``.
+
+Events
+   One-cycle pulses from the scheduler (``ev_visit``, ``ev_spill1`` to
+   ``ev_spill3``, ``ev_overflow``, ``ev_late``, ``ev_lost_tick``,
+   ``ev_ignored_start``) and the header pipeline (``ev_frame``,
+   ``ev_ready_stall``) that CM counts.
+
+Ring FIFO words
+   Ring to core: 35 bits, ``{lost, tag[1:0], data[31:0]}``. ``lost`` means that
+   one or more words were lost to a full FIFO before this one. Tags:
+   ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of a taken
+   write, ``RX_CUT`` when a taken packet ended early. Core to ring: 32-bit read
+   words. CM pushes exactly the word count of every read header it pops; RN
+   fills a slot with the next word, or, when none is there, lets the slot pass
+   and drops that many words later.
+
+Ring node
+---------
+
+Words are registered at ``ring_in`` and again at ``ring_out``: two cycles
+through the node. RN parses packets, decrements hop counts, pushes taken
+headers and write data into the FIFO, fills read slots from the return FIFO
+and writes the status word. A full FIFO sets a lost flag that travels with
+the next word pushed.
+
+Configuration master
+--------------------
+
+CM pops a word a cycle. It decodes the address map, writes registers, stages
+row words in one buffer for each memory, and requests a memory write when a
+row's last word arrives. The staged row is registered near its memory
+group. A read request pushes its words to the return FIFO, waiting while it
+is full. Counters are 48 bits, with one holding register for the high half.
+CM checks a configuration row's gap before its write, and counts ring errors
+(lost words, cut packets, refused rows, unmapped addresses).
+
+Scheduler
+---------
+
+Port control (PC) is the four-state machine of the interface description.
+Seeding walks the streams, one a cycle: it reads CFG, and places each enabled
+stream from its start slot, probing four slots a cycle forward until one has
+a free entry (2,048 entries for 1,024 streams, so one always has).
+
+The occupancy array (OCC) holds a valid bit for every calendar entry: 512
+slots by 4 entries, 2,048 flops. The displacement of every stream (5 bits,
+1,024 streams) is in flops too.
+
+Wheel scan (WS)
+   ``now`` advances on ``time_tick`` while running, at most 256 slots ahead of
+   ``scan``. The scan reads slot ``scan`` when ``scan`` is not after ``now`` and
+   it holds four credits of the 8-entry due queue. Each read takes four; the
+   due test returns those it does not use, so reads in flight are counted.
+
+Reinsertion (RI), one visit per cycle, edge by edge from the scan's address
+register (E0):
+
+* E0 the scan register holds slot ``s``. E1 CAL captures it. In the same edge a
+  snapshot of OCC for slot ``s`` is registered, without the entry that a
+  calendar write captured on that same edge sets. The lap-tag compare runs on
+  the macro output against that snapshot, and due entries leave OCC and enter
+  the due queue at E2. An entry written on or after the read's edge is
+  therefore never due in the current lap.
+* E2 the due-queue head, a register, drives the row address of all four CFG
+  and all eight ST banks, and the displacement of the stream is read. E3 the
+  macros capture. E4 their outputs are registered; the bank is selected after
+  these registers.
+* E4 to E5: fraction add, ``t = found slot - displacement + gap + carry``,
+  clamp to ``scan + 3``, and the OCC bits of ``t`` to ``t + 3`` are read.
+* E5 to E6: spill pick, corrected by the pick still in flight. E6 write
+  registers, OCC set. E7 CAL and ST capture the writes.
+* A slot read captured from E8 on sees the entry: the loop is 8 cycles.
+
+A visit with no room in its four slots enters the retry queue (8 entries).
+Retries use cycles in which no visit reaches the pick, with the target moved
+on by four slots. Due-queue pops stop while the retry queue holds more than
+three entries, or while the visit FIFO lacks room, by registered flags. The
+scan stalls with RI. A ring access to CFG or ST while the port runs takes the
+cycle of a due-queue pop that is held back for it.
+
+Frame expander (FX)
+   A visit FIFO of 16 entries decouples RI from frame emission. A visit of
+   burst ``b`` makes ``b`` decisions on ``b`` cycles, with sequence ``s`` to
+   ``s + b - 1`` and the list index stepping modulo the list length.
+
+Header pipeline
+---------------
+
+Header fetch (HF)
+   Reads TPL0-3, DSC0-1 and LST for each decision; outputs registered.
+
+Modifiers (MOD, ``NUM_MOD`` lanes)
+   Each lane makes a 16-bit value. The increment's product is split over two
+   stages. Values and one-hot word selects are registered, then copied once
+   for each template quarter.
+
+Modifier apply (MA)
+   Four quarters of 128 bits, each beside its template macro. Each word takes
+   the last enabled modifier that names it, then the signature words.
+
+Checksum and signature (CS)
+   CRC-32 over the 64 bytes as they leave MA, with the checksum and CRC words
+   as zero, in two stages. Then the IPv4 checksum and the L4 update, each
+   one's-complement sum over two stages.
+
+Output stage (OS)
+   The output register and a two-entry skid buffer. ``hdr_ready`` reaches only
+   the skid's control and the output register's enables. Every other stall in
+   the header pipeline comes from one registered hold flag; the SRAMs' chip
+   enables follow it, so a held read is not lost.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Organisation
+   * - Calendar
+     - CAL0-3, ``fakeregfile_128x64``
+     - Slot ``s`` in bank ``s[1:0]``, row ``s[8:2]``; four 16-bit entries ``{stream, lap}``, each written alone through the mask
+   * - Stream state
+     - ST0-7, ``fakeregfile_128x64``
+     - Stream ``i`` in bank ``i[9:7]``, row ``i[6:0]``
+   * - Stream configuration
+     - CFG0-3, ``fakeram_256x128``
+     - Stream ``i`` in bank ``i[9:8]``, row ``i[7:0]``
+   * - Templates
+     - TPL0-3, ``fakeram_256x128``
+     - Template ``t`` at row ``t`` of all four; TPL ``k`` holds bytes ``16k`` to ``16k + 15``
+   * - Descriptor sets
+     - DSC0-1, ``fakeram_256x128``
+     - Set ``d`` at row ``d`` of both
+   * - List
+     - LST, ``fakeram_256x128``
+     - Row = list base + list index
+
+Every SRAM input comes from a register, and every SRAM output goes into a
+register before any logic, but for the calendar's lap-tag compare.
+
+Clocks and resets
+-----------------
+
+``clk`` is 1.176 ns and ``ring_clk`` 8.0 ns, asynchronous. In shift mode both
+run at 10 ns. Words cross between them only through the two FIFOs. The reset
+is synchronised into each domain by ``ssm_sync``; logic behind it resets
+synchronously. Each domain holds its request until it has seen the other in
+reset, so a short pulse resets both. ``test_mode`` makes each synchronised
+reset follow ``rst_n`` directly.
+
+Test
+----
+
+Full scan: every flop is a scan flop except the first stage of each
+synchroniser. 16 chains, sized by flop count; ``ring_clk`` flops have chains
+of their own. Chains are stitched by location after the first global
+placement.
