@@ -108,7 +108,9 @@ that only one domain samples still resets both: each domain enters reset on
 its own synchronised request or on the request of the other domain, and
 leaves reset only after the other domain has been seen in reset. With both
 clocks running, the core leaves reset at most 40 ns after ``rst_n`` rises,
-and the ring node at most 48 ns after.
+and the ring node at most 48 ns after. A pulse shorter than one ``ring_clk``
+period that falls between two ``ring_clk`` edges is sampled by the core
+alone, and still resets both domains.
 
 While the core is in reset, ``hdr_valid`` is 0 and ``port_start``,
 ``port_stop``, ``time_tick`` and ``hdr_ready`` are ignored. While the ring node
@@ -216,6 +218,11 @@ where ``G`` is the integer gap. ``t`` is the new scheduled slot time.
   from the next four slots. It is never lost.
 * The displacement stored is the placed slot time less ``t``, at most 31;
   beyond that the schedule slips and only 31 is stored.
+* While a stream waits in the retry queue, no new visit starts, so that the
+  retry gets the next free search. A crowded wheel therefore lowers the
+  decision rate rather than losing streams.
+* A stream whose enable reads 0 when it falls due makes no frames, keeps its
+  state, and leaves the wheel until the next start.
 
 ``scan`` in these rules is the scan position at the time of the insert. The
 insert is visible to a scan read of the same slot from the eighth cycle
@@ -270,8 +277,8 @@ descriptor set, in this order.
    as 0xFFFF. For TCP the result is sent as computed.
 
 Offsets are 5-bit word indices. Fields must lie inside the header
-(``SO`` at most 27, ``IO`` at most 22); otherwise the result is not
-specified.
+(``SO`` at most 27, ``IO`` at most 22) and must not overlap one another;
+otherwise the result is not specified.
 
 Modifier values
 ~~~~~~~~~~~~~~~
@@ -394,7 +401,8 @@ Words
 ~~~~~
 
 A ring word moves on each ``ring_clk`` cycle with ``ring_*_vld`` = 1. A packet
-is a run of words with ``vld`` = 1, the first with ``sop`` = 1. The node forwards
+is a header word (``sop`` = 1) and the words that its header counts; cycles
+with ``vld`` = 0 between them are idle and do not end the packet. The node forwards
 every word two ``ring_clk`` cycles after it arrives, changed only as below.
 
 .. list-table:: Packet header word
@@ -428,10 +436,14 @@ then one status word. The node fills slot ``j`` with the word at ``A + j``. When
 a word is not ready as its slot passes, the slot passes unchanged. The node
 replaces the status word with 1 if every slot was filled and 0 otherwise. A
 read with at least 8 wait words is always ready while the ring runs at
-125 MHz.
+125 MHz and ``hdr_ready`` is not holding the header bus. A template,
+descriptor or list access waits for a cycle in which the header pipeline
+moves, so a read of those memories while the frame assembler holds
+``hdr_ready`` low can come back not ready.
 
-A header that arrives before the previous packet's words are complete ends
-that packet, and counts as a ring error.
+A header that arrives before the words of a packet taken by this node are
+complete ends that packet: the rest of a write is not written, the rest of a
+read passes unfilled, and a ring error is counted.
 
 Into the core, words cross through a FIFO of 8 words. A word that arrives
 while it is full is lost; each run of lost words counts as one ring error.

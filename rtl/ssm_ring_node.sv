@@ -1,0 +1,221 @@
+// Register ring node
+module ssm_ring_node
+  import ssm_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_rst,
+  input  logic        ring_in_vld,
+  input  logic        ring_in_sop,
+  input  logic [31:0] ring_in_dat,
+  output logic        ring_out_vld,
+  output logic        ring_out_sop,
+  output logic [31:0] ring_out_dat,
+  output logic        rx_push,
+  output logic [34:0] rx_wdata,
+  input  logic        rx_full,
+  input  logic        tx_valid,
+  input  logic [31:0] tx_rdata,
+  output logic        tx_pop
+);
+
+  // input register
+  logic        in_valid;
+  logic        in_sop;
+  logic [31:0] in_data;
+
+  // header fields
+  logic [3:0]  header_hop;
+  logic        header_done;
+  logic        header_read;
+  logic [5:0]  header_count_less_one;
+  logic [3:0]  header_wait;
+  logic        header_word;
+  logic        header_taken;
+
+  // taken packet in progress
+  logic        active;
+  logic        active_read;
+  logic        served;
+  logic        all_filled;
+  logic [3:0]  wait_left;
+  logic [6:0]  slot_left;
+
+  // word kinds inside a taken packet
+  logic        packet_word;
+  logic        data_word;
+  logic        wait_word;
+  logic        slot_word;
+  logic        status_word;
+
+  // read slots
+  logic [9:0]  owed;
+  logic        fill;
+  logic        drop;
+  logic        slot_missed;
+  logic [6:0]  owed_by_cut;
+
+  // pushes into the ring to core FIFO
+  logic        cut;
+  logic        cut_pending;
+  logic        cut_push;
+  logic        cut_overflow;
+  logic        word_push;
+  logic [1:0]  push_tag;
+  logic        lost;
+
+  // output word
+  logic [31:0] out_data;
+
+  // Register the ring input
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= ring_in_vld;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    in_sop  <= ring_in_sop;
+    in_data <= ring_in_dat;
+  end
+
+  // Split the header word
+  assign header_hop            = in_data[31:28];
+  assign header_done           = in_data[27];
+  assign header_read           = in_data[26];
+  assign header_count_less_one = in_data[25:20];
+  assign header_wait           = in_data[19:16];
+
+  // Classify the word
+  assign header_word  = in_valid & in_sop;
+  assign header_taken = header_word & ~header_done & (header_hop == 4'd0);
+  assign packet_word  = in_valid & ~in_sop & active;
+  assign data_word    = packet_word & ~active_read;
+  assign wait_word    = packet_word & active_read & (wait_left != 4'd0);
+  assign slot_word    = packet_word & active_read & (wait_left == 4'd0) & (slot_left != 7'd0);
+  assign status_word  = packet_word & active_read & (wait_left == 4'd0) & (slot_left == 7'd0);
+
+  // Detect a header inside a taken packet
+  assign cut = header_word & active;
+
+  // Fill a slot only when no earlier slot owes a word
+  assign fill        = slot_word & served & tx_valid & (owed == 10'd0);
+  assign slot_missed = slot_word & served & ~fill;
+
+  // Drop owed words before filling new slots
+  assign drop   = tx_valid & (owed != 10'd0);
+  assign tx_pop = fill | drop;
+
+  // Owe the slots that a cut read will never see
+  assign owed_by_cut = (cut & active_read & served) ? slot_left : 7'd0;
+
+  // Count owed words
+  // The count stays below 1,024: at most ten reads of 64 words wait in the core, and eight words in the FIFO.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      owed <= 10'd0;
+    end else begin
+      owed <= owed + 10'(slot_missed) + 10'(owed_by_cut) - 10'(drop);
+    end
+  end
+
+  // Track the taken packet
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      active <= 1'b0;
+    end else if (header_word) begin
+      active <= header_taken;
+    end else if (data_word) begin
+      active <= (slot_left != 7'd1);
+    end else if (status_word) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (header_taken) begin
+      active_read <= header_read;
+      wait_left   <= header_wait;
+      slot_left   <= {1'b0, header_count_less_one} + 7'd1;
+    end else begin
+      if (wait_word) begin
+        wait_left <= wait_left - 4'd1;
+      end
+      if (data_word | slot_word) begin
+        slot_left <= slot_left - 7'd1;
+      end
+    end
+  end
+
+  // Serve a read only when its header reached the FIFO
+  // The core answers no read whose header was lost, so its slots pass and nothing is owed.
+  always_ff @(posedge ring_clk) begin
+    if (header_taken) begin
+      served     <= ~rx_full;
+      all_filled <= ~rx_full;
+    end else if (slot_word & ~fill) begin
+      all_filled <= 1'b0;
+    end
+  end
+
+  // Push taken headers and write data
+  assign word_push = header_taken | data_word;
+  assign push_tag  = header_taken ? RX_HEADER : RX_DATA;
+
+  // Push a cut in the next cycle without another push
+  // A cut meeting one still pending is lost like a word, so it still counts as a ring error.
+  assign cut_push     = ~word_push & (cut | cut_pending);
+  assign cut_overflow = cut & cut_pending & ~cut_push;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      cut_pending <= 1'b0;
+    end else begin
+      cut_pending <= (cut & cut_pending) | ((cut | cut_pending) & ~cut_push);
+    end
+  end
+
+  assign rx_push  = word_push | cut_push;
+  assign rx_wdata = cut_push ? {lost, RX_CUT, 32'd0} : {lost, push_tag, in_data};
+
+  // Mark the next pushed word after a loss
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      lost <= 1'b0;
+    end else if (rx_push) begin
+      lost <= rx_full | cut_overflow;
+    end
+  end
+
+  // Edit the passing word
+  always_comb begin
+    out_data = in_data;
+    if (header_word & ~header_done) begin
+      if (header_hop == 4'd0) begin
+        out_data[27] = 1'b1;
+      end else begin
+        out_data[31:28] = header_hop - 4'd1;
+      end
+    end else if (fill) begin
+      out_data = tx_rdata;
+    end else if (status_word) begin
+      out_data = {31'd0, all_filled};
+    end
+  end
+
+  // Register the ring output
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_out_vld <= 1'b0;
+    end else begin
+      ring_out_vld <= in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_sop <= in_sop;
+    ring_out_dat <= out_data;
+  end
+
+endmodule
