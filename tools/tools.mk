@@ -1,0 +1,65 @@
+# Tool steps
+
+SYNTHESIS := gatesyn
+PNR := laypnr
+EQUIVALENCE := eqcheck
+
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_LVT_SS_nldm_*)) \
+              $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*)) \
+              $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeregfile_128x64.lib
+
+# The layout may also size flops into SLVT, so the check reads those views too
+EQ_LIBS := $(SYNTH_LIBS) $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_SEQ_SLVT_SS_nldm_*)
+
+export PNR
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/synth.stamp: tools/tools.mk tools/synth.tcl tools/connect_gate_test_enable.py $(RTL_FILES) $(SDC_FILES) FORCE
+	$(call content_stamp,NUM_MOD=$(NUM_MOD))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	@echo "synthesis: NUM_MOD=$(NUM_MOD), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/stages
+	@bash -c 'set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(NUM_MOD) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log \
+	  | { grep -E "^(synthesis|Note: \[FLOW-04[0-2]\]|ERROR)" || true; }'
+	$(PYTHON) tools/connect_gate_test_enable.py $(SYNTH_DIR)/pipit_ssm.raw.v $@
+	$(PYTHON) scripts/instance_count.py $@ | tee $(SYNTH_DIR)/counts.txt
+
+# Trial synthesis over the modifier lane counts
+TRIAL_NUM_MODS := 3 4 5 6
+TRIAL_NETLISTS := $(foreach count,$(TRIAL_NUM_MODS),build/synth_trial/$(count)/pipit_ssm.v)
+
+trial: $(TRIAL_NETLISTS)
+	$(PYTHON) scripts/trial_table.py --placed $(PLACED_DEF) --synth $(SYNTH_NETLIST) --stamp $(FLOW_BUILD)/1_floorplan.stamp \
+	  --output runs/num_mod_trial.rst $(TRIAL_NETLISTS)
+
+.PRECIOUS: build/synth_trial/%/synth.stamp build/synth_trial/%/pipit_ssm.v
+
+build/synth_trial/%/synth.stamp: tools/synth.tcl tools/connect_gate_test_enable.py $(RTL_FILES) $(SDC_FILES) FORCE
+	$(call content_stamp,NUM_MOD=$*)
+
+build/synth_trial/%/pipit_ssm.v: build/synth_trial/%/synth.stamp
+	@echo "synthesis: trial at NUM_MOD=$*"
+	@rm -rf $(dir $@)hints $(dir $@)stages
+	@bash -c 'set -o pipefail; $(SYNTHESIS) tools/synth.tcl $* $(dir $@) $(RTL_FILES) > $(dir $@)synth.log 2>&1'
+	$(PYTHON) tools/connect_gate_test_enable.py $(dir $@)pipit_ssm.raw.v $@
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses inputs reached through a link and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+EQ_DIR := $(abspath $(or $(realpath build),build))/eqcheck
+EQ_NUM_MOD := $(NUM_MOD)
+
+eqcheck: $(EQ_DIR)/proved.stamp
+
+$(EQ_DIR)/eqcheck.stamp: $(PLACED_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.sh tools/write_verilog.tcl tools/remove_output_port.py FORCE
+	$(call content_stamp,NUM_MOD=$(EQ_NUM_MOD) $(EQ_LIBS))
+
+$(EQ_DIR)/proved.stamp: $(EQ_DIR)/eqcheck.stamp
+	@rm -f $@
+	EQUIVALENCE=$(EQUIVALENCE) SYNTHESIS=$(SYNTHESIS) PNR=$(PNR) PYTHON=$(PYTHON) \
+	  bash tools/eqcheck.sh $(EQ_DIR) $(PLACED_DB) $(SYNTH_DIR)/hints $(EQ_NUM_MOD) "$(EQ_LIBS)" $(RTL_FILES)
+	@cp $< $@
