@@ -23,7 +23,7 @@ Parameters
      - Meaning
    * - ``NUM_MOD``
      - 3 to 6
-     - 4
+     - 3
      - Modifier lanes, so modifiers applied per frame
 
 Ports

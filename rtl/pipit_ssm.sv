@@ -1,6 +1,6 @@
 // Pipit-SSM top level
 module pipit_ssm #(
-  parameter int NUM_MOD = 4
+  parameter int NUM_MOD = 3
 ) (
   input  logic         clk,
   input  logic         ring_clk,

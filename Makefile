@@ -1,0 +1,87 @@
+# Pipit-SSM build
+
+NUM_MOD ?= 3
+CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/pipit_ssm.toml
+
+RTL_FILES := rtl/ssm_pkg.sv $(filter-out rtl/ssm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                 asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pipit_ssm.v
+FLOW_BUILD ?= build/flow
+PLACED_DEF = $(FLOW_BUILD)/4_place.def
+PLACED_DB = $(FLOW_BUILD)/4_place.odb
+
+export FLOW_HOME
+
+.PHONY: all synth bench mutants early eqcheck checks selftest ci signoff trial clean FORCE
+
+all: synth
+
+# Stamp a stage's inputs by content
+# The stamp file holds the settings and the checksum of every input. It is rewritten
+# only when these change, so a stage is redone for changed content, never for a date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis and equivalence rules
+include tools/tools.mk
+
+# Own checks beside sign-off
+include scripts/checks.mk
+
+# Layout flow
+-include flow/flow.mk
+
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place:
+	@echo "make: the layout flow (flow/flow.mk) is not in place yet"
+	@exit 1
+endif
+
+# Bench, with the design's description and the lock
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff_bench
+
+# Bench faults planted in the RTL
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# Constraints and taps before routing, on the placed design or else the netlist
+early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early $< --out build/signoff_early
+
+# Own checks on the netlist and the placed design
+checks: $(SYNTH_NETLIST) $(PLACED_DB)
+	$(PYTHON) scripts/design_files.py --design design.json
+	$(PYTHON) scripts/slvt_share.py --max 32 $(SYNTH_NETLIST)
+	$(PYTHON) scripts/slvt_share.py --max 32 $(PLACED_DEF)
+	$(PYTHON) scripts/instance_count.py --srams 23 --max 100000 $(PLACED_DEF)
+	$(PYTHON) scripts/utilisation.py --max 70 $(addprefix --lef ,$(PLATFORM_LEFS)) $(PLACED_DEF)
+
+# Show that each own check fails on a bad input
+selftest:
+	@bash tests/selftest.sh
+
+# Continuous integration: bench, mutants, layout to global placement, proofs and checks
+ci:
+	@$(PYTHON) scripts/ci_steps.py --log build/ci bench mutants:bench synth place:synth eqcheck:place early:synth \
+	  checks:place check-floorplan:place selftest
+
+# Everything to GDS and the whole sign-off
+# The routed layout and its GDS come from the layout flow's final stage.
+SIGNOFF_LAYOUT = $(FLOW_BUILD)/6_final
+
+signoff: $(SIGNOFF_LAYOUT).def $(SIGNOFF_LAYOUT).gds
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) -D layout=$(SIGNOFF_LAYOUT) --out build/signoff_full
+
+clean:
+	rm -rf build/synth build/synth_trial build/eqcheck build/ci build/signoff_*

@@ -1,0 +1,132 @@
+# Layout flow
+
+FLOW_DIR ?= flow
+FLOW_BLOCK ?= $(FLOW_DIR)/pipit_ssm
+FLOW_LIB ?= $(FLOW_DIR)/lib
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/pipit_ssm.v
+FLOW_SDC ?= constraints/pipit_ssm_flow.sdc
+FLOW_THREADS ?= 4
+FLOW_VIEWS ?= build/views
+FLOW_PYTHON ?= python3
+PICTURE_TOOL ?= openroad
+PLATFORM_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+
+FLOW_SCRIPTS := $(FLOW_BLOCK)/setup.tcl $(FLOW_LIB)/stage.tcl $(FLOW_LIB)/macros.tcl $(FLOW_LIB)/pins.tcl
+
+# The SDC sources its neighbours, so all of them count as inputs.
+FLOW_SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+export FLOW_BLOCK FLOW_LIB FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_VIEWS
+
+.PHONY: floorplan place cts route final layout views eco-trial check-floorplan flow-clean FORCE
+
+floorplan: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/floorplan.png
+place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/place.png
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/congestion.png
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/final.png
+layout: final
+views: $(FLOW_VIEWS)/ss.stamp $(FLOW_VIEWS)/ff.stamp
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the inputs' checksums or the settings change,
+# so a stage is redone for a changed input and never for a newer date alone.
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one stage script, with its log beside the database
+define flow_run
+	@echo "flow: running $(notdir $(basename $@))"
+	@bash -c 'set -o pipefail; $(PNR) -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(basename $@).log'
+endef
+
+$(FLOW_BUILD)/1_floorplan.stamp: $(FLOW_BLOCK)/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_NETLIST) FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.stamp
+	$(call flow_run,$(FLOW_BLOCK)/floorplan.tcl)
+
+$(FLOW_BUILD)/2_pdn.stamp: $(FLOW_BLOCK)/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/1_floorplan.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pdn.stamp
+	$(call flow_run,$(FLOW_BLOCK)/pdn.tcl)
+
+$(FLOW_BUILD)/3_scan.stamp: $(FLOW_BLOCK)/scan.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/2_pdn.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.stamp
+	$(call flow_run,$(FLOW_BLOCK)/scan.tcl)
+
+$(FLOW_BUILD)/4_place.stamp: $(FLOW_BLOCK)/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/3_scan.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.stamp
+	$(call flow_run,$(FLOW_BLOCK)/place.tcl)
+
+$(FLOW_BUILD)/5_cts.stamp: $(FLOW_BLOCK)/clock.tcl $(FLOW_SCRIPTS) $(FLOW_LIB)/clocks.tcl $(FLOW_SDC_FILES) \
+  $(FLOW_BUILD)/4_place.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
+	$(call flow_run,$(FLOW_BLOCK)/clock.tcl)
+
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BLOCK)/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_cts.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
+	$(call flow_run,$(FLOW_BLOCK)/route.tcl)
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BLOCK)/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_route.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
+	$(call flow_run,$(FLOW_BLOCK)/final.tcl)
+
+# Copy the stream's pin shapes to drawn metal, which the rule deck reads
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/gds_pins.py
+	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(FLOW_BUILD)/6_final.stream.gds $@
+
+# Write the hand-off views, one session for each corner
+$(FLOW_VIEWS)/%.stamp: $(FLOW_BLOCK)/views.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/6_final.odb FORCE
+	@mkdir -p $(FLOW_VIEWS)
+	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@ && [ -f $(FLOW_VIEWS)/pipit_ssm_$*.lib ]; then rm $@.new; else \
+	  echo "flow: writing the $* views"; \
+	  bash -c 'set -o pipefail; VIEW_CORNER=$* $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_BLOCK)/views.tcl 2>&1 \
+	    | tee $(FLOW_VIEWS)/views_$*.log' && mv $@.new $@; fi
+
+# Draw the global routes' use of the tracks
+$(FLOW_BUILD)/congestion.png: $(FLOW_BUILD)/5_route.odb $(FLOW_LIB)/congestion_map.py
+	$(FLOW_PYTHON) $(FLOW_LIB)/congestion_map.py --segments $(FLOW_BUILD)/5_route.segments.txt \
+	  --def $(FLOW_BUILD)/5_route.def --setup $(FLOW_BLOCK)/setup.tcl --tech-lef $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  --macro-lef $(PLATFORM_LEF_DIR)/fakeram_256x128.lef --macro-lef $(PLATFORM_LEF_DIR)/fakeregfile_128x64.lef --output $@
+
+# Draw a stage's DEF
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_LIB)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/1_floorplan.def PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/floorplan.png.log 2>&1
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/4_place.odb $(FLOW_LIB)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/4_place.def PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/place.png.log 2>&1
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/final.png.log 2>&1
+
+# Try the header pin move of the ECO on the placed base, and check the pin order
+eco-trial: $(FLOW_BUILD)/eco_trial/eco_trial.txt
+	$(FLOW_PYTHON) scripts/pin_order.py --base $(FLOW_BUILD)/4_place.def --eco $(FLOW_BUILD)/eco_trial/eco_trial.def \
+	  --output-dir $(FLOW_BUILD)/eco_trial
+
+$(FLOW_BUILD)/eco_trial/eco_trial.txt: $(FLOW_BLOCK)/eco_pins_trial.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/4_place.odb
+	@mkdir -p $(dir $@)
+	@bash -c 'set -o pipefail; $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_BLOCK)/eco_pins_trial.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/eco_trial/eco_trial.log'
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/4_place.def --netlist $(FLOW_NETLIST) \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --setup $(FLOW_BLOCK)/setup.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:

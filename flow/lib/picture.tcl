@@ -1,0 +1,19 @@
+# Layout picture
+
+source [file join $::env(FLOW_BLOCK) setup.tcl]
+
+# Read the views and the stage's DEF
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw the whole die, without the supply grid, which would hide the cells
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "no picture was written to $::env(PICTURE_PNG)"
+}
+puts "flow: wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,47 @@
+# Project checks beside sign-off
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_PYTHON ?= python3
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/own_checks
+CHECKS_FLOW ?= $(CHECKS_ROOT)/build/flow
+
+# Inputs, each of which may be given on the command line
+# The layouts default to the flow's latest stage, and to its latest stage
+# after clock tree synthesis for the clock check.
+XCHECK_SEEDS ?= 1 2 3
+SCAN_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def)))
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
+CLOCK_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_cts.def $(CHECKS_FLOW)/[0-9]_route.def $(CHECKS_FLOW)/[0-9]_final.def)))
+CLOCK_SDC ?= $(CHECKS_ROOT)/constraints/pipit_ssm_func.sdc
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_FF ?=
+PIN_BASE_DEF ?= $(SCAN_LAYOUT)
+PIN_ECO_DEF ?=
+
+.PHONY: xcheck scan-flush clock-check pin-order selftest-checks
+
+# Simulate reset in four states
+xcheck:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py --seeds $(XCHECK_SEEDS) --work $(CHECKS_WORK)/xcheck
+
+# Shift through every scan chain of the netlist, or of the layout's netlist
+scan-flush:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py \
+	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--layout $(or $(SCAN_LAYOUT),no-layout-in-$(CHECKS_FLOW))) \
+	  --chains $(SCAN_CHAINS) --expect-chains 16 --work $(CHECKS_WORK)/scan_flush
+
+# Measure clock insertion delay and skew at SS and FF
+clock-check:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/clock_check.py --layout $(or $(CLOCK_LAYOUT),no-clock-tree-layout-in-$(CHECKS_FLOW)) \
+	  --sdc $(CLOCK_SDC) $(if $(CLOCK_SPEF_SS),--spef-ss $(CLOCK_SPEF_SS)) $(if $(CLOCK_SPEF_FF),--spef-ff $(CLOCK_SPEF_FF)) \
+	  --work $(CHECKS_WORK)/clock_check
+
+# Check and write the header pin order
+pin-order:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py --base $(or $(PIN_BASE_DEF),no-layout-in-$(CHECKS_FLOW)) \
+	  $(if $(PIN_ECO_DEF),--eco $(PIN_ECO_DEF)) --output-dir $(CHECKS_WORK)/pin_order
+
+# Show each check failing on its bad input and passing on a good one
+selftest-checks:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/selftest_checks.py

@@ -1,0 +1,124 @@
+# Self-test of the project checks
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+CASES = ROOT / "tests" / "cases"
+WORK = (ROOT / "build" / "own_checks" / "selftest").resolve()
+PYTHON = sys.executable
+
+
+def run(name, command, log_name, environment=None):
+    # Run one command with its output in a log
+    log_path = WORK / log_name
+    print(f"selftest: {name}, log {log_path}", flush=True)
+    with open(log_path, "w") as log:
+        result = subprocess.run([str(part) for part in command], stdout=log, stderr=subprocess.STDOUT,
+                                cwd=WORK, env=environment)
+    return result.returncode, log_path.read_text()
+
+
+def expect(name, command, log_name, must_pass, pattern):
+    # Judge a check by its exit status and by the message it must print
+    status, text = run(name, command, log_name)
+    passed = status == 0
+    found = re.search(pattern, text, re.M) is not None
+    if passed == must_pass and found:
+        outcome = "passed" if passed else "failed"
+        print(f"selftest: ok, {outcome} as it must")
+        return True
+    print(f"selftest: WRONG, exit {status}, '{pattern}' {'seen' if found else 'not seen'}; last lines:")
+    for line in text.splitlines()[-8:]:
+        print(f"    {line}")
+    return False
+
+
+def make_clock_case(name, unbalanced):
+    # Build a clock tree on the test layout
+    case_dir = WORK / f"clock_{name}"
+    environment = dict(os.environ, CASE_DIR=str(case_dir), CASE_UNBALANCED="1" if unbalanced else "0")
+    status, _ = run(f"building the {name} clock tree layout",
+                    ["openroad", "-no_init", "-exit", "-threads", "4", CASES / "clock_tree_case.tcl"],
+                    f"clock_{name}_layout.log", environment)
+    if status != 0 or not (case_dir / "clock_case.def").exists():
+        print("selftest: WRONG, the clock tree layout was not built")
+        return None
+    return case_dir
+
+
+def main():
+    WORK.mkdir(parents=True, exist_ok=True)
+    results = []
+
+    # Reset unknown-value check
+    xcheck = SCRIPTS / "xcheck.py"
+    results.append(expect(
+        "xcheck on a top whose header valid has no reset",
+        [PYTHON, xcheck, "--design", CASES / "xcheck_no_reset.sv", "--seeds", "1", "--work", WORK / "xcheck_bad"],
+        "xcheck_bad.log", False, r"hdr_valid is x"))
+    results.append(expect(
+        "xcheck on the RTL",
+        [PYTHON, xcheck, "--seeds", "1", "--work", WORK / "xcheck_rtl"],
+        "xcheck_rtl.log", True, r"^xcheck: PASS"))
+
+    # Scan flush test
+    scan_flush = SCRIPTS / "scan_flush.py"
+    chains = CASES / "scan_case_chains.txt"
+    results.append(expect(
+        "scan flush on a netlist with a broken chain",
+        [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
+         "--work", WORK / "scan_broken"],
+        "scan_broken.log", False, r"chain  0 .*FAIL.*appear after 4 edges"))
+    results.append(expect(
+        "scan flush on the scan test netlist",
+        [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
+        "scan_good.log", True, r"^scan flush: PASS, 3 chains"))
+
+    # Clock insertion delay and skew
+    clock_check = SCRIPTS / "clock_check.py"
+    balanced = make_clock_case("balanced", False)
+    unbalanced = make_clock_case("unbalanced", True)
+    results += [balanced is not None, unbalanced is not None]
+    if balanced and unbalanced:
+        results.append(expect(
+            "clock check on the balanced tree",
+            [PYTHON, clock_check, "--layout", balanced / "clock_case.def", "--sdc", balanced / "clock_case.sdc",
+             "--work", WORK / "clock_check_balanced"],
+            "clock_check_balanced.log", True, r"^clock check: PASS"))
+        results.append(expect(
+            "clock check on the tree with eight delayed flops",
+            [PYTHON, clock_check, "--layout", unbalanced / "clock_case.def", "--sdc", unbalanced / "clock_case.sdc",
+             "--work", WORK / "clock_check_unbalanced"],
+            "clock_check_unbalanced.log", False, r"SS: skew [0-9.]+ ps above 80 ps"))
+        results.append(expect(
+            "clock check on the balanced tree with a skew cap of 10 ps",
+            [PYTHON, clock_check, "--layout", balanced / "clock_case.def", "--sdc", balanced / "clock_case.sdc",
+             "--max-skew", "10", "--work", WORK / "clock_check_tight"],
+            "clock_check_tight.log", False, r"skew [0-9.]+ ps above 10 ps"))
+
+    # Pin order
+    pin_order = SCRIPTS / "pin_order.py"
+    results.append(expect(
+        "pin order with an ECO pin off its segment",
+        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco_off_segment.def",
+         "--output-dir", WORK / "pin_order_bad"],
+        "pin_order_bad.log", False, r"hdr_data\[100\] .* off the segment"))
+    results.append(expect(
+        "pin order on both test revisions",
+        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco.def",
+         "--output-dir", WORK / "pin_order_good"],
+        "pin_order_good.log", True, r"^pin order: PASS"))
+
+    # Report
+    passed = sum(1 for result in results if result)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,105 @@
+# Pipit-SSM sign-off configuration
+
+include = "signoff/pipit_ssm.limits.toml"
+design = "design.json"
+
+# The routed layout; an earlier stage can stand in for checks of the logic (-D layout=...)
+[vars]
+layout = "build/flow/6_final"
+
+[files]
+synth = "build/synth/pipit_ssm.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pipit_ssm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pipit_ssm_shift.sdc"]
+
+# Scan pins, which the specification leaves free: a quarter of the core period
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.294]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.294]
+
+# Functional ports in shift mode
+# The specification gives their budgets for the functional mode; shift keeps the same.
+[[timing.port]]
+name = ["hdr_data*", "hdr_desc*", "hdr_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "hdr_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["port_start", "port_stop", "time_tick"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset enters each domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset past the synchronisers to every register; the tester holds it still while it shifts"
+
+# Reset handshake between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_hold*", "u_reset.core_reset*", "u_reset.ring_hold*", "u_reset.ring_reset*"]
+reason = "each domain's hold and reset reach the other through a two-flop synchroniser"
+
+# Ring FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*", "u_tx_fifo.write_gray*", "u_tx_fifo.read_gray*"]
+gated_by = ["u_reset.core_reset*", "u_reset.ring_reset*"]
+reason = "Gray-coded FIFO pointers, one synchroniser a bit, cleared by the receiving domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.words*", "u_tx_fifo.words*"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+# Scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
