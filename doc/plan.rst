@@ -146,8 +146,10 @@ register (E0):
 
 A visit with no room in its four slots enters the retry queue (8 entries).
 Retries use cycles in which no visit reaches the pick, with the target moved
-on by four slots. Due-queue pops stop while the retry queue holds more than
-three entries, or while the visit FIFO lacks room, by registered flags. The
+on by four slots. Due-queue pops stop while any retry waits, so that the
+retry gets the next free search (with pops stopped only above three entries,
+a retry could wait for thousands of cycles under a visit every cycle), and
+while the visit FIFO lacks room, by registered flags. The
 scan stalls with RI. A ring access to CFG or ST while the port runs takes the
 cycle of a due-queue pop that is held back for it.
 

@@ -248,21 +248,27 @@ module ssm_cfg_master
   assign write_refused  = write_step & ~region_memory & ~write_register;
 
   // Stage row words
+  // Each word has its own enable: a write at a variable part-select offset
+  // is simulated wrongly after some netlist writers, so the offset stays constant.
   always_ff @(posedge clk) begin
-    if (stage_select_cfg) begin
-      stage_cfg[32*word_index +: 32] <= in_data;
+    for (int word = 0; word < 4; word++) begin
+      if (stage_select_cfg && (word_index == 2'(word))) begin
+        stage_cfg[32*word +: 32] <= in_data;
+      end
+      if (stage_select_tpl && (word_index == 2'(word))) begin
+        stage_tpl[32*word +: 32] <= in_data;
+      end
+      if (stage_select_dsc && (word_index == 2'(word))) begin
+        stage_dsc[32*word +: 32] <= in_data;
+      end
+      if (stage_select_lst && (word_index == 2'(word))) begin
+        stage_lst[32*word +: 32] <= in_data;
+      end
     end
-    if (stage_select_tpl) begin
-      stage_tpl[32*word_index +: 32] <= in_data;
-    end
-    if (stage_select_dsc) begin
-      stage_dsc[32*word_index +: 32] <= in_data;
-    end
-    if (stage_select_lst) begin
-      stage_lst[32*word_index +: 32] <= in_data;
-    end
-    if (stage_select_st) begin
-      stage_st[32*address[0] +: 32] <= in_data;
+    for (int word = 0; word < 2; word++) begin
+      if (stage_select_st && (address[0] == 1'(word))) begin
+        stage_st[32*word +: 32] <= in_data;
+      end
     end
   end
 
@@ -506,9 +512,8 @@ module ssm_cfg_master
 
   // Decode a counter clear
   always_comb begin
-    clear_request = '0;
-    if (write_step & (region == REGION_COUNTER)) begin
-      clear_request[counter_index] = 1'b1;
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      clear_request[index] = write_step & (region == REGION_COUNTER) & (counter_index == 4'(index));
     end
   end
 

@@ -19,11 +19,17 @@ module ssm_displacement (
   assign read_value = displacement[read_stream];
 
   // write a placement, clear all when the wheel empties
+  // The stream decoder is written out: a write at a variable index of a packed
+  // array is simulated wrongly after some netlist writers.
   always_ff @(posedge clk) begin
     if (rst || clear_all) begin
       displacement <= '0;
-    end else if (write_valid) begin
-      displacement[write_stream] <= write_value;
+    end else begin
+      for (int stream = 0; stream < 1024; stream++) begin
+        if (write_valid && (write_stream == 10'(stream))) begin
+          displacement[stream] <= write_value;
+        end
+      end
     end
   end
 

@@ -88,17 +88,21 @@ module ssm_frame_expander (
   end
 
   // store a visit
+  // Each entry has its own enable: a write at a variable index of a packed
+  // array is simulated wrongly after some netlist writers.
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_stream[fifo_tail]     <= push_stream;
-      fifo_sequence[fifo_tail]   <= push_sequence;
-      fifo_list_index[fifo_tail] <= push_list_index;
-      fifo_list_last[fifo_tail]  <= push_list_last;
-      fifo_list_base[fifo_tail]  <= push_list_base;
-      fifo_burst_last[fifo_tail] <= push_burst_last;
-      fifo_template[fifo_tail]   <= push_template;
-      fifo_dscset[fifo_tail]     <= push_dscset;
-      fifo_frame_len[fifo_tail]  <= push_frame_len;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (fifo_tail == 4'(entry))) begin
+        fifo_stream[entry]     <= push_stream;
+        fifo_sequence[entry]   <= push_sequence;
+        fifo_list_index[entry] <= push_list_index;
+        fifo_list_last[entry]  <= push_list_last;
+        fifo_list_base[entry]  <= push_list_base;
+        fifo_burst_last[entry] <= push_burst_last;
+        fifo_template[entry]   <= push_template;
+        fifo_dscset[entry]     <= push_dscset;
+        fifo_frame_len[entry]  <= push_frame_len;
+      end
     end
   end
 

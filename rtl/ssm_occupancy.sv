@@ -39,13 +39,21 @@ module ssm_occupancy (
   end
 
   // clear due entries and set the placed one
+  // The slot decoder is written out: a write at a variable index of a packed
+  // array is simulated wrongly after some netlist writers.
   always_comb begin
-    occupied_next = occupied;
-    if (|clear_mask) begin
-      occupied_next[clear_slot[1:0]][clear_slot[8:2]] = occupied[clear_slot[1:0]][clear_slot[8:2]] & ~clear_mask;
-    end
-    if (set_valid) begin
-      occupied_next[set_slot[1:0]][set_slot[8:2]][set_entry] = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 128; row++) begin
+        occupied_next[bank][row] = occupied[bank][row];
+        if ((clear_slot[1:0] == 2'(bank)) && (clear_slot[8:2] == 7'(row))) begin
+          occupied_next[bank][row] = occupied[bank][row] & ~clear_mask;
+        end
+        for (int entry = 0; entry < 4; entry++) begin
+          if (set_valid && (set_slot[1:0] == 2'(bank)) && (set_slot[8:2] == 7'(row)) && (set_entry == 2'(entry))) begin
+            occupied_next[bank][row][entry] = 1'b1;
+          end
+        end
+      end
     end
   end
 

@@ -382,8 +382,10 @@ module ssm_reinsert (
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       occupied[bank] = e5_bits[bank];
-      if (write_valid && (write_slot[1:0] == 2'(bank)) && (write_slot[8:2] == e5_row[bank])) begin
-        occupied[bank][write_entry] = 1'b1;
+      for (int entry = 0; entry < 4; entry++) begin
+        if (write_valid && (write_slot[1:0] == 2'(bank)) && (write_slot[8:2] == e5_row[bank]) && (write_entry == 2'(entry))) begin
+          occupied[bank][entry] = 1'b1;
+        end
       end
     end
   end

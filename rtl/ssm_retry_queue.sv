@@ -60,14 +60,18 @@ module ssm_retry_queue (
   end
 
   // store a new entry; a missed head searches the next four slots
+  // Each entry has its own enable: a write at a variable index of a packed
+  // array is simulated wrongly after some netlist writers.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_stream[tail] <= push_stream;
-      entry_target[tail] <= push_target;
-      entry_start[tail]  <= push_start;
-    end
-    if (head_missed) begin
-      entry_start[head] <= head_next_start;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (tail == 3'(entry))) begin
+        entry_stream[entry] <= push_stream;
+        entry_target[entry] <= push_target;
+        entry_start[entry]  <= push_start;
+      end
+      if (head_missed && (head == 3'(entry))) begin
+        entry_start[entry] <= head_next_start;
+      end
     end
   end
 

@@ -108,9 +108,8 @@ module ssm_wheel_scan (
 
   // rank the entries that enter the queue, in entry order
   always_comb begin
-    push_mask = due;
-    if (bypass) begin
-      push_mask[first_due] = 1'b0;
+    for (int entry = 0; entry < 4; entry++) begin
+      push_mask[entry] = due[entry] & ~(bypass && (first_due == 2'(entry)));
     end
     push_count = 3'd0;
     for (int entry = 0; entry < 4; entry++) begin
