@@ -51,9 +51,9 @@ endif
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff_bench
 
-# Bench faults planted in the RTL
+# Bench coverage, and faults planted in the RTL
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 # Constraints and taps before routing, on the placed design or else the netlist
 early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))

@@ -19,14 +19,15 @@ FLOW_SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 export FLOW_BLOCK FLOW_LIB FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_VIEWS
 
-.PHONY: floorplan place cts route final layout views eco-trial check-floorplan flow-clean FORCE
+.PHONY: floorplan place cts route eco final layout views eco-trial check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/floorplan.png
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/congestion.png
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/final.png
-layout: final
+layout: route final
 views: $(FLOW_VIEWS)/ss.stamp $(FLOW_VIEWS)/ff.stamp
 
 # Stamp a stage's inputs by content
@@ -75,7 +76,13 @@ $(FLOW_BUILD)/5_route.stamp: $(FLOW_BLOCK)/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 	$(call flow_run,$(FLOW_BLOCK)/route.tcl)
 
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BLOCK)/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_route.odb FORCE
+# Repair routed timing where extraction shows a miss; a layout that meets passes through
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BLOCK)/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_route.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
+	$(call flow_run,$(FLOW_BLOCK)/eco.tcl)
+
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BLOCK)/final.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_eco.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 	$(call flow_run,$(FLOW_BLOCK)/final.tcl)

@@ -49,8 +49,11 @@ if {$spef ne ""} {
   puts "clock arrivals: parasitics estimated from placement"
 }
 
-# Propagate the clocks
+# Propagate the clocks, and time the whole design once
+# With parasitics read from a SPEF, an arrival asked before any full timing
+# update crashes the timer.
 set_propagated_clock [all_clocks]
+report_worst_slack -max > /dev/null
 set clock [get_clocks $clock_name]
 set port_pin [sta::find_pin [get_full_name [get_ports $clock_name]]]
 set port_arrival [get_property $port_pin arrival_max_rise]

@@ -7,7 +7,7 @@ proc instance_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# Location of an instance pin's first shape in microns, or the instance centre
+# Centre of an instance pin's shapes in microns, or else of the instance
 proc pin_centre {iterm} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set found [$iterm getAvgXY]
@@ -147,11 +147,10 @@ proc hang_macro_clock_pins {detached clock_net_name search_radius} {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
   }
 
-  set hung [dict create]
-
   # Pick for each macro the tree net nearby whose arrival is nearest the target
   # A buffer counts by its own output's arrival; distance costs a little, so that
   # of two like nets the nearer wins.
+  set hung [dict create]
   set index 0
   dict for {macro_name iterms} $by_macro {
     lassign [pin_centre [lindex $iterms 0]] x y
@@ -196,7 +195,7 @@ proc hang_macro_clock_pins {detached clock_net_name search_radius} {
   return $hung
 }
 
-# Mean arrival at the clock pins of a clock's registers, clock gates left out
+# Mean arrival at the clock pins of a clock's registers, clock gates and SRAMs left out
 proc mean_register_arrival {clock_name} {
   set total 0.0
   set count 0
@@ -341,7 +340,6 @@ proc is_clock_net {net root_name} {
 }
 
 # Print a clock's trunk: the buffers from its port to the first branching
-# Returns the trunk's length in microns, port to last buffer.
 proc report_trunk {port_name} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -359,8 +357,9 @@ proc report_trunk {port_name} {
       }
     }
     if {[llength $loads] != 1} {
-      puts "flow: trunk of $port_name branches to [llength $loads] loads at [$net getName]"
-      return $length
+      puts [format "flow: trunk of %s runs %.1f um and branches to %d loads at %s" $port_name $length \
+        [llength $loads] [$net getName]]
+      return
     }
     set inst [[lindex $loads 0] getInst]
     lassign [instance_centre $inst] next_x next_y
@@ -369,7 +368,7 @@ proc report_trunk {port_name} {
     puts [format "flow:   %s %s at %.1f %.1f" [$inst getName] [[$inst getMaster] getName] $x $y]
     set output [$inst findITerm Y]
     if {$output == "NULL" || [$output getNet] == "NULL"} {
-      return $length
+      return
     }
     set net [$output getNet]
   }

@@ -200,7 +200,7 @@ def main():
     for (column, row), share in fullest:
         print(f"congestion map: tile at {column * args.tile:.1f} {row * args.tile:.1f} um uses {100 * share:.0f}% of its tracks")
     over = sum(1 for share in shares.values() if share > 1.0)
-    print(f"congestion map: {over} of {columns * rows} tiles above their capacity; wrote {args.output}")
+    print(f"congestion map: {over} of {columns * rows} tiles above the estimated capacity (the router counts by gcell edge); wrote {args.output}")
     return 0
 
 

@@ -223,3 +223,44 @@ proc feeds_only {inst in_unit} {
   }
   return 1
 }
+
+# Keep vias off the blocks' signal pins on one layer
+# An obstruction covers the column of each block's signal pins, with a margin
+# either side, over the block's height. A via dropped onto a pin at the block's
+# edge takes metal of the layer below into the block, against its obstruction
+# and supply pins; without the column the router reaches the pins from outside.
+proc block_pin_columns {layer_name margin} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pad [expr {round($margin * $units)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+
+    # Find the x extent of the signal pins
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {$low == "" || [$box xMin] < $low} {
+        set low [$box xMin]
+      }
+      if {$high == "" || [$box xMax] > $high} {
+        set high [$box xMax]
+      }
+    }
+    if {$low == ""} {
+      continue
+    }
+    set outline [$inst getBBox]
+    odb::dbObstruction_create $block $layer [expr {$low - $pad}] [$outline yMin] [expr {$high + $pad}] [$outline yMax]
+    incr count
+  }
+  puts "flow: $layer_name kept off the pin columns of $count blocks"
+}

@@ -49,13 +49,18 @@ proc save_stage {stage} {
   puts "flow: wrote [stage_file $stage.odb] and $stage.def"
 }
 
-# Sum the area of standard cells, leaving out blocks and taps
+# Whether a master is fill: filler and decap cells, which carry no logic
+proc is_fill_master {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
+# Sum the area of standard cells, leaving out blocks, taps and fill
 proc standard_cell_area {} {
   set area 0.0
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP" || [is_fill_master $master]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -88,6 +93,8 @@ proc report_cell_counts {file_name} {
       set kind macro
     } elseif {[$master getType] == "CORE_WELLTAP"} {
       set kind tap
+    } elseif {[is_fill_master $master]} {
+      set kind fill
     } elseif {[regexp {^SDF} $name]} {
       set kind scan_flop
     } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -150,4 +157,14 @@ proc report_stage_timing {file_name} {
   report_checks -path_delay min -scenes $hold_corner -format slack_only
   report_tns -max
   report_tns -min
+}
+
+# Worst slack of one corner, max for setup or min for hold, in the session's time unit
+proc corner_worst_slack {corner side} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] == $corner} {
+      return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+  }
+  error "no corner $corner"
 }

@@ -155,9 +155,12 @@ place_pin_row test_mode north [expr {$core_left + 2.0}] [expr {$core_left + 2.0}
 # Cut the rows at the macros and place taps
 # Abutting macros leave no rows between them, and every channel row is 14 um or
 # wider, so each gets taps. Rows keep two rows from a macro's top and bottom,
-# where the grid's straps stop and a rail would get no via.
+# where the grid's straps stop and a rail would get no via, and 1.08 um from its
+# sides: rails that end on a macro's edge touch its obstruction, which the router
+# counts as a short, and cells up to the pin faces left the router no room to
+# reach the register files' pins.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x 0 -halo_width_y [expr {2 * $row_height}]
+  -halo_width_x $macro_side_halo -halo_width_y [expr {2 * $row_height}]
 
 report_cell_counts [stage_file 1_floorplan.cells.txt]
 save_stage 1_floorplan

@@ -38,6 +38,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASR* DHL* DLL*}
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set macro_side_halo 1.08
 
 # routing layers
 set signal_layers M2-M7
@@ -74,24 +75,34 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_ndr half
-set macro_clock_radius 80.0
+set macro_clock_radius 150.0
 set macro_clock_tolerance 10.0
+set macro_clock_rounds 8
 
 # timing repair after the tree (ps)
 set hold_margin 10
 
 # global routing capacity held back, by layer
-set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.1 M6 0.1 M7 0.05}
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 
 # Give the router 100 rounds against overflow: by default it ends early once two
 # rounds gain little, which left tracks over.
 set route_congestion_iterations 100
 
-# fill, extraction and stream
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# routed timing repair: rounds at most, and the hold margin (ps)
+set eco_rounds 2
+set eco_hold_margin 5
+
+# fill, in every threshold flavour
+# A gap takes the flavour of its neighbours' implant, and the taps are RVT.
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$flavour
+  }
 }
+
+# extraction and stream
 set extraction_rules $platform_dir/rcx_patterns.rules
 set stream_tech $platform_dir/KLayout/asap7.lyt
 set stream_cells [list \
