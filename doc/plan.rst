@@ -225,6 +225,56 @@ synchronously. Each domain holds its request until it has seen the other in
 reset, so a short pulse resets both. ``test_mode`` makes each synchronised
 reset follow ``rst_n`` directly.
 
+Floorplan
+---------
+
+The core is sized from the synthesised cell area and the 18,820 um2 of SRAM
+at 52% utilisation, 1.4 times as tall as wide: 205.1 x 287.3 um for
+``NUM_MOD`` 3, inside a 2.16 um margin. Data flows west to east and north to
+south.
+
+* North band, tops flush with the core: CFG0-3 (CFG0 flush west, CFG1 and CFG2
+  back to back, CFG3 against the first register-file stack), then six
+  two-high stacks of register files (ST0-7, then CAL0-3, CAL2 and CAL3 flush
+  east). Occupancy, wheel scan and reinsertion sit in the channels below and
+  between them, beside the calendar and stream-state pins.
+* Middle band: DSC0-DSC1, TPL0-TPL1 and TPL2-TPL3, each pair back to back
+  with its pins facing the channels, where the modifier-apply quarters sit
+  beside their templates.
+* LST stands alone, flush with the west and south edges. With seven
+  256x128 macros in pairs one must stand alone, and the east edge's southern
+  half must stay clear.
+* South band: checksums; the output stage is fenced in the south-east corner,
+  within reach of both pin sets.
+
+Macros are R0 or MY, abut back to back or stand flush with the core edge,
+and face pin channels of at least 14 um (17.6 um in the north band). Rows end
+1.08 um short of each macro side, and an M5 blockage covers each SRAM's pin
+column, so that no via lands on the 0.024 um deep pins (runs, Routing R1, R2
+and F1). No macro lies within 20 um of the east edge's southern half or the
+south edge's eastern two thirds.
+
+Pins: the header bus and ``hdr_ready`` on the east edge's southern half, in
+order from the south-east corner; ring and port control on the west edge,
+``clk``, ``ring_clk`` and ``rst_n`` at its middle; scan on the north edge. The
+grid has M1 and M2 rails, M5 straps over the SRAMs to reach their M4 supply
+pins, M6 and M7 straps and an M8 and M9 mesh, with the block's supply pins on
+M9. Signals use M2 to M7.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. A BUFx16f beside the pin
+drives one trunk wire to a BUFx12f near the core centre, and a balanced tree
+of LVT BUFx12 and BUFx16f buffers follows, with the skew bounded at 40 ps and
+double spacing on the upper levels. Clock wires are estimated on M5. The SRAM
+clock pins are taken off before the tree is built and each is hung, through
+a buffer of its own, on the tree net whose arrival matches the registers:
+left to the tree builder, the SRAMs were clocked 78 ps early. Clock gates sit
+inside the tree and are not counted as sinks; the skew over the flop and
+SRAM clock pins is measured by the project's clock script. ``ring_clk`` has
+its own small tree.
+
 Test
 ----
 

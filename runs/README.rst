@@ -1,0 +1,82 @@
+Pipit-SSM runs
+==============
+
+Each row is one run of the layout flow that decided something. Setup is at
+SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
+the specification, as the flow's own report gives them; sign-off figures are
+in the README. Instances leave out fill cells and include taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Utilisation
+   * - P1
+     - ``NUM_MOD`` 4, commit 1bc0bde
+     - placement
+     - -8.6
+     - -8.6
+     - not timed
+     - not routed
+     - not routed
+     - 95,982
+     - 56.0%
+   * - P2
+     - ``NUM_MOD`` 3, commit 1bc0bde
+     - placement
+     - +8.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 93,593
+     - 55.7%
+   * - R1
+     - ``NUM_MOD`` 4
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6,633
+     - not recorded
+     - not recorded
+   * - R2
+     - ``NUM_MOD`` 3
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,369
+     - not recorded
+     - not recorded
+   * - F1
+     - ``NUM_MOD`` 3, commit 2eb7b4f
+     - final, GDS
+     - +57.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 99,435
+     - 57.7%
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   num_mod_trial
+   place_p1
+   route_r1_r2
+   signoff_f1
