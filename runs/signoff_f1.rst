@@ -30,7 +30,19 @@ Verdict lines of the second run::
    PASS  rtl          7 of 7 items passed
            note: not a full proof: 1944 of 66232 compare points rest on 20000 random cycles
 
-SECOND_RUN_REST
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between:
+                port_stop, ring_in_vld, rst_n, time_tick
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+           note: the power of fakeram_256x128, fakeregfile_128x64 is only what
+                 Liberty and power.macro_mw state, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed    (VDD 2.26%, VSS 2.34% at TT)
+
+DRC and the constraint checks (sdc, constrained, exceptions), goals and faults
+of this run had not finished when these records were written; the early check
+of the constraints on the placed layout passes in every CI run.
 
 Worst paths, as the slack check gives them (slack in ns):
 

@@ -12,10 +12,12 @@ built in ASAP7 at 850 MHz, flat, with 23 SRAMs.
 
 ## Status
 
-The block is **not signed off**. The figures below come from commit
-2eb7b4f: the bench, coverage and mutant checks of `signoff` on the RTL, the
-layout flow's final stage (`build/flow/6_final`) and the `signoff` checks run
-on it, and the project's own scripts. What is still open is in
+The block is **not signed off**. The figures below come from the RTL of
+commit 2eb7b4f and the layout flow of commit 5487abc (a rerun of the flow's
+scripts there gave byte-identical DEF and GDS): the bench, coverage and
+mutant checks of `signoff` on the RTL, the flow's final stage
+(`build/flow/6_final`) and the `signoff` checks run on it, and the project's
+own scripts. What is still open is in
 `signoff/pending` and in the list below the table.
 
 | Target (specification) | Measured | From |
@@ -30,11 +32,11 @@ on it, and the project's own scripts. What is still open is in
 | Outline 1.4 times as tall as wide, 52% at the start | core 205.1 x 287.3 um (1.40), sized at 52%; 57.7% after repair | floorplan stage; `scripts/utilisation.py` |
 | Header bus and ready on the east edge; ring and port control on the west | pass | `make check-floorplan`, `make pin-order` |
 | Signals M1 to M7, power M8 and M9 | routed with 0 violations, no signal above M7 | `signoff --only routing` |
-| Static IR drop at most 3% per rail | SIGNOFF_IR | `signoff --only ir` |
+| Static IR drop at most 3% per rail | VDD 2.26%, VSS 2.34% at TT (SRAM power as the requirements give it) | `signoff --only ir` |
 | One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | bench `workload` |
 | No spill past three slots | 0 overflows | bench `workload` |
 | About 50,000 instances, 23 SRAMs | 75,923 after synthesis; 91,267 placed and routed, plus 8,168 taps | `scripts/instance_count.py` |
-| Sign-off logic and layout checks | size, structure, equivalence, RTL match, crossings, placement, grid, macros, LVS: pass; electrical: 12 of 13 (four input ports without a buffer); DRC, power, IR and the constraint checks: SECOND_RUN_REST_README | `signoff --only ...` (runs, Sign-off checks on F1) |
+| Sign-off logic and layout checks | size, structure, equivalence, RTL match, crossings, placement, grid, macros, LVS: pass; electrical: 12 of 13 (four input ports without a buffer); power and IR: pass; DRC and the constraint checks of that run: not finished at this commit (the early constraint check passes in CI) | `signoff --only ...` (runs, Sign-off checks on F1) |
 | Coverage 90% lines and branches | 99.0% lines, 98.6% branches | `signoff --only coverage` |
 | Mutants 26 of 30, 14 of 20 | not measured: the check's build of the mutated RTL did not finish within its 60-minute time-out | `signoff --only mutants` |
 
