@@ -91,4 +91,5 @@ and is not part of this repository.
 | `make signoff` | Every stage to GDS, then the whole `signoff` run |
 | `make selftest`, `make selftest-checks` | Each own check shown failing on its bad input |
 
-`build/` holds every result; none is committed.
+`build/` holds every result; none is committed. `make ci` takes about 80
+minutes, most of it the mutant check's build up to its time-out (Status).
