@@ -116,7 +116,8 @@ stream from its start slot, probing four slots a cycle forward until one has
 a free entry (2,048 entries for 1,024 streams, so one always has).
 
 The occupancy array (OCC) holds a valid bit for every calendar entry: 512
-slots by 4 entries, 2,048 flops. The displacement of every stream (5 bits,
+slots by 4 entries, 2,048 flops, written as one 4-bit register per slot with
+its own address decode and enable. The displacement of every stream (5 bits,
 1,024 streams) is in flops too.
 
 Wheel scan (WS)

@@ -6,7 +6,7 @@ FLOW_LIB ?= $(FLOW_DIR)/lib
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/pipit_ssm.v
 FLOW_SDC ?= constraints/pipit_ssm_flow.sdc
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_VIEWS ?= build/views
 FLOW_PYTHON ?= python3
 PICTURE_TOOL ?= openroad
@@ -60,7 +60,7 @@ $(FLOW_BUILD)/3_scan.stamp: $(FLOW_BLOCK)/scan.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FI
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.stamp
 	$(call flow_run,$(FLOW_BLOCK)/scan.tcl)
 
-$(FLOW_BUILD)/4_place.stamp: $(FLOW_BLOCK)/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/3_scan.odb FORCE
+$(FLOW_BUILD)/4_place.stamp: $(FLOW_BLOCK)/place.tcl $(FLOW_SCRIPTS) $(FLOW_LIB)/ports.tcl $(FLOW_SDC_FILES) $(FLOW_BUILD)/3_scan.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.stamp
 	$(call flow_run,$(FLOW_BLOCK)/place.tcl)

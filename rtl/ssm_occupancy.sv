@@ -25,7 +25,6 @@ module ssm_occupancy (
 
   // one bit per entry: slot s is bank s[1:0], row s[8:2]
   logic [3:0][127:0][3:0] occupied;
-  logic [3:0][127:0][3:0] occupied_next;
 
   // read the scan's slot
   assign snapshot_bits = occupied[snapshot_slot[1:0]][snapshot_slot[8:2]];
@@ -38,31 +37,39 @@ module ssm_occupancy (
     end
   end
 
-  // clear due entries and set the placed one
-  // The slot decoder is written out: a write at a variable index of a packed
-  // array is simulated wrongly after some netlist writers.
+  // the entry bit that a placement sets
+  logic [3:0] set_bits;
+
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < 128; row++) begin
-        occupied_next[bank][row] = occupied[bank][row];
-        if ((clear_slot[1:0] == 2'(bank)) && (clear_slot[8:2] == 7'(row))) begin
-          occupied_next[bank][row] = occupied[bank][row] & ~clear_mask;
-        end
-        for (int entry = 0; entry < 4; entry++) begin
-          if (set_valid && (set_slot[1:0] == 2'(bank)) && (set_slot[8:2] == 7'(row)) && (set_entry == 2'(entry))) begin
-            occupied_next[bank][row][entry] = 1'b1;
-          end
-        end
+    set_bits = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (set_valid && (set_entry == 2'(entry))) begin
+        set_bits[entry] = 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear_all) begin
-      occupied <= '0;
-    end else begin
-      occupied <= occupied_next;
+  // One register for each slot: clear its due entries, then set the placed one
+  // Each slot decodes its own address. Written as one 2,048-bit next state,
+  // the array became a single expression that a C++ compiler took over an hour
+  // to build in the mutant check's simulation; by slot it builds in seconds.
+  for (genvar slot = 0; slot < 512; slot++) begin : gen_slot
+    logic [3:0] bits;
+    logic       cleared;
+    logic       placed;
+
+    assign cleared = (clear_slot == 9'(slot));
+    assign placed  = (set_slot == 9'(slot));
+
+    always_ff @(posedge clk) begin
+      if (rst || clear_all) begin
+        bits <= '0;
+      end else if (cleared || placed) begin
+        bits <= (bits & ~(cleared ? clear_mask : 4'b0000)) | (placed ? set_bits : 4'b0000);
+      end
     end
+
+    assign occupied[slot % 4][slot / 4] = bits;
   end
 
 endmodule

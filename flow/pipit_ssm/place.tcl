@@ -2,11 +2,17 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/ports.tcl
 
 set_thread_count $thread_count
 open_stage 3_scan
 load_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer every input port but the clocks, which the tree takes
+# A port that reaches logic with no buffer between breaks the port rule of the
+# electrical sign-off, and its load is then the outside driver's to carry.
+buffer_input_ports BUFx4_ASAP7_75t_L {clk ring_clk}
 
 # Place for timing, from the places of the scan stage
 global_placement -timing_driven -skip_initial_place -density $place_density
