@@ -69,6 +69,7 @@
       "+test=long_run",
       "+test=headers",
       "+test=ring",
+      "+test=counters",
       "+test=ports",
       "+test=backpressure",
       "+test=reset_long",

@@ -1193,6 +1193,201 @@ module pipit_ssm_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // counters: counters past their 8-bit segments and past 65,536, clears by either word
+  // ---------------------------------------------------------------------
+
+  // The run places 548 streams on a period of 128 slots (Pipit-SSM interface, Reinsertion):
+  //   slot 0          lead of chain 1: gap 128, always placed where it aims
+  //   slots 1 to 90   chain 1, four streams a slot: gap 127 and fraction gap 2^24 - 1 from fraction 0, so
+  //                   the first visit aims one slot early and every later visit a whole 128 slots on; each
+  //                   slot's streams aim at the slot that the slot before has just filled: spills of depth 1
+  //   slots 92, 93    leads of chain 2: gap 128 and fraction gap 1 from fraction 2^24 - 1, so the first visit
+  //                   aims one slot late and every later visit 128 slots on
+  //   slots 94 to 120 chain 2, as chain 1, two slots behind its leads: spills of depth 2
+  //   slots 122-125   walls of 16 streams that come back to their own slot after 62 laps, at 250, 378 and
+  //                   506 too; the wall at 122 is seeded at 123 to 126 and moves in on its first visit
+  //   slot 122        four streams of gap 128 that aim at a wall on every visit: overflows, each placed by
+  //                   its first retry four slots on
+  // Every visit's aim is at least 124 slots ahead of its slot, so no insert is late and the reference
+  // model, which applies the rules in order, gives the visit, spill and overflow counts.
+  localparam int CNT_CHAIN1_LAST = 90;
+  localparam int CNT_CHAIN2_LAST = 28;
+  localparam int CNT_MOVER       = 4 * (CNT_CHAIN1_LAST + 1) + 8 + 4 * (CNT_CHAIN2_LAST - 1);
+  localparam int CNT_STREAMS     = 548;
+  localparam int CNT_WALL_GAP    = 62 * 512;
+
+  // now unwrapped from TIME; read at least once every 2^15 slots of now
+  longint cnt_now_total;
+  int     cnt_now_last;
+
+  task automatic counters_track_now();
+    int now;
+    int scan;
+    read_time(now, scan);
+    cnt_now_total += (now - cnt_now_last) & 32'h7FFF;
+    cnt_now_last = now;
+  endtask
+
+  // configuration and state row of stream i in the counter run's layout
+  function automatic void counters_stream(int i, output logic [127:0] cfg, output logic [63:0] state);
+    int gap;
+    int fraction_gap;
+    int slot;
+    int list_len;
+    stream_state_t s;
+    s = decode_state(ops::random_state_row(8));
+    fraction_gap = 0;
+    if (i < 4) begin
+      gap = 128;
+      slot = 0;
+    end else if (i < 4 * (CNT_CHAIN1_LAST + 1)) begin
+      gap = 127;
+      fraction_gap = 24'hFF_FFFF;
+      s.fraction = 0;
+      slot = i / 4;
+    end else if (i < 4 * (CNT_CHAIN1_LAST + 1) + 8) begin
+      gap = 128;
+      fraction_gap = 1;
+      s.fraction = 24'hFF_FFFF;
+      slot = 92 + (i - 4 * (CNT_CHAIN1_LAST + 1)) / 4;
+    end else if (i < CNT_MOVER) begin
+      gap = 127;
+      fraction_gap = 24'hFF_FFFF;
+      s.fraction = 0;
+      slot = 94 + (i - 4 * (CNT_CHAIN1_LAST + 1) - 8) / 4;
+    end else if (i < CNT_MOVER + 4) begin
+      gap = 128;
+      slot = 122;
+    end else if (i < CNT_MOVER + 20) begin
+      gap = CNT_WALL_GAP - 1;
+      slot = 123 + (i - CNT_MOVER - 4) / 4;
+    end else begin
+      gap = CNT_WALL_GAP;
+      slot = 250 + 128 * ((i - CNT_MOVER - 20) / 16) + (i - CNT_MOVER - 20) % 16 / 4;
+    end
+    list_len = 1 + random_below(8);
+    s.list_index = random_below(list_len);
+    cfg = ops::stream_row(gap, fraction_gap, 1, random_below(4), random_below(4), random_below(9 - list_len),
+                          list_len, slot);
+    state = encode_state(s);
+  endfunction
+
+  // the 48-bit value of counter c from a read of its low word, then of its high word in a later packet
+  task automatic counters_split_read(int c, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read1(ADDR_COUNTERS + 16'(2 * c), low);
+    read1(ADDR_COUNTERS + 16'(2 * c + 1), high);
+    if (high[31:16] != 16'h0) begin
+      fail($sformatf("counter %0d high word %08h has bits above 15 set", c, high));
+    end
+    value = {16'h0, high[15:0], low};
+  endtask
+
+  task automatic run_counters();
+    packet_t     cfg_words;
+    packet_t     state_words;
+    logic [127:0] cfg;
+    logic [63:0] state;
+    longint      last_slot;
+    longint      chain1_visits;
+    longint      lost;
+    longint      kept [NUM_COUNTERS];
+    longint      value;
+    bit          cleared [NUM_COUNTERS];
+    int          waited;
+
+    watchdog_ns = 400_000;
+    disable_all_streams();
+    write_header_memories(4, 4, 0, 8);
+    write_lfsr_seeds();
+    for (int i = 0; i < CNT_STREAMS; i++) begin
+      counters_stream(i, cfg, state);
+      ops::push_row(cfg_words, cfg, 4);
+      ops::push_row(state_words, {64'h0, state}, 2);
+    end
+    block_write(ADDR_CFG, cfg_words);
+    block_write(ADDR_STATE, state_words);
+    ring_sync();
+
+    // ticks every cycle; the scan takes about four cycles a slot, so most ticks are lost
+    note("counters: chains of spills, overflows at walls, ticks every cycle");
+    start_running(1'b1);
+    cnt_now_total = 0;
+    cnt_now_last = 0;
+    waited = 0;
+    chain1_visits = 0;
+    lost = 0;
+    while ((chain1_visits < 66_000 || lost < 66_000) && waited < 200_000) begin
+      wait_cycles(5000);
+      waited += 5000;
+      counters_track_now();
+      lost = ticks_sent - cnt_now_total;
+      chain1_visits = 0;
+      for (int i = 4; i < 4 * (CNT_CHAIN1_LAST + 1); i++) begin
+        chain1_visits += visits_seen[i];
+      end
+    end
+    settle(last_slot);
+    counters_track_now();
+    last_slot = cnt_now_total;
+    note($sformatf("counters: scan settled at slot %0d after %0d ticks", last_slot, ticks_sent));
+    wait_emitted(last_slot, 5000);
+
+    // every counter against the model, the bus and the ticks given (Pipit-SSM interface, Counters)
+    read_counters();
+    ops::expect_model_counters();
+    ops::expect_counter(CNT_LOST_TICKS, ticks_sent - cnt_now_total, "lost ticks: ticks given less the slots now moved");
+    ops::expect_counter(CNT_RING_ERRORS, ring_errors_expected, "ring errors");
+    ops::expect_counter(CNT_IGN_STARTS, 0, "ignored starts");
+    note($sformatf("counters: frames %0d, visits %0d, spills %0d %0d %0d, overflows %0d, lost ticks %0d",
+                   counter_values[CNT_FRAMES], counter_values[CNT_VISITS], counter_values[CNT_SPILL1],
+                   counter_values[CNT_SPILL2], counter_values[CNT_SPILL3], counter_values[CNT_OVERFLOWS],
+                   counter_values[CNT_LOST_TICKS]));
+
+    // the run must have carried the counts it is meant to exercise across their segments
+    if (counter_values[CNT_SPILL1] < 65_536 || counter_values[CNT_LOST_TICKS] < 65_536) begin
+      fail("spills of depth 1 and lost ticks did not both pass 65,535");
+    end
+    if (counter_values[CNT_SPILL2] < 256 || counter_values[CNT_OVERFLOWS] < 256) begin
+      fail("spills of depth 2 and overflows did not both pass 255");
+    end
+    ops::check_rates(last_slot);
+    stop_port();
+    check_state_rows(0, 8);
+    check_state_rows(CNT_MOVER - 8, 40);
+
+    // a low word read captures the high half for a later read of a high word
+    read_counters();
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      kept[c] = counter_values[c];
+      counters_split_read(c, value);
+      if (value != kept[c]) begin
+        fail($sformatf("counter %0d reads %0d as low word then high word, %0d in one read", c, value, kept[c]));
+      end
+    end
+
+    // a write to the low or the high word clears that counter alone
+    note("counters: clears by the low and the high word");
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      cleared[c] = 1'b0;
+    end
+    write1(ADDR_COUNTERS + 16'(2 * CNT_SPILL1), 32'hFFFF_FFFF);
+    write1(ADDR_COUNTERS + 16'(2 * CNT_OVERFLOWS), 32'h0000_0001);
+    write1(ADDR_COUNTERS + 16'(2 * CNT_SPILL2 + 1), 32'hFFFF_FFFF);
+    write1(ADDR_COUNTERS + 16'(2 * CNT_LOST_TICKS + 1), 32'h0000_0000);
+    cleared[CNT_SPILL1] = 1'b1;
+    cleared[CNT_OVERFLOWS] = 1'b1;
+    cleared[CNT_SPILL2] = 1'b1;
+    cleared[CNT_LOST_TICKS] = 1'b1;
+    read_counters();
+    for (int c = 0; c < NUM_COUNTERS; c++) begin
+      ops::expect_counter(c, cleared[c] ? 0 : kept[c], cleared[c] ? "after a write to one of its words"
+                                                                     : "after writes to other counters");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // ports: start and stop in every state, a double start, a state write while running
   // ---------------------------------------------------------------------
 
@@ -1710,6 +1905,7 @@ module pipit_ssm_tb;
       "long_run":     run_long_run();
       "headers":      run_headers();
       "ring":         run_ring();
+      "counters":     run_counters();
       "ports":        run_ports();
       "backpressure": run_backpressure();
       "reset_long", "reset_short": run_reset(test_name == "reset_long");
