@@ -215,7 +215,9 @@ where ``G`` is the integer gap. ``t`` is the new scheduled slot time.
   search start (``d`` = 1, 2 or 3) counts a spill of depth ``d``.
 * Overflow: with no free entry in those four slots, the stream waits in a
   retry queue, counted as an overflow, and is placed later by the same rule
-  from the next four slots. It is never lost.
+  from the next four slots. It is never lost. A visit counts one overflow
+  however many searches its stream waits, and a placement from the retry
+  queue counts no spill and no late insert.
 * The displacement stored is the placed slot time less ``t``, at most 31;
   beyond that the schedule slips and only 31 is stored.
 * While a stream waits in the retry queue, no new visit starts, so that the

@@ -409,6 +409,7 @@ package ssm_model_pkg;
       longint placed;
       int entry;
       int depth;
+      bit retried;
 
       target = sched[stream] + cfg[stream].gap + carry;
       search = target;
@@ -422,7 +423,10 @@ package ssm_model_pkg;
       end
 
       // spill over four slots, then retries four slots on
+      // A visit counts one overflow however long it waits, and a placement
+      // from the retry queue counts no spill (Pipit-SSM interface, Reinsertion).
       depth = -1;
+      retried = 1'b0;
       while (depth < 0) begin
         for (int d = 0; d < 4 && depth < 0; d++) begin
           entry = free_entry(search + d);
@@ -431,12 +435,15 @@ package ssm_model_pkg;
           end
         end
         if (depth < 0) begin
-          overflows++;
+          if (!retried) begin
+            overflows++;
+          end
+          retried = 1'b1;
           exact = 1'b0;
           search += 4;
         end
       end
-      if (depth > 0) begin
+      if (depth > 0 && !retried) begin
         spills[depth]++;
       end
       placed = search + depth;
