@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=line_rate",
       "+test=review",
+      "+test=crowded",
       "+test=long_run",
       "+test=headers",
       "+test=ring",

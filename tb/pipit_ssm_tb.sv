@@ -766,6 +766,218 @@ module pipit_ssm_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // crowded: a wheel with full slots, spill counts against the model; then
+  // streams held up behind a block of full slots, with the retry queue in use
+  // ---------------------------------------------------------------------
+
+  // visits of a group of streams, in the order they left
+  int visit_order [$];
+  bit order_watch;
+
+  // log which stream of the group makes each visit; the bus takes one header a cycle
+  task automatic watch_visit_order(int group [4]);
+    longint seen [4];
+    visit_order.delete();
+    for (int m = 0; m < 4; m++) begin
+      seen[m] = visits_seen[group[m]];
+    end
+    while (order_watch) begin
+      @(negedge clk);
+      for (int m = 0; m < 4; m++) begin
+        if (visits_seen[group[m]] != seen[m]) begin
+          seen[m] = visits_seen[group[m]];
+          visit_order.push_back(m);
+        end
+      end
+    end
+  endtask
+
+  // Streams seeded into one slot in stream order with one gap, fraction gap and fraction
+  // share every target. Each takes the first free entry from the target, or waits its turn
+  // in the retry queue, so they leave in the same order each time: member k % 4 makes visit k.
+  function automatic void check_visit_order(int group [4], int least);
+    if (visit_order.size() < least) begin
+      fail($sformatf("the group of streams %0d %0d %0d %0d made %0d visits, expected at least %0d", group[0],
+                     group[1], group[2], group[3], visit_order.size(), least));
+    end
+    foreach (visit_order[k]) begin
+      if (visit_order[k] != k % 4) begin
+        fail($sformatf("visit %0d of the group of streams %0d %0d %0d %0d came from stream %0d, expected %0d (a stream lost, repeated or out of order)",
+                       k, group[0], group[1], group[2], group[3], group[visit_order[k]], group[k % 4]));
+        return;
+      end
+    end
+  endfunction
+
+  // one tick every so many cycles, so that the scan, which reads a slot a cycle and waits
+  // while a slot's visits leave, catches up with now after a full slot and no tick is lost
+  bit tick_pacing;
+
+  task automatic pace_ticks(int every);
+    while (tick_pacing) begin
+      tick_on = 1'b1;
+      @(posedge clk);
+      tick_on = 1'b0;
+      repeat (every - 1) @(posedge clk);
+    end
+  endtask
+
+  task automatic start_paced(bit exact, int every);
+    start_running(exact);
+    tick_pacing = 1'b1;
+    fork
+      pace_ticks(every);
+    join_none
+  endtask
+
+  task automatic stop_pacing();
+    tick_pacing = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  // every stream's visits within one of its rate (Pipit-SSM interface, Scheduler, Rate), which holds
+  // while the wheel is not oversubscribed and no tick is lost
+  task automatic check_exact_rates(longint last_slot, string what);
+    check_ticks();
+    if (counter_values[CNT_LOST_TICKS] != 0) begin
+      fail($sformatf("%s: %0d ticks lost, so the rate rule does not apply", what, counter_values[CNT_LOST_TICKS]));
+    end
+    ops::check_rates(last_slot);
+  endtask
+
+  // Full wheel: four blocks of three slots, every entry in use, 40 slots apart, move on by a
+  // gap of 160 in lockstep, so over the run every entry of many slots is taken in some lap
+  // (slots 283 to 285 in lap 0). Movers with other gaps run into the blocks and spill to depths 1 to 3. Every
+  // target lies over 100 slots past its visit and nothing overflows, so the model places
+  // every stream as the rules do: headers in its order, spill counters equal to its counts.
+  task automatic run_full_wheel();
+    longint last_slot;
+    int block_starts [4] = '{123, 3, 43, 83};
+    int mover_ids [6] = '{444, 455, 530, 589, 611, 902};
+    int mover_gaps [6] = '{137, 149, 181, 199, 227, 263};
+    int mover_fractions [6] = '{24'h3A5E2C, 24'h000000, 24'hC0FFEE, 24'h7FFFFF, 24'h15A3B7, 24'hE38E39};
+
+    disable_all_streams();
+    write_header_memories(4, 4, 0, 8);
+    write_lfsr_seeds();
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 12; n++) begin
+        add_stream(640 + 12 * b + n, 160, 0, 1, block_starts[b] + n / 4, 4, 4, 0, 8);
+      end
+    end
+    for (int m = 0; m < 6; m++) begin
+      add_stream(mover_ids[m], mover_gaps[m], mover_fractions[m], 1 + m % 3, 20 + 40 * m, 4, 4, 0, 8);
+    end
+    clear_counters();
+    ring_sync();
+
+    note("crowded: full slots in four blocks, movers spilling into them");
+    start_paced(1'b1, 2);
+    while (ticks_sent < 6000) begin
+      wait_cycles(500);
+    end
+    stop_pacing();
+    settle(last_slot);
+    wait_emitted(last_slot, 1000);
+    note($sformatf("crowded: full wheel settled at slot %0d", last_slot));
+    if (!model.exact) begin
+      fail("the full-wheel case left the model's exact range (a target too near its visit, or an overflow)");
+    end
+    check_model_counters();
+    note($sformatf("crowded: visits %0d, spills %0d %0d %0d, overflows %0d", counter_values[CNT_VISITS],
+                   counter_values[CNT_SPILL1], counter_values[CNT_SPILL2], counter_values[CNT_SPILL3],
+                   counter_values[CNT_OVERFLOWS]));
+    for (int d = 1; d <= 3; d++) begin
+      if (counter_values[CNT_SPILL1 + d - 1] == 0) begin
+        fail($sformatf("no spill of depth %0d in the full-wheel case", d));
+      end
+    end
+    check_exact_rates(last_slot, "full wheel");
+    stop_port();
+    check_state_rows(640, 48);
+    for (int m = 0; m < 6; m++) begin
+      check_state_rows(mover_ids[m], 1);
+    end
+
+    // the next case starts from a quiet wheel with only its own streams
+    for (int n = 0; n < 48; n++) begin
+      disable_stream(640 + n);
+    end
+    for (int m = 0; m < 6; m++) begin
+      disable_stream(mover_ids[m]);
+    end
+  endtask
+
+  // Retry queue: a block of six full slots moves on by 64 a visit. A group of four streams
+  // with one schedule (gap 59.4, one start slot, one fraction) and three others fall back
+  // through the block: targets inside it overflow, and several streams wait in the retry
+  // queue at once. Placed past the block, each stores its displacement and keeps its rate;
+  // a stream that aimed from its placed slot would stay stuck behind the block at 64 a visit.
+  task automatic run_retry_crowd();
+    longint last_slot;
+    int group [4] = '{444, 455, 530, 589};
+    int other_ids [3] = '{17, 871, 1000};
+    int other_gaps [3] = '{57, 61, 62};
+    int other_fractions [3] = '{24'h9D89D8, 24'h2AAAAB, 24'hF0F0F0};
+    stream_state_t s;
+
+    for (int n = 0; n < 24; n++) begin
+      add_stream(700 + n, 64, 0, 1, 300 + n / 4, 4, 4, 0, 8);
+    end
+    s.list_index = 0;
+    s.fraction = 24'h51EB85;
+    for (int m = 0; m < 4; m++) begin
+      add_stream(group[m], 59, 24'h6A3D71, 1, 250, 4, 4, 0, 8);
+      s.seq = random_word();
+      write_state(group[m], encode_state(s));
+    end
+    for (int m = 0; m < 3; m++) begin
+      add_stream(other_ids[m], other_gaps[m], other_fractions[m], 1 + m, 100 + 50 * m, 4, 4, 0, 8);
+    end
+    clear_counters();
+    ring_sync();
+
+    note("crowded: streams falling back through a block of full slots, retry queue in use");
+    start_paced(1'b0, 2);
+    order_watch = 1'b1;
+    fork
+      watch_visit_order(group);
+    join_none
+    while (ticks_sent < 10000) begin
+      wait_cycles(500);
+    end
+    stop_pacing();
+    settle(last_slot);
+    wait_cycles(300);
+    order_watch = 1'b0;
+    wait_cycles(2);
+    note($sformatf("crowded: retry case settled at slot %0d, %0d group visits", last_slot, visit_order.size()));
+    check_exact_rates(last_slot, "retry queue");
+    check_visit_order(group, 600);
+    note($sformatf("crowded: visits %0d, spills %0d %0d %0d, overflows %0d", counter_values[CNT_VISITS],
+                   counter_values[CNT_SPILL1], counter_values[CNT_SPILL2], counter_values[CNT_SPILL3],
+                   counter_values[CNT_OVERFLOWS]));
+    if (counter_values[CNT_OVERFLOWS] < 8) begin
+      fail($sformatf("only %0d overflows: the retry queue was hardly used", counter_values[CNT_OVERFLOWS]));
+    end
+    ops::expect_bench_counters();
+    stop_port();
+    check_state_rows(700, 24);
+    for (int m = 0; m < 4; m++) begin
+      check_state_rows(group[m], 1);
+    end
+    for (int m = 0; m < 3; m++) begin
+      check_state_rows(other_ids[m], 1);
+    end
+  endtask
+
+  task automatic run_crowded();
+    watchdog_ns = 100_000;
+    run_full_wheel();
+    run_retry_crowd();
+  endtask
+
+  // ---------------------------------------------------------------------
   // long_run: walls and moving streams over 32,000 slots, a gap of 32,000
   // ---------------------------------------------------------------------
 
@@ -1707,6 +1919,7 @@ module pipit_ssm_tb;
       "workload":     run_workload();
       "line_rate":    run_line_rate();
       "review":       run_review();
+      "crowded":      run_crowded();
       "long_run":     run_long_run();
       "headers":      run_headers();
       "ring":         run_ring();
