@@ -39,8 +39,14 @@ proc buffer_input_ports {buffer_cell skip_ports} {
     set x [expr {max([$core xMin] / double($units) + 1.0, min($x, [$core xMax] / double($units) - 2.0))}]
     set y [expr {max([$core yMin] / double($units) + 1.0, min($y, [$core yMax] / double($units) - 2.0))}]
     set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location [list $x $y] \
-      -buffer_name "port_buffer_$safe" -net_name "port_net_$safe"
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name "port_buffer_$safe" -net_name "port_net_$safe"]
+
+    # Keep the buffer and the port's own net as built: timing repair took
+    # rst_n's buffer out and put the synchronisers back on the port.
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    $buffer_inst setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
     puts "buffer_input_ports: $name buffered by $buffer_cell"
     incr added
   }

@@ -30,19 +30,26 @@ proc worst_slacks {} {
   return [list [corner_worst_slack $setup_corner max] [corner_worst_slack $hold_corner min]]
 }
 
+# Pins over the libraries' slew or capacitance limits, on the extracted wires
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # Save the routed layout as it stands, then time it
 # Each save comes before extraction, which may drop the router's patches.
 set spef_file [stage_file 5_eco.spef]
 save_stage 5_eco
 extract_for_corners $spef_file
 lassign [worst_slacks] setup_slack hold_slack
-puts [format "flow: routed, worst setup %.2f ps at SS, worst hold %.2f ps at FF" $setup_slack $hold_slack]
+set limits [limit_violations]
+puts [format "flow: routed, worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
+  $setup_slack $hold_slack $limits]
 
 # Repair in rounds while either check fails
 # Each round follows the ECO recipe: unchanged cells are locked, the repair's
 # cells are legalised alone, the nets whose pins changed lose their wires and
 # are routed again, and the layout is extracted afresh.
-for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0 || $limits > 0)} {incr round} {
 
   # Note each instance's master, and lock the placed ones
   set before [dict create]
@@ -61,6 +68,10 @@ for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0
     repair_timing -setup -few_cells -skip_cell_moves
   }
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+  # Size or buffer the drivers over a slew or capacitance limit, hold buffers
+  # among them, after the hold repair that may have added them
+  repair_design
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -107,8 +118,9 @@ for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0
   save_stage 5_eco
   extract_for_corners $spef_file
   lassign [worst_slacks] setup_slack hold_slack
-  puts [format "flow: after round %d, worst setup %.2f ps at SS, worst hold %.2f ps at FF" \
-    $round $setup_slack $hold_slack]
+  set limits [limit_violations]
+  puts [format "flow: after round %d, worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
+    $round $setup_slack $hold_slack $limits]
 }
 
 # Report the timing and the cells of the saved layout
@@ -116,6 +128,7 @@ report_stage_timing [stage_file 5_eco.timing.txt]
 report_cell_counts [stage_file 5_eco.cells.txt]
 
 # Stop the flow if the rounds did not close timing
-if {$setup_slack < 0 || $hold_slack < 0} {
-  error [format "timing still misses after %d rounds: setup %.2f ps, hold %.2f ps" $eco_rounds $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+  error [format "timing still misses after %d rounds: setup %.2f ps, hold %.2f ps, %d slew or capacitance violations" \
+    $eco_rounds $setup_slack $hold_slack $limits]
 }

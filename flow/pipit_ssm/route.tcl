@@ -60,6 +60,11 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
+# Repair slew once more: a hold buffer that drives a long net to several SRAMs
+# broke the library's 320 ps slew limit at SS when left at its first size.
+repair_design
+puts "flow: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
 # Legalise the repairs and route globally again
 # An incremental route of the repaired nets left single tracks over; a whole
 # route takes seconds here and clears them.
