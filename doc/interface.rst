@@ -215,7 +215,8 @@ where ``G`` is the integer gap. ``t`` is the new scheduled slot time.
   search start (``d`` = 1, 2 or 3) counts a spill of depth ``d``.
 * Overflow: with no free entry in those four slots, the stream waits in a
   retry queue, counted as an overflow, and is placed later by the same rule
-  from the next four slots. It is never lost. A visit counts one overflow
+  from the next four slots. It is never lost. Streams leave the retry queue
+  first in, first out. A visit counts one overflow
   however many searches its stream waits, and a placement from the retry
   queue counts no spill and no late insert.
 * The displacement stored is the placed slot time less ``t``, at most 31;
