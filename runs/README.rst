@@ -69,6 +69,26 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 99,435
      - 57.7%
+   * - F2
+     - occupancy by slot, input port buffers, commit e6adce6
+     - final, GDS
+     - +79.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 99,387
+     - 57.6%
+   * - F3
+     - port buffers kept, slew repair after hold repair, commit 05db1f9
+     - final, GDS
+     - +62.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 99,465
+     - 57.5%
 
 Records
 -------
@@ -80,3 +100,6 @@ Records
    place_p1
    route_r1_r2
    signoff_f1
+   layout_f2_f3
+   mutants
+   signoff_f3

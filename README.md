@@ -12,59 +12,67 @@ built in ASAP7 at 850 MHz, flat, with 23 SRAMs.
 
 ## Status
 
-The block is **not signed off**. The figures below come from the RTL of
-commit 2eb7b4f and the layout flow of commit 5487abc (a rerun of the flow's
-scripts there gave byte-identical DEF and GDS): the bench, coverage and
-mutant checks of `signoff` on the RTL, the flow's final stage
-(`build/flow/6_final`) and the `signoff` checks run on it, and the project's
-own scripts. What is still open is in
-`signoff/pending` and in the list below the table.
+**Signed off.** One whole `signoff run signoff/pipit_ssm.toml --record` at
+commit db429ca ends in `SIGNOFF PASS pipit_ssm: 28 passed`. It judged the
+routed layout F3, which the layout flow of commit 05db1f9 makes from the RTL
+of commit e6adce6. Its verdict lines, worst paths and notes are in the runs
+(Sign-off checks on F3), and its figures are in `runs/signoff.csv`. The
+layout flow rebuilds F3's DEF byte for byte from the committed files.
+
+**RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6. A later change
+to it needs a reason from a report, a review or a failing test, named in its
+commit.
 
 | Target (specification) | Measured | From |
 | --- | --- | --- |
-| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +69.0 ps; slack check pass, 36 of 36 items | `signoff --only slack` (runs, Sign-off checks on F1) |
-| Hold at FF, uncertainty 8 ps | hold slack +6.7 ps | `signoff --only slack` |
-| Ring 125 MHz asynchronous; scan shift 100 MHz | pass in `func` and `shift` | `signoff --only slack` |
-| Header bus and valid 470 ps out; ready 470 ps in; port control 530 ps in; ring 3.2 ns | pass | `signoff --only slack` |
-| Later budgets 612 ps out, 590 ps in (output stage built for them) | trial pin move: +168.8 ps out, +211.5 ps in | `make eco-trial` on the placed base |
-| Core clock insertion at most 350 ps, skew at most 80 ps | SS 300.8 ps and 39.2 ps; FF 188.7 ps and 27.3 ps (flop and SRAM clock pins) | `make clock-check`, routed, extracted |
-| SLVT at most 32% of cells | 6.6% | `scripts/slvt_share.py` on the final DEF |
-| Outline 1.4 times as tall as wide, 52% at the start | core 205.1 x 287.3 um (1.40), sized at 52%; 57.7% after repair | floorplan stage; `scripts/utilisation.py` |
+| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +75.8 ps | `signoff` slack, F3 |
+| Hold with 8 ps uncertainty | +1.3 ps at FF (into an SRAM data pin, whose view is typical only: an estimate), +23.8 ps at SS | `signoff` slack, F3 |
+| Ring 125 MHz asynchronous; scan shift 100 MHz | pass in `func` and `shift`, 36 of 36 items | `signoff` slack, F3 |
+| Header bus and valid 470 ps out; ready 470 ps in; port control 530 ps in; ring 3.2 ns | pass; worst output +397 ps at SS | `signoff` slack, F3 |
+| Later budgets 612 ps out, 590 ps in (output stage built for them) | trial pin move: +168.4 ps out, +74.5 ps in; 3 cells added, 73 moved | `make eco-trial` on F3's placement |
+| Core clock insertion at most 350 ps, skew at most 80 ps | SS 322.8 ps and 49.7 ps; FF 212.2 ps and 43.7 ps (flop and SRAM clock pins) | `make clock-check` on F3, extracted |
+| Clock slew and port-register skew | 39.2 ps at TT (at most 60); 28.5 ps from the mean (at most 58.8) | `signoff` clocks, F3 |
+| SLVT at most 32% of cells | 5.1% of 91,274 cells | `scripts/slvt_share.py` on F3 |
+| Outline 1.4 times as tall as wide, 52% at the start | core 205.6 x 287.3 um (1.40), sized at 52.5%; 57.5% after repair | floorplan stage; `scripts/utilisation.py` |
 | Header bus and ready on the east edge; ring and port control on the west | pass | `make check-floorplan`, `make pin-order` |
-| Signals M1 to M7, power M8 and M9 | routed with 0 violations, no signal above M7 | `signoff --only routing` |
-| Static IR drop at most 3% per rail | VDD 2.26%, VSS 2.34% at TT (SRAM power as the requirements give it) | `signoff --only ir` |
-| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | bench `workload` |
-| No spill past three slots | 0 overflows | bench `workload` |
-| About 50,000 instances, 23 SRAMs | 75,923 after synthesis; 91,267 placed and routed, plus 8,168 taps | `scripts/instance_count.py` |
-| Sign-off logic and layout checks | size, structure, equivalence, RTL match, crossings, placement, grid, macros, LVS: pass; electrical: 12 of 13 (four input ports without a buffer); power and IR: pass; DRC and the constraint checks of that run: not finished at this commit (the early constraint check passes in CI) | `signoff --only ...` (runs, Sign-off checks on F1) |
-| Coverage 90% lines and branches | 99.0% lines, 98.6% branches | `signoff --only coverage` |
-| Mutants 26 of 30, 14 of 20 | not measured: the check's build of the mutated RTL did not finish within its 60-minute time-out | `signoff --only mutants` |
+| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7 | `signoff` routing, F3 |
+| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT (SRAM power as the requirements give it: an estimate) | `signoff` ir, F3 |
+| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | bench `workload`, `signoff` goals |
+| No spill past three slots | 0 overflows | bench `workload`, `signoff` goals |
+| About 50,000 instances, 23 SRAMs | 77,248 cells after synthesis; 91,297 placed and routed plus 8,168 taps | `signoff` size; flow's final stage |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff` coverage, F3 run |
+| Mutants 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `signoff` mutants, F3 run and CI |
+| Scan: 16 chains, each flushed | 16 chains pass on F3's netlist | `make scan-flush` |
 
 Open items:
 
-- The full `signoff` run has not been made in one piece: slack, routing and
-  clocks, and the remaining logic, layout and deck checks, ran as separate
-  `--only` runs on the same layout, and gate-level simulation has not run.
-- Four input ports (`port_stop`, `ring_in_vld`, `rst_n`, `time_tick`) reach
-  logic without an input buffer; the placement stage must buffer every input
-  port, and the layout be redone.
+- Hold at FF has only 1.3 ps to spare, and on an SRAM write-data pin, where
+  the timing view is typical only. The routed layout missed hold by 12.4 ps
+  before the ECO stage, which repairs to a 5 ps margin by its own timing;
+  sign-off reads about 4 ps less.
+- The ECO revision (south-edge header pins, budgets of 612 ps out and 590 ps
+  in) has not been built; only its trial pin move has run. It stays on the
+  pending list (`eco_revision`).
 - The instance count is far above the planned 50,000. `NUM_MOD` is set to 3,
-  the value nearest to it (runs, NUM_MOD trial synthesis); it moves the count
-  by only about 6,000 over its range, because the scheduler's flop arrays
-  (2,048 occupancy bits, 5,120 displacement bits) and the 512-bit header
-  registers dominate.
+  the value nearest to it (runs, NUM_MOD trial synthesis). It moves the count
+  by only about 6,000 over its range: the scheduler's flop arrays (2,048
+  occupancy bits, 5,120 displacement bits) and the 512-bit header registers
+  dominate.
 - At offered loads between 1.00 and 1.01 decisions per slot the steady
   decision rate was 996 to 998 per 1,000 cycles: the due queue's four-credit
   rule stalls the scan while a second visit of one slot waits. From 1.01 up it
   is 1,000. Relaxing the rule broke the rate of late-inserted streams.
-- The ECO revision has not been built; only its trial pin move has run.
-- The mutant check has not given a result. It flattens the RTL through Yosys
-  and builds the bench with it in Verilator; one generated file compiled for
-  over an hour in 12 GB, and the check stopped at its 60-minute time-out.
-  Survivors are therefore unknown, and the RTL is not declared frozen.
-- The mutant check of `signoff` reads the RTL through Yosys and simulates the
-  netlist that Yosys writes; a write at a variable offset of a packed vector
-  came out wrong there. The RTL now decodes such indices into enables.
+- Five mutants survive, all in the 48-bit event counters. Four show only
+  after 2^24 counts, one after 2^32, which no bench run reaches. The
+  displacement mutants are caught because the `crowded` run uses the streams
+  that this draw breaks; a draw that breaks another stream's write is caught
+  only if that stream spills in a run that checks its visits exactly (runs,
+  Mutant check).
+- The mutant check reads the RTL through Yosys and simulates what Yosys
+  writes. A write at a variable offset of a packed vector came out wrong
+  there, and the 2,048-bit occupancy next state did not compile within an
+  hour. The RTL therefore decodes such indices into enables, and keeps the
+  occupancy as one register a slot.
 
 ## Documents
 
@@ -91,5 +99,5 @@ and is not part of this repository.
 | `make signoff` | Every stage to GDS, then the whole `signoff` run |
 | `make selftest`, `make selftest-checks` | Each own check shown failing on its bad input |
 
-`build/` holds every result; none is committed. `make ci` takes about 80
-minutes, most of it the mutant check's build up to its time-out (Status).
+`build/` holds every result; none is committed. `make ci` took 37 minutes
+on a clean clone at commit db429ca, 22 of them in the mutant check.
