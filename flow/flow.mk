@@ -77,7 +77,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 	$(call flow_run,$(FLOW_BLOCK)/route.tcl)
 
 # Repair routed timing where extraction shows a miss; a layout that meets passes through
-$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BLOCK)/eco.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_route.odb FORCE
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BLOCK)/eco.tcl $(FLOW_SCRIPTS) $(FLOW_LIB)/hold.tcl $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_route.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp
 	$(call flow_run,$(FLOW_BLOCK)/eco.tcl)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/hold.tcl
 
 set_thread_count $thread_count
 open_stage 5_route
@@ -42,14 +43,17 @@ save_stage 5_eco
 extract_for_corners $spef_file
 lassign [worst_slacks] setup_slack hold_slack
 set limits [limit_violations]
+set macro_short [llength [macro_hold_pins $macro_hold_margin]]
 puts [format "flow: routed, worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
   $setup_slack $hold_slack $limits]
+puts "flow: $macro_short SRAM input pins under the SRAM hold margin of $macro_hold_margin ps"
 
 # Repair in rounds while either check fails
 # Each round follows the ECO recipe: unchanged cells are locked, the repair's
 # cells are legalised alone, the nets whose pins changed lose their wires and
 # are routed again, and the layout is extracted afresh.
-for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0 || $limits > 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0 || $limits > 0 || $macro_short > 0)} \
+  {incr round} {
 
   # Note each instance's master, and lock the placed ones
   set before [dict create]
@@ -68,6 +72,8 @@ for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0
     repair_timing -setup -few_cells -skip_cell_moves
   }
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  set padded [pad_macro_hold $macro_hold_margin $macro_hold_buffer]
+  puts "flow: round $round put a buffer before $padded SRAM input pins"
 
   # Size or buffer the drivers over a slew or capacitance limit, hold buffers
   # among them, after the hold repair that may have added them
@@ -119,13 +125,20 @@ for {set round 1} {$round <= $eco_rounds && ($setup_slack < 0 || $hold_slack < 0
   extract_for_corners $spef_file
   lassign [worst_slacks] setup_slack hold_slack
   set limits [limit_violations]
+  set macro_short [llength [macro_hold_pins $macro_hold_margin]]
   puts [format "flow: after round %d, worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
     $round $setup_slack $hold_slack $limits]
+  puts "flow: after round $round, $macro_short SRAM input pins under the SRAM hold margin"
 }
 
 # Report the timing and the cells of the saved layout
 report_stage_timing [stage_file 5_eco.timing.txt]
 report_cell_counts [stage_file 5_eco.cells.txt]
+
+# The SRAM margin is a margin beyond the checks: report what is left of it
+if {$macro_short > 0} {
+  puts "flow: warning: $macro_short SRAM input pins stay under the SRAM hold margin of $macro_hold_margin ps"
+}
 
 # Stop the flow if the rounds did not close timing
 if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {

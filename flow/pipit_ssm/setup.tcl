@@ -90,8 +90,16 @@ set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set route_congestion_iterations 100
 
 # routed timing repair: rounds at most, and the hold margin (ps)
-set eco_rounds 2
+set eco_rounds 3
 set eco_hold_margin 5
+
+# SRAM input pins get a wider hold margin, by a buffer before each pin short
+# of it: their one typical view stands in at FF. On F3 sign-off read +1.3 ps
+# at an SRAM data pin where the flow read +5.4. A 15 ps margin at every
+# endpoint took 6,009 buffers, 5,048 of them on scan inputs; at the SRAM pins
+# alone it takes about a hundred.
+set macro_hold_margin 15
+set macro_hold_buffer BUFx2_ASAP7_75t_L
 
 # fill, in every threshold flavour
 # A gap takes the flavour of its neighbours' implant, and the taps are RVT.
