@@ -89,6 +89,16 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 99,465
      - 57.5%
+   * - F4
+     - hold margin of 15 ps at SRAM pins, commit cdeb6c3
+     - final, GDS
+     - +62.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 100,082
+     - 57.6%
 
 Records
 -------
@@ -103,3 +113,5 @@ Records
    layout_f2_f3
    mutants
    signoff_f3
+   layout_f4
+   signoff_f4

@@ -105,6 +105,17 @@ The RTL counts one overflow a visit and nothing for the retry. The interface
 description now states the RTL's rule, which is the architecture's, and the
 model follows it (commit e0c456d).
 
+With both runs
+--------------
+
+* Full sign-off run on F3 (commit db429ca): 29 of 30 and 16 of 20.
+* CI on a clean clone of the same commit: 29 of 30 and 16 of 20.
+* Full sign-off run on F4 (commit cdeb6c3): 28 of 30 and 16 of 20.
+
+In the F4 run mutant 0 (``u_cm.row_data`` captured while ``memory_rvalid``
+is low) counted as a survivor. Its proof of equivalence had finished in the
+other two runs, but not here: a flow rebuild was running on the machine.
+
 Still surviving, and why no short test reaches them
 ---------------------------------------------------
 

@@ -2,16 +2,16 @@ name,figure,value
 pipit_ssm,bench_cycles,101636
 pipit_ssm,bench_decisions_per_kcycle,1000
 pipit_ssm,bench_spill_overflows,0
-pipit_ssm,cell_area_um2,14894.3
+pipit_ssm,cell_area_um2,14939.6
 pipit_ssm,core_area_um2,59058.4
 pipit_ssm,die_area_um2,61206.3
 pipit_ssm,excepted_endpoints,16892
 pipit_ssm,exceptions,10
-pipit_ssm,hold_slack_ns,0.001276
+pipit_ssm,hold_slack_ns,0.009146
 pipit_ssm,max_delays_ns,1.176
 pipit_ssm,period_ns,1.176
-pipit_ssm,power_mw,138.705
-pipit_ssm,setup_slack_ns,0.075805
+pipit_ssm,power_mw,138.71
+pipit_ssm,setup_slack_ns,0.075806
 pipit_ssm,synth_cells,77248
 pipit_ssm,timed_endpoints,91403
-pipit_ssm,wire_length_um,842911
+pipit_ssm,wire_length_um,843903

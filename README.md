@@ -13,11 +13,15 @@ built in ASAP7 at 850 MHz, flat, with 23 SRAMs.
 ## Status
 
 **Signed off.** One whole `signoff run signoff/pipit_ssm.toml --record` at
-commit db429ca ends in `SIGNOFF PASS pipit_ssm: 28 passed`. It judged the
-routed layout F3, which the layout flow of commit 05db1f9 makes from the RTL
-of commit e6adce6. Its verdict lines, worst paths and notes are in the runs
-(Sign-off checks on F3), and its figures are in `runs/signoff.csv`. The
-layout flow rebuilds F3's DEF byte for byte from the committed files.
+commit cdeb6c3 ends in `SIGNOFF PASS pipit_ssm: 28 passed`. It judged the
+routed layout F4, which the layout flow of that commit makes from the RTL of
+commit e6adce6. Its verdict lines, worst paths and notes are in the runs
+(Sign-off checks on F4), and its figures are in `runs/signoff.csv`. The
+layout flow rebuilds F4's DEF byte for byte from the committed files.
+
+The layout before it, F3 (commit db429ca), passed as well, but with only
++1.3 ps of hold at FF, on an SRAM pin. F4 buffers SRAM input pins to a 15 ps
+hold margin (runs, Layout F4).
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6. A later change
 to it needs a reason from a report, a review or a failing test, named in its
@@ -25,31 +29,30 @@ commit.
 
 | Target (specification) | Measured | From |
 | --- | --- | --- |
-| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +75.8 ps | `signoff` slack, F3 |
-| Hold with 8 ps uncertainty | +1.3 ps at FF (into an SRAM data pin, whose view is typical only: an estimate), +23.8 ps at SS | `signoff` slack, F3 |
-| Ring 125 MHz asynchronous; scan shift 100 MHz | pass in `func` and `shift`, 36 of 36 items | `signoff` slack, F3 |
-| Header bus and valid 470 ps out; ready 470 ps in; port control 530 ps in; ring 3.2 ns | pass; worst output +397 ps at SS | `signoff` slack, F3 |
-| Later budgets 612 ps out, 590 ps in (output stage built for them) | trial pin move: +168.4 ps out, +74.5 ps in; 3 cells added, 73 moved | `make eco-trial` on F3's placement |
-| Core clock insertion at most 350 ps, skew at most 80 ps | SS 322.8 ps and 49.7 ps; FF 212.2 ps and 43.7 ps (flop and SRAM clock pins) | `make clock-check` on F3, extracted |
-| Clock slew and port-register skew | 39.2 ps at TT (at most 60); 28.5 ps from the mean (at most 58.8) | `signoff` clocks, F3 |
-| SLVT at most 32% of cells | 5.1% of 91,274 cells | `scripts/slvt_share.py` on F3 |
-| Outline 1.4 times as tall as wide, 52% at the start | core 205.6 x 287.3 um (1.40), sized at 52.5%; 57.5% after repair | floorplan stage; `scripts/utilisation.py` |
+| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +75.8 ps | `signoff` slack, F4 |
+| Hold with 8 ps uncertainty | +9.1 ps at FF (a scan input), +23.8 ps at SS; SRAM input pins at least 15 ps by the flow's timing (their view is typical only: an estimate) | `signoff` slack, F4; flow's ECO stage |
+| Ring 125 MHz asynchronous; scan shift 100 MHz | pass in `func` and `shift`, 36 of 36 items | `signoff` slack, F4 |
+| Header bus and valid 470 ps out; ready 470 ps in; port control 530 ps in; ring 3.2 ns | pass; worst output +400 ps at SS | `signoff` slack, F4 |
+| Later budgets 612 ps out, 590 ps in (output stage built for them) | trial pin move: +168.4 ps out, +74.5 ps in; 3 cells added, 73 moved | `make eco-trial` on F3's placement, which F4 shares |
+| Core clock insertion at most 350 ps, skew at most 80 ps | SS 322.8 ps and 49.7 ps; FF 212.2 ps and 43.7 ps (flop and SRAM clock pins) | `make clock-check` on F4, extracted |
+| Clock slew and port-register skew | 39.2 ps at TT (at most 60); 28.5 ps from the mean (at most 58.8) | `signoff` clocks, F4 |
+| SLVT at most 32% of cells | 5.0% of 91,891 cells | `scripts/slvt_share.py` on F4 |
+| Outline 1.4 times as tall as wide, 52% at the start | core 205.6 x 287.3 um (1.40), sized at 52.5%; 57.6% after repair | floorplan stage; flow's final stage |
 | Header bus and ready on the east edge; ring and port control on the west | pass | `make check-floorplan`, `make pin-order` |
-| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7 | `signoff` routing, F3 |
-| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT (SRAM power as the requirements give it: an estimate) | `signoff` ir, F3 |
+| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7 | `signoff` routing, F4 |
+| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT (SRAM power as the requirements give it: an estimate) | `signoff` ir, F4 |
 | One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | bench `workload`, `signoff` goals |
 | No spill past three slots | 0 overflows | bench `workload`, `signoff` goals |
-| About 50,000 instances, 23 SRAMs | 77,248 cells after synthesis; 91,297 placed and routed plus 8,168 taps | `signoff` size; flow's final stage |
-| Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff` coverage, F3 run |
-| Mutants 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `signoff` mutants, F3 run and CI |
-| Scan: 16 chains, each flushed | 16 chains pass on F3's netlist | `make scan-flush` |
+| About 50,000 instances, 23 SRAMs | 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | `signoff` size; flow's final stage |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff` coverage, F4 run |
+| Mutants 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 in the F4 run; 29 of 30 and 16 of 20 in the F3 run and in CI (mutant 0's proof of equivalence did not finish in the F4 run) | `signoff` mutants |
+| Scan: 16 chains, each flushed | 16 chains pass on F4's netlist | `make scan-flush` |
 
 Open items:
 
-- Hold at FF has only 1.3 ps to spare, and on an SRAM write-data pin, where
-  the timing view is typical only. The routed layout missed hold by 12.4 ps
-  before the ECO stage, which repairs to a 5 ps margin by its own timing;
-  sign-off reads about 4 ps less.
+- Hold at FF has 9.1 ps to spare. Sign-off reads hold about 4 ps below the
+  flow's own timing, and the SRAM pins' margin rests on their typical-only
+  view. Before the ECO stage, the routed layout missed hold by 12.4 ps.
 - The ECO revision (south-edge header pins, budgets of 612 ps out and 590 ps
   in) has not been built; only its trial pin move has run. It stays on the
   pending list (`eco_revision`).
@@ -101,3 +104,5 @@ and is not part of this repository.
 
 `build/` holds every result; none is committed. `make ci` took 37 minutes
 on a clean clone at commit db429ca, 22 of them in the mutant check.
+`make signoff` runs the whole sign-off on the flow's final stage; the
+recorded run added `--record`.
