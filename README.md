@@ -45,7 +45,7 @@ commit.
 | No spill past three slots | 0 overflows | bench `workload`, `signoff` goals |
 | About 50,000 instances, 23 SRAMs | 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | `signoff` size; flow's final stage |
 | Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff` coverage, F4 run |
-| Mutants 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 in the F4 run; 29 of 30 and 16 of 20 in the F3 run and in CI (mutant 0's proof of equivalence did not finish in the F4 run) | `signoff` mutants |
+| Mutants 26 of 30, 14 of 20 | 28 of 30 and 16 of 20 in the F4 run; 29 of 30 and 16 of 20 in the F3 run and in CI at 20a9332 (mutant 0's proof of equivalence did not finish in the F4 run) | `signoff` mutants |
 | Scan: 16 chains, each flushed | 16 chains pass on F4's netlist | `make scan-flush` |
 
 Open items:
@@ -65,7 +65,8 @@ Open items:
   decision rate was 996 to 998 per 1,000 cycles: the due queue's four-credit
   rule stalls the scan while a second visit of one slot waits. From 1.01 up it
   is 1,000. Relaxing the rule broke the rate of late-inserted streams.
-- Five mutants survive, all in the 48-bit event counters. Four show only
+- Five mutants survive in every run, all in the 48-bit event counters
+  (mutant 0, above, only where its proof did not finish). Four show only
   after 2^24 counts, one after 2^32, which no bench run reaches. The
   displacement mutants are caught because the `crowded` run uses the streams
   that this draw breaks; a draw that breaks another stream's write is caught
@@ -102,7 +103,8 @@ and is not part of this repository.
 | `make signoff` | Every stage to GDS, then the whole `signoff` run |
 | `make selftest`, `make selftest-checks` | Each own check shown failing on its bad input |
 
-`build/` holds every result; none is committed. `make ci` took 37 minutes
-on a clean clone at commit db429ca, 22 of them in the mutant check.
+`build/` holds every result; none is committed. `make ci` took 34 minutes
+on a clean clone at commit 20a9332, 19 of them in the mutant check (29 of 30
+and 16 of 20 caught there).
 `make signoff` runs the whole sign-off on the flow's final stage; the
 recorded run added `--record`.
