@@ -19,7 +19,7 @@ PLACED_DB = $(FLOW_BUILD)/4_place.odb
 
 export FLOW_HOME
 
-.PHONY: all synth bench mutants early eqcheck checks selftest ci signoff trial clean FORCE
+.PHONY: all synth bench mutants early placed-equiv checks selftest ci signoff trial clean FORCE
 
 all: synth
 
@@ -73,7 +73,7 @@ selftest:
 
 # Continuous integration: bench, mutants, layout to global placement, proofs and checks
 ci:
-	@$(PYTHON) scripts/ci_steps.py --log build/ci bench mutants:bench synth place:synth eqcheck:place early:synth \
+	@$(PYTHON) scripts/ci_steps.py --log build/ci bench mutants:bench synth place:synth placed-equiv:place early:synth \
 	  checks:place check-floorplan:place selftest
 
 # Everything to GDS and the whole sign-off
@@ -84,4 +84,4 @@ signoff: $(SIGNOFF_LAYOUT).def $(SIGNOFF_LAYOUT).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) -D layout=$(SIGNOFF_LAYOUT) --out build/signoff_full
 
 clean:
-	rm -rf build/synth build/synth_trial build/eqcheck build/ci build/signoff_*
+	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_*

@@ -23,8 +23,9 @@ in two forms:
 * as one 4-bit register per slot with its own decode: 8.9 s.
 
 Fix (commit e6adce6): one register per slot, with the same function. The
-placed netlist was proved equal to the new RTL by ``make eqcheck``, and the
-sign-off's ``equiv`` and ``rtl`` checks pass on F2 and F3.
+placed netlist was proved equal to the new RTL by the equivalence checker
+(``make placed-equiv``), and the sign-off's ``equiv`` and ``rtl`` checks pass
+on F2 and F3.
 
 First result (commit e6adce6)
 -----------------------------

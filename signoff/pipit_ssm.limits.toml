@@ -5,8 +5,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 instances; this ceiling is twice that, since synthesis
-# settings alone move the count by half.
+# Planned size: about 50,000 instances in the requirements, corrected after trial
+# synthesis to about 77,000 synthesised cells at NUM_MOD 3 (architecture, section 1).
+# The size check allows 1.5 times this setting.
 cells = 100000
 
 [limits]
@@ -85,3 +86,10 @@ min = 1000
 [[goal]]
 figure = "bench_spill_overflows"
 max = 0
+
+# Outline, fixed at RTL freeze: the core holds the frozen RTL's cells and the SRAMs at
+# 52% starting utilisation, 1.4 times as tall as wide (core 205.6 x 287.3 um), with a
+# 2.16 um margin; die 61,206 um2. Every revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 61300

@@ -50,10 +50,10 @@ build/synth_trial/%/pipit_ssm.v: build/synth_trial/%/synth.stamp
 # Equivalence of the placed netlist with the RTL
 # The checker refuses inputs reached through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-EQ_DIR := $(abspath $(or $(realpath build),build))/eqcheck
+EQ_DIR := $(abspath $(or $(realpath build),build))/placed_equiv
 EQ_NUM_MOD := $(NUM_MOD)
 
-eqcheck: $(EQ_DIR)/proved.stamp
+placed-equiv: $(EQ_DIR)/proved.stamp
 
 $(EQ_DIR)/eqcheck.stamp: $(PLACED_DB) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.sh tools/write_verilog.tcl tools/remove_output_port.py FORCE
 	$(call content_stamp,NUM_MOD=$(EQ_NUM_MOD) $(EQ_LIBS))
