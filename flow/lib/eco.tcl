@@ -1,0 +1,307 @@
+# ECO procedures: edits on a copy of a routed database
+#
+# A revision keeps every cell of its start that it has no reason to touch. These
+# procedures note the start, limit the edits to named nets and cells, route again
+# only what changed, and count the changes against the start.
+
+# Note each instance's master, place and orientation, by name
+proc snapshot_instances {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $places
+}
+
+# Write a snapshot or a fill list to a file, one entry a line, and read it back
+proc write_entries {file_name entries} {
+  set out [open $file_name w]
+  foreach entry $entries {
+    puts $out $entry
+  }
+  close $out
+}
+
+proc read_entries {file_name} {
+  set in [open $file_name r]
+  set entries {}
+  while {[gets $in line] >= 0} {
+    lappend entries $line
+  }
+  close $in
+  return $entries
+}
+
+proc write_snapshot {file_name start} {
+  set out [open $file_name w]
+  dict for {name entry} $start {
+    puts $out [concat [list $name] $entry]
+  }
+  close $out
+}
+
+proc read_snapshot {file_name} {
+  set start [dict create]
+  foreach line [read_entries $file_name] {
+    dict set start [lindex $line 0] [lrange $line 1 end]
+  }
+  return $start
+}
+
+# Note the fill cells, then take them out
+# The rows must be free for the edited cells to be legalised; fill_back puts
+# every noted fill cell back where nothing new now stands.
+proc take_out_fill {} {
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_fill_master $master]} {
+      lassign [$inst getLocation] x y
+      lappend fill [list [$inst getName] [$master getName] $x $y [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $fill
+}
+
+# Footprints of the instances that are new, resized or moved since the start,
+# as lists of boxes by row origin y
+proc changed_footprints {start} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_fill_master $master] || [$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[dict exists $start $name]} {
+      lassign [dict get $start $name] master_name x0 y0
+      if {$master_name eq [$master getName] && $x0 == $x && $y0 == $y} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# Put the noted fill cells back where no changed instance overlaps them, and
+# fill the gaps that are left with new cells of the given prefix
+proc fill_back {fill start fill_cells prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set rows [changed_footprints $start]
+  set restored 0
+  set dropped 0
+  foreach entry $fill {
+    lassign $entry name master_name x y orient
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span low high
+        if {$x < $high && $right > $low} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  filler_placement -prefix $prefix $fill_cells
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}*" [$inst getName]]} {
+      incr added
+    }
+  }
+  return [list $restored $dropped $added]
+}
+
+# Count the instances added, removed, resized and moved since the start, fill
+# apart, and list each change in a file
+proc count_changes {start file_name} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set counts [dict create added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0]
+  set seen [dict create]
+  set out [open $file_name w]
+  puts $out "# change, instance, master, x and y in um before and after"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set seen $name 1
+    set master_name [[$inst getMaster] getName]
+    set fill [is_fill_master [$inst getMaster]]
+    lassign [$inst getLocation] x y
+    set after [format "%.3f %.3f" [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    if {![dict exists $start $name]} {
+      dict incr counts [expr {$fill ? "fill_added" : "added"}]
+      if {!$fill} {
+        puts $out "added $name $master_name - - $after"
+      }
+      continue
+    }
+    lassign [dict get $start $name] master0 x0 y0
+    set before [format "%.3f %.3f" [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
+    if {$master_name ne $master0} {
+      dict incr counts resized
+      puts $out "resized $name $master0>$master_name $before $after"
+    }
+    if {$x != $x0 || $y != $y0} {
+      dict incr counts moved
+      puts $out "moved $name $master_name $before $after"
+    }
+  }
+  dict for {name entry} $start {
+    if {![dict exists $seen $name]} {
+      set fill [regexp {^(FILLER|DECAP)} [lindex $entry 0]]
+      dict incr counts [expr {$fill ? "fill_removed" : "removed"}]
+      if {!$fill} {
+        puts $out "removed $name [lindex $entry 0]"
+      }
+    }
+  }
+  close $out
+  return $counts
+}
+
+# Allow edits on the given nets and on the cells that touch them, except
+# registers, clock cells and macros; hold every other net and cell
+proc allow_edits_on {nets} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net setDoNotTouch 1
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 1
+  }
+  set cells [dict create]
+  foreach net $nets {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] || [is_clock_cell $inst]} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+# Lift every hold that allow_edits_on set
+proc allow_all_edits {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Whether an instance drives or sits on a clock net
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+      return 1
+    }
+  }
+  set master_name [[$inst getMaster] getName]
+  return [regexp {^ICG} $master_name]
+}
+
+# Lock every placed instance but the given ones, so that legalisation moves only those
+proc lock_all_but {free} {
+  set names [dict create]
+  foreach inst $free {
+    dict set names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off the given nets and off every net of an instance that is new,
+# resized or moved since the start; return the nets
+proc unroute_changed {start nets} {
+  set touched [dict create]
+  foreach net $nets {
+    dict set touched [$net getName] $net
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[is_fill_master [$inst getMaster]]} {
+      continue
+    }
+    if {[dict exists $start $name]} {
+      lassign [dict get $start $name] master0 x0 y0
+      lassign [$inst getLocation] x y
+      if {$master0 eq [[$inst getMaster] getName] && $x == $x0 && $y == $y0} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getSigType] == "CLOCK"} {
+      error "unroute_changed: clock net $name would lose its wires"
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict values $touched]
+}
+
+# Worst setup and hold slack of the header ports, outputs and input apart, written
+# as lines of a report and printed
+proc report_port_slacks {label outputs inputs file_name} {
+  global setup_corner hold_corner
+  set out [open $file_name a]
+  foreach {kind paths} [list outputs [list -to $outputs] input [list -from $inputs]] {
+    foreach {check corner} [list max $setup_corner min $hold_corner] {
+      set path [lindex [find_timing_paths -path_delay $check -scenes $corner {*}$paths -sort_by_slack \
+        -group_path_count 1] 0]
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      set line [format "%-7s %-7s %-5s at %s %8.1f ps at %s" $label $kind $name [string toupper $corner] $slack $end]
+      puts $out $line
+      puts "flow: $line"
+    }
+  }
+  close $out
+}
