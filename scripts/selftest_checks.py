@@ -113,6 +113,45 @@ def main():
          "--output-dir", WORK / "pin_order_good"],
         "pin_order_good.log", True, r"^pin order: PASS"))
 
+    # Hand-off views: the pin order table, then abstract, netlist and table against each other
+    views = CASES / "views"
+    pin_table = SCRIPTS / "pin_table.py"
+    check_views = SCRIPTS / "check_views.py"
+    table = WORK / "views_pins.txt"
+    results.append(expect(
+        "pin table of a layout with a pin inside the die",
+        [PYTHON, pin_table, "--def", views / "views_case_inner.def", "--output", WORK / "views_pins_inner.txt"],
+        "views_pin_table_inner.log", False, r"scan_in\[1\] is not on the die edge"))
+    results.append(expect(
+        "pin table of the test layout",
+        [PYTHON, pin_table, "--def", views / "views_case.def", "--output", table],
+        "views_pin_table.log", True, r"^pin table: 8 pins \(1 south, 3 east, 2 north, 1 west, 1 supply\)"))
+    results.append(expect(
+        "view pins with a moved abstract pin and a netlist of other ports",
+        [PYTHON, check_views, "pins", "--lef", views / "views_case_moved.lef", "--netlist",
+         views / "views_case_flipped.v", "--pins", table],
+        "views_pins_bad.log", False,
+        r"hdr_ready is on the north edge in the abstract and the east edge(.|\n)*^view pins: FAIL, 5 disagreements"))
+    results.append(expect(
+        "view pins of the test views",
+        [PYTHON, check_views, "pins", "--lef", views / "views_case.lef", "--netlist", views / "views_case.v",
+         "--pins", table],
+        "views_pins_good.log", True, r"^view pins: PASS, 8 abstract pins"))
+
+    # Timing model against the block, on slack lists of the model timing sessions
+    results.append(expect(
+        "model timing with one port 6.1 ps off",
+        [PYTHON, check_views, "model", "--case", f"off={views / 'model_off'}"],
+        "views_model_off.log", False, r"hdr_out +clk +hold .*-6\.10 ps.*OVER on 1 ports(.|\n)*^model timing: FAIL"))
+    results.append(expect(
+        "model timing with a model that lost the scan input arcs",
+        [PYTHON, check_views, "model", "--case", f"lost={views / 'model_lost'}"],
+        "views_model_lost.log", False, r"scan_in\[0\] clk max is timed only through the block(.|\n)*^model timing: FAIL"))
+    results.append(expect(
+        "model timing within 5 ps",
+        [PYTHON, check_views, "model", "--case", f"good={views / 'model_good'}"],
+        "views_model_good.log", True, r"^model timing: PASS, 1 cases, 7 port group comparisons"))
+
     # Report
     passed = sum(1 for result in results if result)
     failed = len(results) - passed

@@ -1,0 +1,12 @@
+module pipit_ssm (clk,
+    hdr_ready,
+    ring_out_vld,
+    hdr_data,
+    scan_in);
+ input clk;
+ input hdr_ready;
+ output ring_out_vld;
+ output [1:0] hdr_data;
+ input [1:0] scan_in;
+
+endmodule
