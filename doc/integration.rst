@@ -92,3 +92,213 @@ stage of each synchroniser is not scanned. ASAP7's scan flop has an inverting
 output only, so a chain may invert: the chain list of each layout (written
 with the layout as ``scan_chains.txt``) gives the flops in order and their
 polarity follows from it.
+
+Hand-off views
+--------------
+
+Each revision's views are written by make from the revision's routed
+database and its two SDC files, into ``build/handoff/REVISION`` (never
+committed)::
+
+    make handoff HANDOFF_REVISION=base      # or eco
+    make check-views HANDOFF_REVISION=base  # the view checks below
+    make handoff-all check-views-all        # both revisions
+
+A database built elsewhere is read, not rebuilt, when its path is given as
+``HANDOFF_DB`` (its DEF and GDS lie beside it); ``HANDOFF_SDC_FUNC`` and
+``HANDOFF_SDC_SHIFT`` name other constraints. The base revision takes the
+flow's final stage and ``constraints/pipit_ssm_func.sdc`` and
+``constraints/pipit_ssm_shift.sdc``; the ECO revision takes
+``build/eco/6_final.odb`` and ``constraints/pipit_ssm_eco_func.sdc`` and
+``constraints/pipit_ssm_eco_shift.sdc``. ``MANIFEST.txt`` lists every file
+with its checksum and the commit that wrote it, and ``logs/times.txt`` the
+run time of each session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Written by
+   * - Routed database, DEF, GDS
+     - ``pipit_ssm.odb``, ``pipit_ssm.def``, ``pipit_ssm.gds``
+     - copies of the layout flow's final stage
+   * - Netlist
+     - ``pipit_ssm.v``
+     - ``flow/pipit_ssm/views.tcl``, func session at SS (fill and taps left out)
+   * - Abstract
+     - ``pipit_ssm.lef``
+     - the same session; every routing layer in use is blocked over the die
+   * - SDC of each mode
+     - ``pipit_ssm_func.sdc``, ``pipit_ssm_shift.sdc``
+     - ``views.tcl``, a session for each mode: the committed constraints read
+       after the SS parasitics and written by the timer
+   * - Timing models
+     - ``pipit_ssm_MODE_CORNER.lib`` for func and shift at SS, TT and FF
+     - ``views.tcl``, one session for each mode and corner, with only that
+       corner's Liberty loaded and the constraints without their driving cells
+   * - Parasitics
+     - ``pipit_ssm_ss.spef``, ``pipit_ssm_tt.spef``, ``pipit_ssm_ff.spef``
+     - the func session of each corner; the kit has one set of extraction
+       rules, so the three are the same extraction
+   * - Pin order
+     - ``pipit_ssm.pins.txt`` (index, pin, direction, edge, layer, position)
+       and ``pin_order_REVISION.txt`` (header pins from the south-east corner)
+     - ``scripts/pin_table.py`` and ``scripts/pin_order.py`` from the DEF
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock tree's delay is inside the arcs: time the model with no source
+  latency on its clock pins (the models are written with
+  ``set_clock_latency -source 0``).
+* The setup and hold arcs carry the block's 5% derates (10% on the SRAMs);
+  the clock-to-output arcs do not, so derate the model's cell delays by 5%,
+  early and late, at the top as the block's constraints do.
+* The block's port budgets count from the clock arrival at one register (the
+  SDC names it as a reference pin). At the model's pins add that arrival,
+  which the model hides: for an input, the budget plus the late arrival for
+  ``-max`` and the early arrival for ``-min``; for an output, the budget less
+  the early arrival for ``-max`` and less the late arrival for ``-min``. The
+  view check writes these numbers for each mode and corner
+  (``build/view_checks/REVISION/MODE_CORNER/wrapper.sdc``).
+* The hand-off SDC names the SS corner's reference registers. At FF the
+  register nearest the mean arrival is another one, so a flat FF timing with
+  that SDC counts from the SS choice.
+* ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
+  model has arcs from them.
+* The func models already have the ``scan_in`` setup and hold arcs: the timer
+  keeps the scan flops' scan-input checks with ``scan_en`` at 0. The shift
+  models have the same arcs with the shift clocks.
+
+View checks
+~~~~~~~~~~~
+
+``make check-views`` runs two checks and prints one summary line for each.
+
+* ``view pins`` (``scripts/check_views.py pins``): the abstract's pins, the
+  netlist's ports and the pin order agree in names and directions; the
+  abstract and the pin order agree in edge, layer and position (to 5 nm).
+* ``model timing`` (``scripts/model_timing.tcl`` and
+  ``scripts/check_views.py model``): in each mode at SS and FF, every data
+  port's worst setup and hold slack in each path group, timed on the routed
+  database with its SPEF (parasitics read before the SDC, clocks propagated),
+  against the same slack through the timing model under a wrapper top that
+  instantiates ``pipit_ssm`` as one cell, with the block's constraints at its
+  ports and the reference-pin budgets written as numbers as above. A port is
+  off when the two differ by more than 5 ps, or when one side times a path
+  that the other lacks. The block is also timed without clock reconvergence
+  pessimism removal (CRPR), to show what that removal accounts for.
+
+Not checked by these checks: the GDS and DEF (they are what sign-off reads);
+the netlist's logic (only its ports); the abstract's blockages; the SPEF
+against another extraction; the TT models (only written); the hand-off SDC
+itself (the model check reads the committed SDC, which the hand-off SDC is
+written from).
+
+Base revision
+~~~~~~~~~~~~~
+
+Views and checks by ``make handoff check-views`` at commit 694d86e, on the
+base revision's routed layout rebuilt by make at commit 19ed6dd. Run times,
+three sessions at a time with three threads each: func sessions 18 to 19 s
+(extraction, SPEF, model; abstract and netlist at SS), shift sessions 10 to
+12 s, SDC sessions 4 s; copies, pin order and manifest a few seconds; the
+whole hand-off and both checks 46 s.
+
+Pin order: the 578 header pins on the east edge's southern half
+(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2 supply),
+686 netlist ports and 688 pin order rows agree (578 east, 34 north, 74 west).
+
+``model timing``: FAIL. Largest difference of the model's slack from the
+block's, in ps (negative: the model is pessimistic), the same in func and in
+shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Inputs on a clock: ``hdr_ready``, port control, ``ring_in_*``, ``scan_in``
+     - -1.99 to +0.47
+     - -0.63 to +1.60
+     - -1.91 to +0.37
+     - -0.85 to +1.29
+   * - ``hdr_data``, ``hdr_desc``, ``hdr_valid``
+     - -19.05
+     - -18.88
+     - -7.98
+     - -7.38
+   * - ``ring_out_*``
+     - -12.57
+     - -10.75
+     - -7.61
+     - -5.73
+   * - ``scan_out`` on ``clk`` / on ``ring_clk``
+     - -12.60 / -12.40
+     - -11.11 / -10.75
+     - -11.04 / -4.72
+     - -10.13 / -2.98
+   * - Outputs, against the block without CRPR
+     - -1.33 at most
+     - +0.88 at most
+     - -1.19 at most
+     - +0.80 at most
+   * - ``rst_n`` (``set_max_delay`` 1,176 ps), func / shift
+     - +93.66 / +245.67
+     -
+     - +58.81 / +154.04
+     -
+   * - ``scan_in`` across clocks (``set_max_delay``)
+     - +261.44
+     -
+     - +165.16
+     -
+   * - ``scan_out`` across clocks (``set_max_delay``)
+     - -212.17
+     -
+     - -135.70
+     -
+
+Every input on a clock agrees within 2 ps. The 5 ps is missed for two
+reasons of the timer and the model format, not of the views' writing:
+
+* Outputs: for an output delay counted from a reference register, the timer
+  removes the pessimism of the clock path that the launching register and
+  the reference register share (CRPR of 7 to 18 ps at SS and 4 to 10 ps at FF, port by port).
+  The model has no clock path shared with the outside, so it cannot take
+  that credit, and is pessimistic by it; timed without CRPR, the block agrees
+  with the model within 1.33 ps at every output. The timer takes no such
+  credit for input delays from a reference register, which is why the inputs
+  agree.
+* ``set_max_delay -ignore_clock_latency`` (the reset and the crossings
+  between ``clk`` and ``ring_clk`` through the scan pins): the bound leaves
+  the clock latency out, but the model's arcs hold the tree's delay, which
+  the top cannot take out again. The model is optimistic on ``rst_n`` and
+  on ``scan_in`` across clocks by up to the capture clock's latency, and
+  pessimistic on ``scan_out`` across clocks. These bounds must be timed at
+  the top from the block's SDC and SPEF, not through the model.
+
+Two bad inputs were tried on the base revision's data: the FF model timed at
+SS against the block at SS is off by up to 230 ps (FAIL); a func SS model
+written from the constraints with their driving cells kept came out with the
+same arcs as the one without them, so this version of the tool does not
+count the clock port's driving cell into the arcs. The driving cells are
+still left out of the models' constraints.
+
+ECO revision
+~~~~~~~~~~~~
+
+*Open: to be filled when the ECO revision's routed database exists.*
+
+Views by ``make handoff HANDOFF_REVISION=eco`` and checks by
+``make check-views HANDOFF_REVISION=eco``, at commit ``<commit>``, on the
+ECO revision's routed layout of commit ``<commit>``.
+
+* Run times: ``<from logs/times.txt>``
+* Pin order: ``<pin_order.py on the south edge's eastern two thirds>``
+* ``view pins``: ``<summary line>``
+* ``model timing``: ``<summary line, and the table as for the base revision>``
