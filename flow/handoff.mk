@@ -62,6 +62,9 @@ check-views-all:
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
+# The final stage writes its DEF beside its database
+$(HANDOFF_LAYOUT).def: $(HANDOFF_DB) ;
+
 # Copy the routed layout: database, DEF and GDS
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/pipit_ssm.%: $(HANDOFF_LAYOUT).%
 	@mkdir -p $(dir $@)
