@@ -23,8 +23,8 @@ PNR ?= laypnr
 # Each revision's database and its SDC of each mode
 ifeq ($(HANDOFF_REVISION),eco)
 HANDOFF_DB ?= build/eco/6_final.odb
-HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_eco_func.sdc
-HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_eco_shift.sdc
+HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_eco_func.sdc
+HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_eco_shift.sdc
 else
 HANDOFF_DB ?= $(or $(FLOW_BUILD),build/flow)/6_final.odb
 HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_func.sdc
@@ -39,8 +39,8 @@ HANDOFF_CHECK_CORNERS := ss ff
 HANDOFF_MODES := func shift
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS = $(HANDOFF_BLOCK)/views.tcl $(HANDOFF_BLOCK)/setup.tcl
-# An SDC sources its neighbours, so all of them count as inputs.
-HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(wildcard $(dir $(HANDOFF_SDC_FUNC))*.sdc))
+# An SDC sources others, its neighbours and the base's, so all of them count as inputs.
+HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(wildcard constraints/*.sdc constraints/*/*.sdc))
 
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/pipit_ssm.,odb def gds)
 HANDOFF_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/func_$(corner).stamp $(HANDOFF_WORK)/shift_$(corner).stamp) \

@@ -90,28 +90,18 @@ if {$step eq "sdc"} {
   write_sdc [file join $views pipit_ssm_$mode.sdc]
   puts "views: wrote the $mode SDC from the [string toupper $view_corner] corner's arrivals"
 } else {
-  # Copy the revision's constraints without their driving cells
-  # The timing model would count the clock port's driving cell into every arc.
-  set constraints_dir [file dirname $sdc_file]
-  set model_sdc_dir [file join $views work constraints_${mode}_$view_corner]
-  file mkdir $model_sdc_dir
-  foreach source_file [glob -directory $constraints_dir *.sdc] {
-    set in [open $source_file r]
-    set out [open [file join $model_sdc_dir [file tail $source_file]] w]
-    while {[gets $in line] >= 0} {
-      if {![regexp {^\s*set_driving_cell\s} $line]} {
-        puts $out $line
-      }
-    }
-    close $in
-    close $out
-  }
-
-  # Read the mode's constraints against the built tree, after the parasitics
-  # As in sign-off, the port budgets count from the register nearest the mean
-  # clock arrival that the extracted layout gives.
+  # Read the mode's constraints without their driving cells, against the built
+  # tree and after the parasitics
+  # write_timing_model has counted the clock port's driving cell into every arc
+  # (this version wrote the same arcs with it). set_driving_cell is set aside while the SDC and the files that it sources
+  # are read, wherever they lie. As in sign-off, the port budgets count from the
+  # register nearest the mean clock arrival that the extracted layout gives.
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_sdc [file join $model_sdc_dir [file tail $sdc_file]]
+  read_sdc $sdc_file
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
   set_propagated_clock [all_clocks]
 
   # Write the timing model
