@@ -109,8 +109,8 @@ A database built elsewhere is read, not rebuilt, when its path is given as
 ``HANDOFF_SDC_SHIFT`` name other constraints. The base revision takes the
 flow's final stage and ``constraints/pipit_ssm_func.sdc`` and
 ``constraints/pipit_ssm_shift.sdc``; the ECO revision takes
-``build/eco/6_final.odb`` and ``constraints/pipit_ssm_eco_func.sdc`` and
-``constraints/pipit_ssm_eco_shift.sdc``. ``MANIFEST.txt`` lists every file
+``build/eco/6_final.odb`` and ``constraints/eco/pipit_ssm_eco_func.sdc`` and
+``constraints/eco/pipit_ssm_eco_shift.sdc``. ``MANIFEST.txt`` lists every file
 with its checksum and the commit that wrote it, and ``logs/times.txt`` the
 run time of each session.
 
@@ -199,16 +199,19 @@ written from).
 Base revision
 ~~~~~~~~~~~~~
 
-Views and checks by ``make handoff check-views`` at commit 694d86e, on the
+Views and checks by ``make handoff check-views`` at commit a391354, on the
 base revision's routed layout rebuilt by make at commit 19ed6dd. Run times,
-three sessions at a time with three threads each: func sessions 18 to 19 s
-(extraction, SPEF, model; abstract and netlist at SS), shift sessions 10 to
-12 s, SDC sessions 4 s; copies, pin order and manifest a few seconds; the
-whole hand-off and both checks 46 s.
+three sessions at a time with three threads each: func sessions 11 to 12 s
+(extraction, SPEF, model; abstract and netlist at SS), shift sessions 7 s,
+SDC sessions 3 s; the whole hand-off and both checks 31 s (46 s on a busier
+machine).
 
 Pin order: the 578 header pins on the east edge's southern half
-(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2 supply),
-686 netlist ports and 688 pin order rows agree (578 east, 34 north, 74 west).
+(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2
+supply), 686 netlist ports and 688 pin order rows agree (578 east, 34
+north, 74 west). Reference arrivals to add at the model's pins, early and
+late: at SS ``clk`` 246.8 and 294.2 ps, ``ring_clk`` 102.9 and 123.7 ps; at
+FF ``clk`` 156.2 and 180.9 ps, ``ring_clk`` 62.4 and 73.8 ps.
 
 ``model timing``: FAIL. Largest difference of the model's slack from the
 block's, in ps (negative: the model is pessimistic), the same in func and in
@@ -292,13 +295,75 @@ still left out of the models' constraints.
 ECO revision
 ~~~~~~~~~~~~
 
-*Open: to be filled when the ECO revision's routed database exists.*
+*Open: these figures come from the ECO revision's routed layout and
+constraints as built before the revision's scripts and SDC were committed.
+Rerun ``make handoff check-views HANDOFF_REVISION=eco`` at the commit that
+adds them, and name that commit here.*
 
-Views by ``make handoff HANDOFF_REVISION=eco`` and checks by
-``make check-views HANDOFF_REVISION=eco``, at commit ``<commit>``, on the
-ECO revision's routed layout of commit ``<commit>``.
+Views and checks by ``make handoff check-views HANDOFF_REVISION=eco`` with
+the view scripts of commit a391354. Run times: func sessions 11 to 12 s,
+shift sessions 7 to 8 s, SDC sessions 2 to 3 s; the whole hand-off and both
+checks 34 s.
 
-* Run times: ``<from logs/times.txt>``
-* Pin order: ``<pin_order.py on the south edge's eastern two thirds>``
-* ``view pins``: ``<summary line>``
-* ``model timing``: ``<summary line, and the table as for the base revision>``
+Pin order: the 578 header pins on the south edge's eastern two thirds
+(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2 supply),
+686 netlist ports and 688 pin order rows agree (578 south, 34 north, 74
+west).
+
+``model timing``: FAIL, for the same two reasons as the base. Largest
+difference in ps, the same in func and in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Inputs on a clock: ``hdr_ready``, port control, ``ring_in_*``, ``scan_in``
+     - -1.99 to +0.47
+     - -0.63 to +1.60
+     - -1.91 to +0.37
+     - -0.85 to +1.29
+   * - ``hdr_data``, ``hdr_desc``, ``hdr_valid``
+     - -12.30
+     - -13.54
+     - -7.81
+     - -7.80
+   * - ``ring_out_*``
+     - -12.57
+     - -10.75
+     - -7.61
+     - -5.73
+   * - ``scan_out`` on ``clk`` / on ``ring_clk``
+     - -16.96 / -12.40
+     - -16.12 / -10.75
+     - -25.21 / -4.72
+     - -24.00 / -2.98
+   * - Outputs, against the block without CRPR
+     - +1.49 at most
+     - -2.14 at most
+     - -1.19 at most
+     - +0.80 at most
+   * - ``rst_n`` (``set_max_delay`` 1,176 ps), func / shift
+     - +93.66 / +249.05
+     -
+     - +58.81 / +155.72
+     -
+   * - ``scan_in`` across clocks (``set_max_delay``)
+     - +261.44
+     -
+     - +165.16
+     -
+   * - ``scan_out`` across clocks (``set_max_delay``)
+     - -212.17
+     -
+     - -135.70
+     -
+
+The outputs' clock reconvergence credit is 7 to 16 ps at SS and 4 to 24 ps
+at FF, port by port. Reference arrivals to add at the model's pins, early
+and late: at SS ``clk`` 249.9 and 292.0 ps, ``ring_clk`` 102.9 and 123.7 ps;
+at FF ``clk`` 156.2 and 181.3 ps, ``ring_clk`` 62.4 and 73.8 ps. The header
+budgets are 612 ps out and 590 ps in.
