@@ -139,8 +139,8 @@ run time of each session.
        corner's Liberty loaded and the constraints without their driving cells
    * - Parasitics
      - ``pipit_ssm_ss.spef``, ``pipit_ssm_tt.spef``, ``pipit_ssm_ff.spef``
-     - the func session of each corner; the kit has one set of extraction
-       rules, so the three are the same extraction
+     - the func session of each corner, each extracted with the kit's one set
+       of extraction rules, so the three agree
    * - Pin order
      - ``pipit_ssm.pins.txt`` (index, pin, direction, edge, layer, position)
        and ``pin_order_REVISION.txt`` (header pins from the south-east corner)
@@ -152,7 +152,7 @@ Using the timing models
 * The clock tree's delay is inside the arcs: time the model with no source
   latency on its clock pins (the models are written with
   ``set_clock_latency -source 0``).
-* The setup and hold arcs carry the block's 5% derates (10% on the SRAMs);
+* The setup and hold arcs carry the block's derates (5%, 10% on the SRAMs);
   the clock-to-output arcs do not, so derate the model's cell delays by 5%,
   early and late, at the top as the block's constraints do.
 * The block's port budgets count from the clock arrival at one register (the
