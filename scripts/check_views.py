@@ -4,8 +4,10 @@
 #        in names and directions, and the abstract and the table in edge, layer
 #        and position.
 # model: port slacks through the timing model under a wrapper top agree with the
-#        block's own flat timing, port by port, in every path group, for setup
-#        and hold. The slack lists come from scripts/model_timing.tcl.
+#        block's own flat timing, port by port, in every clocked path group, for
+#        setup and hold, with the block timed without the CRPR credit that a
+#        model cannot carry; the figure with the credit is printed beside it.
+#        The slack lists come from scripts/model_timing.tcl.
 #
 # Each check prints its findings and one summary line, PASS or FAIL with figures,
 # and exits nonzero on a failure or on an input it cannot read.
@@ -262,11 +264,15 @@ def read_slacks(path):
 
 
 def check_model(args):
-    # Findings by kind of path group: those of a clock, and the path delay group
-    # of set_max_delay bounds, which the model's arcs cannot hold when the bound
-    # ignores clock latency
-    kinds = {kind: {"compared": 0, "over": 0, "largest": None, "largest_free": None}
-             for kind in ("clocked", "bounded")}
+    # The model cannot carry two things that the block's own timing holds:
+    # - the credit for the clock path that a launching register shares with the
+    #   reference register of its port's budget (clock reconvergence pessimism
+    #   removal, CRPR); so clocked port paths are held to the block timed without
+    #   that credit, and the difference with the credit is printed as well;
+    # - set_max_delay bounds that ignore clock latency, which the model's arcs,
+    #   holding the tree's delay, cannot express; they are printed, not compared.
+    clocked = {"compared": 0, "over": 0, "largest": None, "strict_over": 0, "strict_largest": None}
+    bounded = {"groups": 0}
     one_sided = 0
     for case in args.case:
         if "=" not in case:
@@ -277,8 +283,7 @@ def check_model(args):
         try:
             block = read_slacks(folder / "slacks_block.txt")
             model = read_slacks(folder / "slacks_model.txt")
-            free_path = folder / "slacks_block_nocrpr.txt"
-            free = read_slacks(free_path) if free_path.exists() else None
+            free = read_slacks(folder / "slacks_block_nocrpr.txt")
         except CheckError as error:
             print(f"model timing: {label}: {error}")
             print("model timing: FAIL, an input could not be read")
@@ -289,64 +294,66 @@ def check_model(args):
             side = "block" if key in block else "model"
             print(f"model timing: {label}: {' '.join(key)} is timed only through the {side}")
             one_sided += 1
+        for key in sorted(set(block) ^ set(free)):
+            print(f"model timing: {label}: {' '.join(key)} is timed with the credit only, or without it only")
+            one_sided += 1
 
         # Compare port by port, and report by port group
         groups = {}
-        for key in sorted(set(block) & set(model)):
+        for key in sorted(set(block) & set(model) & set(free)):
             port, path_group, side = key
-            difference = model[key] - block[key]
             entry = groups.setdefault((port_group(port), path_group, side),
                                       {"ports": 0, "block": math.inf, "model": math.inf, "worst": 0.0,
-                                       "free": None, "over": 0})
+                                       "strict": 0.0, "over": 0, "strict_over": 0})
             entry["ports"] += 1
             entry["block"] = min(entry["block"], block[key])
             entry["model"] = min(entry["model"], model[key])
+            difference = model[key] - free[key]
+            strict = model[key] - block[key]
             if abs(difference) > abs(entry["worst"]):
                 entry["worst"] = difference
+            if abs(strict) > abs(entry["strict"]):
+                entry["strict"] = strict
             if abs(difference) > args.tolerance:
                 entry["over"] += 1
-            if free is not None and key in free:
-                free_difference = model[key] - free[key]
-                if entry["free"] is None or abs(free_difference) > abs(entry["free"]):
-                    entry["free"] = free_difference
+            if abs(strict) > args.tolerance:
+                entry["strict_over"] += 1
         for (group, path_group, side), entry in sorted(groups.items()):
             check = "setup" if side == "max" else "hold"
             where = f"{label} {group} {path_group} {check}"
+            head = (f"model timing: {label}: {group:12s} {path_group:10s} {check:5s} {entry['ports']:4d} ports, worst "
+                    f"block {entry['block']:9.2f} model {entry['model']:9.2f} ps")
+            if path_group == "path_delay":
+                bounded["groups"] += 1
+                print(f"{head}, largest port difference {entry['strict']:+.2f} ps: not compared (a set_max_delay "
+                      f"bound that ignores clock latency)")
+                continue
             verdict = "ok" if entry["over"] == 0 else f"OVER on {entry['over']} ports"
-            free_text = f", {entry['free']:+.2f} against the block without CRPR" if entry["free"] is not None else ""
-            print(f"model timing: {label}: {group:12s} {path_group:10s} {check:5s} {entry['ports']:4d} ports, worst "
-                  f"block {entry['block']:9.2f} model {entry['model']:9.2f} ps, largest port difference "
-                  f"{entry['worst']:+.2f} ps{free_text}: {verdict}")
-            kind = kinds["bounded" if path_group == "path_delay" else "clocked"]
-            kind["compared"] += 1
+            print(f"{head}, largest port difference {entry['worst']:+.2f} ps without the CRPR credit, "
+                  f"{entry['strict']:+.2f} ps with it: {verdict}")
+            clocked["compared"] += 1
             if entry["over"]:
-                kind["over"] += 1
-            if kind["largest"] is None or abs(entry["worst"]) > abs(kind["largest"][0]):
-                kind["largest"] = (entry["worst"], where)
-            if entry["free"] is not None and (kind["largest_free"] is None
-                                              or abs(entry["free"]) > abs(kind["largest_free"][0])):
-                kind["largest_free"] = (entry["free"], where)
+                clocked["over"] += 1
+            if entry["strict_over"]:
+                clocked["strict_over"] += 1
+            if clocked["largest"] is None or abs(entry["worst"]) > abs(clocked["largest"][0]):
+                clocked["largest"] = (entry["worst"], where)
+            if clocked["strict_largest"] is None or abs(entry["strict"]) > abs(clocked["strict_largest"][0]):
+                clocked["strict_largest"] = (entry["strict"], where)
 
-    compared = sum(kind["compared"] for kind in kinds.values())
-    if compared == 0:
+    if clocked["compared"] == 0:
         print("model timing: FAIL, nothing was compared")
         return 1
-    parts = []
-    for kind, title in (("clocked", "clock path groups"), ("bounded", "set_max_delay path groups")):
-        found = kinds[kind]
-        if not found["compared"]:
-            continue
-        text = (f"{title} {found['over']} of {found['compared']} over, largest {found['largest'][0]:+.2f} ps "
-                f"({found['largest'][1]})")
-        if found["largest_free"]:
-            text += (f", and against the block timed without CRPR largest {found['largest_free'][0]:+.2f} ps "
-                     f"({found['largest_free'][1]})")
-        parts.append(text)
-    parts.append(f"{one_sided} entries timed on one side only")
-    failed = one_sided > 0 or any(kind["over"] for kind in kinds.values())
+    failed = one_sided > 0 or clocked["over"] > 0
     verdict = "FAIL" if failed else "PASS"
-    print(f"model timing: {verdict}, {len(args.case)} cases, {compared} port group comparisons at "
-          f"{args.tolerance:g} ps: " + "; ".join(parts))
+    print(f"model timing: {verdict}, {len(args.case)} cases, {clocked['compared']} clocked port group comparisons "
+          f"at {args.tolerance:g} ps against the block timed without the CRPR credit: {clocked['over']} over, "
+          f"largest {clocked['largest'][0]:+.2f} ps ({clocked['largest'][1]}); {one_sided} entries timed on one "
+          f"side only; {bounded['groups']} set_max_delay groups not compared")
+    print(f"model timing: against the block's own timing with the CRPR credit, {clocked['strict_over']} of "
+          f"{clocked['compared']} comparisons over {args.tolerance:g} ps, largest {clocked['strict_largest'][0]:+.2f} ps "
+          f"({clocked['strict_largest'][1]}): "
+          + ("not met, the credit that a timing model cannot carry" if clocked["strict_over"] else "met"))
     return 1 if failed else 0
 
 
@@ -362,7 +369,7 @@ def main():
     pins.add_argument("--show", type=int, default=20, help="disagreements to print at most")
     model = commands.add_parser("model", help="port slacks through the timing model against the block's")
     model.add_argument("--case", action="append", required=True,
-                       help="LABEL=FOLDER holding slacks_block.txt, slacks_model.txt and, where written, "
+                       help="LABEL=FOLDER holding slacks_block.txt, slacks_model.txt and "
                             "slacks_block_nocrpr.txt; repeat for each revision, mode and corner")
     model.add_argument("--tolerance", type=float, default=5.0, help="largest difference in ps")
     args = parser.parse_args()

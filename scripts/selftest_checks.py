@@ -150,7 +150,7 @@ def main():
     results.append(expect(
         "model timing within 5 ps",
         [PYTHON, check_views, "model", "--case", f"good={views / 'model_good'}"],
-        "views_model_good.log", True, r"^model timing: PASS, 1 cases, 7 port group comparisons"))
+        "views_model_good.log", True, r"^model timing: PASS, 1 cases, 6 clocked port group comparisons"))
 
     # Report
     passed = sum(1 for result in results if result)
