@@ -70,18 +70,17 @@ checks: $(SYNTH_NETLIST) $(PLACED_DB)
 # Show that each own check fails on a bad input
 selftest:
 	@bash tests/selftest.sh
+	@$(PYTHON) scripts/selftest_checks.py
 
-# Continuous integration: bench, mutants, layout to global placement, proofs and checks
+# Continuous integration: the bench with its coverage and mutants, beside the layout
+# to global placement, its proof against the RTL, the early constraint check and the
+# own checks. The mutant check runs the bench first, so the bench runs once.
 ci:
-	@$(PYTHON) scripts/ci_steps.py --log build/ci bench mutants:bench synth place:synth placed-equiv:place early:synth \
-	  checks:place check-floorplan:place selftest
+	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants" \
+	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
 
-# Everything to GDS and the whole sign-off
-# The routed layout and its GDS come from the layout flow's final stage.
-SIGNOFF_LAYOUT = $(FLOW_BUILD)/6_final
-
-signoff: $(SIGNOFF_LAYOUT).def $(SIGNOFF_LAYOUT).gds
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) -D layout=$(SIGNOFF_LAYOUT) --out build/signoff_full
+# Everything to GDS, both revisions, the whole sign-off, the own checks and the views
+include scripts/signoff.mk
 
 clean:
-	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_*
+	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_* build/own_checks

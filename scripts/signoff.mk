@@ -1,0 +1,111 @@
+# Sign-off of both revisions: the command, the own checks and the hand-off views
+#
+#   make signoff                       both revisions to GDS, then in two lanes side by side:
+#                                      the signoff command on the base, then on the ECO revision;
+#                                      every own check on both layouts, then the views and their checks
+#   make signoff SIGNOFF_FLAGS=--release   the same with the release bars
+#
+# Each step writes its log under build/signoff_steps and prints one line with its
+# verdict; the target fails when any step fails.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG := signoff/pipit_ssm_eco.toml
+
+BASE_LAYOUT := build/flow/6_final
+ECO_LAYOUT := build/eco/6_final
+PLATFORM_LEF_FLAGS = $(addprefix --lef ,$(PLATFORM_LEFS))
+
+# The own checks, in the order they run
+OWN_CHECKS_BASE := own-xcheck own-scan-flush-base own-clock-check-base own-pin-order-base own-slvt-base \
+  own-utilisation-base own-instance-count-base own-floorplan-base
+OWN_CHECKS_ECO := own-scan-flush-eco own-clock-check-eco own-pin-order-eco own-macros-eco own-budgets-eco \
+  own-slvt-eco own-utilisation-eco own-instance-count-eco
+VIEW_STEPS := handoff-base check-views-base handoff-eco check-views-eco
+
+.PHONY: signoff layouts signoff-base signoff-eco own-checks $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO) $(VIEW_STEPS)
+
+layouts: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+
+signoff: layouts
+	@$(PYTHON) scripts/ci_steps.py --log build/signoff_steps --verdict \
+	  --lane "signoff-base signoff-eco" \
+	  --lane "$(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO) $(VIEW_STEPS)"
+
+# The command on each revision
+signoff-base: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full
+
+signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_eco
+
+# Own checks, without the command
+own-checks: layouts
+	@$(PYTHON) scripts/ci_steps.py --log build/own_checks/steps --verdict --lane "$(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO)"
+
+# Base: reset in four states, scan flush, clock insertion and skew, pin order,
+# SLVT share, utilisation, instance count, floorplan and scan targets
+own-xcheck:
+	$(MAKE) xcheck
+
+own-scan-flush-base: $(BASE_LAYOUT).def
+	$(MAKE) scan-flush SCAN_LAYOUT=$(BASE_LAYOUT).def SCAN_CHAINS=build/flow/scan_chains.txt
+
+own-clock-check-base: $(BASE_LAYOUT).def
+	$(MAKE) clock-check CLOCK_LAYOUT=$(BASE_LAYOUT).def CLOCK_SPEF_SS=$(BASE_LAYOUT).spef \
+	  CLOCK_SPEF_FF=$(BASE_LAYOUT).spef CHECKS_WORK=$(CURDIR)/build/own_checks/base
+
+own-pin-order-base: $(BASE_LAYOUT).def
+	$(MAKE) pin-order PIN_BASE_DEF=$(BASE_LAYOUT).def CHECKS_WORK=$(CURDIR)/build/own_checks/base
+
+own-slvt-base: $(BASE_LAYOUT).def
+	$(PYTHON) scripts/slvt_share.py --max 32 $<
+
+own-utilisation-base: $(BASE_LAYOUT).def
+	$(PYTHON) scripts/utilisation.py --max 70 $(PLATFORM_LEF_FLAGS) $<
+
+own-instance-count-base: $(BASE_LAYOUT).def
+	$(PYTHON) scripts/instance_count.py --srams 23 --max 100000 $<
+
+own-floorplan-base: $(PLACED_DB)
+	$(MAKE) check-floorplan
+
+# ECO revision: scan flush with the base's chains, clock insertion and skew, pin
+# order against the base's, macros in the base's places, the revision's header
+# budgets as the timer reads them, SLVT share, utilisation, instance count
+own-scan-flush-eco: $(ECO_LAYOUT).def $(BASE_LAYOUT).def
+	$(MAKE) scan-flush SCAN_LAYOUT=$(ECO_LAYOUT).def SCAN_CHAINS=build/flow/scan_chains.txt \
+	  SCAN_BASE_LAYOUT=$(BASE_LAYOUT).def CHECKS_WORK=$(CURDIR)/build/own_checks/eco
+
+own-clock-check-eco: $(ECO_LAYOUT).def
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT).def CLOCK_SPEF_SS=$(ECO_LAYOUT).spef \
+	  CLOCK_SPEF_FF=$(ECO_LAYOUT).spef CLOCK_SDC=$(CURDIR)/constraints/eco/pipit_ssm_eco_func.sdc \
+	  CHECKS_WORK=$(CURDIR)/build/own_checks/eco
+
+own-pin-order-eco: $(ECO_LAYOUT).def $(BASE_LAYOUT).def
+	$(MAKE) pin-order PIN_BASE_DEF=$(BASE_LAYOUT).def PIN_ECO_DEF=$(ECO_LAYOUT).def CHECKS_WORK=$(CURDIR)/build/own_checks/eco
+
+own-macros-eco: $(ECO_LAYOUT).def $(BASE_LAYOUT).def
+	$(MAKE) macro-check MACRO_BASE_DEF=$(BASE_LAYOUT).def MACRO_ECO_DEF=$(ECO_LAYOUT).def
+
+own-budgets-eco: $(ECO_LAYOUT).def
+	$(MAKE) eco-sdc-check ECO_SDC_LAYOUT=$(ECO_LAYOUT).def
+
+own-slvt-eco: $(ECO_LAYOUT).def
+	$(PYTHON) scripts/slvt_share.py --max 32 $<
+
+own-utilisation-eco: $(ECO_LAYOUT).def
+	$(PYTHON) scripts/utilisation.py --max 70 $(PLATFORM_LEF_FLAGS) $<
+
+own-instance-count-eco: $(ECO_LAYOUT).def
+	$(PYTHON) scripts/instance_count.py --srams 23 --max 100000 $<
+
+# Hand-off views of each revision, and their checks
+handoff-base:
+	$(MAKE) handoff HANDOFF_REVISION=base
+check-views-base:
+	$(MAKE) check-views HANDOFF_REVISION=base
+handoff-eco:
+	$(MAKE) handoff HANDOFF_REVISION=eco
+check-views-eco:
+	$(MAKE) check-views HANDOFF_REVISION=eco
