@@ -112,22 +112,78 @@ With both runs
 * Full sign-off run on F3 (commit db429ca): 29 of 30 and 16 of 20.
 * CI on a clean clone of the same commit: 29 of 30 and 16 of 20.
 * Full sign-off run on F4 (commit cdeb6c3): 28 of 30 and 16 of 20.
+* Check of the function alone on commit 19ed6dd (no bench change since the
+  runs were added): 29 of 30 and 16 of 20, with ``signoff run
+  signoff/pipit_ssm.toml -j 3 --only lock,design,bench,coverage,mutants``.
+  Survivors: 12, 93, 97, 99 and 102. The whole command took 15 minutes 21
+  seconds, 920 s of it in the mutant check, with another job on the machine.
 
 In the F4 run mutant 0 (``u_cm.row_data`` captured while ``memory_rvalid``
 is low) counted as a survivor. Its proof of equivalence had finished in the
-other two runs, but not here: a flow rebuild was running on the machine.
+other two runs, but not here: a flow rebuild was running on the machine. In
+the run on 19ed6dd the proof finished, and mutant 0 counted as equivalent.
 
 Still surviving, and why no short test reaches them
 ---------------------------------------------------
 
 * 12, 97, 99, 102: a fault in segment 2 or 3 of a 48-bit counter shows only
-  after 2^24 (16,777,216) counted events.
-  * The cheapest counter, lost ticks, counts one a cycle, which is about 280 s
-    of simulation against the bench's 40 s.
-  * Overflows come at most one every four to five cycles, since no visit starts
-    while a retry waits.
-* 93: needs 2^32 events. A counter can only be cleared, not preset, so the
-  captured high half is 0 in any reachable run.
+  after 2^24 (16,777,216) counted events: on counters 2 (12), 3 (97), 5 (99)
+  and 7 (102).
+* 93: the high half of a counter is never captured on a low-word read. The
+  captured half stays at its reset value, 0, which is also the true high
+  half below 2^32 counts.
+
+Three ways to reach these counts in a bench run were looked at. None of
+them fits the sign-off's rules and time.
+
+Preset of a counter's segments from the bench
+   A hierarchical assignment, a force and release, or a deposit into
+   ``u_cm.g_counter[c].u_counter.segment`` would start a counter just below
+   a segment boundary, and real events would then carry it across. This is
+   not allowed: the sign-off's rules for the bench say that it does not
+   reach inside the design, and the design check counts each place where it
+   does (item ``bench/inside``, 0 today), so one such place fails the
+   sign-off. No such test was written. Two more obstacles:
+
+   * The bench already has the 12 runs that the sign-off allows. A new test
+     would have to become part of an existing run.
+   * The two builds name the registers differently. The mutant build reads
+     the design through Yosys and writes it as one flat module. There the
+     segments of counter 7 are one escaped name,
+     ``\u_cm.g_counter[7].u_counter.segment``, while the bench build keeps
+     the hierarchy. Both builds compile with the same defines (``FUNCTIONAL``
+     and an empty ``UNIT_DELAY``), and a run of a mutant differs only in a
+     plusarg that selects the mutant. No define or elaboration-time choice
+     can therefore pick the right form for each build, and a name that one
+     build lacks stops elaboration in that build.
+
+Preset over the register ring
+   The interface description (Pipit-SSM interface, Register ring) lets a
+   counter be read or cleared: a write to either word clears it. A counter
+   cannot be preset, and the RTL is frozen.
+
+Counting real events
+   A counter takes at most one event a cycle; only ring errors count two.
+   The figures below come from the ``counters`` run in the check on 19ed6dd:
+
+   * In its counting phase of about 94,000 cycles, lost ticks reached
+     67,946 (0.72 a cycle), spills of depth 1 66,952, spills of depth 2
+     19,980 and overflows 740. An overflow comes at most once in four to
+     five cycles, since no visit starts while a retry waits.
+   * The bench build ran its 136,453 cycles in 1.04 s, about 131,000 cycles
+     a second. 2^24 lost ticks need about 23 million cycles, about 180 s;
+     even one event every cycle needs 128 s. All runs together must stay
+     under 40 s, and take 4.3 s today.
+   * The mutant build (flat, C++ at -O1) ran the same 136,453 cycles in
+     11.0 s, about 12,400 a second. One 2^24 run would take about 31 minutes
+     for each mutant that no earlier run catches.
+   * 2^32 events (93), even at one a cycle (ready stalls with ``hdr_ready``
+     held low), take about 9 hours in the bench build.
+
+The sign-off's description of the mutant check allows for this: long
+counters leave survivors that no short test reaches, and the bars leave room
+for them. The counts stay above the bars: 29 of 30 (bar 26) and 16 of 20
+(bar 14).
 
 Known weakness: the displacement mutants are caught because the crowded run's
 streams include the four whose write decode each mutant breaks (444, 455, 530,
