@@ -2,10 +2,25 @@ Pipit-SSM plan
 ==============
 
 Pipit-SSM is built as one flat block, ``pipit_ssm``, in ASAP7 at 850 MHz, with
-about 50,000 instances and 23 SRAMs. This plan gives the units, their
-pipelines and interfaces, the memories, the clocks and resets, the floorplan
-and the test structures. What the block does at its ports is in the
-interface description (Pipit-SSM interface).
+23 SRAMs. This plan gives the units, their pipelines and interfaces, the
+memories, the clocks and resets, the floorplan and the test structures. What
+the block does at its ports is in the interface description (Pipit-SSM
+interface).
+
+Planned size, corrected
+-----------------------
+
+The requirements estimate about 50,000 instances. Trial synthesis of the
+frozen RTL (runs, NUM_MOD trial synthesis; ``make trial``) gives 77,271
+instances at ``NUM_MOD`` 3, of which 77,248 are cells and 23 SRAMs, and
+78,499 to 82,363 at ``NUM_MOD`` 4 to 6. ``NUM_MOD`` is therefore 3, the value
+nearest the estimate. The layout adds scan, the clock tree, buffers and hold
+repair: 91,914 placed and routed cells plus 8,168 taps in the base revision.
+The parameter moves the count by only about 5,000 over its range; the
+scheduler's flop arrays (2,048 occupancy bits, 5,120 displacement bits) and
+the 512-bit header registers set it. The planned size is corrected to about
+77,000 synthesised cells, as the architecture's names section now gives it.
+The design is neither padded nor cut to meet the estimate.
 
 Units
 -----

@@ -3,6 +3,10 @@
 include = "signoff/pipit_ssm.limits.toml"
 design = "design.json"
 
+# Each tool's time-out three times over: the mutant check's proof that a mutant
+# changes nothing stops after about a minute, which a loaded machine can cut short
+patience = 3
+
 # The routed layout; an earlier stage can stand in for checks of the logic (-D layout=...)
 [vars]
 layout = "build/flow/6_final"

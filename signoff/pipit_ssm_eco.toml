@@ -10,6 +10,10 @@ include = "signoff/pipit_ssm.limits.toml"
 name = "pipit_ssm_eco"
 design = "design.json"
 
+# Each tool's time-out three times over: the mutant check's proof that a mutant
+# changes nothing stops after about a minute, which a loaded machine can cut short
+patience = 3
+
 [vars]
 layout = "build/eco/6_final"
 

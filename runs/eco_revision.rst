@@ -1,0 +1,101 @@
+ECO revision E1: header pins on the south edge
+==============================================
+
+The ECO revision moves the header bus (``hdr_data[511:0]``, ``hdr_desc[63:0]``,
+``hdr_valid``, ``hdr_ready``) from the east edge's southern half to the south
+edge's eastern two thirds, where the chip gives the later budgets of the
+requirements: 612 ps of outside delay on the outputs and 590 ps on
+``hdr_ready``, from the mean clock arrival at the registers. Nothing else
+changes: the logic, the clock tree, the registers and the macros stay.
+
+How it is built
+---------------
+
+``make eco-revision`` runs two stages on a copy of the base's routed database
+(``build/flow/6_final.odb``, layout F4, which make rebuilds from the frozen RTL
+and the base's unchanged scripts and constraints) and writes ``build/eco``:
+
+``flow/pipit_ssm/eco_pins.tcl``
+   Times the base with the revision's constraints (propagated clocks, the
+   SDC's 5% and 10% derates, extracted wires, clock-gating checks) and writes
+   the header ports' slacks. Takes the fill out, noting each cell. Moves the
+   578 header pins to the south edge from 72.0 to 207.9 um (the segment's
+   west end 2 um east of the die's third, its east end 2 um from the corner),
+   in the base's counterclockwise order: ``hdr_data[0]`` at the west end,
+   ``hdr_ready`` nearest the south-east corner. Holds every net and cell but
+   the 578 port nets, the net behind ``hdr_ready``'s input buffer and their
+   non-register cells; brings ``hdr_ready``'s input buffer to its new pin;
+   runs ``repair_design`` (and setup repair, were a port path to fail) with
+   every other cell locked; legalises; takes the wires off the port nets and
+   off every net of a changed cell; global-routes incrementally and detail-
+   routes. No clock net can lose its wires: the stage stops if one would.
+``flow/pipit_ssm/eco_final.tcl``
+   Puts back every noted fill cell where no changed cell now stands and fills
+   the rest with new cells, checks the routing with the fill in place,
+   counts the changes against the base, saves the database and DEF, extracts,
+   times setup at SS and hold at FF with the slew and capacitance limits
+   (and stops on any miss), and streams the GDS.
+
+The revision's constraints (``constraints/eco``) source the base's SDC files
+unchanged and then give the header budgets again: 612 ps out and 590 ps in.
+The base's SDC files, scripts and RTL are not edited.
+
+Port slacks
+-----------
+
+From ``build/eco/eco_ports.txt`` (the flow's own timing: OCV derates of the
+SDC, propagated clocks, extracted wires), against the revision's budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Outputs, setup at SS
+     - Outputs, hold at FF
+     - ``hdr_ready``, setup at SS
+     - ``hdr_ready``, hold at FF
+   * - Base pins (east edge), before the move
+     - +228.9 ps (``hdr_data[509]``)
+     - +29.3 ps
+     - +125.0 ps (clock-gate enable ``clockgate$_806/ENA``)
+     - +18.7 ps
+   * - Pins moved, re-buffered and routed
+     - +188.5 ps (``hdr_data[507]``)
+     - +49.5 ps
+     - +125.3 ps (the same clock-gate enable)
+     - +13.9 ps
+   * - Final, with fill
+     - +187.4 ps (``hdr_data[507]``)
+     - +49.5 ps
+     - +125.2 ps (the same clock-gate enable)
+     - +14.0 ps
+
+DR-14: ``hdr_ready``'s worst path ends on a clock gate's enable, so its
+slack is the gating check's, taken at the gate's own clock pin with the
+tree's propagated, derated latency. With 551 ps inside the block it keeps
++125.2 ps at SS on the routed revision, against the trial's +74.5 ps on the
+placed base with ideal clocks. No pin had to move nearer the loads and no
+fanout was cloned: the pin order already puts ``hdr_ready`` nearest the
+south-east corner, beside the output stage.
+
+Counts
+------
+
+From ``build/eco/6_final.counts.txt``, against the base, fill apart:
+
+* 0 instances added, 0 removed, 113 resized, 75 moved: 75 added or moved,
+  against the limit of 4,000.
+* The resized cells are output drivers (``INVx1`` to ``INVx2`` in SLVT);
+  74 of the moved ones are output drivers shifted by legalisation, and one is
+  ``hdr_ready``'s input buffer, brought from the east edge (207.3, 116.4 um)
+  to the south edge (166.6, 2.4 um), the nearest free site west of the output
+  stage's fenced corner.
+* Fill: 151,344 of the base's 151,382 fill cells kept in place, 38 left out
+  where changed cells now stand, 92 new ones in the gaps.
+* 694 nets were routed again; the sign-off's ``frozen`` check counts 770
+  rerouted nets, against the base's wires.
+
+Whole layout, from the flow's timing of the revision: worst setup +61.6 ps at
+SS (the base: +62.7 ps), worst hold +9.6 ps at FF, no slew or capacitance
+violation, no routing violation, utilisation 57.6%. The revision builds in
+about a minute.
