@@ -18,7 +18,7 @@ FLOW_SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 export FLOW_BLOCK FLOW_LIB FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
-.PHONY: floorplan place cts route eco final layout eco-trial eco-revision check-floorplan flow-clean FORCE
+.PHONY: floorplan place cts route eco final layout eco-trial eco-revision figures check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/floorplan.png
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/place.png
@@ -89,6 +89,45 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/gds_pins.py
 	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(FLOW_BUILD)/6_final.stream.gds $@
 
+# ECO revision: the header pins on the south edge
+# Built on a copy of the base's routed database, with the revision's constraints:
+# the base's, with the later header budgets. The base's files are read, never written.
+ECO_BUILD ?= build/eco
+ECO_SDC ?= constraints/eco/pipit_ssm_eco_flow.sdc
+ECO_SDC_FILES := $(FLOW_SDC_FILES) $(sort $(wildcard $(dir $(ECO_SDC))*.sdc))
+ECO_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_LIB)/eco.tcl
+
+eco-revision: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/final.png
+
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(FLOW_BUILD)/6_final.odb $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of the revision's $(notdir $(basename $@)) changed"; fi
+endef
+
+define eco_run
+	@echo "flow: running the revision's $(notdir $(basename $@))"
+	@bash -c 'set -o pipefail; FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SDC) ECO_START=$(FLOW_BUILD)/6_final.odb \
+	  $(PNR) -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(basename $@).log'
+endef
+
+$(ECO_BUILD)/1_pins.stamp: $(FLOW_BLOCK)/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(FLOW_BUILD)/6_final.odb FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/1_pins.odb: $(ECO_BUILD)/1_pins.stamp
+	$(call eco_run,$(FLOW_BLOCK)/eco_pins.tcl)
+
+$(ECO_BUILD)/6_final.stamp: $(FLOW_BLOCK)/eco_final.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(ECO_BUILD)/1_pins.odb FORCE
+	$(eco_stamp)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
+	$(call eco_run,$(FLOW_BLOCK)/eco_final.tcl)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/gds_pins.py
+	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(ECO_BUILD)/6_final.stream.gds $@
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
+	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(ECO_BUILD)/final.png.log 2>&1
+
 # Draw the global routes' use of the tracks
 $(FLOW_BUILD)/congestion.png: $(FLOW_BUILD)/5_route.odb $(FLOW_LIB)/congestion_map.py
 	$(FLOW_PYTHON) $(FLOW_LIB)/congestion_map.py --segments $(FLOW_BUILD)/5_route.segments.txt \
@@ -126,6 +165,14 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+# The documents' layout pictures, from both revisions' final pictures
+# Quantised to 32 colours, which keeps them about a sixth of the size with no loss
+# that shows at this width.
+figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png
+	convert $(FLOW_BUILD)/final.png -colors 32 doc/figures/layout.png
+	convert $(ECO_BUILD)/final.png -colors 32 doc/figures/layout_eco.png
+	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
 
 # Hand-off views of each revision, and their checks
 include $(FLOW_DIR)/handoff.mk
