@@ -462,9 +462,9 @@ def main():
     check_chains(design, chains, settings)
 
     if failures:
-        print(f"floorplan check failed: {', '.join(failures)}")
+        print(f"floorplan check: FAIL: {', '.join(failures)}")
         return 1
-    print("floorplan check passed")
+    print("floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains")
     return 0
 
 

@@ -103,11 +103,16 @@ def judge(corner, measured, max_insertion, max_skew):
     print(f"clock check: {corner.upper()}: latest {latest[0]:.1f} ps at {latest[1]} ({latest[2]})")
     print(f"clock check: {corner.upper()}: insertion delay {insertion:.1f} ps (cap {max_insertion:.0f}), "
           f"skew {skew:.1f} ps (cap {max_skew:.0f})")
+    SUMMARY.append(f"{corner.upper()} {insertion:.1f} ps insertion and {skew:.1f} ps skew")
     if insertion > max_insertion:
         problems.append(f"insertion delay {insertion:.1f} ps above {max_insertion:.0f} ps")
     if skew > max_skew:
         problems.append(f"skew {skew:.1f} ps above {max_skew:.0f} ps")
     return problems
+
+
+# The figures of each corner, for the summary line
+SUMMARY = []
 
 
 def main():
@@ -150,7 +155,7 @@ def main():
     if failures:
         print(f"clock check: FAIL, {len(failures)} problems")
         return 1
-    print("clock check: PASS")
+    print(f"clock check: PASS, {', '.join(SUMMARY)} (caps {args.max_insertion:.0f} and {args.max_skew:.0f} ps)")
     return 0
 
 

@@ -40,7 +40,8 @@ def main():
         print(f"instance count: FAIL: {fault}")
     if faults:
         sys.exit(1)
-    print("instance count: PASS")
+    limit = f" (at most {args.max})" if args.max is not None else ""
+    print(f"instance count: PASS, {instances} instances{limit}, {kinds['sram']} SRAMs")
 
 
 if __name__ == "__main__":
