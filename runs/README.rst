@@ -4,7 +4,19 @@ Pipit-SSM runs
 Each row is one run of the layout flow that decided something. Setup is at
 SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
 the specification, as the flow's own report gives them; sign-off figures are
-in the README. Instances leave out fill cells and include taps.
+in the README. Instances leave out fill cells and include taps. Cell area is
+the standard cells' area, leaving out taps, fill and the SRAMs (18,820 um2),
+as ``scripts/utilisation.py`` reads it from the run's DEF.
+
+The die is 209.9 x 291.6 um (61,206 um2; core 205.6 x 287.3 um) from F2 on,
+and is kept by every later run and by the ECO revision. P1 and P2 had cores
+of 207.4 x 289.4 um and 206.4 x 289.4 um.
+
+The cell areas of P1, P2, F2 and F3 were measured on layouts rebuilt at each
+row's commit, since the earlier runs' files were not kept. The rebuilds gave
+the recorded instance counts and utilisation, except P2 (93,552 instances
+against 93,593 recorded). F1's commit does not hold the scripts of its later
+stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +31,7 @@ in the README. Instances leave out fill cells and include taps.
      - DRC
      - Instances
      - Utilisation
+     - Cell area (um2)
    * - P1
      - ``NUM_MOD`` 4, commit 1bc0bde
      - placement
@@ -29,6 +42,7 @@ in the README. Instances leave out fill cells and include taps.
      - not routed
      - 95,982
      - 56.0%
+     - 14,551
    * - P2
      - ``NUM_MOD`` 3, commit 1bc0bde
      - placement
@@ -39,6 +53,7 @@ in the README. Instances leave out fill cells and include taps.
      - not routed
      - 93,593
      - 55.7%
+     - 14,216
    * - R1
      - ``NUM_MOD`` 4
      - detailed route, stopped
@@ -47,6 +62,7 @@ in the README. Instances leave out fill cells and include taps.
      - not timed
      - 0
      - 6,633
+     - not recorded
      - not recorded
      - not recorded
    * - R2
@@ -59,6 +75,7 @@ in the README. Instances leave out fill cells and include taps.
      - 1,369
      - not recorded
      - not recorded
+     - not recorded
    * - F1
      - ``NUM_MOD`` 3, commit 2eb7b4f
      - final, GDS
@@ -69,6 +86,7 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 99,435
      - 57.7%
+     - not recorded
    * - F2
      - occupancy by slot, input port buffers, commit e6adce6
      - final, GDS
@@ -79,6 +97,7 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 99,387
      - 57.6%
+     - 14,930
    * - F3
      - port buffers kept, slew repair after hold repair, commit 05db1f9
      - final, GDS
@@ -89,6 +108,7 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 99,465
      - 57.5%
+     - 14,894
    * - F4
      - hold margin of 15 ps at SRAM pins, commit cdeb6c3
      - final, GDS
@@ -99,6 +119,18 @@ in the README. Instances leave out fill cells and include taps.
      - 0
      - 100,082
      - 57.6%
+     - 14,940
+   * - E1
+     - ECO revision on F4's routed layout, commit 8d95923
+     - final, GDS
+     - +61.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 100,082
+     - 57.6%
+     - 14,941
 
 Records
 -------
@@ -115,3 +147,4 @@ Records
    signoff_f3
    layout_f4
    signoff_f4
+   eco_revision
