@@ -19,7 +19,12 @@ CLOCK_SPEF_FF ?=
 PIN_BASE_DEF ?= $(SCAN_LAYOUT)
 PIN_ECO_DEF ?=
 
-.PHONY: xcheck scan-flush clock-check pin-order selftest-checks
+# The revision's checks compare its layout with the base's
+# BASE_LAYOUT is the base's routed DEF and ECO_LAYOUT the revision's.
+BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
+ECO_LAYOUT ?=
+
+.PHONY: xcheck scan-flush clock-check pin-order macro-check selftest-checks
 
 # Simulate reset in four states
 xcheck:
@@ -41,6 +46,11 @@ clock-check:
 pin-order:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py --base $(or $(PIN_BASE_DEF),no-layout-in-$(CHECKS_FLOW)) \
 	  $(if $(PIN_ECO_DEF),--eco $(PIN_ECO_DEF)) --output-dir $(CHECKS_WORK)/pin_order
+
+# Compare the revision's macro placement with the base's
+macro-check:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/macro_check.py --base $(BASE_LAYOUT) \
+	  --eco $(or $(ECO_LAYOUT),no-ECO_LAYOUT-given) --expect 23
 
 # Show each check failing on its bad input and passing on a good one
 selftest-checks:

@@ -1,4 +1,5 @@
 # Self-test of the project checks
+import argparse
 import os
 import pathlib
 import re
@@ -50,39 +51,40 @@ def make_clock_case(name, unbalanced):
     return case_dir
 
 
-def main():
-    WORK.mkdir(parents=True, exist_ok=True)
-    results = []
-
+def xcheck_cases():
     # Reset unknown-value check
     xcheck = SCRIPTS / "xcheck.py"
-    results.append(expect(
-        "xcheck on a top whose header valid has no reset",
-        [PYTHON, xcheck, "--design", CASES / "xcheck_no_reset.sv", "--seeds", "1", "--work", WORK / "xcheck_bad"],
-        "xcheck_bad.log", False, r"hdr_valid is x"))
-    results.append(expect(
-        "xcheck on the RTL",
-        [PYTHON, xcheck, "--seeds", "1", "--work", WORK / "xcheck_rtl"],
-        "xcheck_rtl.log", True, r"^xcheck: PASS"))
+    return [
+        expect("xcheck on a top whose header valid has no reset",
+               [PYTHON, xcheck, "--design", CASES / "xcheck_no_reset.sv", "--seeds", "1", "--work", WORK / "xcheck_bad"],
+               "xcheck_bad.log", False, r"hdr_valid is x"),
+        expect("xcheck on the RTL",
+               [PYTHON, xcheck, "--seeds", "1", "--work", WORK / "xcheck_rtl"],
+               "xcheck_rtl.log", True, r"^xcheck: PASS"),
+    ]
 
+
+def scan_cases():
     # Scan flush test
     scan_flush = SCRIPTS / "scan_flush.py"
     chains = CASES / "scan_case_chains.txt"
-    results.append(expect(
-        "scan flush on a netlist with a broken chain",
-        [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
-         "--work", WORK / "scan_broken"],
-        "scan_broken.log", False, r"chain  0 .*FAIL.*appear after 4 edges"))
-    results.append(expect(
-        "scan flush on the scan test netlist",
-        [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
-        "scan_good.log", True, r"^scan flush: PASS, 3 chains"))
+    return [
+        expect("scan flush on a netlist with a broken chain",
+               [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
+                "--work", WORK / "scan_broken"],
+               "scan_broken.log", False, r"chain  0 .*FAIL.*appear after 4 edges"),
+        expect("scan flush on the scan test netlist",
+               [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
+               "scan_good.log", True, r"^scan flush: PASS, 3 chains"),
+    ]
 
+
+def clock_cases():
     # Clock insertion delay and skew
     clock_check = SCRIPTS / "clock_check.py"
     balanced = make_clock_case("balanced", False)
     unbalanced = make_clock_case("unbalanced", True)
-    results += [balanced is not None, unbalanced is not None]
+    results = [balanced is not None, unbalanced is not None]
     if balanced and unbalanced:
         results.append(expect(
             "clock check on the balanced tree",
@@ -99,19 +101,62 @@ def main():
             [PYTHON, clock_check, "--layout", balanced / "clock_case.def", "--sdc", balanced / "clock_case.sdc",
              "--max-skew", "10", "--work", WORK / "clock_check_tight"],
             "clock_check_tight.log", False, r"skew [0-9.]+ ps above 10 ps"))
+    return results
 
+
+def pin_cases():
     # Pin order
     pin_order = SCRIPTS / "pin_order.py"
-    results.append(expect(
-        "pin order with an ECO pin off its segment",
-        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco_off_segment.def",
-         "--output-dir", WORK / "pin_order_bad"],
-        "pin_order_bad.log", False, r"hdr_data\[100\] .* off the segment"))
-    results.append(expect(
-        "pin order on both test revisions",
-        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco.def",
-         "--output-dir", WORK / "pin_order_good"],
-        "pin_order_good.log", True, r"^pin order: PASS"))
+    return [
+        expect("pin order with an ECO pin off its segment",
+               [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco",
+                CASES / "pin_order_eco_off_segment.def", "--output-dir", WORK / "pin_order_bad"],
+               "pin_order_bad.log", False, r"hdr_data\[100\] .* off the segment"),
+        expect("pin order on both test revisions",
+               [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco.def",
+                "--output-dir", WORK / "pin_order_good"],
+               "pin_order_good.log", True, r"^pin order: PASS"),
+    ]
+
+
+def macro_cases():
+    # Macro placement against the base: one revision that passes, then one for each difference
+    macro_check = SCRIPTS / "macro_check.py"
+    base = CASES / "macro_base.def"
+    cases = [
+        ("same", "with only standard cells changed", True, r"^macro check: PASS, 3 macros"),
+        ("moved", "with a macro moved one site", False,
+         r"u_tpl1.u_macro is FIXED \(101.986, 93.360\) um FN in the base and FIXED \(102.040,"),
+        ("flipped", "with a macro flipped", False, r"u_cal0.u_macro is .* FN in the base and .* N in the revision"),
+        ("master", "with a macro of another master", False,
+         r"u_tpl0.u_macro is a fakeram_256x128 in the base and a fakeregfile_128x64"),
+        ("missing", "with a macro missing", False, r"u_cal0.u_macro \(fakeregfile_128x64\) is missing from the revision"),
+        ("unfixed", "with a macro no longer fixed", False, r"u_tpl0.u_macro is FIXED .* and PLACED .* in the revision"),
+    ]
+    return [expect(f"macro check on a revision {description}",
+                   [PYTHON, macro_check, "--base", base, "--eco", CASES / f"macro_eco_{label}.def", "--expect", "3"],
+                   f"macro_{label}.log", must_pass, pattern)
+            for label, description, must_pass, pattern in cases]
+
+
+GROUPS = {
+    "xcheck": xcheck_cases,
+    "scan": scan_cases,
+    "clock": clock_cases,
+    "pin": pin_cases,
+    "macro": macro_cases,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show each project check failing on its bad input.")
+    parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), help="run only these groups")
+    args = parser.parse_args()
+    WORK.mkdir(parents=True, exist_ok=True)
+    results = []
+    for name, group in GROUPS.items():
+        if args.only is None or name in args.only:
+            results += group()
 
     # Hand-off views: the pin order table, then abstract, netlist and table against each other
     views = CASES / "views"
@@ -156,7 +201,7 @@ def main():
     passed = sum(1 for result in results if result)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return 1 if failed or not results else 0
 
 
 if __name__ == "__main__":

@@ -55,5 +55,9 @@ expect pass "design file list" \
 expect fail "stale design file list" \
   $python scripts/design_files.py --design $cases/design_stale.json
 
+# Layout checks that need no tool: macro places and pin order against the base
+expect pass "macro and pin order checks, each failing on its bad layouts" \
+  $python scripts/selftest_checks.py --only macro pin
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
