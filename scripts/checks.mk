@@ -16,13 +16,14 @@ CLOCK_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_cts.def $(CHEC
 CLOCK_SDC ?= $(CHECKS_ROOT)/constraints/pipit_ssm_func.sdc
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
-PIN_BASE_DEF ?= $(SCAN_LAYOUT)
-PIN_ECO_DEF ?=
 
 # The revision's checks compare its layout with the base's
-# BASE_LAYOUT is the base's routed DEF and ECO_LAYOUT the revision's.
+# BASE_LAYOUT is the base's routed DEF and ECO_LAYOUT the revision's. Given
+# ECO_LAYOUT, the pin order check compares the two.
 BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
 ECO_LAYOUT ?=
+PIN_BASE_DEF ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT),$(SCAN_LAYOUT))
+PIN_ECO_DEF ?= $(ECO_LAYOUT)
 
 .PHONY: xcheck scan-flush clock-check pin-order macro-check selftest-checks
 
@@ -42,7 +43,7 @@ clock-check:
 	  --sdc $(CLOCK_SDC) $(if $(CLOCK_SPEF_SS),--spef-ss $(CLOCK_SPEF_SS)) $(if $(CLOCK_SPEF_FF),--spef-ff $(CLOCK_SPEF_FF)) \
 	  --work $(CHECKS_WORK)/clock_check
 
-# Check and write the header pin order
+# Check and write the header pin order, and the revision's pins against the base's
 pin-order:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py --base $(or $(PIN_BASE_DEF),no-layout-in-$(CHECKS_FLOW)) \
 	  $(if $(PIN_ECO_DEF),--eco $(PIN_ECO_DEF)) --output-dir $(CHECKS_WORK)/pin_order

@@ -11,7 +11,7 @@ HEADER_PINS = ([f"hdr_data[{bit}]" for bit in range(512)]
                + [f"hdr_desc[{bit}]" for bit in range(64)]
                + ["hdr_valid", "hdr_ready"])
 
-# Edge segment of each revision, as fractions of the die edge
+# Edge segment of each revision, as fractions of the die edge from its west or south end
 # The base has the pins on the southern half of the east edge; the ECO moves
 # them to the eastern two thirds of the south edge.
 SEGMENTS = {
@@ -31,20 +31,30 @@ ORIENTATIONS = {
     "FE": lambda x, y: (y, x),
 }
 
+SHAPE = re.compile(r"\+\s*LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+|DESIGNRULEWIDTH\s+\d+\s+)?"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACE = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+
 
 class Pin:
-    def __init__(self, name, box):
+    def __init__(self, name, statement):
         self.name = name
-        self.box = box
+        self.statement = statement
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
+        self.direction = direction.group(1) if direction else None
+        self.shapes = []
+        self.box = None
+        self.layers = []
         self.edge = None
-        self.along = None
-        self.corner_distance = None
+        self.low = None
+        self.high = None
+        self.position = None
 
 
 def read_def(path):
     text = path.read_text()
 
-    # Read the units and the die
+    # Read the units, the die and the rows' bounding box, which is the core
     units_match = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
     units = int(units_match.group(1)) if units_match else 1000
     die_match = re.search(r"DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text)
@@ -53,153 +63,263 @@ def read_def(path):
     points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die_match.group(1))]
     die = (min(p[0] for p in points), min(p[1] for p in points),
            max(p[0] for p in points), max(p[1] for p in points))
+    # A row spans its sites across; its height is the rows' pitch.
+    rows = []
+    for match in re.finditer(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                             r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        rows.append([int(value) for value in match.groups()])
+    core = None
+    row_ys = sorted({y for _, y, _, _, _, _ in rows})
+    if len(row_ys) > 1:
+        pitch = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
+        core = (min(x for x, _, _, _, _, _ in rows), row_ys[0],
+                max(x + across * step_x for x, _, across, _, step_x, _ in rows),
+                max(y + max(up - 1, 0) * step_y for _, y, _, up, _, step_y in rows) + pitch)
 
-    # Read the pins' first port: its shape and placement
-    pins_match = re.search(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS", text, re.M | re.S)
+    # Read every pin: its statement, and each port's shapes placed on the die
+    pins_match = re.search(r"^\s*PINS\s+(\d+)\s*;(.*?)^\s*END\s+PINS", text, re.M | re.S)
     if not pins_match:
         raise ValueError(f"{path}: no PINS section")
     pins = {}
-    for statement in pins_match.group(1).split(";"):
-        statement = statement.strip()
-        if not statement.startswith("-"):
+    for statement in pins_match.group(2).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
             continue
-        name = statement[1:].split()[0].replace("\\", "")
-        layer = re.search(r"\+\s*LAYER\s+\S+\s+(?:MASK\s+\d+\s+)?(?:SPACING\s+\d+\s+|DESIGNRULEWIDTH\s+\d+\s+)?"
-                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
-        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
-        if not layer or not place:
-            pins[name] = None
-            continue
-        origin_x, origin_y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
-        corners = [ORIENTATIONS[orientation](int(layer.group(i)), int(layer.group(j)))
-                   for i, j in ((1, 2), (3, 4))]
-        xs = [origin_x + c[0] for c in corners]
-        ys = [origin_y + c[1] for c in corners]
-        pins[name] = Pin(name, (min(xs), min(ys), max(xs), max(ys)))
-    return units, die, pins
+        if not statement.startswith("- "):
+            raise ValueError(f"{path}: cannot read the pin statement '{statement[:80]}'")
+        name = statement[2:].split()[0].replace("\\", "")
+        if name in pins:
+            raise ValueError(f"{path}: pin {name} appears twice")
+        pin = Pin(name, statement)
+        for port in re.split(r"\+\s*PORT\b", statement):
+            place = PLACE.search(port)
+            shapes = SHAPE.findall(port)
+            if not place or not shapes:
+                continue
+            origin_x, origin_y, orientation = int(place.group(2)), int(place.group(3)), place.group(4)
+            for layer, *corner_values in shapes:
+                numbers = [int(value) for value in corner_values]
+                corners = [ORIENTATIONS[orientation](numbers[0], numbers[1]),
+                           ORIENTATIONS[orientation](numbers[2], numbers[3])]
+                xs = [origin_x + c[0] for c in corners]
+                ys = [origin_y + c[1] for c in corners]
+                pin.shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+        if pin.shapes:
+            boxes = [box for _, box in pin.shapes]
+            pin.box = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                       max(b[2] for b in boxes), max(b[3] for b in boxes))
+            pin.layers = sorted({layer for layer, _ in pin.shapes})
+        pins[name] = pin
+    if len(pins) != int(pins_match.group(1)):
+        raise ValueError(f"{path}: PINS says {pins_match.group(1)}, {len(pins)} statements read")
+    return units, die, core, pins
 
 
 def locate(pin, die):
-    # Find the die edge the pin shape touches and its place along that edge
+    # Find the die edge the pin touches, its span along that edge, and its
+    # place on the boundary counted counterclockwise from the south-west corner
     x_low, y_low, x_high, y_high = pin.box
     die_x_low, die_y_low, die_x_high, die_y_high = die
-    if x_high >= die_x_high:
-        pin.edge = "east"
-        pin.along = ((y_low + y_high) / 2, y_low, y_high)
-    elif y_low <= die_y_low:
-        pin.edge = "south"
-        pin.along = ((x_low + x_high) / 2, x_low, x_high)
-    elif x_low <= die_x_low:
-        pin.edge = "west"
-        pin.along = ((y_low + y_high) / 2, y_low, y_high)
-    elif y_high >= die_y_high:
-        pin.edge = "north"
-        pin.along = ((x_low + x_high) / 2, x_low, x_high)
+    width = die_x_high - die_x_low
+    height = die_y_high - die_y_low
+    touches = [edge for edge, touching in (("east", x_high >= die_x_high), ("south", y_low <= die_y_low),
+                                           ("west", x_low <= die_x_low), ("north", y_high >= die_y_high))
+               if touching]
+    if len(touches) != 1:
+        # A pin touching no edge, or two at a corner, has no one place on the boundary
+        pin.edge = "+".join(touches) if touches else None
+        return
+    pin.edge = touches[0]
+    if pin.edge == "south":
+        pin.low, pin.high = x_low, x_high
+        pin.position = (x_low + x_high) / 2 - die_x_low
+    elif pin.edge == "east":
+        pin.low, pin.high = y_low, y_high
+        pin.position = width + (y_low + y_high) / 2 - die_y_low
+    elif pin.edge == "north":
+        pin.low, pin.high = x_low, x_high
+        pin.position = width + height + die_x_high - (x_low + x_high) / 2
+    else:
+        pin.low, pin.high = y_low, y_high
+        pin.position = 2 * width + height + die_y_high - (y_low + y_high) / 2
 
-    # Measure along the boundary from the south-east corner
-    # The output stage sits in that corner, so both revisions are ranked from it.
-    if pin.edge == "east":
-        pin.corner_distance = pin.along[0] - die_y_low
-    elif pin.edge == "south":
-        pin.corner_distance = die_x_high - pin.along[0]
+
+def corner_limits(edge, die, core, clearance, units):
+    # The part of the edge that keeps off both corners: the core's span along
+    # the edge, or else a given distance from each corner
+    die_x_low, die_y_low, die_x_high, die_y_high = die
+    along = (die_x_low, die_x_high) if edge in ("south", "north") else (die_y_low, die_y_high)
+    if clearance is not None:
+        return along[0] + clearance * units, along[1] - clearance * units
+    if core is None:
+        return None
+    return (core[0], core[2]) if edge in ("south", "north") else (core[1], core[3])
 
 
-def check_revision(revision, path, output):
+def check_revision(revision, path, corner_clearance, output):
     edge, start, end = SEGMENTS[revision]
     print(f"pin order: {revision} revision from {path}", flush=True)
     try:
-        units, die, pins = read_def(path)
+        units, die, core, pins = read_def(path)
     except (OSError, ValueError) as error:
         print(f"pin order: {error}")
         return None, 1
     die_x_low, die_y_low, die_x_high, die_y_high = die
     errors = 0
 
-    # Find the segment in database units
+    # Find the segment and the corners' limits in database units
     if edge == "east":
         low = die_y_low + start * (die_y_high - die_y_low)
         high = die_y_low + end * (die_y_high - die_y_low)
     else:
         low = die_x_low + start * (die_x_high - die_x_low)
         high = die_x_low + end * (die_x_high - die_x_low)
+    limits = corner_limits(edge, die, core, corner_clearance, units)
+    if limits is None:
+        print(f"pin order: {path} has no rows to give the core, so the corners cannot be told; "
+              f"give --corner-clearance")
+        return None, 1
     print(f"pin order: die {(die_x_high - die_x_low) / units:.3f} x {(die_y_high - die_y_low) / units:.3f} um, "
-          f"{edge} edge from {low / units:.3f} to {high / units:.3f} um", flush=True)
+          f"{edge} edge segment from {low / units:.3f} to {high / units:.3f} um, off the corners from "
+          f"{limits[0] / units:.3f} to {limits[1] / units:.3f} um", flush=True)
 
     # Check every header pin
     placed = []
     for name in HEADER_PINS:
         pin = pins.get(name)
-        if name not in pins:
+        if pin is None:
             print(f"pin order: {name} is missing")
             errors += 1
             continue
-        if pin is None:
+        if pin.box is None:
             print(f"pin order: {name} has no placed shape")
             errors += 1
             continue
+        wanted = "INPUT" if name == "hdr_ready" else "OUTPUT"
+        if pin.direction != wanted:
+            print(f"pin order: {name} has direction {pin.direction}, not {wanted}")
+            errors += 1
         locate(pin, die)
         if pin.edge != edge:
             where = f"on the {pin.edge} edge" if pin.edge else "not on the die edge"
-            print(f"pin order: {name} is {where}, not on the {edge} edge")
+            print(f"pin order: {name} is {where}, not on the {edge} edge alone")
             errors += 1
             continue
-        if pin.along[1] < low or pin.along[2] > high:
-            print(f"pin order: {name} at {pin.along[0] / units:.3f} um is off the segment "
+        if pin.low < low or pin.high > high:
+            print(f"pin order: {name} from {pin.low / units:.3f} to {pin.high / units:.3f} um is off the segment "
                   f"{low / units:.3f} to {high / units:.3f} um of the {edge} edge")
+            errors += 1
+            continue
+        if pin.low < limits[0] or pin.high > limits[1]:
+            print(f"pin order: {name} from {pin.low / units:.3f} to {pin.high / units:.3f} um is on a corner: "
+                  f"the {edge} edge is clear of the corners from {limits[0] / units:.3f} "
+                  f"to {limits[1] / units:.3f} um")
             errors += 1
             continue
         placed.append(pin)
 
-    # Write the order from the south-east corner
-    placed.sort(key=lambda pin: pin.corner_distance)
+    # Check that no two pins on the edge overlap on one layer
+    on_edge = sorted(placed, key=lambda pin: pin.low)
+    for first, second in zip(on_edge, on_edge[1:]):
+        shared = set(first.layers) & set(second.layers)
+        if second.low < first.high and shared:
+            print(f"pin order: {first.name} and {second.name} overlap on {' '.join(sorted(shared))}")
+            errors += 1
+
+    # Write the order counterclockwise round the die
+    placed.sort(key=lambda pin: pin.position)
+    positions = [pin.position for pin in placed]
+    if len(set(positions)) != len(positions):
+        print(f"pin order: {len(positions) - len(set(positions))} header pins share a place on the boundary")
+        errors += 1
     output.parent.mkdir(parents=True, exist_ok=True)
     with open(output, "w") as listing:
-        listing.write(f"# Pipit-SSM header pin order, {revision} revision, {edge} edge\n")
-        listing.write("# rank, pin, edge, x and y in um, distance from the south-east corner in um\n")
-        for rank, pin in enumerate(placed):
+        listing.write(f"# Pipit-SSM header pin order, {revision} revision, {edge} edge, counterclockwise\n")
+        listing.write("# index, pin, direction, edge, layers, x and y in um, "
+                      "place on the boundary counterclockwise from the south-west corner in um\n")
+        for index, pin in enumerate(placed):
             x = (pin.box[0] + pin.box[2]) / 2 / units
             y = (pin.box[1] + pin.box[3]) / 2 / units
-            listing.write(f"{rank} {pin.name} {pin.edge} {x:.3f} {y:.3f} {pin.corner_distance / units:.3f}\n")
+            listing.write(f"{index} {pin.name} {pin.direction} {pin.edge} {','.join(pin.layers)} "
+                          f"{x:.3f} {y:.3f} {pin.position / units:.3f}\n")
+    if placed:
+        print(f"pin order: counterclockwise from {placed[0].name} to {placed[-1].name}")
     print(f"pin order: {len(placed)} of {len(HEADER_PINS)} pins on the segment, order written to {output}")
-    return [pin.name for pin in placed], errors
+    return ([pin.name for pin in placed], pins), errors
+
+
+def compare_other_pins(base_pins, eco_pins):
+    # Every pin but the header's must be the same statement in both revisions:
+    # net, direction, use, shapes, status and place
+    header = set(HEADER_PINS)
+    errors = 0
+    base_names = set(base_pins) - header
+    eco_names = set(eco_pins) - header
+    for name in sorted(base_names - eco_names):
+        print(f"pin order: {name} is in the base, not in the ECO")
+        errors += 1
+    for name in sorted(eco_names - base_names):
+        print(f"pin order: {name} is in the ECO, not in the base")
+        errors += 1
+    changed = [name for name in sorted(base_names & eco_names)
+               if base_pins[name].statement != eco_pins[name].statement]
+    for name in changed:
+        print(f"pin order: {name} differs from the base:\n    base {base_pins[name].statement[:300]}\n"
+              f"    ECO  {eco_pins[name].statement[:300]}")
+    errors += len(changed)
+    print(f"pin order: {len(base_names & eco_names) - len(changed)} of {len(base_names)} other pins "
+          f"unchanged from the base")
+    return errors
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Check that the header pins lie on their edge segment (base: east edge, "
-                    "southern half; ECO: south edge, eastern two thirds), that both revisions "
-                    "rank the pins in the same order from the south-east corner, and write the order.")
+        description="Check that all 578 header pins lie on their edge segment (base: east edge, "
+                    "southern half; ECO: south edge, eastern two thirds), off the corners, that the "
+                    "ECO has them in the base's order counterclockwise round the die, that every "
+                    "other pin is unchanged from the base, and write the order.")
     parser.add_argument("--base", type=pathlib.Path, help="DEF of the base revision")
     parser.add_argument("--eco", type=pathlib.Path, help="DEF of the ECO revision")
+    parser.add_argument("--corner-clearance", type=float,
+                        help="least distance in um of a header pin from the die corners along its edge "
+                             "(default: the pin lies within the core's span along the edge)")
     parser.add_argument("--output-dir", type=pathlib.Path, default=ROOT / "build" / "own_checks" / "pin_order")
     args = parser.parse_args()
     if not args.base and not args.eco:
         parser.error("give --base, --eco or both")
 
     # Check each revision given
-    orders = {}
+    results = {}
     errors = 0
     for revision, path in (("base", args.base), ("eco", args.eco)):
         if path is None:
             continue
-        order, revision_errors = check_revision(revision, path, args.output_dir / f"pin_order_{revision}.txt")
-        orders[revision] = order
+        result, revision_errors = check_revision(revision, path, args.corner_clearance,
+                                                 args.output_dir / f"pin_order_{revision}.txt")
+        results[revision] = result
         errors += revision_errors
 
-    # Compare the order of both revisions
+    # Compare the order of both revisions, and every other pin
     if args.base and args.eco:
-        base_order, eco_order = orders["base"], orders["eco"]
-        if base_order is not None and eco_order is not None and base_order != eco_order:
-            for rank, (base_name, eco_name) in enumerate(zip(base_order, eco_order)):
-                if base_name != eco_name:
-                    print(f"pin order: rank {rank} from the corner is {base_name} in the base "
-                          f"and {eco_name} in the ECO")
-                    break
-            else:
-                print("pin order: the revisions place different numbers of pins")
+        if results["base"] is None or results["eco"] is None:
+            print("pin order: a revision could not be read, so the revisions are not compared")
             errors += 1
-        elif base_order == eco_order:
-            print("pin order: both revisions have the same order from the south-east corner")
+        else:
+            (base_order, base_pins), (eco_order, eco_pins) = results["base"], results["eco"]
+            if base_order != eco_order:
+                for index, (base_name, eco_name) in enumerate(zip(base_order, eco_order)):
+                    if base_name != eco_name:
+                        print(f"pin order: counterclockwise, pin {index} is {base_name} in the base "
+                              f"and {eco_name} in the ECO")
+                        break
+                else:
+                    print(f"pin order: the base has {len(base_order)} header pins in order and the ECO "
+                          f"{len(eco_order)}")
+                errors += 1
+            else:
+                print(f"pin order: both revisions have the {len(eco_order)} header pins in one order "
+                      f"counterclockwise")
+            errors += compare_other_pins(base_pins, eco_pins)
     else:
         print("pin order: one revision given, order not compared")
 
@@ -207,7 +327,7 @@ def main():
     if errors:
         print(f"pin order: FAIL, {errors} errors")
         return 1
-    print("pin order: PASS")
+    print(f"pin order: PASS, {len(HEADER_PINS)} header pins")
     return 0
 
 

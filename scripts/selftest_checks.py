@@ -105,18 +105,26 @@ def clock_cases():
 
 
 def pin_cases():
-    # Pin order
+    # Pin order: the ECO that keeps every rule, then one for each rule broken
     pin_order = SCRIPTS / "pin_order.py"
-    return [
-        expect("pin order with an ECO pin off its segment",
-               [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco",
-                CASES / "pin_order_eco_off_segment.def", "--output-dir", WORK / "pin_order_bad"],
-               "pin_order_bad.log", False, r"hdr_data\[100\] .* off the segment"),
-        expect("pin order on both test revisions",
-               [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco.def",
-                "--output-dir", WORK / "pin_order_good"],
-               "pin_order_good.log", True, r"^pin order: PASS"),
+    cases = [
+        ("", "keeping every rule", True, r"^pin order: PASS, 578 header pins"),
+        ("_off_segment", "with a pin in the south edge's western third", False,
+         r"hdr_data\[100\] .* off the segment"),
+        ("_mirrored", "ranked from the south-east corner, reversed counterclockwise", False,
+         r"counterclockwise, pin 0 is hdr_data\[0\] in the base and hdr_ready in the ECO"),
+        ("_swapped", "with two bits swapped", False,
+         r"counterclockwise, pin 5 is hdr_data\[5\] in the base and hdr_data\[6\] in the ECO"),
+        ("_corner", "with a pin on the south-east corner", False, r"hdr_ready .* is on a corner"),
+        ("_overlap", "with two pins on one place", False, r"hdr_desc\[7\] and hdr_desc\[8\] overlap on M5"),
+        ("_missing", "without hdr_valid", False, r"hdr_valid is missing"),
+        ("_other_moved", "with the clock pin moved", False, r"clk differs from the base"),
     ]
+    return [expect(f"pin order of an ECO {description}",
+                   [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco",
+                    CASES / f"pin_order_eco{label}.def", "--output-dir", WORK / f"pin_order{label or '_good'}"],
+                   f"pin_order{label or '_good'}.log", must_pass, pattern)
+            for label, description, must_pass, pattern in cases]
 
 
 def macro_cases():

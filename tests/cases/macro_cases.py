@@ -3,6 +3,8 @@
 # and one for each way a macro can differ from the base.
 import pathlib
 
+from def_writer import def_file
+
 HERE = pathlib.Path(__file__).resolve().parent
 
 # Three macros and two standard cells: name, master, status, x, y, orientation
@@ -23,19 +25,10 @@ def component(name, master, status, x, y, orientation, split):
 
 
 def write_case(file_name, components, split=False):
-    lines = [
-        "# Written by macro_cases.py beside this file",
-        "VERSION 5.8 ;",
-        "DIVIDERCHAR \"/\" ;",
-        "BUSBITCHARS \"[]\" ;",
-        "DESIGN pipit_ssm ;",
-        "UNITS DISTANCE MICRONS 1000 ;",
-        "DIEAREA ( 0 0 ) ( 209898 291600 ) ;",
-        f"COMPONENTS {len(components)} ;",
-    ]
+    lines = [f"COMPONENTS {len(components)} ;"]
     lines += [component(*fields, split) for fields in components]
-    lines += ["END COMPONENTS", "END DESIGN", ""]
-    (HERE / file_name).write_text("\n".join(lines))
+    lines.append("END COMPONENTS")
+    (HERE / file_name).write_text(def_file("macro_cases.py", lines))
     print(f"wrote {HERE / file_name}")
 
 
