@@ -9,7 +9,7 @@ CHECKS_FLOW ?= $(CHECKS_ROOT)/build/flow
 # The layouts default to the flow's latest stage, and to its latest stage
 # after clock tree synthesis for the clock check.
 XCHECK_SEEDS ?= 1 2 3
-SCAN_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def)))
+SCAN_LAYOUT ?= $(or $(ECO_LAYOUT),$(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def))))
 SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
 CLOCK_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_cts.def $(CHECKS_FLOW)/[0-9]_route.def $(CHECKS_FLOW)/[0-9]_final.def)))
@@ -19,10 +19,12 @@ CLOCK_SPEF_FF ?=
 
 # The revision's checks compare its layout with the base's
 # BASE_LAYOUT is the base's routed DEF and ECO_LAYOUT the revision's. Given
-# ECO_LAYOUT, the pin order check compares the two.
+# ECO_LAYOUT, the pin order check compares the two, and the scan flush runs on
+# the revision with its chains traced against the base's.
 BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
 ECO_LAYOUT ?=
 PIN_BASE_DEF ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT),$(SCAN_LAYOUT))
+SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
 PIN_ECO_DEF ?= $(ECO_LAYOUT)
 
 .PHONY: xcheck scan-flush clock-check pin-order macro-check selftest-checks
@@ -31,10 +33,12 @@ PIN_ECO_DEF ?= $(ECO_LAYOUT)
 xcheck:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py --seeds $(XCHECK_SEEDS) --work $(CHECKS_WORK)/xcheck
 
-# Shift through every scan chain of the netlist, or of the layout's netlist
+# Trace and shift through every scan chain of the netlist, or of the layout's
+# netlist, against the chain list and, given SCAN_BASE_LAYOUT, the base's chains
 scan-flush:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/scan_flush.py \
 	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--layout $(or $(SCAN_LAYOUT),no-layout-in-$(CHECKS_FLOW))) \
+	  $(if $(SCAN_BASE_LAYOUT),--base-layout $(SCAN_BASE_LAYOUT)) \
 	  --chains $(SCAN_CHAINS) --expect-chains 16 --work $(CHECKS_WORK)/scan_flush
 
 # Measure clock insertion delay and skew at SS and FF

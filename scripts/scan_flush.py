@@ -10,13 +10,9 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
-WRITE_NETLIST = ROOT / "scripts" / "write_netlist.tcl"
+TRACE_SCRIPT = ROOT / "scripts" / "scan_trace.tcl"
 TOP = "scan_flush_tb"
 PORT_COUNT = 16
-
-# Scan flops of the kit have only QN, so each one inverts the shifted data.
-INVERTING_FLOPS = re.compile(r"^(SDFH|SDFL|DFFHQN|DFFLQN)x")
-NON_INVERTING_FLOPS = re.compile(r"^(DFFHQ|DFFLQ)x")
 
 CHAIN_LIST_FORMAT = """
 Chain list format: one header line per chain, then its flops from the scan_in
@@ -42,6 +38,17 @@ class Chain:
         self.flops = []
         self.cells = []
         self.inverting = False
+
+
+class Trace:
+    # One chain as traced from its scan_in port through the design's connections
+    def __init__(self, index):
+        self.index = index
+        self.flops = []
+        self.parities = []
+        self.end = None
+        self.end_parity = None
+        self.error = None
 
 
 def fail(message):
@@ -171,36 +178,116 @@ def write_cell_models(cells, work):
     return [models, gates], missing
 
 
-def write_netlist(layout, work):
-    # Run OpenROAD on the layout
-    netlist = work / "netlist.v"
-    log_path = work / "netlist.log"
-    print(f"scan flush: writing the netlist of {layout}", flush=True)
-    environment = dict(os.environ, LAYOUT=str(layout), NETLIST=str(netlist))
-    if netlist.exists():
-        netlist.unlink()
+def trace_design(label, work, layout=None, netlist=None, write_netlist=False):
+    # Trace the chains of a layout or a netlist in OpenROAD, writing the layout's netlist if asked
+    work.mkdir(parents=True, exist_ok=True)
+    trace_path = work / "chains.trace"
+    written = work / "netlist.v"
+    log_path = work / "trace.log"
+    print(f"scan flush: tracing the chains of the {label}, {layout or netlist}", flush=True)
+    environment = dict(os.environ, TRACE=str(trace_path), LAYOUT=str(layout or ""),
+                       NETLIST_IN=str(netlist or ""), NETLIST=str(written) if write_netlist else "")
+    for stale in (trace_path, written):
+        if stale.exists():
+            stale.unlink()
     with open(log_path, "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(WRITE_NETLIST)],
+        result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "2", str(TRACE_SCRIPT)],
                                 stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=work)
-    if result.returncode != 0 or not netlist.exists():
+    if result.returncode != 0 or not trace_path.exists() or (write_netlist and not written.exists()):
         print("\n".join(log_path.read_text().splitlines()[-10:]))
-        fail(f"no netlist written from {layout}")
-    return netlist
+        fail(f"the chains of the {label} were not traced (exit {result.returncode}, log {log_path})")
+
+    # Read the trace: one record a line
+    traces = {}
+    current = None
+    for line_number, line in enumerate(trace_path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain" and len(words) == 2:
+            current = traces[int(words[1])] = Trace(int(words[1]))
+        elif current is None:
+            fail(f"{trace_path} line {line_number}: a record before the first chain")
+        elif words[0] == "flop" and len(words) == 4:
+            current.flops.append(normalise(words[1]))
+            current.parities.append(int(words[3]))
+        elif words[0] == "end" and len(words) == 3:
+            current.end, current.end_parity = words[1], int(words[2])
+        elif words[0] == "error":
+            current.error = normalise(line.split(None, 1)[1])
+        else:
+            fail(f"{trace_path} line {line_number}: cannot read '{line}'")
+    for trace in traces.values():
+        if trace.error is None and trace.end is None:
+            fail(f"{trace_path}: chain {trace.index} has neither an end nor an error")
+    return traces, written
 
 
-def chain_polarity(chain, instances):
-    # Count the inverting flops of the chain
-    inverting = 0
-    for flop, cell in zip(chain.flops, chain.cells):
-        if cell is None:
-            cell = instances.get(flop) or instances.get(flop.replace("/", "."))
-        if cell is None:
-            fail(f"chain {chain.index}: flop {flop} is not in the netlist")
-        if INVERTING_FLOPS.match(cell):
-            inverting += 1
-        elif not NON_INVERTING_FLOPS.match(cell):
-            fail(f"chain {chain.index}: {flop} is a {cell}, not a flop")
-    return inverting % 2 == 1
+def compare_with_list(chains, traces, label):
+    # The traced chains must be the list's, flop for flop, from scan_in[k] to scan_out[k]
+    errors = []
+    listed = {chain.port for chain in chains}
+    for chain in chains:
+        trace = traces.get(chain.port)
+        where = f"chain {chain.index} in the {label}"
+        if trace is None:
+            errors.append(f"{where}: no scan_in[{chain.port}] port")
+        elif trace.error:
+            errors.append(f"{where}: the trace stops after {len(trace.flops)} flops: {trace.error}")
+        elif trace.end != f"scan_out[{chain.port}]":
+            errors.append(f"{where}: scan_in[{chain.port}] reaches {trace.end}")
+        elif trace.flops != chain.flops:
+            errors.append(f"{where}: {first_difference(chain.flops, trace.flops, 'the list', 'the trace')}")
+    for port, trace in sorted(traces.items()):
+        if port not in listed and trace.flops:
+            errors.append(f"scan_in[{port}] of the {label} starts a chain of {len(trace.flops)} flops "
+                          f"that the list does not have")
+    return errors
+
+
+def compare_with_base(base, eco):
+    # Each chain of the revision must have the base's flops, in the base's order,
+    # with the same inversions to each flop and to the scan_out port
+    errors = []
+    for port in sorted(set(base) | set(eco)):
+        before, after = base.get(port), eco.get(port)
+        where = f"chain from scan_in[{port}]"
+        if before is None or after is None:
+            errors.append(f"{where}: only the {'base' if after is None else 'revision'} has it")
+            continue
+        if before.error or after.error:
+            # Ports that no chain uses stop alike in both
+            if before.error != after.error or before.flops != after.flops:
+                errors.append(f"{where}: the base's {describe_end(before)}; the revision's {describe_end(after)}")
+            continue
+        if len(before.flops) != len(after.flops):
+            errors.append(f"{where}: {len(before.flops)} flops in the base, {len(after.flops)} in the revision")
+        if before.flops != after.flops:
+            errors.append(f"{where}: {first_difference(before.flops, after.flops, 'the base', 'the revision')}")
+        elif before.parities != after.parities:
+            index = next(i for i, (a, b) in enumerate(zip(before.parities, after.parities)) if a != b)
+            errors.append(f"{where}: the data reaching flop {index} ({after.flops[index]}) is inverted "
+                          f"{before.parities[index]} times (mod 2) in the base and {after.parities[index]} "
+                          f"in the revision")
+        if (before.end, before.end_parity) != (after.end, after.end_parity):
+            errors.append(f"{where}: ends at {before.end} with {before.end_parity} inversions (mod 2) in the base, "
+                          f"{after.end} with {after.end_parity} in the revision")
+    return errors
+
+
+def describe_end(trace):
+    # How a traced chain ends
+    if trace.error:
+        return f"trace stops after {len(trace.flops)} flops: {trace.error}"
+    return f"chain of {len(trace.flops)} flops ends at {trace.end}"
+
+
+def first_difference(first, second, first_label, second_label):
+    # Describe where two flop sequences part
+    for index, (a, b) in enumerate(zip(first, second)):
+        if a != b:
+            return f"flop {index} is {a} in {first_label} and {b} in {second_label}"
+    return f"{len(first)} flops in {first_label}, {len(second)} in {second_label}"
 
 
 def build(files, work, jobs):
@@ -252,12 +339,18 @@ def find_shift(observed, sent, polarity):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Shift random bits through every scan chain of a netlist and check that "
-                    "each scan_out shows them after exactly the chain's length.",
+        description="Trace every scan chain of a netlist through its connections and check it against the "
+                    "chain list and, if given, the base revision's chains (same flops, same order, same "
+                    "inversions); then shift random bits through every chain and check that each scan_out "
+                    "shows them after exactly the chain's length.",
         epilog=CHAIN_LIST_FORMAT, formatter_class=argparse.RawDescriptionHelpFormatter)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", type=pathlib.Path)
     source.add_argument("--layout", type=pathlib.Path, help="DEF to write the netlist from")
+    base = parser.add_mutually_exclusive_group()
+    base.add_argument("--base-layout", type=pathlib.Path,
+                      help="the base revision's DEF, whose chains the netlist's must equal")
+    base.add_argument("--base-netlist", type=pathlib.Path, help="the base revision's netlist, instead of its DEF")
     parser.add_argument("--chains", type=pathlib.Path, required=True, help="chain list")
     parser.add_argument("--expect-chains", type=int, help="fail unless the list has this many chains")
     parser.add_argument("--extra-cycles", type=int, default=256, help="cycles judged beyond the longest chain")
@@ -269,8 +362,9 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Check the inputs
-    for path in (args.netlist or args.layout, args.chains):
-        if not path.is_file():
+    base_source = args.base_layout or args.base_netlist
+    for path in (args.netlist or args.layout, args.chains, base_source):
+        if path is not None and not path.is_file():
             fail(f"{path} does not exist")
     if not os.environ.get("FLOW_HOME"):
         fail("FLOW_HOME is not set, so the kit's cell views cannot be found")
@@ -289,14 +383,45 @@ def main():
         if chain.length != len(chain.flops):
             fail(f"chain {chain.index}: length {chain.length} given, {len(chain.flops)} flops listed")
 
-    # Write the netlist from the layout
-    netlist = args.netlist.resolve() if args.netlist else write_netlist(args.layout.resolve(), work)
+    # Trace the chains through the connections, writing the layout's netlist
+    label = "revision" if base_source else "design"
+    traces, written = trace_design(label, work / "trace", layout=args.layout and args.layout.resolve(),
+                                   netlist=args.netlist and args.netlist.resolve(), write_netlist=bool(args.layout))
+    netlist = args.netlist.resolve() if args.netlist else written
+    errors = compare_with_list(chains, traces, label)
 
-    # Read the netlist and find each chain's polarity
+    # Trace the base's chains, and compare the revision's with them
+    base_traces = None
+    if base_source:
+        base_traces, _ = trace_design("base", work / "base_trace",
+                                      layout=args.base_layout and args.base_layout.resolve(),
+                                      netlist=args.base_netlist and args.base_netlist.resolve())
+        errors += compare_with_list(chains, base_traces, "base")
+        errors += compare_with_base(base_traces, traces)
+    for error in errors:
+        print(f"scan flush: {error}")
+    flops = sum(len(trace.flops) for trace in traces.values())
+    compared = "the chain list" + (" and the base's chains" if base_source else "")
+    if errors:
+        print(f"scan flush: the traced chains differ from {compared} in {len(errors)} ways")
+    else:
+        print(f"scan flush: {len(traces)} scan_in ports traced, {flops} flops on chains, equal to {compared} "
+              f"in {'flops, order and inversions' if base_source else 'flops and order'}", flush=True)
+
+    # Expect each chain's polarity as traced, in the base when given
+    # A chain whose trace stopped has failed already; it is judged as if each of
+    # its flops inverted, as the kit's scan flops have only QN.
+    reference = base_traces if base_source else traces
+    for chain in chains:
+        trace = reference.get(chain.port)
+        if trace is not None and trace.end_parity is not None:
+            chain.inverting = trace.end_parity == 1
+        else:
+            chain.inverting = len(chain.flops) % 2 == 1
+
+    # Read the netlist's cells
     instances = read_netlist_cells(netlist)
     print(f"scan flush: {len(instances)} instances in {netlist}", flush=True)
-    for chain in chains:
-        chain.inverting = chain_polarity(chain, instances)
 
     # Model the netlist's cells
     cells = set(instances.values()) - {"fakeram_256x128", "fakeregfile_128x64"}
@@ -349,13 +474,15 @@ def main():
         if delay is None:
             seen = "the sent bits never appear"
         else:
-            seen = f"the sent bits appear after {delay} edges{' inverted' if invert else ''}"
+            seen = f"the sent bits appear after {delay} edges{' with the other polarity' if invert != polarity else ''}"
         print(f"scan flush: {summary}: FAIL, {len(mismatches)} wrong bits from edge {mismatches[0]}; {seen}")
 
     # Report
-    if failures:
-        fail(f"{failures} of {len(chains)} chains")
-    print(f"scan flush: PASS, {len(chains)} chains")
+    if failures or errors:
+        fail(f"{failures} of {len(chains)} chains flushed wrongly, {len(errors)} differences from {compared}")
+    lengths = sorted(chain.length for chain in chains)
+    print(f"scan flush: PASS, {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops flushed, "
+          f"equal to {compared}")
     return 0
 
 

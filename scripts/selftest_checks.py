@@ -68,6 +68,11 @@ def scan_cases():
     # Scan flush test
     scan_flush = SCRIPTS / "scan_flush.py"
     chains = CASES / "scan_case_chains.txt"
+    revisions = WORK / "scan_cases"
+    status, _ = run("writing the scan test revisions", [PYTHON, CASES / "scan_cases.py", revisions], "scan_cases.log")
+    if status != 0:
+        print("selftest: WRONG, the scan test revisions were not written")
+        return [False]
     return [
         expect("scan flush on a netlist with a broken chain",
                [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
@@ -76,6 +81,20 @@ def scan_cases():
         expect("scan flush on the scan test netlist",
                [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
                "scan_good.log", True, r"^scan flush: PASS, 3 chains"),
+        # Revisions of the test netlist against it as the base
+        expect("scan flush on a revision with buffers and inverters on its scan paths",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_eco.v", "--base-netlist", CASES / "scan_case.v",
+                "--chains", chains, "--work", WORK / "scan_eco"],
+               "scan_eco.log", True, r"^scan flush: PASS, 3 chains .* and the base's chains"),
+        expect("scan flush on a revision whose ring chain is reordered",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_reordered.v", "--base-netlist",
+                CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_reordered"],
+               "scan_reordered.log", False,
+               r"scan_in\[1\]: flop 1 is u_case.ring\[1\]\$_DFF_P_ in the base and u_case.ring\[2\]"),
+        expect("scan flush on a revision with one inverter on a scan path",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_inverted.v", "--base-netlist",
+                CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_inverted"],
+               "scan_inverted.log", False, r"flop 4 .* inverted 0 times \(mod 2\) in the base and 1 in the revision"),
     ]
 
 

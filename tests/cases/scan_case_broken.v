@@ -166,5 +166,17 @@ module pipit_ssm(clk, ring_clk, rst_n, hdr_data, hdr_desc, hdr_valid, hdr_ready,
     .Y(scan_out[2]),
     .A(fast_q_2)
   );
-  assign scan_out[15:3] = {13{low}};
+  assign scan_out[3] = low;
+  assign scan_out[4] = low;
+  assign scan_out[5] = low;
+  assign scan_out[6] = low;
+  assign scan_out[7] = low;
+  assign scan_out[8] = low;
+  assign scan_out[9] = low;
+  assign scan_out[10] = low;
+  assign scan_out[11] = low;
+  assign scan_out[12] = low;
+  assign scan_out[13] = low;
+  assign scan_out[14] = low;
+  assign scan_out[15] = low;
 endmodule
