@@ -25,9 +25,15 @@ BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
 ECO_LAYOUT ?=
 PIN_BASE_DEF ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT),$(SCAN_LAYOUT))
 SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
+
+# The revision's SDC of each mode, read on a layout with its clock tree: the
+# revision's, or else the base's
+ECO_SDC_FUNC ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_func.sdc
+ECO_SDC_SHIFT ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_shift.sdc
+ECO_SDC_LAYOUT ?= $(or $(ECO_LAYOUT),$(BASE_LAYOUT))
 PIN_ECO_DEF ?= $(ECO_LAYOUT)
 
-.PHONY: xcheck scan-flush clock-check pin-order macro-check selftest-checks
+.PHONY: xcheck scan-flush clock-check pin-order macro-check eco-sdc-check selftest-checks
 
 # Simulate reset in four states
 xcheck:
@@ -56,6 +62,11 @@ pin-order:
 macro-check:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/macro_check.py --base $(BASE_LAYOUT) \
 	  --eco $(or $(ECO_LAYOUT),no-ECO_LAYOUT-given) --expect 23
+
+# Hold the revision's header budgets to 612 ps out and 590 ps in, in both modes
+eco-sdc-check:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/eco_sdc_check.py --layout $(ECO_SDC_LAYOUT) \
+	  --sdc func=$(ECO_SDC_FUNC) --sdc shift=$(ECO_SDC_SHIFT) --work $(CHECKS_WORK)/eco_sdc_check
 
 # Show each check failing on its bad input and passing on a good one
 selftest-checks:

@@ -166,12 +166,50 @@ def macro_cases():
             for label, description, must_pass, pattern in cases]
 
 
+def sdc_cases():
+    # Revision SDC budgets, read in the timer on the scan test netlist with every
+    # clk flop on the clock port, so that each has the mean clock arrival
+    sdc_check = SCRIPTS / "eco_sdc_check.py"
+    netlists = WORK / "scan_cases"
+    sets = WORK / "sdc_cases"
+    for label, command in (("scan test revisions", [PYTHON, CASES / "scan_cases.py", netlists]),
+                           ("SDC test sets", [PYTHON, CASES / "sdc_cases.py", sets])):
+        status, _ = run(f"writing the {label}", command, f"{label.replace(' ', '_')}.log")
+        if status != 0:
+            print(f"selftest: WRONG, the {label} were not written")
+            return [False]
+    netlist = netlists / "scan_case_one_clock.v"
+    constraints = ROOT / "constraints"
+    cases = [
+        ("good", "with 612 ps and 590 ps in both modes", sets / "good", True,
+         r"^eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps"),
+        ("base", "of the base, at 470 ps", None, False,
+         r"^eco sdc check: func: -max output delay 470.0 ps, not 612.0 ps: 577 ports"),
+        ("shift_left", "with the shift mode left at 470 ps", sets / "shift_left", False,
+         r"^eco sdc check: shift: -max input delay 470.0 ps, not 590.0 ps: 1 port \(hdr_ready\)"),
+        ("no_reference", "counting from the clock's source", sets / "no_reference", False,
+         r"^eco sdc check: func: -max output delay no reference pin"),
+    ]
+    results = []
+    for label, description, folder, must_pass, pattern in cases:
+        if folder is None:
+            func, shift = constraints / "pipit_ssm_func.sdc", constraints / "pipit_ssm_shift.sdc"
+        else:
+            func, shift = folder / "pipit_ssm_eco_func.sdc", folder / "pipit_ssm_eco_shift.sdc"
+        results.append(expect(f"revision SDC check {description}",
+                              [PYTHON, sdc_check, "--netlist", netlist, "--sdc", f"func={func}",
+                               "--sdc", f"shift={shift}", "--work", WORK / f"sdc_{label}"],
+                              f"sdc_{label}.log", must_pass, pattern))
+    return results
+
+
 GROUPS = {
     "xcheck": xcheck_cases,
     "scan": scan_cases,
     "clock": clock_cases,
     "pin": pin_cases,
     "macro": macro_cases,
+    "sdc": sdc_cases,
 }
 
 

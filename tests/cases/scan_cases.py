@@ -5,6 +5,8 @@
 #                          buffer on the net from a register to the next scan input
 #   scan_case_reordered.v  the ring chain's second and third flops swapped in the chain
 #   scan_case_inverted.v   one inverter on a scan path
+#   scan_case_one_clock.v  every clk flop on the clock port's net, so that each
+#                          has the mean clock arrival (for the SDC check)
 import pathlib
 import sys
 
@@ -20,12 +22,16 @@ def cell(master, name, output, source):
     return f"  {master} {name} (\n    .Y({output}),\n    .A({source})\n  );\n"
 
 
-def revise(file_name, title, replacements, wires=(), cells=()):
+def revise(file_name, title, replacements, wires=(), cells=(), everywhere=()):
     text = BASE.replace("// Scan chain test netlist", f"// Scan chain test netlist: {title}\n"
                         f"// Written by scan_cases.py from scan_case.v", 1)
     for old, new in replacements:
         if text.count(old) != 1:
             raise SystemExit(f"'{old}' is not once in scan_case.v")
+        text = text.replace(old, new)
+    for old, new in everywhere:
+        if old not in text:
+            raise SystemExit(f"'{old}' is not in scan_case.v")
         text = text.replace(old, new)
     text = text.replace(WIRES_AFTER, WIRES_AFTER + "".join(f"  wire {wire};\n" for wire in wires), 1)
     text = text.replace(CELLS_BEFORE, "".join(cells) + CELLS_BEFORE, 1)
@@ -54,3 +60,7 @@ revise("scan_case_inverted.v", "an inverter on a scan path",
        [(".SI(core_q_3)", ".SI(core_q_3_n)")],
        wires=["core_q_3_n"],
        cells=[cell("INVx1_ASAP7_75t_L", "eco_inverter_0", "core_q_3_n", "core_q_3")])
+
+# The clock buffer and the clock gate drive nothing
+revise("scan_case_one_clock.v", "every clk flop on the clock port",
+       [], everywhere=[(".CLK(clk_leaf)", ".CLK(clk)"), (".CLK(clk_gated)", ".CLK(clk)")])
