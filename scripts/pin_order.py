@@ -245,7 +245,16 @@ def check_revision(revision, path, corner_clearance, output):
     if placed:
         print(f"pin order: counterclockwise from {placed[0].name} to {placed[-1].name}")
     print(f"pin order: {len(placed)} of {len(HEADER_PINS)} pins on the segment, order written to {output}")
-    return ([pin.name for pin in placed], pins), errors
+    # Sum up where the row lies and how far it keeps from the corners
+    if placed:
+        start = min(pin.low for pin in placed) / units
+        stop = max(pin.high for pin in placed) / units
+        clear = min(min(pin.low - limits[0], limits[1] - pin.high) for pin in placed) / units
+        summary = (f"{revision} {len(placed)} on the {edge} edge from {start:.3f} to {stop:.3f} um, "
+                   f"{clear:.3f} um inside the corner limits")
+    else:
+        summary = f"{revision} none on the {edge} edge"
+    return ([pin.name for pin in placed], pins, summary), errors
 
 
 def compare_other_pins(base_pins, eco_pins):
@@ -305,7 +314,7 @@ def main():
             print("pin order: a revision could not be read, so the revisions are not compared")
             errors += 1
         else:
-            (base_order, base_pins), (eco_order, eco_pins) = results["base"], results["eco"]
+            (base_order, base_pins, _), (eco_order, eco_pins, _) = results["base"], results["eco"]
             if base_order != eco_order:
                 for index, (base_name, eco_name) in enumerate(zip(base_order, eco_order)):
                     if base_name != eco_name:
@@ -324,10 +333,12 @@ def main():
         print("pin order: one revision given, order not compared")
 
     # Report
+    summaries = "; ".join(result[2] for result in results.values() if result is not None)
     if errors:
-        print(f"pin order: FAIL, {errors} errors")
+        print(f"pin order: FAIL, {errors} errors; {summaries}")
         return 1
-    print(f"pin order: PASS, {len(HEADER_PINS)} header pins")
+    compared = ", in one order counterclockwise, other pins unchanged" if len(results) == 2 else ""
+    print(f"pin order: PASS, {len(HEADER_PINS)} header pins: {summaries}{compared}")
     return 0
 
 
