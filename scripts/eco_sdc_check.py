@@ -204,7 +204,7 @@ def main():
     if not os.environ.get("FLOW_HOME"):
         fail("FLOW_HOME is not set, so the kit's views cannot be found")
 
-    # Read every mode in a session of its own, side by side
+    # Read every mode in an OpenROAD run of its own, side by side
     work = args.work.resolve()
     print(f"eco sdc check: reading {', '.join(f'{mode} {path}' for mode, path in sdcs.items())} on {design}",
           flush=True)

@@ -1,4 +1,4 @@
-# Design reading for the own checks' OpenROAD sessions
+# Design reading for the own checks run in OpenROAD
 
 # Read the kit's LEFs, then LAYOUT (a DEF) or else NETLIST_IN (a Verilog netlist
 # of the top), both from the environment

@@ -38,6 +38,16 @@ def expect(name, command, log_name, must_pass, pattern):
     return False
 
 
+def write_cases(generator, folder):
+    # Write a group's test inputs with their generator; False if it failed
+    status, _ = run(f"writing the test inputs of {generator}", [PYTHON, CASES / generator, folder],
+                    f"{pathlib.Path(generator).stem}.log")
+    if status != 0:
+        print(f"selftest: WRONG, {generator} did not write the test inputs")
+        return False
+    return True
+
+
 def make_clock_case(name, unbalanced):
     # Build a clock tree on the test layout
     case_dir = WORK / f"clock_{name}"
@@ -69,9 +79,7 @@ def scan_cases():
     scan_flush = SCRIPTS / "scan_flush.py"
     chains = CASES / "scan_case_chains.txt"
     revisions = WORK / "scan_cases"
-    status, _ = run("writing the scan test revisions", [PYTHON, CASES / "scan_cases.py", revisions], "scan_cases.log")
-    if status != 0:
-        print("selftest: WRONG, the scan test revisions were not written")
+    if not write_cases("scan_cases.py", revisions):
         return [False]
     return [
         expect("scan flush on a netlist with a broken chain",
@@ -126,6 +134,9 @@ def clock_cases():
 def pin_cases():
     # Pin order: the ECO that keeps every rule, then one for each rule broken
     pin_order = SCRIPTS / "pin_order.py"
+    layouts = WORK / "pin_order_cases"
+    if not write_cases("pin_order_cases.py", layouts):
+        return [False]
     cases = [
         ("", "keeping every rule", True, r"^pin order: PASS, 578 header pins"),
         ("_off_segment", "with a pin in the south edge's western third", False,
@@ -140,8 +151,8 @@ def pin_cases():
         ("_other_moved", "with the clock pin moved", False, r"clk differs from the base"),
     ]
     return [expect(f"pin order of an ECO {description}",
-                   [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco",
-                    CASES / f"pin_order_eco{label}.def", "--output-dir", WORK / f"pin_order{label or '_good'}"],
+                   [PYTHON, pin_order, "--base", layouts / "pin_order_base.def", "--eco",
+                    layouts / f"pin_order_eco{label}.def", "--output-dir", WORK / f"pin_order{label or '_good'}"],
                    f"pin_order{label or '_good'}.log", must_pass, pattern)
             for label, description, must_pass, pattern in cases]
 
@@ -149,7 +160,10 @@ def pin_cases():
 def macro_cases():
     # Macro placement against the base: one revision that passes, then one for each difference
     macro_check = SCRIPTS / "macro_check.py"
-    base = CASES / "macro_base.def"
+    layouts = WORK / "macro_cases"
+    if not write_cases("macro_cases.py", layouts):
+        return [False]
+    base = layouts / "macro_base.def"
     cases = [
         ("same", "with only standard cells changed", True, r"^macro check: PASS, 3 macros"),
         ("moved", "with a macro moved one site", False,
@@ -161,7 +175,7 @@ def macro_cases():
         ("unfixed", "with a macro no longer fixed", False, r"u_tpl0.u_macro is FIXED .* and PLACED .* in the revision"),
     ]
     return [expect(f"macro check on a revision {description}",
-                   [PYTHON, macro_check, "--base", base, "--eco", CASES / f"macro_eco_{label}.def", "--expect", "3"],
+                   [PYTHON, macro_check, "--base", base, "--eco", layouts / f"macro_eco_{label}.def", "--expect", "3"],
                    f"macro_{label}.log", must_pass, pattern)
             for label, description, must_pass, pattern in cases]
 
@@ -172,12 +186,8 @@ def sdc_cases():
     sdc_check = SCRIPTS / "eco_sdc_check.py"
     netlists = WORK / "scan_cases"
     sets = WORK / "sdc_cases"
-    for label, command in (("scan test revisions", [PYTHON, CASES / "scan_cases.py", netlists]),
-                           ("SDC test sets", [PYTHON, CASES / "sdc_cases.py", sets])):
-        status, _ = run(f"writing the {label}", command, f"{label.replace(' ', '_')}.log")
-        if status != 0:
-            print(f"selftest: WRONG, the {label} were not written")
-            return [False]
+    if not write_cases("scan_cases.py", netlists) or not write_cases("sdc_cases.py", sets):
+        return [False]
     netlist = netlists / "scan_case_one_clock.v"
     constraints = ROOT / "constraints"
     cases = [

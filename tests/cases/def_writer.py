@@ -7,7 +7,7 @@ DIE_HEIGHT = 291600
 def def_file(generator, sections):
     # A DEF with the die of the layout and the given sections' lines
     lines = [
-        f"# Written by {generator} beside this file",
+        f"# Written by {generator}",
         "VERSION 5.8 ;",
         "DIVIDERCHAR \"/\" ;",
         "BUSBITCHARS \"[]\" ;",

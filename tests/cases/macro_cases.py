@@ -1,11 +1,12 @@
 # Macro check test layouts
-# Writes macro_base.def and its revisions: one that moves only standard cells,
+# Writes into the folder given (the self-test's work folder) macro_base.def and its revisions: one that moves only standard cells,
 # and one for each way a macro can differ from the base.
 import pathlib
+import sys
 
 from def_writer import def_file
 
-HERE = pathlib.Path(__file__).resolve().parent
+OUT = pathlib.Path(sys.argv[1])
 
 # Three macros and two standard cells: name, master, status, x, y, orientation
 BASE = [
@@ -28,8 +29,9 @@ def write_case(file_name, components, split=False):
     lines = [f"COMPONENTS {len(components)} ;"]
     lines += [component(*fields, split) for fields in components]
     lines.append("END COMPONENTS")
-    (HERE / file_name).write_text(def_file("macro_cases.py", lines))
-    print(f"wrote {HERE / file_name}")
+    OUT.mkdir(parents=True, exist_ok=True)
+    (OUT / file_name).write_text(def_file("macro_cases.py", lines))
+    print(f"wrote {OUT / file_name}")
 
 
 def changed(index, **fields):

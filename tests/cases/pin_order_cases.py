@@ -1,12 +1,13 @@
 # Pin order test layouts
-# Writes the base (header pins on the east edge's southern half), an ECO with
+# Writes into the folder given (the self-test's work folder) the base (header pins on the east edge's southern half), an ECO with
 # them on the south edge's eastern two thirds in the same order counterclockwise,
 # and ECOs that each break one rule.
 import pathlib
+import sys
 
 from def_writer import DIE_WIDTH, def_file
 
-HERE = pathlib.Path(__file__).resolve().parent
+OUT = pathlib.Path(sys.argv[1])
 
 # Header pins in bit order, counterclockwise in both revisions
 PINS = ([f"hdr_data[{bit}]" for bit in range(512)]
@@ -60,8 +61,9 @@ def write_case(file_name, edge, order=PINS, moved=None, others=OTHER_PINS, drop=
         pins.append(pin_line(name, "INPUT" if name == "hdr_ready" else "OUTPUT", layer, x, y))
     pins += [pin_line(*fields) for fields in others]
     lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
-    (HERE / file_name).write_text(def_file("pin_order_cases.py", lines))
-    print(f"wrote {HERE / file_name}")
+    OUT.mkdir(parents=True, exist_ok=True)
+    (OUT / file_name).write_text(def_file("pin_order_cases.py", lines))
+    print(f"wrote {OUT / file_name}")
 
 
 # The base and the ECO that keeps every rule
