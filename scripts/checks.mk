@@ -24,6 +24,10 @@ CLOCK_SPEF_FF ?=
 BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
 ECO_LAYOUT ?=
 PIN_BASE_DEF ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT),$(SCAN_LAYOUT))
+PIN_ECO_DEF ?= $(ECO_LAYOUT)
+# Header pins keep within the core's span along their edge, off the corners;
+# PIN_CORNER_CLEARANCE (um from each die corner) replaces that limit.
+PIN_CORNER_CLEARANCE ?=
 SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
 
 # The revision's SDC of each mode, read on a layout with its clock tree: the
@@ -31,7 +35,6 @@ SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
 ECO_SDC_FUNC ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_func.sdc
 ECO_SDC_SHIFT ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_shift.sdc
 ECO_SDC_LAYOUT ?= $(or $(ECO_LAYOUT),$(BASE_LAYOUT))
-PIN_ECO_DEF ?= $(ECO_LAYOUT)
 
 .PHONY: xcheck scan-flush clock-check pin-order macro-check eco-sdc-check selftest-checks
 
@@ -56,7 +59,8 @@ clock-check:
 # Check and write the header pin order, and the revision's pins against the base's
 pin-order:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/pin_order.py --base $(or $(PIN_BASE_DEF),no-layout-in-$(CHECKS_FLOW)) \
-	  $(if $(PIN_ECO_DEF),--eco $(PIN_ECO_DEF)) --output-dir $(CHECKS_WORK)/pin_order
+	  $(if $(PIN_ECO_DEF),--eco $(PIN_ECO_DEF)) $(if $(PIN_CORNER_CLEARANCE),--corner-clearance $(PIN_CORNER_CLEARANCE)) \
+	  --output-dir $(CHECKS_WORK)/pin_order
 
 # Compare the revision's macro placement with the base's
 macro-check:
