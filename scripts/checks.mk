@@ -32,8 +32,8 @@ SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
 
 # The revision's SDC of each mode, read on a layout with its clock tree: the
 # revision's, or else the base's
-ECO_SDC_FUNC ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_func.sdc
-ECO_SDC_SHIFT ?= $(CHECKS_ROOT)/constraints/pipit_ssm_eco_shift.sdc
+ECO_SDC_FUNC ?= $(CHECKS_ROOT)/constraints/eco/pipit_ssm_eco_func.sdc
+ECO_SDC_SHIFT ?= $(CHECKS_ROOT)/constraints/eco/pipit_ssm_eco_shift.sdc
 ECO_SDC_LAYOUT ?= $(or $(ECO_LAYOUT),$(BASE_LAYOUT))
 
 .PHONY: xcheck scan-flush clock-check pin-order macro-check eco-sdc-check selftest-checks
