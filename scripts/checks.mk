@@ -9,7 +9,7 @@ CHECKS_FLOW ?= $(CHECKS_ROOT)/build/flow
 # The layouts default to the flow's latest stage, and to its latest stage
 # after clock tree synthesis for the clock check.
 XCHECK_SEEDS ?= 1 2 3
-SCAN_LAYOUT ?= $(or $(ECO_LAYOUT),$(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def))))
+SCAN_LAYOUT ?= $(or $(CHECKS_ECO_DEF),$(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def))))
 SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
 CLOCK_LAYOUT ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_cts.def $(CHECKS_FLOW)/[0-9]_route.def $(CHECKS_FLOW)/[0-9]_final.def)))
@@ -18,23 +18,26 @@ CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
 
 # The revision's checks compare its layout with the base's
-# BASE_LAYOUT is the base's routed DEF and ECO_LAYOUT the revision's. Given
-# ECO_LAYOUT, the pin order check compares the two, and the scan flush runs on
-# the revision with its chains traced against the base's.
-BASE_LAYOUT ?= $(CHECKS_FLOW)/6_final.def
-ECO_LAYOUT ?=
-PIN_BASE_DEF ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT),$(SCAN_LAYOUT))
-PIN_ECO_DEF ?= $(ECO_LAYOUT)
+# CHECKS_BASE_DEF is the base's routed DEF and CHECKS_ECO_DEF the revision's.
+# Given CHECKS_ECO_DEF, the pin order check compares the two, and the scan flush
+# runs on the revision with its chains traced against the base's. Each check's
+# own variables below may name other layouts.
+CHECKS_BASE_DEF ?= $(CHECKS_FLOW)/6_final.def
+CHECKS_ECO_DEF ?=
+PIN_BASE_DEF ?= $(if $(CHECKS_ECO_DEF),$(CHECKS_BASE_DEF),$(SCAN_LAYOUT))
+PIN_ECO_DEF ?= $(CHECKS_ECO_DEF)
 # Header pins keep within the core's span along their edge, off the corners;
 # PIN_CORNER_CLEARANCE (um from each die corner) replaces that limit.
 PIN_CORNER_CLEARANCE ?=
-SCAN_BASE_LAYOUT ?= $(if $(ECO_LAYOUT),$(BASE_LAYOUT))
+SCAN_BASE_LAYOUT ?= $(if $(CHECKS_ECO_DEF),$(CHECKS_BASE_DEF))
+MACRO_BASE_DEF ?= $(CHECKS_BASE_DEF)
+MACRO_ECO_DEF ?= $(CHECKS_ECO_DEF)
 
 # The revision's SDC of each mode, read on a layout with its clock tree: the
 # revision's, or else the base's
 ECO_SDC_FUNC ?= $(CHECKS_ROOT)/constraints/eco/pipit_ssm_eco_func.sdc
 ECO_SDC_SHIFT ?= $(CHECKS_ROOT)/constraints/eco/pipit_ssm_eco_shift.sdc
-ECO_SDC_LAYOUT ?= $(or $(ECO_LAYOUT),$(BASE_LAYOUT))
+ECO_SDC_LAYOUT ?= $(or $(CHECKS_ECO_DEF),$(CHECKS_BASE_DEF))
 
 .PHONY: xcheck scan-flush clock-check pin-order macro-check eco-sdc-check selftest-checks
 
@@ -64,8 +67,8 @@ pin-order:
 
 # Compare the revision's macro placement with the base's
 macro-check:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/macro_check.py --base $(BASE_LAYOUT) \
-	  --eco $(or $(ECO_LAYOUT),no-ECO_LAYOUT-given) --expect 23
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/macro_check.py --base $(MACRO_BASE_DEF) \
+	  --eco $(or $(MACRO_ECO_DEF),no-revision-layout-given) --expect 23
 
 # Hold the revision's header budgets to 612 ps out and 590 ps in, in both modes
 eco-sdc-check:
