@@ -44,14 +44,23 @@ class Pin:
         self.direction = direction.group(1) if direction else None
         self.shapes = []
         self.box = None
+        self.extent = None
         self.layers = []
         self.edge = None
+        self.edges = []
         self.low = None
         self.high = None
         self.position = None
 
 
 def read_def(path):
+    # Units, die and pins of a DEF, each pin None without a placed shape (for other scripts)
+    units, die, _, pins = read_layout(path)
+    return units, die, {name: (pin if pin.box is not None else None) for name, pin in pins.items()}
+
+
+def read_layout(path):
+    # Units, die, core (the rows' bounding box, or None) and every pin of a DEF
     text = path.read_text()
 
     # Read the units, the die and the rows' bounding box, which is the core
@@ -105,9 +114,11 @@ def read_def(path):
                 ys = [origin_y + c[1] for c in corners]
                 pin.shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
         if pin.shapes:
+            # box is the first shape, as the pin table places a pin; extent holds them all
             boxes = [box for _, box in pin.shapes]
-            pin.box = (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                       max(b[2] for b in boxes), max(b[3] for b in boxes))
+            pin.box = boxes[0]
+            pin.extent = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                          max(b[2] for b in boxes), max(b[3] for b in boxes))
             pin.layers = sorted({layer for layer, _ in pin.shapes})
         pins[name] = pin
     if len(pins) != int(pins_match.group(1)):
@@ -115,21 +126,19 @@ def read_def(path):
     return units, die, core, pins
 
 
-def locate(pin, die):
-    # Find the die edge the pin touches, its span along that edge, and its
-    # place on the boundary counted counterclockwise from the south-west corner
-    x_low, y_low, x_high, y_high = pin.box
+def locate(pin, die, box=None):
+    # Find the die edge the pin's box (or the box given) touches, its span along
+    # that edge, and its place on the boundary counted counterclockwise from the
+    # south-west corner. A pin touching two edges is at a corner: edges lists
+    # them, and edge is the first.
+    x_low, y_low, x_high, y_high = box or pin.box
     die_x_low, die_y_low, die_x_high, die_y_high = die
     width = die_x_high - die_x_low
     height = die_y_high - die_y_low
-    touches = [edge for edge, touching in (("east", x_high >= die_x_high), ("south", y_low <= die_y_low),
-                                           ("west", x_low <= die_x_low), ("north", y_high >= die_y_high))
-               if touching]
-    if len(touches) != 1:
-        # A pin touching no edge, or two at a corner, has no one place on the boundary
-        pin.edge = "+".join(touches) if touches else None
-        return
-    pin.edge = touches[0]
+    pin.edges = [edge for edge, touching in (("east", x_high >= die_x_high), ("south", y_low <= die_y_low),
+                                             ("west", x_low <= die_x_low), ("north", y_high >= die_y_high))
+                 if touching]
+    pin.edge = pin.edges[0] if pin.edges else None
     if pin.edge == "south":
         pin.low, pin.high = x_low, x_high
         pin.position = (x_low + x_high) / 2 - die_x_low
@@ -139,7 +148,7 @@ def locate(pin, die):
     elif pin.edge == "north":
         pin.low, pin.high = x_low, x_high
         pin.position = width + height + die_x_high - (x_low + x_high) / 2
-    else:
+    elif pin.edge == "west":
         pin.low, pin.high = y_low, y_high
         pin.position = 2 * width + height + die_y_high - (y_low + y_high) / 2
 
@@ -160,7 +169,7 @@ def check_revision(revision, path, corner_clearance, output):
     edge, start, end = SEGMENTS[revision]
     print(f"pin order: {revision} revision from {path}", flush=True)
     try:
-        units, die, core, pins = read_def(path)
+        units, die, core, pins = read_layout(path)
     except (OSError, ValueError) as error:
         print(f"pin order: {error}")
         return None, 1
@@ -199,9 +208,10 @@ def check_revision(revision, path, corner_clearance, output):
         if pin.direction != wanted:
             print(f"pin order: {name} has direction {pin.direction}, not {wanted}")
             errors += 1
-        locate(pin, die)
-        if pin.edge != edge:
-            where = f"on the {pin.edge} edge" if pin.edge else "not on the die edge"
+        locate(pin, die, pin.extent)
+        if pin.edges != [edge]:
+            where = f"on the {' and '.join(pin.edges)} edge{'s' if len(pin.edges) > 1 else ''}" if pin.edges \
+                else "not on the die edge"
             print(f"pin order: {name} is {where}, not on the {edge} edge alone")
             errors += 1
             continue
@@ -238,8 +248,8 @@ def check_revision(revision, path, corner_clearance, output):
         listing.write("# index, pin, direction, edge, layers, x and y in um, "
                       "place on the boundary counterclockwise from the south-west corner in um\n")
         for index, pin in enumerate(placed):
-            x = (pin.box[0] + pin.box[2]) / 2 / units
-            y = (pin.box[1] + pin.box[3]) / 2 / units
+            x = (pin.extent[0] + pin.extent[2]) / 2 / units
+            y = (pin.extent[1] + pin.extent[3]) / 2 / units
             listing.write(f"{index} {pin.name} {pin.direction} {pin.edge} {','.join(pin.layers)} "
                           f"{x:.3f} {y:.3f} {pin.position / units:.3f}\n")
     if placed:

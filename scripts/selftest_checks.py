@@ -213,31 +213,13 @@ def sdc_cases():
     return results
 
 
-GROUPS = {
-    "xcheck": xcheck_cases,
-    "scan": scan_cases,
-    "clock": clock_cases,
-    "pin": pin_cases,
-    "macro": macro_cases,
-    "sdc": sdc_cases,
-}
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Show each project check failing on its bad input.")
-    parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), help="run only these groups")
-    args = parser.parse_args()
-    WORK.mkdir(parents=True, exist_ok=True)
-    results = []
-    for name, group in GROUPS.items():
-        if args.only is None or name in args.only:
-            results += group()
-
+def views_cases():
     # Hand-off views: the pin order table, then abstract, netlist and table against each other
     views = CASES / "views"
     pin_table = SCRIPTS / "pin_table.py"
     check_views = SCRIPTS / "check_views.py"
     table = WORK / "views_pins.txt"
+    results = []
     results.append(expect(
         "pin table of a layout with a pin inside the die",
         [PYTHON, pin_table, "--def", views / "views_case_inner.def", "--output", WORK / "views_pins_inner.txt"],
@@ -271,6 +253,30 @@ def main():
         "model timing within 5 ps",
         [PYTHON, check_views, "model", "--case", f"good={views / 'model_good'}"],
         "views_model_good.log", True, r"^model timing: PASS, 1 cases, 6 clocked port group comparisons"))
+
+    return results
+
+
+GROUPS = {
+    "xcheck": xcheck_cases,
+    "scan": scan_cases,
+    "clock": clock_cases,
+    "pin": pin_cases,
+    "macro": macro_cases,
+    "sdc": sdc_cases,
+    "views": views_cases,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show each project check failing on its bad input.")
+    parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), help="run only these groups")
+    args = parser.parse_args()
+    WORK.mkdir(parents=True, exist_ok=True)
+    results = []
+    for name, group in GROUPS.items():
+        if args.only is None or name in args.only:
+            results += group()
 
     # Report
     passed = sum(1 for result in results if result)

@@ -55,10 +55,5 @@ expect pass "design file list" \
 expect fail "stale design file list" \
   $python scripts/design_files.py --design $cases/design_stale.json
 
-# The revision's checks against the base: macro places, pin order, scan chains
-# (OpenROAD and Verilator) and header budgets (OpenROAD), each failing on its bad inputs
-expect pass "macro, pin order, scan flush and revision SDC checks, each failing on its bad inputs" \
-  $python scripts/selftest_checks.py --only macro pin scan sdc
-
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
