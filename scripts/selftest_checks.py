@@ -1,4 +1,5 @@
 # Self-test of the project checks
+import argparse
 import os
 import pathlib
 import re
@@ -37,6 +38,16 @@ def expect(name, command, log_name, must_pass, pattern):
     return False
 
 
+def write_cases(generator, folder):
+    # Write a group's test inputs with their generator; False if it failed
+    status, _ = run(f"writing the test inputs of {generator}", [PYTHON, CASES / generator, folder],
+                    f"{pathlib.Path(generator).stem}.log")
+    if status != 0:
+        print(f"selftest: WRONG, {generator} did not write the test inputs")
+        return False
+    return True
+
+
 def make_clock_case(name, unbalanced):
     # Build a clock tree on the test layout
     case_dir = WORK / f"clock_{name}"
@@ -50,39 +61,57 @@ def make_clock_case(name, unbalanced):
     return case_dir
 
 
-def main():
-    WORK.mkdir(parents=True, exist_ok=True)
-    results = []
-
+def xcheck_cases():
     # Reset unknown-value check
     xcheck = SCRIPTS / "xcheck.py"
-    results.append(expect(
-        "xcheck on a top whose header valid has no reset",
-        [PYTHON, xcheck, "--design", CASES / "xcheck_no_reset.sv", "--seeds", "1", "--work", WORK / "xcheck_bad"],
-        "xcheck_bad.log", False, r"hdr_valid is x"))
-    results.append(expect(
-        "xcheck on the RTL",
-        [PYTHON, xcheck, "--seeds", "1", "--work", WORK / "xcheck_rtl"],
-        "xcheck_rtl.log", True, r"^xcheck: PASS"))
+    return [
+        expect("xcheck on a top whose header valid has no reset",
+               [PYTHON, xcheck, "--design", CASES / "xcheck_no_reset.sv", "--seeds", "1", "--work", WORK / "xcheck_bad"],
+               "xcheck_bad.log", False, r"hdr_valid is x"),
+        expect("xcheck on the RTL",
+               [PYTHON, xcheck, "--seeds", "1", "--work", WORK / "xcheck_rtl"],
+               "xcheck_rtl.log", True, r"^xcheck: PASS"),
+    ]
 
+
+def scan_cases():
     # Scan flush test
     scan_flush = SCRIPTS / "scan_flush.py"
     chains = CASES / "scan_case_chains.txt"
-    results.append(expect(
-        "scan flush on a netlist with a broken chain",
-        [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
-         "--work", WORK / "scan_broken"],
-        "scan_broken.log", False, r"chain  0 .*FAIL.*appear after 4 edges"))
-    results.append(expect(
-        "scan flush on the scan test netlist",
-        [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
-        "scan_good.log", True, r"^scan flush: PASS, 3 chains"))
+    revisions = WORK / "scan_cases"
+    if not write_cases("scan_cases.py", revisions):
+        return [False]
+    return [
+        expect("scan flush on a netlist with a broken chain",
+               [PYTHON, scan_flush, "--netlist", CASES / "scan_case_broken.v", "--chains", chains,
+                "--work", WORK / "scan_broken"],
+               "scan_broken.log", False, r"chain  0 .*FAIL.*appear after 4 edges"),
+        expect("scan flush on the scan test netlist",
+               [PYTHON, scan_flush, "--netlist", CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_good"],
+               "scan_good.log", True, r"^scan flush: PASS, 3 chains"),
+        # Revisions of the test netlist against it as the base
+        expect("scan flush on a revision with buffers and inverters on its scan paths",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_eco.v", "--base-netlist", CASES / "scan_case.v",
+                "--chains", chains, "--work", WORK / "scan_eco"],
+               "scan_eco.log", True, r"^scan flush: PASS, 3 chains .* and the base's chains"),
+        expect("scan flush on a revision whose ring chain is reordered",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_reordered.v", "--base-netlist",
+                CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_reordered"],
+               "scan_reordered.log", False,
+               r"scan_in\[1\]: flop 1 is u_case.ring\[1\]\$_DFF_P_ in the base and u_case.ring\[2\]"),
+        expect("scan flush on a revision with one inverter on a scan path",
+               [PYTHON, scan_flush, "--netlist", revisions / "scan_case_inverted.v", "--base-netlist",
+                CASES / "scan_case.v", "--chains", chains, "--work", WORK / "scan_inverted"],
+               "scan_inverted.log", False, r"flop 4 .* inverted 0 times \(mod 2\) in the base and 1 in the revision"),
+    ]
 
+
+def clock_cases():
     # Clock insertion delay and skew
     clock_check = SCRIPTS / "clock_check.py"
     balanced = make_clock_case("balanced", False)
     unbalanced = make_clock_case("unbalanced", True)
-    results += [balanced is not None, unbalanced is not None]
+    results = [balanced is not None, unbalanced is not None]
     if balanced and unbalanced:
         results.append(expect(
             "clock check on the balanced tree",
@@ -99,25 +128,98 @@ def main():
             [PYTHON, clock_check, "--layout", balanced / "clock_case.def", "--sdc", balanced / "clock_case.sdc",
              "--max-skew", "10", "--work", WORK / "clock_check_tight"],
             "clock_check_tight.log", False, r"skew [0-9.]+ ps above 10 ps"))
+    return results
 
-    # Pin order
+
+def pin_cases():
+    # Pin order: the ECO that keeps every rule, then one for each rule broken
     pin_order = SCRIPTS / "pin_order.py"
-    results.append(expect(
-        "pin order with an ECO pin off its segment",
-        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco_off_segment.def",
-         "--output-dir", WORK / "pin_order_bad"],
-        "pin_order_bad.log", False, r"hdr_data\[100\] .* off the segment"))
-    results.append(expect(
-        "pin order on both test revisions",
-        [PYTHON, pin_order, "--base", CASES / "pin_order_base.def", "--eco", CASES / "pin_order_eco.def",
-         "--output-dir", WORK / "pin_order_good"],
-        "pin_order_good.log", True, r"^pin order: PASS"))
+    layouts = WORK / "pin_order_cases"
+    if not write_cases("pin_order_cases.py", layouts):
+        return [False]
+    cases = [
+        ("", "keeping every rule", True, r"^pin order: PASS, 578 header pins"),
+        ("_off_segment", "with a pin in the south edge's western third", False,
+         r"hdr_data\[100\] .* off the segment"),
+        ("_mirrored", "ranked from the south-east corner, reversed counterclockwise", False,
+         r"counterclockwise, pin 0 is hdr_data\[0\] in the base and hdr_ready in the ECO"),
+        ("_swapped", "with two bits swapped", False,
+         r"counterclockwise, pin 5 is hdr_data\[5\] in the base and hdr_data\[6\] in the ECO"),
+        ("_corner", "with a pin on the south-east corner", False, r"hdr_ready .* is on a corner"),
+        ("_overlap", "with two pins on one place", False, r"hdr_desc\[7\] and hdr_desc\[8\] overlap on M5"),
+        ("_missing", "without hdr_valid", False, r"hdr_valid is missing"),
+        ("_other_moved", "with the clock pin moved", False, r"clk differs from the base"),
+    ]
+    return [expect(f"pin order of an ECO {description}",
+                   [PYTHON, pin_order, "--base", layouts / "pin_order_base.def", "--eco",
+                    layouts / f"pin_order_eco{label}.def", "--output-dir", WORK / f"pin_order{label or '_good'}"],
+                   f"pin_order{label or '_good'}.log", must_pass, pattern)
+            for label, description, must_pass, pattern in cases]
 
+
+def macro_cases():
+    # Macro placement against the base: one revision that passes, then one for each difference
+    macro_check = SCRIPTS / "macro_check.py"
+    layouts = WORK / "macro_cases"
+    if not write_cases("macro_cases.py", layouts):
+        return [False]
+    base = layouts / "macro_base.def"
+    cases = [
+        ("same", "with only standard cells changed", True, r"^macro check: PASS, 3 macros"),
+        ("moved", "with a macro moved one site", False,
+         r"u_tpl1.u_macro is FIXED \(101.986, 93.360\) um FN in the base and FIXED \(102.040,"),
+        ("flipped", "with a macro flipped", False, r"u_cal0.u_macro is .* FN in the base and .* N in the revision"),
+        ("master", "with a macro of another master", False,
+         r"u_tpl0.u_macro is a fakeram_256x128 in the base and a fakeregfile_128x64"),
+        ("missing", "with a macro missing", False, r"u_cal0.u_macro \(fakeregfile_128x64\) is missing from the revision"),
+        ("unfixed", "with a macro no longer fixed", False, r"u_tpl0.u_macro is FIXED .* and PLACED .* in the revision"),
+    ]
+    return [expect(f"macro check on a revision {description}",
+                   [PYTHON, macro_check, "--base", base, "--eco", layouts / f"macro_eco_{label}.def", "--expect", "3"],
+                   f"macro_{label}.log", must_pass, pattern)
+            for label, description, must_pass, pattern in cases]
+
+
+def sdc_cases():
+    # Revision SDC budgets, read in the timer on the scan test netlist with every
+    # clk flop on the clock port, so that each has the mean clock arrival
+    sdc_check = SCRIPTS / "eco_sdc_check.py"
+    netlists = WORK / "scan_cases"
+    sets = WORK / "sdc_cases"
+    if not write_cases("scan_cases.py", netlists) or not write_cases("sdc_cases.py", sets):
+        return [False]
+    netlist = netlists / "scan_case_one_clock.v"
+    constraints = ROOT / "constraints"
+    cases = [
+        ("good", "with 612 ps and 590 ps in both modes", sets / "good", True,
+         r"^eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps"),
+        ("base", "of the base, at 470 ps", None, False,
+         r"^eco sdc check: func: -max output delay 470.0 ps, not 612.0 ps: 577 ports"),
+        ("shift_left", "with the shift mode left at 470 ps", sets / "shift_left", False,
+         r"^eco sdc check: shift: -max input delay 470.0 ps, not 590.0 ps: 1 port \(hdr_ready\)"),
+        ("no_reference", "counting from the clock's source", sets / "no_reference", False,
+         r"^eco sdc check: func: -max output delay no reference pin"),
+    ]
+    results = []
+    for label, description, folder, must_pass, pattern in cases:
+        if folder is None:
+            func, shift = constraints / "pipit_ssm_func.sdc", constraints / "pipit_ssm_shift.sdc"
+        else:
+            func, shift = folder / "pipit_ssm_eco_func.sdc", folder / "pipit_ssm_eco_shift.sdc"
+        results.append(expect(f"revision SDC check {description}",
+                              [PYTHON, sdc_check, "--netlist", netlist, "--sdc", f"func={func}",
+                               "--sdc", f"shift={shift}", "--work", WORK / f"sdc_{label}"],
+                              f"sdc_{label}.log", must_pass, pattern))
+    return results
+
+
+def views_cases():
     # Hand-off views: the pin order table, then abstract, netlist and table against each other
     views = CASES / "views"
     pin_table = SCRIPTS / "pin_table.py"
     check_views = SCRIPTS / "check_views.py"
     table = WORK / "views_pins.txt"
+    results = []
     results.append(expect(
         "pin table of a layout with a pin inside the die",
         [PYTHON, pin_table, "--def", views / "views_case_inner.def", "--output", WORK / "views_pins_inner.txt"],
@@ -152,11 +254,35 @@ def main():
         [PYTHON, check_views, "model", "--case", f"good={views / 'model_good'}"],
         "views_model_good.log", True, r"^model timing: PASS, 1 cases, 6 clocked port group comparisons"))
 
+    return results
+
+
+GROUPS = {
+    "xcheck": xcheck_cases,
+    "scan": scan_cases,
+    "clock": clock_cases,
+    "pin": pin_cases,
+    "macro": macro_cases,
+    "sdc": sdc_cases,
+    "views": views_cases,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show each project check failing on its bad input.")
+    parser.add_argument("--only", nargs="+", choices=sorted(GROUPS), help="run only these groups")
+    args = parser.parse_args()
+    WORK.mkdir(parents=True, exist_ok=True)
+    results = []
+    for name, group in GROUPS.items():
+        if args.only is None or name in args.only:
+            results += group()
+
     # Report
     passed = sum(1 for result in results if result)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return 1 if failed or not results else 0
 
 
 if __name__ == "__main__":
