@@ -53,12 +53,14 @@ puts "flow: took out [llength $fill] fill cells"
 # Counterclockwise runs west to east along the south edge, so hdr_data[0] is at
 # the west end of the segment and hdr_ready nearest the south-east corner, as
 # the base has hdr_data[0] nearest that corner on the east edge with the bits
-# rising northward. The segment keeps 2 um from the corner.
+# rising northward. The segment's east end keeps 4 um from the die's corner, as
+# the base's row does on the east edge, so that every pin lies within the
+# core's span along the edge (the core ends 2.16 um inside the die).
 set die [$block getDieArea]
 set die_left [expr {double([$die xMin]) / $units}]
 set die_right [expr {double([$die xMax]) / $units}]
 set segment_west [expr {$die_left + ($die_right - $die_left) / 3.0 + 2.0}]
-set segment_east [expr {$die_right - 2.0}]
+set segment_east [expr {$die_right - 4.0}]
 
 global_route -start_incremental
 place_pin_row $header_pins south $segment_west $segment_east $pin_layers_vertical
