@@ -121,11 +121,11 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 57.6%
      - 14,940
    * - E1
-     - ECO revision on F4's routed layout, commit 8d95923
+     - ECO revision on F4's routed layout, commit d82d8bb
      - final, GDS
      - +61.6
      - 0
-     - +9.6
+     - +9.4
      - 0
      - 0
      - 100,082

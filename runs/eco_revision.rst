@@ -19,8 +19,10 @@ and the base's unchanged scripts and constraints) and writes ``build/eco``:
    Times the base with the revision's constraints (propagated clocks, the
    SDC's 5% and 10% derates, extracted wires, clock-gating checks) and writes
    the header ports' slacks. Takes the fill out, noting each cell. Moves the
-   578 header pins to the south edge from 72.0 to 207.9 um (the segment's
-   west end 2 um east of the die's third, its east end 2 um from the corner),
+   578 header pins to the south edge from 72.0 to 205.9 um (the segment's
+   west end 2 um east of the die's third, its east end 4 um from the corner,
+   as the base's row keeps 4.1 um from its corner; every pin then lies within
+   the core's span along the edge),
    in the base's counterclockwise order: ``hdr_data[0]`` at the west end,
    ``hdr_ready`` nearest the south-east corner. Holds every net and cell but
    the 578 port nets, the net behind ``hdr_ready``'s input buffer and their
@@ -60,20 +62,20 @@ SDC, propagated clocks, extracted wires), against the revision's budgets:
      - +125.0 ps (clock-gate enable ``clockgate$_806/ENA``)
      - +18.7 ps
    * - Pins moved, re-buffered and routed
-     - +188.5 ps (``hdr_data[507]``)
-     - +49.5 ps
-     - +125.3 ps (the same clock-gate enable)
-     - +13.9 ps
+     - +175.0 ps (``hdr_data[509]``)
+     - +50.1 ps
+     - +124.1 ps (the same clock-gate enable)
+     - +14.7 ps
    * - Final, with fill
-     - +187.4 ps (``hdr_data[507]``)
-     - +49.5 ps
-     - +125.2 ps (the same clock-gate enable)
-     - +14.0 ps
+     - +174.1 ps (``hdr_data[509]``)
+     - +50.1 ps
+     - +124.0 ps (the same clock-gate enable)
+     - +14.7 ps
 
 DR-14: ``hdr_ready``'s worst path ends on a clock gate's enable, so its
 slack is the gating check's, taken at the gate's own clock pin with the
 tree's propagated, derated latency. With 551 ps inside the block it keeps
-+125.2 ps at SS on the routed revision, against the trial's +74.5 ps on the
++124.0 ps at SS on the routed revision, against the trial's +74.5 ps on the
 placed base with ideal clocks. No pin had to move nearer the loads and no
 fanout was cloned: the pin order already puts ``hdr_ready`` nearest the
 south-east corner, beside the output stage.
@@ -96,6 +98,11 @@ From ``build/eco/6_final.counts.txt``, against the base, fill apart:
   rerouted nets, against the base's wires.
 
 Whole layout, from the flow's timing of the revision: worst setup +61.6 ps at
-SS (the base: +62.7 ps), worst hold +9.6 ps at FF, no slew or capacitance
+SS (the base: +62.7 ps), worst hold +9.4 ps at FF, no slew or capacitance
 violation, no routing violation, utilisation 57.6%. The revision builds in
 about a minute.
+
+A first build ended the row 2 um from the corner. There ``hdr_ready``'s shape
+lay 0.13 um past the end of the core's rows, which the pin order check's
+corner rule fails; the row ends 4 um from the corner from commit d82d8bb.
+Port slacks there were +187.4 ps out and +125.2 ps in.
