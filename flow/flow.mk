@@ -18,7 +18,7 @@ FLOW_SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 export FLOW_BLOCK FLOW_LIB FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
-.PHONY: floorplan place cts route eco final layout eco-trial eco-revision figures check-floorplan flow-clean FORCE
+.PHONY: floorplan place cts route eco final layout eco-revision figures check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/floorplan.png
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/place.png
@@ -145,16 +145,6 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/4_place.odb $(FLOW_LIB)/picture.tcl
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/final.png.log 2>&1
-
-# Try the header pin move of the ECO on the placed base, and check the pin order
-eco-trial: $(FLOW_BUILD)/eco_trial/eco_trial.txt
-	$(FLOW_PYTHON) scripts/pin_order.py --base $(FLOW_BUILD)/4_place.def --eco $(FLOW_BUILD)/eco_trial/eco_trial.def \
-	  --output-dir $(FLOW_BUILD)/eco_trial
-
-$(FLOW_BUILD)/eco_trial/eco_trial.txt: $(FLOW_BLOCK)/eco_pins_trial.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/4_place.odb
-	@mkdir -p $(dir $@)
-	@bash -c 'set -o pipefail; $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_BLOCK)/eco_pins_trial.tcl 2>&1 \
-	  | tee $(FLOW_BUILD)/eco_trial/eco_trial.log'
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/4_place.odb

@@ -102,6 +102,11 @@ SS (the base: +62.7 ps), worst hold +9.4 ps at FF, no slew or capacitance
 violation, no routing violation, utilisation 57.6%. The revision builds in
 about a minute.
 
+The earlier trial pin move on the placed base (``make eco-trial``, runs,
+Layouts F2 and F3) ranked the pins from the south-east corner, the reverse of
+the base's counterclockwise order, and timed ideal clocks. The revision's
+first stage replaces it, and the trial's script is removed.
+
 A first build ended the row 2 um from the corner. There ``hdr_ready``'s shape
 lay 0.13 um past the end of the core's rows, which the pin order check's
 corner rule fails; the row ends 4 um from the corner from commit d82d8bb.

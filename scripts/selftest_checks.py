@@ -257,6 +257,52 @@ def views_cases():
     return results
 
 
+def floorplan_cases():
+    # Floorplan and scan targets on the flow's placed layout, then on two copies
+    # of it, each broken in one way: an SRAM moved into the south edge's pin zone,
+    # and a chain list that has lost one flop. The placed layout must exist.
+    check = SCRIPTS / "check_floorplan.py"
+    flow = ROOT / "build" / "flow"
+    placed = flow / "4_place.def"
+    netlist = ROOT / "build" / "synth" / "pipit_ssm.v"
+    chains = flow / "scan_chains.txt"
+    setup = ROOT / "flow" / "pipit_ssm" / "setup.tcl"
+    for path in (placed, netlist, chains):
+        if not path.is_file():
+            print(f"selftest: WRONG, {path} is missing: make place builds it")
+            return [False]
+    folder = WORK / "floorplan_cases"
+    folder.mkdir(parents=True, exist_ok=True)
+
+    # An SRAM in the south edge's eastern two thirds
+    text = placed.read_text()
+    line = "- u_hdr.u_lst.u_macro fakeram_256x128 + FIXED ( 2160 2160 ) FN ;"
+    if line not in text:
+        print("selftest: WRONG, the placed layout no longer has the list memory where this case expects it")
+        return [False]
+    moved = folder / "sram_in_pin_zone.def"
+    moved.write_text(text.replace(line, "- u_hdr.u_lst.u_macro fakeram_256x128 + FIXED ( 100000 2160 ) FN ;"))
+
+    # A chain list without the last flop of chain 1
+    lines = chains.read_text().splitlines()
+    start = lines.index(next(line for line in lines if line.startswith("chain 1 ")))
+    end = next((index for index in range(start + 1, len(lines)) if lines[index].startswith("chain ")), len(lines))
+    short = folder / "chain_short.txt"
+    short.write_text("\n".join(lines[:end - 1] + lines[end:]) + "\n")
+
+    cases = [
+        ("placed", "on the placed layout", placed, chains, True, r"^floorplan check: PASS"),
+        ("sram", "with an SRAM in the south pin zone", moved, chains, False,
+         r"south keep-out(.|\n)*^floorplan check: FAIL"),
+        ("chain", "with a flop lost from the chain list", placed, short, False,
+         r"chain cover(.|\n)*^floorplan check: FAIL"),
+    ]
+    return [expect(f"floorplan check {description}",
+                   [PYTHON, check, "--def", layout, "--netlist", netlist, "--chains", chain_list, "--setup", setup],
+                   f"floorplan_{label}.log", must_pass, pattern)
+            for label, description, layout, chain_list, must_pass, pattern in cases]
+
+
 GROUPS = {
     "xcheck": xcheck_cases,
     "scan": scan_cases,
@@ -265,6 +311,7 @@ GROUPS = {
     "macro": macro_cases,
     "sdc": sdc_cases,
     "views": views_cases,
+    "floorplan": floorplan_cases,
 }
 
 
