@@ -4,7 +4,8 @@ Pipit-SSM design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the plan now carries, and the test or run that covers
-it. Rows DR-1 to DR-12 come from the first review (Pipit-SSM design review);
+it. Rows DR-1 to DR-12 come from the first review (Pipit-SSM design review),
+rows DR-13 to DR-17 from its review of the ECO revision and the hand-off, and
 rows R2-1 to R2-6 from a second reading of the plan. Results name the run
 that produced them.
 
@@ -71,12 +72,37 @@ that produced them.
      - Output flops moved in the ECO would break the 80 ps skew cap.
      - medium
      - Output stage fixed in the south-east corner; the ECO re-routes and re-buffers only the port nets.
-     - Trial pin move on the placed base (``make eco-trial``): header pins moved to the south edge's eastern two thirds, port nets re-buffered. Result on the placement of layout F3, which F4 shares: 3 instances added, 73 moved, 72 resized; at SS against 612 ps out and 590 ps in, worst output slack +168.4 ps and input slack +74.5 ps.
+     - The ECO revision's stages (``make eco-revision``, runs, ECO revision E1) hold every register, clock cell and clock net and re-buffer only the port nets; the sign-off's ``frozen`` check keeps the clock tree. Result on E1 (commit d82d8bb): 0 instances added, 75 moved (output drivers and ``hdr_ready``'s buffer, no register), 113 resized; ``make clock-check`` on E1, extracted: insertion 323.3 ps and skew 48.1 ps at SS, 215.1 ps and 45.6 ps at FF, against the base's 322.8/49.7 and 212.2/43.7 ps.
    * - DR-12
      - Counting clock-gate pins as skew sinks fails the 80 ps cap by design.
      - low
      - Insertion delay and skew measured over flop and SRAM clock pins; clock gates judged by gating checks.
      - Own clock script (``make clock-check``) over the clock pins of 20,365 flops and 35 SRAM clock pins, with extracted parasitics; it fails on its unbalanced test case. Result on the routed layouts F3 and F4 (the same tree): insertion 322.8 ps and skew 49.7 ps at SS, 212.2 ps and 43.7 ps at FF (caps 350 and 80).
+   * - DR-13
+     - The revision's port budgets may never bind in sign-off: the locked 470 ps header entries match first, so an ECO SDC left at 470 ps would pass.
+     - medium
+     - Find which entry binds; where the locked one does, an own check holds the revision's SDC to 612 ps out and 590 ps in, in ``func`` and ``shift``, as the timer reads them.
+     - ``signoff run signoff/pipit_ssm_eco.toml --only lock,sdc`` on a copy whose revision budgets were left at 470 ps: ``sdc`` failed ``output_delay/shift`` (at least 0.612 ns asked) and passed ``output_delay/func``, so the locked entry binds in ``func`` and the revision's in ``shift``. Own check ``make eco-sdc-check`` (``scripts/eco_sdc_check.py``): reads each mode's SDC in the timer on the routed revision and requires 612 ps on every header output and 590 ps on ``hdr_ready``, from the mean clock arrival, in both modes; it fails in the self-test on the base's SDC (470 ps), on an SDC left at 470 ps in ``shift`` alone, and on one without a reference pin. Result on E1: pass, 611.9 to 612.0 ps from the mean.
+   * - DR-14
+     - ``hdr_ready`` at 590 ps rested on a trial with ideal clocks; derates, endpoints early of the mean and a clock-gate enable could eat its +74 ps with the tree frozen.
+     - medium
+     - Repeat the pin move on the routed base with propagated clocks, OCV and gating checks before the revision; if short, move the pin nearer the loads and buffer or clone the fanout.
+     - The revision's first stage times the routed base with the revision's constraints (propagated clocks, 5% and 10% derates, extracted wires) before and after the move (runs, ECO revision E1). ``hdr_ready``'s worst path ends on a clock-gate enable (a gating check): +125.0 ps at SS before the move, +124.0 ps on the routed revision. Its pin is already the segment's nearest to the south-east corner; its input buffer was moved to the pin, and nothing was cloned.
+   * - DR-15
+     - Nothing would catch a scan chain broken by the ECO, which rebuilds the nets from output registers to the next scan inputs; ``equiv``, ``rtl`` and the bench hold ``scan_en`` at 0.
+     - medium
+     - Scan flush through all 16 chains of the revision's routed netlist, with chain lengths and order equal to the base's.
+     - ``make scan-flush`` with the base's layout given (``scripts/scan_flush.py --base-layout``): traces each chain from ``scan_in`` to ``scan_out`` through buffers and inverters in both netlists, compares them flop by flop and in polarity with the chain list, and flushes the revision's netlist. It fails in the self-test on a revision with three flops of a chain reordered (whose flush alone passes) and on one with an inverter added on a chain. Result on E1: pass, 16 chains equal to the base's.
+   * - DR-16
+     - No timing model for scan shift: a model written in ``func`` would have no ``scan_in`` arcs.
+     - medium
+     - A timing model for each mode at each corner, both revisions, named in the integration notes.
+     - ``make handoff`` writes ``func`` and ``shift`` models at SS, TT and FF, each in a session of its own, for both revisions; ``make check-views`` reads each SS and FF model under a wrapper top and compares port slacks with the block's own timing. Result: the ``func`` models of this tool already carry the ``scan_in`` setup and hold arcs, and the ``shift`` models carry them with the shift clocks. Clocked port paths agree within 2.2 ps with the block timed without the CRPR credit on both revisions; with the credit, outputs differ by up to 25 ps (see below).
+   * - DR-17
+     - Own scripts would copy checks that the sign-off command makes (clock cells, clock-net connectivity, counts of added and moved cells).
+     - low
+     - The command's ``frozen`` table and a goal on ``cells_added + cells_moved`` judge these; own scripts keep to insertion delay and skew, macro places, and pin edge and order.
+     - ``signoff/pipit_ssm_eco.toml``: ``[frozen]`` from the base's routed DEF keeps ``ports``, ``logic``, ``clock_tree`` and ``outline``; goal ``eco_cells_added_or_moved`` at most 4,000, with ``cells_resized`` and ``cells_removed`` recorded beside it. Own checks on the revision: ``make clock-check``, ``make macro-check``, ``make pin-order``, ``make scan-flush``, ``make eco-sdc-check``. Result: see the sign-off of E1 (runs, Sign-off of both revisions).
    * - R2-1
      - A stream found in slot s with gap 518 is aimed at slot s + 6 of the next lap. Its calendar write and the scan's read of s + 6 are captured on one edge; the old entry's lap tag can match, so the old stream ID is visited and the new stream is lost.
      - high
@@ -107,3 +133,20 @@ that produced them.
      - medium
      - A stop cancels a held start in every state.
      - Bench run ``ports``: stop, start, stop within one drain leaves the port idle. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+
+Found while building
+--------------------
+
+The model check of the hand-off views (``make check-views``) showed one fault
+of method that no row above names. The port budgets count from the mean clock
+arrival through a reference register (``at_mean_arrival``), and the timer
+removes the pessimism of the clock path that an output's launching register
+shares with that register (CRPR). A timing model has no such shared path, so
+it cannot take the credit: through the models, the header, ring and scan
+outputs read 4 to 25 ps less slack than in the block's own timing, and inputs
+agree within 2 ps. At the chip the capturing register is outside the block,
+so the credit does not exist there, and the model's figure is the safer one.
+The check therefore holds the models to the block timed without that credit
+(within 5 ps; 2.2 ps at most on both revisions) and prints the difference with
+it; the 5 ps target against the block's own timing is not met for outputs and
+stays an open item in the README.

@@ -38,15 +38,15 @@ Port budgets
 ------------
 
 The block is timed with these external delays, counted from the mean clock
-arrival at its port registers. The output stage already meets the later
-revision's budgets (612 ps out, 590 ps in).
+arrival at its registers. The base revision has the first budgets; the ECO
+revision (header pins on the south edge) has the later ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Base revision
-     - Later revision
+     - ECO revision
    * - ``hdr_data``, ``hdr_desc``, ``hdr_valid`` (out)
      - 470 ps
      - 612 ps
@@ -69,11 +69,17 @@ Pins
 ----
 
 The header bus (``hdr_data``, ``hdr_desc``, ``hdr_valid``, ``hdr_ready``) lies on
-the east edge's southern half in the base revision. In the later revision it
-moves to the south edge's eastern two thirds, in the same order counted from
-the south-east corner. Ring and port-control pins are on the west edge, and
-scan pins on the north edge. Signals use M1 to M7. Power is on M8 and M9, with
-the block's supply pins on M9.
+the east edge's southern half in the base revision, from 4.1 to 143.8 um above
+the south-east corner. In the ECO revision it lies on the south edge's eastern
+two thirds, from 72.0 to 205.9 um east of the die's west edge (4 um from the
+south-east corner). Both keep one order counterclockwise round the die:
+``hdr_data[0]`` to ``hdr_data[511]``, ``hdr_desc[0]`` to ``hdr_desc[63]``,
+``hdr_valid``, ``hdr_ready``; that is south to north on the east edge and west
+to east on the south edge, so ``hdr_ready`` is the pin nearest the south-east
+corner in the revision. Ring and port-control pins are on the west edge, and
+scan pins on the north edge; neither revision moves them. Signals use M1 to
+M7. Power is on M8 and M9, with the block's supply pins ``VDD`` and ``VSS`` on
+M9.
 
 Power
 -----
@@ -143,7 +149,7 @@ run time of each session.
        of extraction rules, so the three agree
    * - Pin order
      - ``pipit_ssm.pins.txt`` (index, pin, direction, edge, layer, position)
-       and ``pin_order_REVISION.txt`` (header pins from the south-east corner)
+       and ``pin_order_REVISION.txt`` (header pins in counterclockwise order)
      - ``scripts/pin_table.py`` and ``scripts/pin_order.py`` from the DEF
 
 Using the timing models

@@ -123,6 +123,21 @@ is low) counted as a survivor. Its proof of equivalence had finished in the
 other two runs, but not here: a flow rebuild was running on the machine. In
 the run on 19ed6dd the proof finished, and mutant 0 counted as equivalent.
 
+Time-out of the equivalence proofs
+----------------------------------
+
+A mutant that no run catches is proved equivalent when its proof finishes;
+one still undecided after about a minute (the sign-off's description of the
+mutant check) counts as a survivor. In the F4 run, with a flow rebuild beside
+it, mutant 0's proof did not finish in that minute; on a quieter machine it
+finishes and proves the mutant equivalent (check at 19ed6dd; CI at e50fb8d).
+Both configurations now set ``patience = 3``, which multiplies every tool's
+time-out by three, so that machine load no longer decides a proof.
+
+CI on a clean clone at e50fb8d (``make ci``, mutant check beside the layout
+steps): 29 of 30 (2 others proved equivalent, mutant 0 among them) and 16 of
+20 (1 proved equivalent), in 15.4 minutes for the whole run.
+
 Still surviving, and why no short test reaches them
 ---------------------------------------------------
 
