@@ -147,4 +147,5 @@ Records
    signoff_f3
    layout_f4
    signoff_f4
+   outline_goal
    eco_revision
