@@ -191,10 +191,20 @@ View checks
   database with its SPEF (parasitics read before the SDC, clocks propagated),
   against the same slack through the timing model under a wrapper top that
   instantiates ``pipit_ssm`` as one cell, with the block's constraints at its
-  ports and the reference-pin budgets written as numbers as above. A port is
-  off when the two differ by more than 5 ps, or when one side times a path
-  that the other lacks. The block is also timed without clock reconvergence
-  pessimism removal (CRPR), to show what that removal accounts for.
+  ports and the reference-pin budgets written as numbers as above.
+
+  The block's own timing takes a credit that no model can carry: for an
+  output delay counted from a reference register, the timer removes the
+  pessimism of the clock path that the launching register shares with that
+  register (CRPR). The check therefore compares each clocked port path with
+  the block timed without that credit, and fails when the two differ by more
+  than 5 ps, or when one side times a path that the other lacks. It prints
+  the difference against the block's own timing with the credit too, and says
+  whether that is within 5 ps; it is not, for outputs (below). Paths bounded
+  by ``set_max_delay -ignore_clock_latency`` (the reset, and the scan pins
+  between ``clk`` and ``ring_clk``) are printed and not compared: the bound
+  leaves the clock latency out, while the model's arcs hold the tree's delay.
+  Time those at the top from the block's SDC and SPEF.
 
 Not checked by these checks: the GDS and DEF (they are what sign-off reads);
 the netlist's logic (only its ports); the abstract's blockages; the SPEF

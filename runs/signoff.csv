@@ -15,3 +15,22 @@ pipit_ssm,setup_slack_ns,0.075806
 pipit_ssm,synth_cells,77248
 pipit_ssm,timed_endpoints,91403
 pipit_ssm,wire_length_um,843903
+pipit_ssm_eco,bench_cycles,101636
+pipit_ssm_eco,bench_decisions_per_kcycle,1000
+pipit_ssm_eco,bench_spill_overflows,0
+pipit_ssm_eco,cell_area_um2,14941.2
+pipit_ssm_eco,core_area_um2,59058.4
+pipit_ssm_eco,die_area_um2,61206.3
+pipit_ssm_eco,eco_cells_added_or_moved,75
+pipit_ssm_eco,eco_cells_removed,0
+pipit_ssm_eco,eco_cells_resized,113
+pipit_ssm_eco,excepted_endpoints,16892
+pipit_ssm_eco,exceptions,10
+pipit_ssm_eco,hold_slack_ns,0.009133
+pipit_ssm_eco,max_delays_ns,1.176
+pipit_ssm_eco,period_ns,1.176
+pipit_ssm_eco,power_mw,138.751
+pipit_ssm_eco,setup_slack_ns,0.074789
+pipit_ssm_eco,synth_cells,77248
+pipit_ssm_eco,timed_endpoints,91403
+pipit_ssm_eco,wire_length_um,878131
