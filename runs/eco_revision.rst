@@ -111,3 +111,94 @@ A first build ended the row 2 um from the corner. There ``hdr_ready``'s shape
 lay 0.13 um past the end of the core's rows, which the pin order check's
 corner rule fails; the row ends 4 um from the corner from commit d82d8bb.
 Port slacks there were +187.4 ps out and +125.2 ps in.
+
+Sign-off of E1
+--------------
+
+One whole ``signoff run signoff/pipit_ssm_eco.toml -j 8 --record``, started at
+commit d82d8bb on the layout that commit builds, judged E1 and wrote the
+revision's rows of ``runs/signoff.csv`` (commit 19886be). The commits made
+while it ran changed documents, self-tests and an unused script, nothing
+that the run reads.
+It took 42 minutes; a clean-clone CI run and the own checks ran beside it for
+the first 20 of them. Verdict lines::
+
+   PASS  lock         1 of 1 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pipit_ssm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The configuration includes the same locked limits as the base and adds the
+revision's budgets (612 ps out, 590 ps in, both modes), a ``[frozen]`` table
+from the base's routed DEF (ports, logic, clock tree and outline all with 0
+changes), and the goal on ``cells_added + cells_moved`` (75, at most 4,000;
+113 resized and 0 removed beside it). ``files.synth`` is the base's
+synthesised netlist, so ``equiv`` and ``rtl`` prove the revision equal to the
+frozen RTL.
+
+Worst paths, slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slack
+     - Path
+   * - setup/func/SS
+     - 0.075
+     - ``u_hdr.u_checksum.l4_partial[61]`` to ``u_hdr.u_out.hdr_data[134]``
+   * - output_setup/func/SS
+     - 0.206
+     - ``u_hdr.u_out.hdr_data[509]`` to ``hdr_data[509]`` (612 ps outside)
+   * - hold/func/SS
+     - 0.024
+     - ``u_hdr.u_checksum.l4_partial[42]`` to ``u_hdr.u_checksum.summed_words[163]`` (scan input)
+   * - hold/func/FF
+     - 0.009
+     - ``u_hdr.u_out.skid_entry[865]`` to ``u_hdr.u_out.hdr_data[193]`` (scan input), as in the base
+   * - output_hold/func/FF
+     - 0.047
+     - ``u_sched.u_issue.cfg_ce[3]`` to ``scan_out[6]``
+   * - setup/shift/SS
+     - 0.485
+     - ``scan_in[0]`` to ``u_ring.in_data[0]`` (scan input)
+   * - output_setup/shift/SS
+     - 0.623
+     - ``u_sched.u_ws.compare_slot[13]`` to ``scan_out[12]``
+
+Other figures: clock slew 40.6 ps at TT (at most 60); port-register skew
+28.1 ps at SS, 28.5 ps at FF (at most 58.8); static IR at TT VDD 2.30% and
+VSS 2.47% (at most 3); power 138.8 mW at TT on the workload; wire length
+878,131 um (the base: 843,903); DRC 0 markers beyond the 15 rules that stock
+blocks break, on 126 of 630 windows; mutants 29 of 30 and 16 of 20.
