@@ -271,7 +271,9 @@ and F1). No macro lies within 20 um of the east edge's southern half or the
 south edge's eastern two thirds.
 
 Pins: the header bus and ``hdr_ready`` on the east edge's southern half, in
-order from the south-east corner; ring and port control on the west edge,
+order from the south-east corner, rising northward (counterclockwise; the ECO
+revision keeps this order on the south edge's eastern two thirds, rising
+eastward); ring and port control on the west edge,
 ``clk``, ``ring_clk`` and ``rst_n`` at its middle; scan on the north edge. The
 grid has M1 and M2 rails, M5 straps over the SRAMs to reach their M4 supply
 pins, M6 and M7 straps and an M8 and M9 mesh, with the block's supply pins on

@@ -121,6 +121,10 @@ $(ECO_BUILD)/6_final.stamp: $(FLOW_BLOCK)/eco_final.tcl $(ECO_SCRIPTS) $(ECO_SDC
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
 	$(call eco_run,$(FLOW_BLOCK)/eco_final.tcl)
 
+# The final stages write their DEF beside their database
+$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
+$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
+
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/gds_pins.py
 	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(ECO_BUILD)/6_final.stream.gds $@
 

@@ -62,8 +62,11 @@ check-views-all:
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
-# The final stage writes its DEF beside its database
+# The final stage writes its DEF beside its database (the flow's make include
+# says so for its own two layouts)
+ifeq ($(filter $(HANDOFF_LAYOUT).def,$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def),)
 $(HANDOFF_LAYOUT).def: $(HANDOFF_DB) ;
+endif
 
 # Copy the routed layout: database, DEF and GDS
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/pipit_ssm.%: $(HANDOFF_LAYOUT).%
