@@ -97,7 +97,7 @@ that produced them.
      - No timing model for scan shift: a model written in ``func`` would have no ``scan_in`` arcs.
      - medium
      - A timing model for each mode at each corner, both revisions, named in the integration notes.
-     - ``make handoff`` writes ``func`` and ``shift`` models at SS, TT and FF, each in a session of its own, for both revisions; ``make check-views`` reads each SS and FF model under a wrapper top and compares port slacks with the block's own timing. Result: the ``func`` models of this tool already carry the ``scan_in`` setup and hold arcs, and the ``shift`` models carry them with the shift clocks. Clocked port paths agree within 2.2 ps with the block timed without the CRPR credit on both revisions; with the credit, outputs differ by up to 25 ps (see below).
+     - ``make handoff`` writes ``func`` and ``shift`` models at SS, TT and FF, each in a session of its own, for both revisions; ``make check-views`` reads each SS and FF model under a wrapper top and compares port slacks with the block's own timing. Result: the ``func`` models of this tool already carry the ``scan_in`` setup and hold arcs, and the ``shift`` models carry them with the shift clocks. Clocked port paths agree within 2.1 ps with the block timed without the CRPR credit on both revisions; with the credit, outputs differ by up to 20 ps (see below). Result of the release 1.0 run.
    * - DR-17
      - Own scripts would copy checks that the sign-off command makes (clock cells, clock-net connectivity, counts of added and moved cells).
      - low
@@ -143,10 +143,10 @@ arrival through a reference register (``at_mean_arrival``), and the timer
 removes the pessimism of the clock path that an output's launching register
 shares with that register (CRPR). A timing model has no such shared path, so
 it cannot take the credit: through the models, the header, ring and scan
-outputs read 4 to 25 ps less slack than in the block's own timing, and inputs
+outputs read up to 20 ps less slack than in the block's own timing, and inputs
 agree within 2 ps. At the chip the capturing register is outside the block,
 so the credit does not exist there, and the model's figure is the safer one.
 The check therefore holds the models to the block timed without that credit
-(within 5 ps; 2.2 ps at most on both revisions) and prints the difference with
+(within 5 ps; 2.1 ps at most on both revisions) and prints the difference with
 it; the 5 ps target against the block's own timing is not met for outputs and
 stays an open item in the README.

@@ -212,174 +212,87 @@ against another extraction; the TT models (only written); the hand-off SDC
 itself (the model check reads the committed SDC, which the hand-off SDC is
 written from).
 
-Base revision
-~~~~~~~~~~~~~
+The two revisions
+-----------------
 
-Views and checks by ``make handoff check-views`` at commit a391354, on the
-base revision's routed layout rebuilt by make at commit 19ed6dd. Run times,
-three sessions at a time with three threads each: func sessions 11 to 12 s
-(extraction, SPEF, model; abstract and netlist at SS), shift sessions 7 s,
-SDC sessions 3 s; the whole hand-off and both checks 31 s (46 s on a busier
-machine).
-
-Pin order: the 578 header pins on the east edge's southern half
-(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2
-supply), 686 netlist ports and 688 pin order rows agree (578 east, 34
-north, 74 west). Reference arrivals to add at the model's pins, early and
-late: at SS ``clk`` 246.8 and 294.2 ps, ``ring_clk`` 102.9 and 123.7 ps; at
-FF ``clk`` 156.2 and 180.9 ps, ``ring_clk`` 62.4 and 73.8 ps.
-
-``model timing``: FAIL. Largest difference of the model's slack from the
-block's, in ps (negative: the model is pessimistic), the same in func and in
-shift:
+Figures of the release 1.0 run (runs, Release 1.0): ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit a34c66c, which
+rebuilt both layouts, ran the sign-off command on each configuration, every
+own check and the hand-off views with their checks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - Inputs on a clock: ``hdr_ready``, port control, ``ring_in_*``, ``scan_in``
-     - -1.99 to +0.47
-     - -0.63 to +1.60
-     - -1.91 to +0.37
-     - -0.85 to +1.29
-   * - ``hdr_data``, ``hdr_desc``, ``hdr_valid``
-     - -19.05
-     - -18.88
-     - -7.98
-     - -7.38
-   * - ``ring_out_*``
-     - -12.57
-     - -10.75
-     - -7.61
-     - -5.73
-   * - ``scan_out`` on ``clk`` / on ``ring_clk``
-     - -12.60 / -12.40
-     - -11.11 / -10.75
-     - -11.04 / -4.72
-     - -10.13 / -2.98
-   * - Outputs, against the block without CRPR
-     - -1.33 at most
-     - +0.88 at most
-     - -1.19 at most
-     - +0.80 at most
-   * - ``rst_n`` (``set_max_delay`` 1,176 ps), func / shift
-     - +93.66 / +245.67
-     -
-     - +58.81 / +154.04
-     -
-   * - ``scan_in`` across clocks (``set_max_delay``)
-     - +261.44
-     -
-     - +165.16
-     -
-   * - ``scan_out`` across clocks (``set_max_delay``)
-     - -212.17
-     -
-     - -135.70
-     -
+   * -
+     - Base revision (layout F4)
+     - ECO revision (layout E1)
+   * - Header pins
+     - East edge, southern half: 4.1 to 143.8 um above the south-east corner
+     - South edge, eastern two thirds: 72.0 to 205.9 um east of the die's west edge, 4 um short of the corner
+   * - Header order
+     - Counterclockwise: ``hdr_data[0]`` nearest the south-east corner, rising northward
+     - Counterclockwise: ``hdr_data[0]`` at the west end, rising eastward, ``hdr_ready`` nearest the corner
+   * - Other pins
+     - Ring, port control, clocks and reset on the west edge; scan on the north edge
+     - The base's, unchanged (``make pin-order`` compares them)
+   * - Header budgets (outside, from the mean clock arrival)
+     - 470 ps out, 470 ps in
+     - 612 ps out, 590 ps in
+   * - Worst header output setup slack at SS (sign-off)
+     - +399.9 ps (``hdr_data[504]``)
+     - +205.5 ps (``hdr_data[509]``)
+   * - ``hdr_ready`` setup slack at SS (block timing of the view check)
+     - +252.1 ps
+     - +130.6 ps (a clock-gate enable)
+   * - ``clk`` insertion delay and skew at SS (``make clock-check``, flop and SRAM clock pins)
+     - 322.8 ps, 49.7 ps
+     - 323.3 ps, 47.8 ps
+   * - The same at FF
+     - 212.2 ps, 43.7 ps
+     - 215.0 ps, 45.4 ps
+   * - Reference arrivals at the model's pins, early and late, ``clk``, SS
+     - 246.8 and 294.2 ps
+     - 247.3 and 294.6 ps
+   * - The same at FF
+     - 156.2 and 180.9 ps
+     - 156.5 and 181.1 ps
+   * - ``ring_clk`` reference arrivals, SS and FF
+     - 102.9 and 123.7 ps; 62.4 and 73.8 ps
+     - the same
+   * - Supply pins
+     - ``VDD`` (9 shapes) and ``VSS`` (10 shapes) on M9
+     - the same
+   * - Static IR drop at TT (sign-off, SRAMs at the requirements' power)
+     - VDD 2.30%, VSS 2.47% (at most 3%)
+     - VDD 2.30%, VSS 2.47%
 
-Every input on a clock agrees within 2 ps. The 5 ps is missed for two
-reasons of the timer and the model format, not of the views' writing:
+Each revision's views are built by ``make handoff HANDOFF_REVISION=base``
+(or ``eco``) and checked by ``make check-views`` with the same setting;
+``make signoff`` does both for both revisions. Run times of the view
+sessions in the release run: 10 to 20 s each, eight sessions a revision.
 
-* Outputs: for an output delay counted from a reference register, the timer
-  removes the pessimism of the clock path that the launching register and
-  the reference register share (CRPR of 7 to 18 ps at SS and 4 to 10 ps at FF, port by port).
-  The model has no clock path shared with the outside, so it cannot take
-  that credit, and is pessimistic by it; timed without CRPR, the block agrees
-  with the model within 1.33 ps at every output. The timer takes no such
-  credit for input delays from a reference register, which is why the inputs
-  agree.
-* ``set_max_delay -ignore_clock_latency`` (the reset and the crossings
-  between ``clk`` and ``ring_clk`` through the scan pins): the bound leaves
-  the clock latency out, but the model's arcs hold the tree's delay, which
-  the top cannot take out again. The model is optimistic on ``rst_n`` and
-  on ``scan_in`` across clocks by up to the capture clock's latency, and
-  pessimistic on ``scan_out`` across clocks. These bounds must be timed at
-  the top from the block's SDC and SPEF, not through the model.
+What each view was checked against, in both revisions:
 
-Two bad inputs were tried on the base revision's data: the FF model timed at
-SS against the block at SS is off by up to 230 ps (FAIL); a func SS model
-written from the constraints with their driving cells kept came out with the
-same arcs as the one without them, so this version of the tool does not
-count the clock port's driving cell into the arcs. The driving cells are
-still left out of the models' constraints.
-
-ECO revision
-~~~~~~~~~~~~
-
-*Open: these figures come from the ECO revision's routed layout and
-constraints as built before the revision's scripts and SDC were committed.
-Rerun ``make handoff check-views HANDOFF_REVISION=eco`` at the commit that
-adds them, and name that commit here.*
-
-Views and checks by ``make handoff check-views HANDOFF_REVISION=eco`` with
-the view scripts of commit a391354. Run times: func sessions 11 to 12 s,
-shift sessions 7 to 8 s, SDC sessions 2 to 3 s; the whole hand-off and both
-checks 34 s.
-
-Pin order: the 578 header pins on the south edge's eastern two thirds
-(``pin_order.py``, PASS). ``view pins``: PASS, 688 abstract pins (2 supply),
-686 netlist ports and 688 pin order rows agree (578 south, 34 north, 74
-west).
-
-``model timing``: FAIL, for the same two reasons as the base. Largest
-difference in ps, the same in func and in shift:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - Inputs on a clock: ``hdr_ready``, port control, ``ring_in_*``, ``scan_in``
-     - -1.99 to +0.47
-     - -0.63 to +1.60
-     - -1.91 to +0.37
-     - -0.85 to +1.29
-   * - ``hdr_data``, ``hdr_desc``, ``hdr_valid``
-     - -12.30
-     - -13.54
-     - -7.81
-     - -7.80
-   * - ``ring_out_*``
-     - -12.57
-     - -10.75
-     - -7.61
-     - -5.73
-   * - ``scan_out`` on ``clk`` / on ``ring_clk``
-     - -16.96 / -12.40
-     - -16.12 / -10.75
-     - -25.21 / -4.72
-     - -24.00 / -2.98
-   * - Outputs, against the block without CRPR
-     - +1.49 at most
-     - -2.14 at most
-     - -1.19 at most
-     - +0.80 at most
-   * - ``rst_n`` (``set_max_delay`` 1,176 ps), func / shift
-     - +93.66 / +249.05
-     -
-     - +58.81 / +155.72
-     -
-   * - ``scan_in`` across clocks (``set_max_delay``)
-     - +261.44
-     -
-     - +165.16
-     -
-   * - ``scan_out`` across clocks (``set_max_delay``)
-     - -212.17
-     -
-     - -135.70
-     -
-
-The outputs' clock reconvergence credit is 7 to 16 ps at SS and 4 to 24 ps
-at FF, port by port. Reference arrivals to add at the model's pins, early
-and late: at SS ``clk`` 249.9 and 292.0 ps, ``ring_clk`` 102.9 and 123.7 ps;
-at FF ``clk`` 156.2 and 181.3 ps, ``ring_clk`` 62.4 and 73.8 ps. The header
-budgets are 612 ps out and 590 ps in.
+* Abstract (LEF), netlist and pin order: against each other by ``view pins``
+  (names, directions; edge, layer and position of the abstract's pins and
+  the pin order's rows). PASS on both: 688 abstract pins (2 supply), 686
+  netlist ports and 688 pin order rows agree.
+* Pin order: against the revision's edge segment and the base's order by
+  ``make pin-order`` (in the own checks). PASS on both.
+* Timing models (``func`` and ``shift``, SS and FF): against the block's own
+  flat timing by ``model timing``, port group by port group, as above.
+  PASS on both, 72 clocked comparisons each: largest difference 1.99 ps
+  (base) and 2.02 ps (ECO) against the block timed without the CRPR credit.
+  With the credit, 28 of 72 comparisons are over 5 ps in each revision, all
+  on outputs: up to 19.1 ps (base) and 20.0 ps (ECO) on the header outputs,
+  12.6 ps on ``ring_out_*`` and ``scan_out``. Inputs on a clock agree within
+  2 ps either way. The ``set_max_delay`` groups (reset, scan across clocks)
+  are not compared.
+* Routed database, DEF and GDS: copies of what the sign-off command judged
+  (``drc``, ``lvs``, ``routing``; the manifest's checksums name them).
+* SPEF: each corner's file is the extraction that the view sessions time
+  with; it is not compared with another extractor.
+* Not checked: the TT models (written only); the hand-off SDC files
+  themselves (the checks read the committed SDC, which they are written
+  from); the abstract's blockages; the netlist's logic beyond its ports
+  (the sign-off's ``equiv`` and ``rtl`` prove the layout's netlist).

@@ -149,3 +149,4 @@ Records
    signoff_f4
    outline_goal
    eco_revision
+   release_1_0

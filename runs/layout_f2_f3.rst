@@ -72,3 +72,6 @@ Own checks on F3:
   * 3 instances added, 72 resized, 73 moved.
   * Against 612 ps out and 590 ps in: worst output slack +168.4 ps, worst
     input slack +74.5 ps (``hdr_ready`` to ``u_hdr.u_out.hdr_valid``).
+  * This trial ranked the pins from the south-east corner, the reverse of
+    the base's counterclockwise order, with ideal clocks; the ECO revision's
+    own first stage has since replaced it (runs, ECO revision E1).

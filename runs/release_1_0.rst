@@ -1,0 +1,110 @@
+Release 1.0
+===========
+
+Commit a34c66c. From a clean clone of that commit, with an empty ``build/``,
+an empty home and the locked limits beside it, one command::
+
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+synthesised the frozen RTL, laid out the base (F4) and built the ECO
+revision (E1) on a copy of its routed database, then ran two lanes side by
+side: the sign-off command with the release bars on the base and then on the
+ECO revision; and every own check on both layouts, then the hand-off views
+of both revisions with their checks. It ended with every step passed in
+RELEASE_TIME: RELEASE_BREAKDOWN.
+
+Base revision
+-------------
+
+``signoff run signoff/pipit_ssm.toml -j 12 --release`` (28.6 minutes)::
+
+   PASS  lock         2 of 2 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with ``runs/signoff.csv``:
+all 18 within 2%, so the layout rebuilt from this commit is the one recorded
+at cdeb6c3 (setup +75.8 ps, hold +9.1 ps, 843,903 um of wire, 14,939.6 um2 of
+cells, the same).
+
+ECO revision
+------------
+
+ECO_SECTION
+Own checks and views
+--------------------
+
+One verdict line a step, as ``make signoff`` printed them::
+
+   own-xcheck             passed in 0.0 min: xcheck: PASS, 3 seeds
+   own-scan-flush-base    passed in 1.9 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list
+   own-clock-check-base   passed in 2.7 min: clock check: PASS, SS 322.8 ps insertion and 49.7 ps skew, FF 212.2 ps insertion and 43.7 ps skew (caps 350 and 80 ps)
+   own-pin-order-base     passed in 0.0 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base          passed in 0.0 min: SLVT share: PASS: 5.0% of 91891 cells, at most 32%
+   own-utilisation-base   passed in 0.0 min: utilisation: PASS: 57.6%
+   own-instance-count-base passed in 0.0 min: instance count: PASS, 91914 instances (at most 100000), 23 SRAMs
+   own-floorplan-base     passed in 0.1 min: floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco     passed in 1.9 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco    passed in 3.2 min: clock check: PASS, SS 323.3 ps insertion and 47.8 ps skew, FF 215.0 ps insertion and 45.4 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco      passed in 0.1 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits; eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco         passed in 0.0 min: macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco        passed in 2.5 min: eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco           passed in 0.1 min: SLVT share: PASS: 5.2% of 91891 cells, at most 32%
+   own-utilisation-eco    passed in 0.1 min: utilisation: PASS: 57.6%
+   own-instance-count-eco passed in 0.0 min: instance count: PASS, 91914 instances (at most 100000), 23 SRAMs
+   handoff-base           passed in 1.9 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   check-views-base       passed in 0.8 min: model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -1.99 ps (base/shift/ss scan_in ring_clk setup); 0 entries timed on one side only; 12 set_max_delay groups not compared
+   handoff-eco            passed in 1.5 min: pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
+   check-views-eco        passed in 0.6 min: model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -2.02 ps (eco/func/ss hdr_out clk hold); 0 entries timed on one side only; 12 set_max_delay groups not compared
+
+The view checks also printed, for each revision, the pins check and the
+models' difference with the block's own timing with the CRPR credit::
+
+   view pins: PASS, 688 abstract pins (2 supply), 686 netlist ports and 688 pin order rows agree in names and directions, and abstract and pin order in edge, layer and position to 0.005 um (578 east, 2 none, 34 north, 74 west)
+   model timing: against the block's own timing with the CRPR credit, 28 of 72 comparisons over 5 ps, largest -19.05 ps (base/func/ss hdr_out clk setup): not met, the credit that a timing model cannot carry
+   view pins: PASS, 688 abstract pins (2 supply), 686 netlist ports and 688 pin order rows agree in names and directions, and abstract and pin order in edge, layer and position to 0.005 um (2 none, 34 north, 578 south, 74 west)
+   model timing: against the block's own timing with the CRPR credit, 28 of 72 comparisons over 5 ps, largest -20.00 ps (eco/func/ss hdr_out clk hold): not met, the credit that a timing model cannot carry
+
+Open at this release
+--------------------
+
+* The timing models meet the 5 ps asked of them against the block timed
+  without the CRPR credit, not against the block's own timing with it
+  (outputs up to 20 ps pessimistic); ``set_max_delay`` bounds are not
+  compared (integration notes, View checks; design review, Found while
+  building).
+* Five counter mutants survive (runs, Mutant check).
+* The instance count is corrected, not met; the decision rate is 996 to 998
+  per 1,000 cycles at offered loads of 1.00 to 1.01 (README, open items).

@@ -24,21 +24,58 @@ is the output stage's fence (plan, Floorplan).
 
 ## Status
 
-RELEASE_STATUS
+**Release 1.0, commit a34c66c.** From a clean checkout with an empty
+`build/`, one `make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions to
+GDS, ran the sign-off command with the release bars on each configuration,
+ran every own check on both layouts and built and checked the hand-off views
+of both. It ended with every step passed in RELEASE_TIME (runs, Release 1.0):
+
+- base (`signoff/pipit_ssm.toml`, layout F4): `SIGNOFF PASS pipit_ssm: 29 passed`;
+- ECO revision (`signoff/pipit_ssm_eco.toml`, layout E1): ECO_VERDICT;
+- own checks: 16 of 16 passed on the two layouts; hand-off views of both
+  revisions written, and their checks passed.
+
+The figures below come from that run unless the row names another. The
+layout flow rebuilds F4 byte for byte from the committed files, and the ECO
+revision is a scripted stage on a copy of F4's routed database.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6. A later change
 to it needs a reason from a report, a review or a failing test, named in its
 commit. The ECO revision changes no logic.
 
-TARGET_TABLE
+| Target (specification) | Base revision, F4 | ECO revision, E1 | From |
+| --- | --- | --- | --- |
+| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +75.8 ps | +74.8 ps | `signoff` slack |
+| Hold with 8 ps uncertainty | +9.1 ps at FF, +23.8 ps at SS (scan inputs) | +9.1 ps at FF, +23.8 ps at SS | `signoff` slack |
+| Ring 125 MHz asynchronous; scan shift 100 MHz | 36 of 36 slack items in `func` and `shift` | 36 of 36 | `signoff` slack |
+| Header budgets: base 470 ps out and in; ECO 612 ps out, 590 ps in | worst output +399.9 ps at SS | worst output +205.5 ps at SS; `hdr_ready` +130.6 ps at SS, on a clock-gate enable | `signoff` slack; `hdr_ready`: block timing of `make check-views` |
+| ECO budgets held in both modes (DR-13) | - | 577 outputs at 612.0 ps, `hdr_ready` at 590.0 ps, `func` and `shift` | `make eco-sdc-check` |
+| Port control 530 ps in; ring 3.2 ns | pass | pass | `signoff` slack |
+| Core clock insertion at most 350 ps, skew at most 80 ps | SS 322.8 and 49.7 ps; FF 212.2 and 43.7 ps | SS 323.3 and 47.8 ps; FF 215.0 and 45.4 ps | `make clock-check`, flop and SRAM clock pins, extracted |
+| Clock slew at most 60 ps; port registers within 58.8 ps of the mean | 39.2 ps; 28.5 ps | 40.6 ps; 28.5 ps | `signoff` clocks |
+| ECO: no clock, register, logic or outline change; at most 4,000 cells added or moved | - | 0 changes to ports, logic, clock tree and outline; 75 added or moved (113 resized, 0 removed); 23 macros in the base's places | `signoff` frozen and goals; `make macro-check` |
+| SLVT at most 32% of cells | 5.0% | 5.2% | `scripts/slvt_share.py` |
+| Outline fixed at RTL freeze, die at most 61,300 um2 | die 209.9 x 291.6 um, 61,206 um2; core 205.6 x 287.3 um; 57.6% used | the same | `signoff` goals; `scripts/utilisation.py` |
+| Header bus: base east edge, southern half; ECO south edge, eastern two thirds, same order | pass | pass, order counterclockwise as the base, other pins unchanged | `make pin-order`; `make check-floorplan` |
+| Scan: 16 chains, each flushed | 16 chains pass | 16 chains pass, equal to the base's flop by flop | `make scan-flush` |
+| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7, 843.9 mm of wire | 0 violations, 878.1 mm | `signoff` routing |
+| DRC and LVS | 0 markers beyond the 15 rules that stock blocks break, on 126 of 630 windows; LVS pass | the same | `signoff` drc, lvs |
+| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT | VDD 2.30%, VSS 2.47% | `signoff` ir (SRAM power as the requirements give it) |
+| Power (no limit) | 138.7 mW at TT on the workload, an estimate: 119.4 mW of it the SRAMs' own Liberty view | 138.8 mW | `signoff` power |
+| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | the same RTL | bench `workload`, `signoff` goals |
+| No spill past three slots | 0 overflows | the same RTL | bench `workload`, `signoff` goals |
+| About 50,000 instances (corrected to about 77,000 synthesised cells), 23 SRAMs | 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
+| Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | the same | `signoff` coverage |
+| Mutants 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 | 29 of 30 and 16 of 20 | `signoff` mutants |
+| Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without CRPR | written; pins agree; models within 2.1 ps | `make handoff`, `make check-views` |
 
 Open items:
 
 - **Timing models against the block's own timing.** The models agree with
-  the block within 2.2 ps on every clocked port path once the block's credit
+  the block within 2.1 ps on every clocked port path once the block's credit
   for the clock path an output's register shares with its budget's reference
   register (CRPR) is left out, which no timing model can carry. Against the
-  block's own timing with that credit, outputs read 4 to 25 ps less slack
+  block's own timing with that credit, outputs read up to 20 ps less slack
   through the models: the 5 ps asked of the view check is not met there.
   Paths bounded by `set_max_delay -ignore_clock_latency` (the reset, and the
   scan pins across clocks) cannot be expressed in a model and are not
@@ -105,4 +142,8 @@ and is not part of this repository.
 | `make selftest` | Each own check shown failing on its bad input |
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
-`build/` holds every result; none is committed. CI_TIME
+`build/` holds every result; none is committed. `make ci` took 15.4 minutes
+on a clean clone at commit e50fb8d, with the mutant check (15.4 minutes, 29
+of 30 and 16 of 20 caught) beside the layout steps (10 minutes); it took 34
+minutes before the two ran side by side and the bench ran twice.
+`make signoff` from a clean checkout took RELEASE_TIME in the release run.
