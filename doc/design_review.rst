@@ -22,22 +22,22 @@ that produced them.
      - With registered SRAM inputs and outputs the reinsertion loop was 8 to 9 cycles. A gap-5 stream aimed at scan + 2 was written on the edge the scan read that slot, and fell silent for 64 laps.
      - high
      - Loop restated edge by edge; write captured at E7, seen from E8. Targets nearer than scan + 3 are clamped. The scan stalls with reinsertion.
-     - RTL assertion ``assert_no_write_behind_scan``; bench run ``line_rate``: one burst-8 gap-8 stream gives 1,000 headers in 1,000 cycles, and a catch-up with gaps 1 to 8 leaves no stream silent over 200 cycles. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - RTL assertion ``assert_no_write_behind_scan``; bench run ``line_rate``: one burst-8 gap-8 stream gives 1,000 headers in 1,000 cycles, and a catch-up with gaps 1 to 8 leaves no stream silent over 200 cycles. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-2
      - Due-queue room ignored slot reads in flight: two all-due full slots on back-to-back cycles overflowed an 8-entry queue and lost a stream.
      - high
      - Four credits taken per slot read, unused ones returned by the due test.
-     - RTL assertion ``assert_due_queue_no_overflow``; bench run ``workload`` seeds 1,024 streams into 256 consecutive full, all-due slots. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - RTL assertion ``assert_due_queue_no_overflow``; bench run ``workload`` seeds 1,024 streams into 256 consecutive full, all-due slots. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-3
      - CRC-32 was computed before the stream ID and sequence were written, so every frame failed a receiver's CRC.
      - high
      - Signature words written in modifier apply; CRC over the header as it leaves, with only the checksum and CRC words as zero.
-     - Every bench run recomputes the CRC of every header with a signature as a receiver would. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Every bench run recomputes the CRC of every header with a signature as a receiver would. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-4
      - Spill offsets accumulated in each stream's period (about 0.14% slow at a typical load).
      - medium
      - Displacement per stream in flops, subtracted at the next gap add (widened to 5 bits by R2-3).
-     - Bench runs ``workload`` and ``long_run``: spills of depth 1 to 3, and every stream's visit count within one visit of its rate. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench runs ``workload`` and ``long_run``: spills of depth 1 to 3, and every stream's visit count within one visit of its rate. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-5
      - 55-bit modifier records did not fit the 256-bit descriptor row above 4 modifiers.
      - medium
@@ -47,42 +47,42 @@ that produced them.
      - Start and stop races put a stream in the wheel twice and duplicated sequences.
      - high
      - Port control as one state machine; start only in idle, held in draining; occupancy cleared only when every queue is empty.
-     - Bench run ``ports``: start and stop in each state, in one cycle, a double start; every sequence of every run checked for loss or repeat. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``ports``: start and stop in each state, in one cycle, a double start; every sequence of every run checked for loss or repeat. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-7
      - Ring block writes overran a one-word handshake.
      - high
      - Dual-clock FIFO of 8 words each way with Gray pointers; overrun counted.
-     - Bench run ``ring``: back-to-back 64-word block writes to every memory read back whole; an overrun forced by stopping ``clk`` counts one ring error. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``ring``: back-to-back 64-word block writes to every memory read back whole; an overrun forced by stopping ``clk`` counts one ring error. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-8
      - Seeding 1,024 streams at one start slot needed about 25,000 flops of retry queue.
      - high
      - Seeding probes four slots a cycle forward until one has room; retry queue of 8 with a registered room flag.
-     - Bench run ``workload`` seeds 1,024 streams at start slot 0; all enter the wheel and are visited. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``workload`` seeds 1,024 streams at start slot 0; all enter the wheel and are visited. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-9
      - A ring write to stream state while running could be lost or half applied.
      - medium
      - Stream state written only while idle; refused and counted otherwise.
-     - Bench run ``ports``: a stream state write while running is refused, counted, and changes nothing. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``ports``: a stream state write while running is refused, counted, and changes nothing. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - DR-10
      - Macro bands with 14 um between every macro did not fit the outline width.
      - medium
      - Back-to-back abutment; 14 um only across pin channels; macros rearranged, not the outline.
-     - Layout picture (``doc/figures/layout.png``) and the floorplan check (``make check-floorplan``): macros R0 or MY, 14 um pin channels, abutted backs, keep-outs, pins, chains. Result: pass on the placement of layouts F3 and F4 (flow of commits 05db1f9 and cdeb6c3, the same placement); the north band spans the core width of 205.6 um, with pin channels of 17.7 um.
+     - Layout picture (``doc/figures/layout.png``) and the floorplan check (``make check-floorplan``): macros R0 or MY, 14 um pin channels, abutted backs, keep-outs, pins, chains. Result: pass on F4's placement in the release 1.0 run (commit a34c66c), the placement of F3 too; the north band spans the core width of 205.6 um, with pin channels of 17.7 um.
    * - DR-11
      - Output flops moved in the ECO would break the 80 ps skew cap.
      - medium
      - Output stage fixed in the south-east corner; the ECO re-routes and re-buffers only the port nets.
-     - The ECO revision's stages (``make eco-revision``, runs, ECO revision E1) hold every register, clock cell and clock net and re-buffer only the port nets; the sign-off's ``frozen`` check keeps the clock tree. Result on E1 (commit d82d8bb): 0 instances added, 75 moved (output drivers and ``hdr_ready``'s buffer, no register), 113 resized; ``make clock-check`` on E1, extracted: insertion 323.3 ps and skew 48.1 ps at SS, 215.1 ps and 45.6 ps at FF, against the base's 322.8/49.7 and 212.2/43.7 ps.
+     - The ECO revision's stages (``make eco-revision``, runs, ECO revision E1) hold every register, clock cell and clock net and re-buffer only the port nets; the sign-off's ``frozen`` check keeps the clock tree. Result on E1 (built at commit d82d8bb, and again in the release 1.0 run): 0 instances added, 75 moved (output drivers and ``hdr_ready``'s buffer, no register), 113 resized; ``make clock-check`` on E1, extracted: insertion 323.3 ps and skew 48.1 ps at SS, 215.1 ps and 45.6 ps at FF, against the base's 322.8/49.7 and 212.2/43.7 ps.
    * - DR-12
      - Counting clock-gate pins as skew sinks fails the 80 ps cap by design.
      - low
      - Insertion delay and skew measured over flop and SRAM clock pins; clock gates judged by gating checks.
-     - Own clock script (``make clock-check``) over the clock pins of 20,365 flops and 35 SRAM clock pins, with extracted parasitics; it fails on its unbalanced test case. Result on the routed layouts F3 and F4 (the same tree): insertion 322.8 ps and skew 49.7 ps at SS, 212.2 ps and 43.7 ps at FF (caps 350 and 80).
+     - Own clock script (``make clock-check``) over the clock pins of 20,365 flops and 35 SRAM clock pins, with extracted parasitics; it fails on its unbalanced test case. Result on F4 in the release 1.0 run (commit a34c66c; F3 has the same tree): insertion 322.8 ps and skew 49.7 ps at SS, 212.2 ps and 43.7 ps at FF (caps 350 and 80); on E1 323.3 and 47.8 ps, 215.0 and 45.4 ps.
    * - DR-13
      - The revision's port budgets may never bind in sign-off: the locked 470 ps header entries match first, so an ECO SDC left at 470 ps would pass.
      - medium
      - Find which entry binds; where the locked one does, an own check holds the revision's SDC to 612 ps out and 590 ps in, in ``func`` and ``shift``, as the timer reads them.
-     - ``signoff run signoff/pipit_ssm_eco.toml --only lock,sdc`` on a copy whose revision budgets were left at 470 ps: ``sdc`` failed ``output_delay/shift`` (at least 0.612 ns asked) and passed ``output_delay/func``, so the locked entry binds in ``func`` and the revision's in ``shift``. Own check ``make eco-sdc-check`` (``scripts/eco_sdc_check.py``): reads each mode's SDC in the timer on the routed revision and requires 612 ps on every header output and 590 ps on ``hdr_ready``, from the mean clock arrival, in both modes; it fails in the self-test on the base's SDC (470 ps), on an SDC left at 470 ps in ``shift`` alone, and on one without a reference pin. Result on E1: pass, 611.9 to 612.0 ps from the mean.
+     - ``signoff run signoff/pipit_ssm_eco.toml --only lock,sdc`` on a copy whose revision budgets were left at 470 ps: ``sdc`` failed ``output_delay/shift`` (at least 0.612 ns asked) and passed ``output_delay/func``, so the locked entry binds in ``func`` and the revision's in ``shift``. Own check ``make eco-sdc-check`` (``scripts/eco_sdc_check.py``): reads each mode's SDC in the timer on the routed revision and requires 612 ps on every header output and 590 ps on ``hdr_ready``, from the mean clock arrival, in both modes; it fails in the self-test on the base's SDC (470 ps), on an SDC left at 470 ps in ``shift`` alone, and on one without a reference pin. Result on E1 in the release 1.0 run: pass, 577 outputs at 612.0 ps and ``hdr_ready`` at 590.0 ps from the mean, both modes.
    * - DR-14
      - ``hdr_ready`` at 590 ps rested on a trial with ideal clocks; derates, endpoints early of the mean and a clock-gate enable could eat its +74 ps with the tree frozen.
      - medium
@@ -92,7 +92,7 @@ that produced them.
      - Nothing would catch a scan chain broken by the ECO, which rebuilds the nets from output registers to the next scan inputs; ``equiv``, ``rtl`` and the bench hold ``scan_en`` at 0.
      - medium
      - Scan flush through all 16 chains of the revision's routed netlist, with chain lengths and order equal to the base's.
-     - ``make scan-flush`` with the base's layout given (``scripts/scan_flush.py --base-layout``): traces each chain from ``scan_in`` to ``scan_out`` through buffers and inverters in both netlists, compares them flop by flop and in polarity with the chain list, and flushes the revision's netlist. It fails in the self-test on a revision with three flops of a chain reordered (whose flush alone passes) and on one with an inverter added on a chain. Result on E1: pass, 16 chains equal to the base's.
+     - ``make scan-flush`` with the base's layout given (``scripts/scan_flush.py --base-layout``): traces each chain from ``scan_in`` to ``scan_out`` through buffers and inverters in both netlists, compares them flop by flop and in polarity with the chain list, and flushes the revision's netlist. It fails in the self-test on a revision with three flops of a chain reordered (whose flush alone passes) and on one with an inverter added on a chain. Result on E1 in the release 1.0 run: pass, 16 chains of 404 to 1,357 flops equal to the base's.
    * - DR-16
      - No timing model for scan shift: a model written in ``func`` would have no ``scan_in`` arcs.
      - medium
@@ -102,37 +102,37 @@ that produced them.
      - Own scripts would copy checks that the sign-off command makes (clock cells, clock-net connectivity, counts of added and moved cells).
      - low
      - The command's ``frozen`` table and a goal on ``cells_added + cells_moved`` judge these; own scripts keep to insertion delay and skew, macro places, and pin edge and order.
-     - ``signoff/pipit_ssm_eco.toml``: ``[frozen]`` from the base's routed DEF keeps ``ports``, ``logic``, ``clock_tree`` and ``outline``; goal ``eco_cells_added_or_moved`` at most 4,000, with ``cells_resized`` and ``cells_removed`` recorded beside it. Own checks on the revision: ``make clock-check``, ``make macro-check``, ``make pin-order``, ``make scan-flush``, ``make eco-sdc-check``. Result: see the sign-off of E1 (runs, Sign-off of both revisions).
+     - ``signoff/pipit_ssm_eco.toml``: ``[frozen]`` from the base's routed DEF keeps ``ports``, ``logic``, ``clock_tree`` and ``outline``; goal ``eco_cells_added_or_moved`` at most 4,000, with ``cells_resized`` and ``cells_removed`` recorded beside it. Own checks on the revision: ``make clock-check``, ``make macro-check``, ``make pin-order``, ``make scan-flush``, ``make eco-sdc-check``. Result in the release 1.0 run (commit a34c66c): ``frozen`` 4 of 4 items with 0 changes, ``goals`` 4 of 4 with 75 cells added or moved; the own checks pass on E1.
    * - R2-1
      - A stream found in slot s with gap 518 is aimed at slot s + 6 of the next lap. Its calendar write and the scan's read of s + 6 are captured on one edge; the old entry's lap tag can match, so the old stream ID is visited and the new stream is lost.
      - high
      - The lap compare uses an occupancy snapshot taken on the read's edge, without the entry written on that edge; the write-behind-scan assertion covers writes for the current lap only.
-     - Bench run ``review``: streams with gaps 514 to 522 written over stale entries whose lap tag matches. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``review``: streams with gaps 514 to 522 written over stale entries whose lap tag matches. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - R2-2
      - A UDP checksum updated to 0x0000 was sent as "no checksum".
      - medium
      - For UDP with a nonzero template checksum, a result of 0x0000 is sent as 0xFFFF.
-     - Bench run ``headers``: template UDP checksum 0x0001 with a covered word changed from 0x0000 to 0x0001 gives 0xFFFF; a template checksum of 0 stays 0; the same change under TCP gives 0x0000. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``headers``: template UDP checksum 0x0001 with a covered word changed from 0x0000 to 0x0001 gives 0xFFFF; a template checksum of 0 stays 0; the same change under TCP gives 0x0000. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - R2-3
      - A clamped (late) insert moved the stream's schedule for good; meeting streams lost slots and ran below their rate although the line had idle time.
      - medium
      - Each stream stores its total displacement (clamp, spill and retry) in 5 bits, subtracted at the next gap add.
-     - Bench run ``review``: four burst-1 gap-8 streams in one slot keep their configured rate; bench run ``crowded``: streams that spill and wait in the retry queue each stay within one visit of their rate. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``review``: four burst-1 gap-8 streams in one slot keep their configured rate; bench run ``crowded``: streams that spill and wait in the retry queue each stay within one visit of their rate. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - R2-4
      - Gaps near 32,767 wrap the 15-bit slot time, so a spill can land a stream 32,768 slots early, and the clamp cannot tell far from late.
      - medium
      - Integer gap capped at 32,000, checked when the configuration row is written; a wrapped distance above 32,001 counts as late.
-     - Bench run ``long_run``: gap 32,000 visited exactly twice in 32,300 slots; gaps 32,001, 32,767 and 0 refused as ring errors. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``long_run``: gap 32,000 visited exactly twice in 32,300 slots; gaps 32,001, 32,767 and 0 refused as ring errors. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - R2-5
      - A short reset pulse reset the core alone, and old ring words were executed after it.
      - high
      - Minimum pulse stated; each domain holds its reset until it has seen the other domain in reset.
-     - Bench run ``reset_short``: a 6 ns pulse between ring edges (sampled by the core alone), a 10 ns pulse, and a pulse with ``clk`` stopped, each in mid-traffic; both domains reset and no old ring word acts. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``reset_short``: a 6 ns pulse between ring edges (sampled by the core alone), a 10 ns pulse, and a pulse with ``clk`` stopped, each in mid-traffic; both domains reset and no old ring word acts. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
    * - R2-6
      - A stop during draining did not cancel a held start, so the port transmitted after its last stop.
      - medium
      - A stop cancels a held start in every state.
-     - Bench run ``ports``: stop, start, stop within one drain leaves the port idle. Result: bench check of the full sign-off run on layout F4 (commit cdeb6c3): pass.
+     - Bench run ``ports``: stop, start, stop within one drain leaves the port idle. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
 
 Found while building
 --------------------

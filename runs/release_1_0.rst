@@ -11,7 +11,9 @@ revision (E1) on a copy of its routed database, then ran two lanes side by
 side: the sign-off command with the release bars on the base and then on the
 ECO revision; and every own check on both layouts, then the hand-off views
 of both revisions with their checks. It ended with every step passed in
-RELEASE_TIME: RELEASE_BREAKDOWN.
+59.6 minutes (3,573 s): synthesis and both layouts 3 minutes; the base's
+sign-off 28.6 minutes, then the ECO revision's 28.0; the own checks and the
+views, 20 minutes in all, beside the base's sign-off.
 
 Base revision
 -------------
@@ -62,7 +64,53 @@ cells, the same).
 ECO revision
 ------------
 
-ECO_SECTION
+``signoff run signoff/pipit_ssm_eco.toml -j 12 --release`` (28.0 minutes)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed
+   PASS  design       14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS pipit_ssm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 21 figures with the rows that the recorded run
+of E1 wrote (commit 19886be): all within 2%. The ``frozen`` check found no
+change to ports, logic, clock tree or outline against the base's routed DEF;
+the goal on cells added or moved read 75 (at most 4,000), with 113 resized
+and 0 removed. Worst paths: setup +74.8 ps at SS, header output +205.5 ps at
+SS against 612 ps outside (``hdr_data[509]``), hold +9.1 ps at FF on a scan
+input, as in the base. Clock slew 40.6 ps, port-register skew 28.1 ps at SS
+and 28.5 ps at FF, IR VDD 2.30% and VSS 2.47%, power 138.8 mW at TT.
+
 Own checks and views
 --------------------
 

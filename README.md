@@ -28,16 +28,18 @@ is the output stage's fence (plan, Floorplan).
 `build/`, one `make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions to
 GDS, ran the sign-off command with the release bars on each configuration,
 ran every own check on both layouts and built and checked the hand-off views
-of both. It ended with every step passed in RELEASE_TIME (runs, Release 1.0):
+of both. It ended with every step passed in 59.6 minutes (runs, Release 1.0):
 
 - base (`signoff/pipit_ssm.toml`, layout F4): `SIGNOFF PASS pipit_ssm: 29 passed`;
-- ECO revision (`signoff/pipit_ssm_eco.toml`, layout E1): ECO_VERDICT;
+- ECO revision (`signoff/pipit_ssm_eco.toml`, layout E1): `SIGNOFF PASS pipit_ssm_eco: 30 passed`;
 - own checks: 16 of 16 passed on the two layouts; hand-off views of both
   revisions written, and their checks passed.
 
 The figures below come from that run unless the row names another. The
-layout flow rebuilds F4 byte for byte from the committed files, and the ECO
-revision is a scripted stage on a copy of F4's routed database.
+release clone's DEF files of both layouts are byte for byte those of an
+earlier build from the same scripts, and the `record` check found every
+figure of F4 as recorded at cdeb6c3 and of E1 as recorded at 19886be. The
+ECO revision is a scripted stage on a copy of F4's routed database.
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6. A later change
 to it needs a reason from a report, a review or a failing test, named in its
@@ -64,10 +66,10 @@ commit. The ECO revision changes no logic.
 | Power (no limit) | 138.7 mW at TT on the workload, an estimate: 119.4 mW of it the SRAMs' own Liberty view | 138.8 mW | `signoff` power |
 | One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | the same RTL | bench `workload`, `signoff` goals |
 | No spill past three slots | 0 overflows | the same RTL | bench `workload`, `signoff` goals |
-| About 50,000 instances (corrected to about 77,000 synthesised cells), 23 SRAMs | 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
+| About 50,000 instances, 23 SRAMs (planned size corrected to about 77,000 synthesised cells) | not met: 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
 | Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | the same | `signoff` coverage |
 | Mutants 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 | 29 of 30 and 16 of 20 | `signoff` mutants |
-| Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without CRPR | written; pins agree; models within 2.1 ps | `make handoff`, `make check-views` |
+| Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without the CRPR credit, up to 19.1 ps off with it (open) | written; pins agree; 2.1 ps without the credit, up to 20.0 ps with it (open) | `make handoff`, `make check-views` |
 
 Open items:
 
@@ -146,4 +148,5 @@ and is not part of this repository.
 on a clean clone at commit e50fb8d, with the mutant check (15.4 minutes, 29
 of 30 and 16 of 20 caught) beside the layout steps (10 minutes); it took 34
 minutes before the two ran side by side and the bench ran twice.
-`make signoff` from a clean checkout took RELEASE_TIME in the release run.
+`make signoff` from a clean checkout took 59.6 minutes in the release run,
+with `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`.
