@@ -144,9 +144,10 @@ and is not part of this repository.
 | `make selftest` | Each own check shown failing on its bad input |
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
-`build/` holds every result; none is committed. `make ci` took 15.4 minutes
-on a clean clone at commit e50fb8d, with the mutant check (15.4 minutes, 29
-of 30 and 16 of 20 caught) beside the layout steps (10 minutes); it took 34
+`build/` holds every result; none is committed. `make ci` took 13.4 minutes
+on a clean clone at commit 4babcc6, with the mutant check (13.4 minutes, 29
+of 30 and 16 of 20 caught) beside the layout steps (7 minutes), and 15.4
+minutes at e50fb8d with a sign-off run on the machine beside it; it took 34
 minutes before the two ran side by side and the bench ran twice.
 `make signoff` from a clean checkout took 59.6 minutes in the release run,
 with `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`.
