@@ -97,7 +97,7 @@ that produced them.
      - No timing model for scan shift: a model written in ``func`` would have no ``scan_in`` arcs.
      - medium
      - A timing model for each mode at each corner, both revisions, named in the integration notes.
-     - ``make handoff`` writes ``func`` and ``shift`` models at SS, TT and FF, each in a session of its own, for both revisions; ``make check-views`` reads each SS and FF model under a wrapper top and compares port slacks with the block's own timing. Result: the ``func`` models of this tool already carry the ``scan_in`` setup and hold arcs, and the ``shift`` models carry them with the shift clocks. Clocked port paths agree within 2.1 ps with the block timed without the CRPR credit on both revisions; with the credit, outputs differ by up to 20 ps (see below). Result of the release 1.0 run.
+     - ``make handoff`` writes ``func`` and ``shift`` models at SS, TT and FF, each in a session of its own, for both revisions; ``make check-views`` reads each SS and FF model under a wrapper top and compares port slacks with the block's own timing. Result: the ``func`` models of this tool already carry the ``scan_in`` setup and hold arcs, and the ``shift`` models carry them with the shift clocks. Clocked port paths agree within 2.1 ps with the block timed without the CRPR credit on both revisions; with the credit, outputs differ by up to 20 ps (see below). Both from the release 1.0 run (commit a34c66c).
    * - DR-17
      - Own scripts would copy checks that the sign-off command makes (clock cells, clock-net connectivity, counts of added and moved cells).
      - low
