@@ -18,7 +18,6 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_BLOCK ?= $(or $(FLOW_BLOCK),flow/pipit_ssm)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_CHECK_DIR ?= build/view_checks/$(HANDOFF_REVISION)
-PNR ?= laypnr
 
 # Each revision's database and its SDC of each mode
 ifeq ($(HANDOFF_REVISION),eco)

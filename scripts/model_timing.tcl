@@ -1,6 +1,6 @@
 # Port slacks of the block, flat or through its timing model
 #
-# One laypnr session at one corner in one mode. laypnr passes no arguments to a
+# One session of the router at one corner in one mode. The router passes no arguments to a
 # script, so they come from the environment:
 #   TIMING_SIDE     block: the routed database with its SPEF, clocks propagated;
 #                   model: the timing model under a wrapper top
