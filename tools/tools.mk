@@ -20,13 +20,19 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/synth.stamp: tools/tools.mk tools/synth.tcl tools/connect_gate_test_enable.py $(RTL_FILES) $(SDC_FILES) FORCE
 	$(call content_stamp,NUM_MOD=$(NUM_MOD))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
-	@echo "synthesis: NUM_MOD=$(NUM_MOD), log in $(SYNTH_DIR)/synth.log"
-	@rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/stages
-	@bash -c 'set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(NUM_MOD) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log \
+# Synthesise into a folder: $(call synthesize,FOLDER,RTL_FILES,WHAT)
+# The netlist is FOLDER/pipit_ssm.v, with the clock gates' test pins on scan_en.
+define synthesize
+	@echo "synthesis: $(3), NUM_MOD=$(NUM_MOD), log in $(1)/synth.log"
+	@rm -rf $(1)/hints $(1)/stages
+	@bash -c 'set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(NUM_MOD) $(1) $(2) 2>&1 | tee $(1)/synth.log \
 	  | { grep -E "^(synthesis|Note: \[FLOW-04[0-2]\]|ERROR)" || true; }'
-	$(PYTHON) tools/connect_gate_test_enable.py $(SYNTH_DIR)/pipit_ssm.raw.v $@
-	$(PYTHON) scripts/instance_count.py $@ | tee $(SYNTH_DIR)/counts.txt
+	$(PYTHON) tools/connect_gate_test_enable.py $(1)/pipit_ssm.raw.v $(1)/pipit_ssm.v
+	$(PYTHON) scripts/instance_count.py $(1)/pipit_ssm.v | tee $(1)/counts.txt
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES),the released RTL)
 
 # Trial synthesis over the modifier lane counts
 TRIAL_NUM_MODS := 3 4 5 6
