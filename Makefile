@@ -35,6 +35,9 @@ endef
 # Synthesis and equivalence rules
 include tools/tools.mk
 
+# Release 1.1: the patched copy of the sources and its synthesis
+include eco/rate.mk
+
 # Own checks beside sign-off
 include scripts/checks.mk
 

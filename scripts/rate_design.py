@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Write the design file of the release 1.1 copy.
+
+The copy is rtl/, tb/ and model/ with eco/rate.patch applied, under build/rate/src.
+Its design file is the released one with every source, bench and model path moved
+into the copy; the rest (top, clocks, reset, macros, flow, data, specification)
+stays as released.
+
+Usage: scripts/rate_design.py --source design.json --copy build/rate/src --output build/rate/design.json
+"""
+
+import argparse
+import json
+import os
+import sys
+
+COPIED = ("rtl/", "tb/", "model/")
+
+
+def moved(path, copy):
+    """The copy's path of a released source, or the path itself if it is not copied."""
+    if path.startswith(COPIED):
+        return os.path.join(copy, path)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--copy", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.source) as handle:
+        design = json.load(handle)
+
+    design["files"] = [moved(path, args.copy) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"], args.copy)
+
+    # every path that the copy names must exist
+    missing = [path for path in design["files"] + design["bench"]["files"] + [design["model"]]
+               if not os.path.exists(path)]
+    if missing:
+        print("rate_design: missing in the copy: " + ", ".join(missing), file=sys.stderr)
+        return 1
+
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"rate_design: wrote {args.output} ({len(design['files'])} sources)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
