@@ -138,8 +138,12 @@ its own address decode and enable. The displacement of every stream (5 bits,
 Wheel scan (WS)
    ``now`` advances on ``time_tick`` while running, at most 256 slots ahead of
    ``scan``. The scan reads slot ``scan`` when ``scan`` is not after ``now`` and
-   it holds four credits of the 8-entry due queue. Each read takes four; the
-   due test returns those it does not use, so reads in flight are counted.
+   the read condition of its release holds (Release 1.1, Wheel scan). In
+   release 1.0 it holds four credits of the 8-entry due queue: each read takes
+   four, and the due test returns those it does not use, so reads in flight
+   are counted. Release 1.1 counts the credits of the read in flight by its
+   occupancy, bounds the scan's lead over a waiting visit, and holds the scan
+   one cycle for a late-placed visit while the frame expander runs short.
 
 Reinsertion (RI), one visit per cycle, edge by edge from the scan's address
 register (E0):
@@ -300,3 +304,80 @@ Full scan: every flop is a scan flop except the first stage of each
 synchroniser. 16 chains, sized by flop count; ``ring_clk`` flops have chains
 of their own. Chains are stitched by location after the first global
 placement.
+
+Release 1.1
+-----------
+
+Release 1.1 makes one frame decision a cycle with every stream active at an
+offered load of exactly one decision a slot, which release 1.0 missed (996
+decisions per 1,000 cycles at loads 1.00 and 1.01 in the line-rate run; runs,
+Line rate). It changes the wheel scan's read condition only: no port, memory,
+clock, register or register-map change, and no other unit's logic. The
+sources are the released ones with ``eco/rate.patch`` applied by make to a
+copy; the layouts are a functional ECO of the base's routed layout and the
+ECO revision's pin stages run again on it.
+
+Wheel scan, release 1.0
+   The scan reads slot ``scan`` while ``scan`` is not after ``now`` and the
+   due queue (8 entries) has four free entries for every read in flight: with
+   a read whose address is registered, only when the queue will be empty. At
+   one tick a cycle the scan can never gain on ``now``, so every cycle in
+   which it does not read is one slot of lag for good, and over a window the
+   decision rate is one less the lag's growth per cycle. Each slot that holds
+   two due visits leaves one in the queue for a cycle and costs a read; in
+   the line-rate run that is 78 cycles in the 20,480-cycle window at load
+   1.00 and 79 decisions (runs, Line rate).
+
+Wheel scan, release 1.1
+   The scan reads slot ``scan`` while ``scan`` is not after ``now`` and all of:
+
+   * Credits (DR-19). The due queue's entries after this cycle's push and
+     pop, plus the due entries that the read whose address is registered can
+     still bring, plus four for the new read, are at most 8. The read in
+     flight brings at most the entries set in its occupancy snapshot, less
+     the entry that a calendar write captured on that read's own edge sets:
+     that entry is never due in this lap (DR-1). A pick or write still in the
+     reinsertion registers (E5 to E7) reaches the calendar after the read's
+     edge, so it is never due to that read either; the compare stage's due
+     entries are already in the queue count. A new read is charged four,
+     since its slot's occupancy is not read until the next cycle.
+   * Lead (DR-18). While a visit waits in the due queue, the scan reads only
+     while it is fewer than 27 slots past the head's found slot. The scan is
+     then never more than 27 slots past a waiting visit, moves on at most two
+     slots more before that visit's gap add, and the clamp places a late visit
+     at most 32 slots past its found slot; 27 is below what the displacement
+     absorbs (31, less the 3-slot clamp). The reference model's exactness
+     bound follows: a target at least 32 slots past the found slot is placed
+     exactly.
+   * Recovery hold. A visit that waits while the scan reads on is placed late
+     by the slots the scan moved on, and while the scan reads every cycle its
+     displacement carries that lateness from visit to visit: four burst-1
+     gap-8 streams in one slot each gain a slot a visit until the displacement
+     saturates at 31 and the schedule slips (the review run, built with the
+     first two rules alone, lost two visits of each). So while the visit
+     issued at E2 has a displacement of 4 or more (above a spill's depth) and
+     the visit FIFO will hold fewer than two visits, the scan holds one cycle:
+     that visit's gap add sees the scan one slot nearer and its displacement
+     shrinks by one. The hold waits for the frame expander to run short,
+     because a held read costs a decision when the line is full: without
+     that condition the run at load 1.01 made 930 decisions per 1,000 cycles.
+
+   A slot with two due visits no longer stops the scan, and the visits that
+   wait in the queue behind it are slow streams whose targets lie far ahead.
+   The inputs are the issued visit and its displacement (the reinsertion's
+   E2 register and the displacement array's read), and the visit FIFO's count
+   after the edge, all at the scheduler's top; the reinsertion unit, the
+   frame expander and the memories are unchanged.
+
+Layout of release 1.1
+   A scripted stage on a copy of F4's routed database (DR-20): the key points
+   (register inputs, clock-gate enables, outputs, macro inputs) whose logic
+   differs between the 1.0 and 1.1 synthesised netlists are found by proof,
+   only their cones are rebuilt from the 1.1 synthesis, and every other cell
+   keeps its size and place. New cells are placed near their fan-in and
+   fan-out, changed nets are routed incrementally, and setup and hold are
+   repaired only on paths through the change. No clock cell, macro, pin or
+   outline changes, and no register is added (DR-21: the chains of the fixed
+   base are F4's, with an empty list of added and removed scan flops). The
+   ECO revision's pin stages then run unchanged on the fixed base.
+

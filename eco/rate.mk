@@ -13,7 +13,7 @@ RATE_SYNTH_NETLIST := $(RATE_SYNTH_DIR)/pipit_ssm.v
 RATE_RTL_FILES := $(patsubst rtl/%,$(RATE_SRC)/rtl/%,$(RTL_FILES))
 RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/sram/*.sv tb/*.sv model/*.sv))
 
-.PHONY: rate-src rate-synth
+.PHONY: rate-src rate-synth line-rate-1.0
 
 rate-src: $(RATE_SRC)/applied.stamp $(RATE_DESIGN)
 rate-synth: $(RATE_SYNTH_NETLIST)
@@ -41,3 +41,17 @@ $(RATE_SYNTH_DIR)/synth.stamp: tools/tools.mk tools/synth.tcl tools/connect_gate
 
 $(RATE_SYNTH_NETLIST): $(RATE_SYNTH_DIR)/synth.stamp
 	$(call synthesize,$(RATE_SYNTH_DIR),$(RATE_RTL_FILES),the release 1.1 copy)
+
+# The line-rate run of the release 1.1 bench on the released RTL and model. It must
+# fail (release 1.0 makes fewer than 1,000 decisions per 1,000 cycles at line rate);
+# the target fails if it passes, or if the run printed no figure.
+RATE_DESIGN_1_0 := $(RATE_DIR)/design_1_0_line_rate.json
+
+$(RATE_DESIGN_1_0): design.json scripts/rate_design.py $(RATE_SRC)/applied.stamp
+	$(PYTHON) scripts/rate_design.py --source design.json --copy $(RATE_SRC) --output $@ --released-rtl --runs line_rate
+
+line-rate-1.0: $(RATE_DESIGN_1_0)
+	-signoff run signoff/pipit_ssm_rate.toml -j $(CORES) -D design=$(RATE_DESIGN_1_0) --only design,bench \
+	  --out build/signoff_line_rate_1_0
+	$(PYTHON) scripts/expect_bench_failure.py --log build/signoff_line_rate_1_0/bench/run.test=line_rate.log \
+	  --figure line_rate_decisions_per_kcycle --below 1000

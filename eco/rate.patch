@@ -115,7 +115,7 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 --- a/tb/pipit_ssm_tb.sv
 +++ b/tb/pipit_ssm_tb.sv
-@@ -710,6 +710,240 @@
+@@ -710,6 +710,250 @@
                     counter_values[CNT_LOST_TICKS]));
      stop_port();
      check_state_rows(10, 8);
@@ -144,10 +144,13 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +  //
 +  // Load 1.01: stream 1's gap becomes 91 (1.00 - 2/2,048 + 1/91 = 1.0100).
 +  //
-+  // Each window is 20,480 cycles (ten patterns; every gap divides it), opened at a
-+  // stated slot, read from the ticks given, after seeding and at least one full
-+  // pass of the wheel. The figure is the lower of the two windows' decisions per
-+  // 1,000 cycles, rounded down.
++  // Each window is 20,480 cycles (ten patterns; every gap divides it). The window at
++  // 1.00 opens when the ticks given reach slot FL_OPEN_100: after seeding, the
++  // warm-up and one whole pattern (four passes of the wheel) at the steady load.
++  // The window at 1.01 opens 2,048 cycles after stream 1's new gap is written.
++  // Late inserts and lost ticks are read over the ring just after each window
++  // opens and just after it closes. The figure is the lower of the two windows'
++  // decisions per 1,000 cycles, rounded down.
 +  // ---------------------------------------------------------------------
 +
 +  localparam int FL_P0       = 6 * 2048;       // first slot of the steady pattern
@@ -189,6 +192,7 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    longint       late_before;
 +    int           rate_misses;
 +    longint       last_slot;
++    longint       open_cycle;
 +
 +    watchdog_ns = 600_000;
 +    note("line_rate: full line, 1,024 streams at offered loads 1.00 and 1.01");
@@ -289,17 +293,20 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    while (ticks_sent < FL_OPEN_100) begin
 +      wait_cycles(1);
 +    end
-+    read_counters();
-+    lost_before = counter_values[CNT_LOST_TICKS];
-+    late_before = counter_values[CNT_LATE];
 +    for (int i = 0; i < STREAMS; i++) begin
 +      visits_at_open[i] = visits_seen[i];
 +    end
++    open_cycle = cycle;
 +    note($sformatf("line_rate: load 1.00 window opens at slot %0d (cycle %0d)", ticks_sent, cycle));
 +    window_frames = 0;
 +    window_cycles = 0;
 +    window_open = 1'b1;
-+    wait_cycles(FL_WINDOW);
++    read_counters();
++    lost_before = counter_values[CNT_LOST_TICKS];
++    late_before = counter_values[CNT_LATE];
++    while (cycle < open_cycle + FL_WINDOW) begin
++      wait_cycles(1);
++    end
 +    window_open = 1'b0;
 +    figure_100 = window_frames * 1000 / window_cycles;
 +    rate_misses = 0;
@@ -322,14 +329,17 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    write_cfg(1, row);
 +    ring_sync();
 +    wait_cycles(FL_PERIOD);
-+    read_counters();
-+    lost_before = counter_values[CNT_LOST_TICKS];
-+    late_before = counter_values[CNT_LATE];
++    open_cycle = cycle;
 +    note($sformatf("line_rate: load 1.01 window opens at slot %0d (cycle %0d)", ticks_sent, cycle));
 +    window_frames = 0;
 +    window_cycles = 0;
 +    window_open = 1'b1;
-+    wait_cycles(FL_WINDOW);
++    read_counters();
++    lost_before = counter_values[CNT_LOST_TICKS];
++    late_before = counter_values[CNT_LATE];
++    while (cycle < open_cycle + FL_WINDOW) begin
++      wait_cycles(1);
++    end
 +    window_open = 1'b0;
 +    figure_101 = window_frames * 1000 / window_cycles;
 +    read_counters();

@@ -6,7 +6,12 @@ Its design file is the released one with every source, bench and model path move
 into the copy; the rest (top, clocks, reset, macros, flow, data, specification)
 stays as released.
 
+With --released-rtl the design keeps the released RTL and model and takes only the
+copy's bench: release 1.0 under the release 1.1 bench, for the line-rate run that
+must fail on it. --runs keeps only the named bench runs.
+
 Usage: scripts/rate_design.py --source design.json --copy build/rate/src --output build/rate/design.json
+       [--released-rtl] [--runs line_rate ...]
 """
 
 import argparse
@@ -29,14 +34,32 @@ def main():
     parser.add_argument("--source", required=True)
     parser.add_argument("--copy", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--released-rtl", action="store_true",
+                        help="keep the released RTL and model; take only the copy's bench")
+    parser.add_argument("--runs", nargs="+", help="bench runs to keep, by test name")
     args = parser.parse_args()
 
     with open(args.source) as handle:
         design = json.load(handle)
 
-    design["files"] = [moved(path, args.copy) for path in design["files"]]
-    design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
-    design["model"] = moved(design["model"], args.copy)
+    if not args.released_rtl:
+        design["files"] = [moved(path, args.copy) for path in design["files"]]
+        design["model"] = moved(design["model"], args.copy)
+    bench_files = []
+    for path in design["bench"]["files"]:
+        if path.startswith("tb/") or not args.released_rtl:
+            bench_files.append(moved(path, args.copy))
+        else:
+            bench_files.append(path)
+    design["bench"]["files"] = bench_files
+
+    if args.runs:
+        wanted = ["+test=" + name for name in args.runs]
+        kept = [plusargs for plusargs in design["bench"]["plusargs"] if plusargs in wanted]
+        if len(kept) != len(wanted):
+            print("rate_design: a named run is not in the bench: " + " ".join(args.runs), file=sys.stderr)
+            return 1
+        design["bench"]["plusargs"] = kept
 
     # every path that the copy names must exist
     missing = [path for path in design["files"] + design["bench"]["files"] + [design["model"]]

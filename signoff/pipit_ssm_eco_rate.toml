@@ -1,0 +1,141 @@
+# Pipit-SSM sign-off configuration, release 1.1 fixed ECO revision
+#
+# The ECO revision's pin stages, unchanged, run on the release 1.1 fixed base
+# instead of F4: the header pins move to the south edge with the later budgets
+# (612 ps out and 590 ps in, from the mean clock arrival). The revision keeps the
+# fixed base's logic, clock tree, ports and outline. Everything else equals the
+# ECO revision's configuration, with the copy's design file and netlist and the
+# line-rate goal.
+
+include = "signoff/pipit_ssm.limits.toml"
+name = "pipit_ssm_eco_rate"
+design = "$design"
+
+# Each tool's time-out three times over, as for the base
+patience = 3
+
+[vars]
+design = "build/rate/design.json"
+layout = "build/rate/eco/6_final"
+
+# The copy's synthesised netlist, so that equiv and rtl prove the revision equal
+# to the fixed RTL
+[files]
+synth = "build/rate/synth/pipit_ssm.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# Modes: the base's constraints with the revision's header budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/pipit_ssm_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/pipit_ssm_eco_shift.sdc"]
+
+# What the revision keeps of the fixed base: its start is the fixed base's routed layout
+[frozen]
+start = "build/rate/flow/6_final.def"
+keep = ["ports", "logic", "clock_tree", "outline"]
+reason = "the revision moves the header pins and re-buffers their nets only; no logic change, and no clock cell, register or macro is touched"
+
+# At most 4,000 instances added or moved (architecture, ECO revision and hand-off)
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 4000
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+# One decision a cycle at offered loads of 1.00 and 1.01 (architecture, release 1.1)
+[[goal]]
+figure = "bench_line_rate_decisions_per_kcycle"
+min = 1000
+
+# Header budgets of the revision, in both modes
+[[timing.port]]
+name = ["hdr_data*", "hdr_desc*", "hdr_valid"]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "hdr_ready"
+input_ns = [0.0, 0.590]
+
+# Scan pins, which the specification leaves free: a quarter of the core period
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.294]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.294]
+
+# Other functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["port_start", "port_stop", "time_tick"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset enters each domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset past the synchronisers to every register; the tester holds it still while it shifts"
+
+# Reset handshake between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_hold*", "u_reset.core_reset*", "u_reset.ring_hold*", "u_reset.ring_reset*"]
+reason = "each domain's hold and reset reach the other through a two-flop synchroniser"
+
+# Ring FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*", "u_tx_fifo.write_gray*", "u_tx_fifo.read_gray*"]
+gated_by = ["u_reset.core_reset*", "u_reset.ring_reset*"]
+reason = "Gray-coded FIFO pointers, one synchroniser a bit, cleared by the receiving domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.words*", "u_tx_fifo.words*"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+# Scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
