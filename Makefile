@@ -19,7 +19,7 @@ PLACED_DB = $(FLOW_BUILD)/4_place.odb
 
 export FLOW_HOME
 
-.PHONY: all synth bench mutants early placed-equiv checks selftest ci signoff trial clean FORCE
+.PHONY: all synth bench mutants bench-rate mutants-rate early placed-equiv checks selftest ci signoff trial clean FORCE
 
 all: synth
 
@@ -58,6 +58,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
+# The same on the release 1.1 copy of the sources, the design that now ships
+bench-rate: $(RATE_DESIGN)
+	signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff_bench_rate
+
+mutants-rate: $(RATE_DESIGN)
+	signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants_rate
+
 # Constraints and taps before routing, on the placed design or else the netlist
 early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early $< --out build/signoff_early
@@ -75,12 +82,13 @@ selftest:
 	@bash tests/selftest.sh
 	@$(PYTHON) scripts/selftest_checks.py
 
-# Continuous integration: the bench with its coverage and mutants, beside the layout
-# to global placement, its proof against the RTL, the early constraint check and the
-# own checks. The mutant check runs the bench first, so the bench runs once.
+# Continuous integration: the bench with its coverage and mutants on the release 1.1
+# copy (the mutant check runs the bench first, so that bench runs once), beside the
+# bench on the released sources, the base's layout to global placement, its proof
+# against the RTL, the early constraint check and the own checks.
 ci:
-	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants" \
-	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
+	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants-rate" \
+	  --lane "bench synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
 
 # Everything to GDS, both revisions, the whole sign-off, the own checks and the views
 include scripts/signoff.mk

@@ -8,6 +8,7 @@ RATE_DIR := build/rate
 RATE_SRC := $(RATE_DIR)/src
 RATE_PATCH := eco/rate.patch
 RATE_DESIGN := $(RATE_DIR)/design.json
+RATE_SIGNOFF_CONFIG := signoff/pipit_ssm_rate.toml
 RATE_SYNTH_DIR := $(RATE_DIR)/synth
 RATE_SYNTH_NETLIST := $(RATE_SYNTH_DIR)/pipit_ssm.v
 RATE_RTL_FILES := $(patsubst rtl/%,$(RATE_SRC)/rtl/%,$(RTL_FILES))
@@ -51,7 +52,7 @@ $(RATE_DESIGN_1_0): design.json scripts/rate_design.py $(RATE_SRC)/applied.stamp
 	$(PYTHON) scripts/rate_design.py --source design.json --copy $(RATE_SRC) --output $@ --released-rtl --runs line_rate
 
 line-rate-1.0: $(RATE_DESIGN_1_0)
-	-signoff run signoff/pipit_ssm_rate.toml -j $(CORES) -D design=$(RATE_DESIGN_1_0) --only design,bench \
+	-signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) -D design=$(RATE_DESIGN_1_0) --only design,bench \
 	  --out build/signoff_line_rate_1_0
 	$(PYTHON) scripts/expect_bench_failure.py --log build/signoff_line_rate_1_0/bench/run.test=line_rate.log \
 	  --figure line_rate_decisions_per_kcycle --below 1000

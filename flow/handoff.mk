@@ -1,13 +1,14 @@
 # Hand-off views of a revision, and their checks
 #
-#   make handoff [HANDOFF_REVISION=base|eco]
+#   make handoff [HANDOFF_REVISION=base|eco|rate|eco-rate]
 #     writes build/handoff/REVISION: the routed database, DEF and GDS, the netlist,
 #     the abstract (LEF), the SDC of each mode, timing models of each mode at SS, TT
 #     and FF, SPEF at each corner, the pin order and a manifest.
-#   make check-views [HANDOFF_REVISION=base|eco]
+#   make check-views [HANDOFF_REVISION=base|eco|rate|eco-rate]
 #     checks the abstract, netlist and pin order against each other, and the timing
 #     models under a wrapper top against the block's own timing at SS and FF.
-#   make handoff-all, check-views-all: both revisions.
+#   make handoff-all, check-views-all: both revisions of release 1.0;
+#   make handoff-rate-all, check-views-rate-all: both revisions of release 1.1.
 #
 # A database built elsewhere is only read: give its path as HANDOFF_DB (its .def
 # and .gds lie beside it), not as FLOW_BUILD, whose stage rules write their stamps.
@@ -19,13 +20,26 @@ HANDOFF_BLOCK ?= $(or $(FLOW_BLOCK),flow/pipit_ssm)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_CHECK_DIR ?= build/view_checks/$(HANDOFF_REVISION)
 
-# Each revision's database and its SDC of each mode
+# Each revision's database and its SDC of each mode: release 1.0's base and ECO
+# revision, and release 1.1's fixed base (rate) and fixed ECO revision (eco-rate)
 ifeq ($(HANDOFF_REVISION),eco)
 HANDOFF_DB ?= build/eco/6_final.odb
+HANDOFF_PIN_EDGE := eco
 HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_eco_func.sdc
 HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_eco_shift.sdc
+else ifeq ($(HANDOFF_REVISION),eco-rate)
+HANDOFF_DB ?= build/rate/eco/6_final.odb
+HANDOFF_PIN_EDGE := eco
+HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_eco_func.sdc
+HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_eco_shift.sdc
+else ifeq ($(HANDOFF_REVISION),rate)
+HANDOFF_DB ?= build/rate/flow/6_final.odb
+HANDOFF_PIN_EDGE := base
+HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_func.sdc
+HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_shift.sdc
 else
 HANDOFF_DB ?= $(or $(FLOW_BUILD),build/flow)/6_final.odb
+HANDOFF_PIN_EDGE := base
 HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_func.sdc
 HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_shift.sdc
 endif
@@ -46,7 +60,7 @@ HANDOFF_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/func_$(co
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).stamp)
 HANDOFF_PINS = $(HANDOFF_DIR)/pipit_ssm.pins.txt
 
-.PHONY: handoff check-views handoff-all check-views-all handoff-clean
+.PHONY: handoff check-views handoff-all check-views-all handoff-rate-all check-views-rate-all handoff-clean
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -57,6 +71,14 @@ handoff-all:
 check-views-all:
 	$(MAKE) check-views HANDOFF_REVISION=base
 	$(MAKE) check-views HANDOFF_REVISION=eco
+
+handoff-rate-all:
+	$(MAKE) handoff HANDOFF_REVISION=rate
+	$(MAKE) handoff HANDOFF_REVISION=eco-rate
+
+check-views-rate-all:
+	$(MAKE) check-views HANDOFF_REVISION=rate
+	$(MAKE) check-views HANDOFF_REVISION=eco-rate
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
@@ -109,11 +131,12 @@ $(HANDOFF_WORK)/sdc_%.stamp: $(HANDOFF_SCRIPTS) $(HANDOFF_SDC_FILES) $(HANDOFF_D
 	$(call handoff_session,sdc $* $(HANDOFF_SDC_$*),$(HANDOFF_DIR)/pipit_ssm_$*.sdc,\
 	  VIEW_STEP=sdc VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=$(HANDOFF_SDC_$*) VIEW_SPEF=$(HANDOFF_DIR)/pipit_ssm_ss.spef)
 
-# The pin order: the header pins checked on their revision's edge segment, and
+# The pin order: the header pins checked on their revision's edge segment (east
+# for the bases, south for the ECO revisions), and
 # the table of every pin
 $(HANDOFF_PINS): $(HANDOFF_LAYOUT).def scripts/pin_table.py scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_PYTHON) scripts/pin_order.py --$(HANDOFF_REVISION) $< --output-dir $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) scripts/pin_order.py --$(HANDOFF_PIN_EDGE) $< --output-dir $(HANDOFF_DIR)
 	$(HANDOFF_PYTHON) scripts/pin_table.py --def $< --output $@
 
 # List every view with its checksum and the commit that wrote it

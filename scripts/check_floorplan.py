@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from layout_files import cell_kind
+
 SRAM_AREA = 18820.0
 TARGET_UTILISATION = 0.52
 ASPECT_RATIO = 1.4
@@ -419,10 +421,13 @@ def check_chains(design, chains, settings):
     report("scan enable", not unreached, f"{len(unreached)} SE pins not reached from scan_en, such as {unreached[:2]}")
 
 
-def check_utilisation(design, sizes, classes):
+def check_utilisation(design, sizes, classes, routed=False):
     x0, y0, x1, y1 = design["core"]
     used = 0.0
     for component in design["components"].values():
+        # a routed layout is filled; fill and decap cells only take up the room left
+        if routed and cell_kind(component["master"]) == "fill":
+            continue
         width, height = sizes[component["master"]]
         used += width * height
     utilisation = used / ((x1 - x0) * (y1 - y0))
@@ -437,6 +442,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--lef-dir", help="the kit's LEF folder; default $FLOW_HOME/platforms/asap7/lef")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is a routed, filled layout: leave fill out of the placed utilisation")
     args = parser.parse_args()
     if args.lef_dir is None:
         if "FLOW_HOME" not in os.environ:
@@ -453,7 +460,7 @@ def main():
     boxes = macro_boxes(design, sizes, classes)
 
     check_outline(design, synth_area)
-    check_utilisation(design, sizes, classes)
+    check_utilisation(design, sizes, classes, args.routed)
     check_macros(design, boxes)
     check_keep_outs(design, boxes)
     check_pins(design, settings)

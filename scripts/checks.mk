@@ -9,6 +9,8 @@ CHECKS_FLOW ?= $(CHECKS_ROOT)/build/flow
 # The layouts default to the flow's latest stage, and to its latest stage
 # after clock tree synthesis for the clock check.
 XCHECK_SEEDS ?= 1 2 3
+# Design sources of the reset check in compile order; empty for the RTL under rtl/
+XCHECK_DESIGN ?=
 SCAN_LAYOUT ?= $(or $(CHECKS_ECO_DEF),$(lastword $(sort $(wildcard $(CHECKS_FLOW)/[0-9]_*.def))))
 SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
@@ -43,7 +45,8 @@ ECO_SDC_LAYOUT ?= $(or $(CHECKS_ECO_DEF),$(CHECKS_BASE_DEF))
 
 # Simulate reset in four states
 xcheck:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py --seeds $(XCHECK_SEEDS) --work $(CHECKS_WORK)/xcheck
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/xcheck.py --seeds $(XCHECK_SEEDS) --work $(CHECKS_WORK)/xcheck \
+	  $(if $(XCHECK_DESIGN),--design $(XCHECK_DESIGN))
 
 # Trace and shift through every scan chain of the netlist, or of the layout's
 # netlist, against the chain list and, given SCAN_BASE_LAYOUT, the base's chains

@@ -303,6 +303,32 @@ def floorplan_cases():
             for label, description, layout, chain_list, must_pass, pattern in cases]
 
 
+def expect_failure_cases():
+    # The check that a bench run failed on its figure (the release 1.1 line-rate run
+    # on the released RTL), on three written logs: a run that failed with its figure
+    # below the bound, a run that passed, and a failed run that printed no figure
+    check = SCRIPTS / "expect_bench_failure.py"
+    folder = WORK / "expect_failure_cases"
+    folder.mkdir(parents=True, exist_ok=True)
+    logs = {
+        "failed": "ERROR at 1 ps, cycle 1: full line: 996 decisions\nFIGURE line_rate_decisions_per_kcycle 996\nBENCH FAIL\n",
+        "passed": "FIGURE line_rate_decisions_per_kcycle 1000\nBENCH PASS\n",
+        "no_figure": "ERROR at 1 ps, cycle 1: watchdog\nBENCH FAIL\n",
+    }
+    for name, text in logs.items():
+        (folder / f"{name}.log").write_text(text)
+    cases = [
+        ("failed", "failed below the bound", True, r"^expect_bench_failure: PASS"),
+        ("passed", "passed", False, r"^expect_bench_failure: FAIL, the run ended in BENCH PASS"),
+        ("no_figure", "failed with no figure", False, r"^expect_bench_failure: FAIL, the run printed no FIGURE"),
+    ]
+    return [expect(f"expected bench failure on a run that {description}",
+                   [PYTHON, check, "--log", folder / f"{name}.log", "--figure", "line_rate_decisions_per_kcycle",
+                    "--below", "1000"],
+                   f"expect_failure_{name}.log", must_pass, pattern)
+            for name, description, must_pass, pattern in cases]
+
+
 GROUPS = {
     "xcheck": xcheck_cases,
     "scan": scan_cases,
@@ -312,6 +338,7 @@ GROUPS = {
     "sdc": sdc_cases,
     "views": views_cases,
     "floorplan": floorplan_cases,
+    "expect": expect_failure_cases,
 }
 
 
