@@ -182,6 +182,12 @@ the scan's lap. Due streams are visited, entries of one slot in entry order.
 ``now`` runs at most 256 slots ahead of ``scan``. A tick that would take it
 further is lost: ``now`` holds and the lost-tick counter counts.
 
+While a visit waits to be reinserted, the scan reads on only while it is
+fewer than 27 slots past that visit's slot (release 1.1), so a late insert
+lands at most 32 slots past the slot where its stream was found. Release 1.0
+had no such bound, and there a read waited whenever a visit waited, which
+``TIME`` showed as ``scan`` falling behind ``now``.
+
 Visits
 ~~~~~~
 
@@ -242,7 +248,11 @@ Rate
 A stream with gap ``G + F / 2^24`` is visited once per ``G + F / 2^24`` slots
 over a long run, within one visit, while the wheel is not oversubscribed and
 no tick is lost. The decision rate is one frame decision a cycle while enough
-visits are due.
+visits are due, with every stream active, up to and including an offered load
+of exactly one decision a slot. Release 1.0 made 996 decisions per 1,000
+cycles at offered loads of 1.00 and 1.01 (the bench's line-rate run, where
+each slot holding two due visits cost it a slot read); release 1.1 makes
+1,000.
 
 Header edits
 ------------

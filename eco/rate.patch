@@ -18,33 +18,36 @@ diff -ruN a/model/ssm_model_pkg.sv b/model/ssm_model_pkg.sv
 diff -ruN a/rtl/ssm_scheduler.sv b/rtl/ssm_scheduler.sv
 --- a/rtl/ssm_scheduler.sv
 +++ b/rtl/ssm_scheduler.sv
-@@ -190,6 +190,9 @@
+@@ -190,6 +190,10 @@
      .write_valid   (write_valid),
      .write_slot    (write_slot),
      .write_entry   (write_entry),
 +    .issue_visit        (issue_visit),
 +    .issue_displacement (issue_displacement),
 +    .visit_fifo_count_next (visit_fifo_count_next),
++    .pop_allowed   (pop_allowed),
      .visit_avail   (visit_avail),
      .visit_stream  (visit_stream),
      .visit_found   (visit_found),
 diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 --- a/rtl/ssm_wheel_scan.sv
 +++ b/rtl/ssm_wheel_scan.sv
-@@ -22,6 +22,12 @@
+@@ -22,6 +22,14 @@
    input  logic [14:0]      write_slot,
    input  logic [1:0]       write_entry,
  
-+  // the visit issued at E2, its stream's displacement, and the visit FIFO's
-+  // count after this edge (release 1.1: the recovery hold)
++  // the visit issued at E2 (one cycle a visit), its stream's displacement, the
++  // visit FIFO's count after this edge, and the reinsertion's registered flag
++  // that lets the due queue pop (release 1.1: recovery hold, held pops)
 +  input  logic             issue_visit,
 +  input  logic [4:0]       issue_displacement,
 +  input  logic [4:0]       visit_fifo_count_next,
++  input  logic             pop_allowed,
 +
    // oldest due visit
    output logic             visit_avail,
    output logic [9:0]       visit_stream,
-@@ -40,6 +46,19 @@
+@@ -40,6 +48,20 @@
    localparam int         QUEUE_DEPTH = 8;
    localparam logic [8:0] LAG_LIMIT   = 9'd257;
  
@@ -54,8 +57,9 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 +  // 3-slot clamp) (release 1.1, DR-18).
 +  localparam logic [14:0] SCAN_LEAD = 15'd27;
 +
-+  // A displacement above a spill's depth of 3 comes from a late insert.
-+  localparam logic [4:0] LATE_DISPLACEMENT = 5'd4;
++  // A displacement above a retry's 4 slots and a spill's 3 comes from a late
++  // insert.
++  localparam logic [4:0] LATE_DISPLACEMENT = 5'd8;
 +
 +  // The recovery hold is taken only while the visit FIFO will hold fewer
 +  // visits than this, when the frame expander is about to run short anyway.
@@ -64,7 +68,7 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
    // slots the scan may read: now - scan + 1, from 0 to 257
    logic [8:0] lag;
  
-@@ -120,11 +139,44 @@
+@@ -120,11 +142,51 @@
  
    assign queue_count_next = queue_count - {3'b000, pop} + {1'b0, push_count};
  
@@ -94,6 +98,13 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 +  // the scan stays within SCAN_LEAD slots of the oldest waiting visit
 +  assign lead_ok = queue_empty | ((scan - queue_found[queue_head]) < SCAN_LEAD);
 +
++  // Held pops. While the reinsertion holds the due queue's pops (the visit FIFO
++  // lacks room, or a retry waits) and a visit waits, the scan does not read: the
++  // line then has the FIFO's visits of work, and a read would only move the scan
++  // further past the waiting visit, which the displacement then carries.
++  logic pops_held;
++  assign pops_held = ~pop_allowed & ~queue_empty;
++
 +  // Recovery hold. A visit that waited while the scan read on is placed late
 +  // by as many slots as the scan moved on, and while the scan reads every
 +  // cycle its displacement carries that lateness from visit to visit: four
@@ -108,14 +119,14 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
  
    // read while the scan is not after now
 -  assign read_go   = running & (lag != 9'd0) & room;
-+  assign read_go   = running & (lag != 9'd0) & room & lead_ok & ~recover;
++  assign read_go   = running & (lag != 9'd0) & room & lead_ok & ~pops_held & ~recover;
    assign scan_step = read_go;
  
    // a tick that would take now more than 256 slots ahead is lost
 diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 --- a/tb/pipit_ssm_tb.sv
 +++ b/tb/pipit_ssm_tb.sv
-@@ -710,6 +710,250 @@
+@@ -710,6 +710,308 @@
                     counter_values[CNT_LOST_TICKS]));
      stop_port();
      check_state_rows(10, 8);
@@ -148,8 +159,9 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +  // 1.00 opens when the ticks given reach slot FL_OPEN_100: after seeding, the
 +  // warm-up and one whole pattern (four passes of the wheel) at the steady load.
 +  // The window at 1.01 opens 2,048 cycles after stream 1's new gap is written.
-+  // Late inserts and lost ticks are read over the ring just after each window
-+  // opens and just after it closes. The figure is the lower of the two windows'
++  // Late inserts, lost ticks and the scan's lag behind now (TIME) are read over
++  // the ring just after each window opens and just after it closes; at one tick
++  // a cycle the lag grows by one for every cycle in which the scan does not read. The figure is the lower of the two windows'
 +  // decisions per 1,000 cycles, rounded down.
 +  // ---------------------------------------------------------------------
 +
@@ -184,6 +196,7 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    packet_t      words;
 +    logic [127:0] row;
 +    longint       visits_at_open [STREAMS];
++    longint       visits_in_window [STREAMS];
 +    longint       figure_100;
 +    longint       figure_101;
 +    longint       figure;
@@ -193,6 +206,9 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    int           rate_misses;
 +    longint       last_slot;
 +    longint       open_cycle;
++    int           now_at;
++    int           scan_at;
++    int           lag_open;
 +
 +    watchdog_ns = 600_000;
 +    note("line_rate: full line, 1,024 streams at offered loads 1.00 and 1.01");
@@ -304,24 +320,72 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    read_counters();
 +    lost_before = counter_values[CNT_LOST_TICKS];
 +    late_before = counter_values[CNT_LATE];
++    read_time(now_at, scan_at);
++    lag_open = (now_at - scan_at) & 16'h7FFF;
 +    while (cycle < open_cycle + FL_WINDOW) begin
 +      wait_cycles(1);
 +    end
 +    window_open = 1'b0;
 +    figure_100 = window_frames * 1000 / window_cycles;
++    for (int i = 0; i < STREAMS; i++) begin
++      visits_in_window[i] = visits_seen[i] - visits_at_open[i];
++    end
++    read_time(now_at, scan_at);
++    note($sformatf("line_rate: load 1.00: now - scan %0d slots as the window opened, %0d as it closed",
++                   lag_open, (now_at - scan_at) & 16'h7FFF));
 +    rate_misses = 0;
 +    for (int i = 0; i < STREAMS; i++) begin
 +      expected = FL_WINDOW / ((i == 0) ? 8 : slow_gap[i]);
-+      if (visits_seen[i] - visits_at_open[i] > expected + 1 || visits_seen[i] - visits_at_open[i] < expected - 1) begin
++      if (visits_in_window[i] > expected + 1 || visits_in_window[i] < expected - 1) begin
 +        rate_misses++;
 +        fail($sformatf("full line at 1.00: stream %0d made %0d visits in the window, its rate gives %0d", i,
-+                       visits_seen[i] - visits_at_open[i], expected));
++                       visits_in_window[i], expected));
 +      end
 +    end
 +    read_counters();
 +    note($sformatf("line_rate: load 1.00: %0d decisions in %0d cycles; late inserts %0d, lost ticks %0d in the window; %0d streams off their rate",
 +                   window_frames, window_cycles, counter_values[CNT_LATE] - late_before,
 +                   counter_values[CNT_LOST_TICKS] - lost_before, rate_misses));
++
++    // Load 1.00 after the header bus holds twice for 60 cycles. At a full line
++    // the backlog stays (the scan falls 120 slots behind now for good, below the
++    // 256 at which ticks are lost), so the streams that waited must keep their
++    // schedules: every stream within one visit of its rate over a window that
++    // opens a whole pattern after the second hold.
++    ready_mode = READY_LOW;
++    wait_cycles(60);
++    ready_mode = READY_HIGH;
++    wait_cycles(2000);
++    ready_mode = READY_LOW;
++    wait_cycles(60);
++    ready_mode = READY_HIGH;
++    wait_cycles(FL_PERIOD);
++    read_counters();
++    lost_before = counter_values[CNT_LOST_TICKS];
++    late_before = counter_values[CNT_LATE];
++    for (int i = 0; i < STREAMS; i++) begin
++      visits_at_open[i] = visits_seen[i];
++    end
++    open_cycle = cycle;
++    note($sformatf("line_rate: load 1.00 after two holds of the header bus: window opens at slot %0d (cycle %0d)",
++                   ticks_sent, cycle));
++    while (cycle < open_cycle + FL_WINDOW) begin
++      wait_cycles(1);
++    end
++    rate_misses = 0;
++    for (int i = 0; i < STREAMS; i++) begin
++      expected = FL_WINDOW / ((i == 0) ? 8 : slow_gap[i]);
++      if (visits_seen[i] - visits_at_open[i] > expected + 1 || visits_seen[i] - visits_at_open[i] < expected - 1) begin
++        rate_misses++;
++        fail($sformatf("full line at 1.00 after the holds: stream %0d made %0d visits in the window, its rate gives %0d",
++                       i, visits_seen[i] - visits_at_open[i], expected));
++      end
++    end
++    read_counters();
++    read_time(now_at, scan_at);
++    note($sformatf("line_rate: after the holds: late inserts %0d, lost ticks %0d in the window; now - scan %0d; %0d streams off their rate",
++                   counter_values[CNT_LATE] - late_before, counter_values[CNT_LOST_TICKS] - lost_before,
++                   (now_at - scan_at) & 16'h7FFF, rate_misses));
 +
 +    // load 1.01: stream 1's gap becomes 91 from its next visit
 +    row = cfg_rows[1];
@@ -337,10 +401,15 @@ diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 +    read_counters();
 +    lost_before = counter_values[CNT_LOST_TICKS];
 +    late_before = counter_values[CNT_LATE];
++    read_time(now_at, scan_at);
++    lag_open = (now_at - scan_at) & 16'h7FFF;
 +    while (cycle < open_cycle + FL_WINDOW) begin
 +      wait_cycles(1);
 +    end
 +    window_open = 1'b0;
++    read_time(now_at, scan_at);
++    note($sformatf("line_rate: load 1.01: now - scan %0d slots as the window opened, %0d as it closed",
++                   lag_open, (now_at - scan_at) & 16'h7FFF));
 +    figure_101 = window_frames * 1000 / window_cycles;
 +    read_counters();
 +    note($sformatf("line_rate: load 1.01: %0d decisions in %0d cycles; late inserts %0d, lost ticks %0d in the window",
