@@ -5,9 +5,12 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the plan now carries, and the test or run that covers
 it. Rows DR-1 to DR-12 come from the first review (Pipit-SSM design review),
-rows DR-13 to DR-17 from its review of the ECO revision and the hand-off, and
-rows R2-1 to R2-6 from a second reading of the plan. Results name the run
-that produced them.
+rows DR-13 to DR-17 from its review of the ECO revision and the hand-off,
+rows R2-1 to R2-6 from a second reading of the plan, rows DR-18 to DR-22 from
+the review of release 1.1's plan (one decision a cycle at exactly line rate),
+and rows R3-1 to R3-7 from one reading of the 1.1 fix's plan, with only the
+requirements and the plan, before its patch was laid out (section Release 1.1).
+Results name the run that produced them.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +136,85 @@ that produced them.
      - medium
      - A stop cancels a held start in every state.
      - Bench run ``ports``: stop, start, stop within one drain leaves the port idle. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
+
+Release 1.1
+-----------
+
+The first five rows come from the review of the plan of release 1.1. The R3
+rows come from one reading of the fix's plan (the plan's Scheduler and Release
+1.1 sections) against the requirements, which worked cases cycle by cycle and
+stopped at seven findings; it ran nothing. The line-rate run is described in
+runs, Line rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and result
+   * - DR-18
+     - A scan that reads on while visits wait can place short-gap streams late: stream A of burst 4 and gap 8 behind two due visits of slot s is aimed at s + 8 while the scan holds s + 6, and goes to s + 9. If the scan's lead over the waiting visit exceeds what the displacement absorbs, the schedule slips.
+     - high
+     - The scan reads only while it is fewer than 27 slots past the due-queue head's found slot (31, less the 3-slot clamp, less one); it does not read while pops are held and a visit waits (R3-3); a recovery hold takes back lateness that the displacement carries (R3-1).
+     - Bench run ``line_rate``, full-line phase: stream 0 (burst 4, gap 8) beside 1,023 slow streams, every stream within one visit of its rate over 20,480 cycles at load 1.00, and again after two holds of the header bus; late inserts printed. Bench run ``review``: four burst-1 gap-8 streams in one slot keep their rate. Result at commit 111825b (``make mutants-rate``, bench check): both pass, 0 streams off their rate, 0 late inserts in either load-1.00 window. The credit and lead rules without the recovery hold failed ``review`` (411 visits against 413; runs, Line rate, probes).
+   * - DR-19
+     - Credits taken from the occupancy can miss a calendar write in flight to the slot about to be read; the entry comes back due into a full queue and the stream leaves the wheel.
+     - high
+     - Only the read whose address is registered is charged by occupancy: its snapshot, less the entry that a write captured on that read's own edge sets. Every pick or write still in the reinsertion registers reaches the calendar after that edge, so it cannot be due to that read; a new read is charged four.
+     - RTL assertion ``assert_due_queue_no_overflow`` (DR-2) in every run, and the full-line phase, whose slow streams are written into slots read the next cycles. Result at commit 111825b (``make mutants-rate``): all twelve runs pass with the assertion in; the mutant check's draw on the new credit logic is caught.
+   * - DR-20
+     - Comparing a full resynthesis with F4 does not give a bounded patch: F4 holds repair, sizing and hold buffers, and a resynthesis renames its gates.
+     - high
+     - Find the change at register key points between the 1.0 and 1.1 synthesised netlists by proof; rebuild only the cones whose logic differs; every other cell keeps its size and place.
+     - Result to follow from the fixed base's layout (runs, Release 1.1 layouts).
+   * - DR-21
+     - The fixed base cannot pass a chain check against F4 if the fix adds registers.
+     - medium
+     - Compare the fixed base's chains with F4's edited by the patch's list of added and removed scan flops; the fixed ECO revision against the fixed base.
+     - The patch adds and removes no register, so the list is empty and F4's chains stand as they are: ``make own-scan-flush-rate`` compares the fixed base with F4 flop by flop and ``make own-scan-flush-eco-rate`` the fixed ECO revision with the fixed base. Result to follow (runs, Release 1.1 layouts).
+   * - DR-22
+     - "After the scan settles" gives the line-rate window no fixed start; at 1.01 the lag grows until ticks are lost, and a late window may not fit the bench's 40 s.
+     - medium
+     - Each window opens at a stated slot or cycle: load 1.00 when the ticks given reach slot 14,336 (after seeding, the warm-up and one whole 2,048-slot pattern, four passes of the wheel); load 1.01 2,048 cycles after the new gap is written. Run time recorded before the patch landed.
+     - The line-rate run's log on both releases (runs, Line rate). Release 1.0 (``make line-rate-1.0`` at commit 111825b): figure 996, 20,400 decisions in 20,480 cycles at load 1.00, lag 4 to 80 slots; 1.5 s. Release 1.1 (``make mutants-rate`` at 111825b): figure 1,000, 20,480 in 20,480 at both loads; 181,031 cycles in 1.9 s, the twelve runs 6.3 s together.
+   * - R3-1
+     - The clamp keeps a gap-8 stream's lateness: a visit found in s and placed at s + 8 + w after waiting w cycles keeps displacement d + w, and it never falls while the scan reads every cycle; two gap-8 visits in one slot leave the second one slot late for good.
+     - medium
+     - Not taken as proposed (clamp one slot nearer): the clamp is the reinsertion unit's rule and the interface's late-insert rule, and 1.1 changes neither. The recovery hold takes the lateness back: while a visit displaced by 8 or more is issued and the visit FIFO runs short, the scan holds one cycle and that visit's displacement shrinks by one.
+     - Bench run ``review`` (four burst-1 gap-8 streams in one slot, exact rate by slot) and the full-line phase. Result at commit 111825b: pass.
+   * - R3-2
+     - The credit rule charges a new read four and counts later-lap entries of the read in flight: a slot with two due visits followed by a slot holding four entries (of any lap) still stops the scan, and the estimate is about one such pair in seven.
+     - medium
+     - Not fixed: charging the new read by its own occupancy needs a second read port on the occupancy array or four more registers, beyond the wheel scan. Listed as an open item.
+     - Not covered by the full-line phase, whose wheel holds at most three slow entries a slot. Open item in the README, with the case; no run measures its rate loss under random placement.
+   * - R3-3
+     - The lead bound covers one late visit: at load 1.00 a header-bus hold lets the scan read 27 slots past a waiting gap-8 stream, whose displacement then holds 24 to 27; a second hold takes it past 31.
+     - high
+     - The scan does not read while the reinsertion holds the due queue's pops (visit FIFO without room, or a retry waiting) and a visit waits; the line then has the FIFO's visits of work.
+     - Full-line phase, window after two 60-cycle holds of the header bus at load 1.00: every stream within one visit. Result at commit 111825b: 0 streams off their rate, 0 late inserts; without the rule (probe) the window also passed, with 2,590 late inserts.
+   * - R3-4
+     - The recovery hold fires on any displacement of 4 or more, which a retry (4) and a spill (3) reach without lateness, and spends a read for nothing.
+     - low
+     - Threshold at 8; the hold acts once per issued visit (the E2 register is set one cycle a visit).
+     - Mutant check on the copy: the hold's condition is drawn and caught by ``review``. Result at commit 111825b: see runs, Line rate; holds are not counted at the ports, and the lag read from ``TIME`` over each window (0 to 0 at load 1.00) bounds them.
+   * - R3-5
+     - A retry is not clamped again at its pick, and 1.1 lets the scan read on while it waits, so a retry could be written on the edge its slot is read.
+     - high
+     - Retries are clamped by the same rule at their pick (reinsertion unit, unchanged since release 1.0); the scan no longer reads while a retry holds pops and a visit waits (R3-3).
+     - Bench run ``crowded`` (streams through the retry queue) and assertion ``assert_no_write_behind_scan``. Result at commit 111825b: pass.
+   * - R3-6
+     - The plan's terms are loose: whether the issued visit counts in the queue, which cycle "issued" is, what "the visit FIFO will hold" counts, which ``scan`` the rules use, and how a set and a clear of one occupancy word in one edge combine.
+     - low
+     - Plan restated (Release 1.1, Wheel scan): the queue count excludes the issued visit; "issued" is the E2 register's one cycle; the FIFO count is after the edge, in visits; the rules use the scan register; the occupancy word takes clear and set in one edge (release 1.0, unchanged).
+     - The DR-2 assertion in every run; bench runs ``review`` and ``crowded`` (gaps 514 to 522 written beside clears). Result at commit 111825b: pass.
+   * - R3-7
+     - Widths and wrap unstated: a 9-bit lag, the 15-bit slot time's compare range against the gap limit.
+     - low
+     - Unchanged from release 1.0 and stated in the interface description: the lag is a counter of 0 to 257, gaps are at most 32,000, and a wrapped distance above 32,001 counts as before.
+     - Bench runs ``long_run`` (gap 32,000, refused gaps) and ``line_rate`` (lag at its limit in the catch-up). Result at commit 111825b: pass.
 
 Found while building
 --------------------

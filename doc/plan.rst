@@ -329,7 +329,11 @@ Wheel scan, release 1.0
    1.00 and 79 decisions (runs, Line rate).
 
 Wheel scan, release 1.1
-   The scan reads slot ``scan`` while ``scan`` is not after ``now`` and all of:
+   The scan reads slot ``scan`` while ``scan`` is not after ``now`` and all of
+   the rules below hold. ``scan`` is the scan register: the slot the next read
+   takes. A visit is *issued* in the one cycle after the due queue gives it up,
+   when it sits in the reinsertion's E2 register; the issued visit is no longer
+   counted in the queue.
 
    * Credits (DR-19). The due queue's entries after this cycle's push and
      pop, plus the due entries that the read whose address is registered can
@@ -345,29 +349,44 @@ Wheel scan, release 1.1
      while it is fewer than 27 slots past the head's found slot. The scan is
      then never more than 27 slots past a waiting visit, moves on at most two
      slots more before that visit's gap add, and the clamp places a late visit
-     at most 32 slots past its found slot; 27 is below what the displacement
-     absorbs (31, less the 3-slot clamp). The reference model's exactness
-     bound follows: a target at least 32 slots past the found slot is placed
-     exactly.
-   * Recovery hold. A visit that waits while the scan reads on is placed late
-     by the slots the scan moved on, and while the scan reads every cycle its
-     displacement carries that lateness from visit to visit: four burst-1
-     gap-8 streams in one slot each gain a slot a visit until the displacement
-     saturates at 31 and the schedule slips (the review run, built with the
-     first two rules alone, lost two visits of each). So while the visit
-     issued at E2 has a displacement of 4 or more (above a spill's depth) and
-     the visit FIFO will hold fewer than two visits, the scan holds one cycle:
-     that visit's gap add sees the scan one slot nearer and its displacement
-     shrinks by one. The hold waits for the frame expander to run short,
-     because a held read costs a decision when the line is full: without
-     that condition the run at load 1.01 made 930 decisions per 1,000 cycles.
+     at most 32 slots past its found slot, before a spill (up to 3) or a retry
+     (4 each); 27 is below what the displacement absorbs (31, less the 3-slot
+     clamp). The reference model's exactness bound follows: a target at least
+     32 slots past the found slot is placed exactly.
+   * Held pops (R3-3). While the reinsertion holds the due queue's pops (its
+     registered flag: the visit FIFO lacks room, or a retry waits) and a visit
+     waits in the queue, the scan does not read. The line then has the FIFO's
+     visits of work, and a read would only move the scan further past the
+     waiting visit. Without this rule two holds of the header bus at load
+     1.00 would each let the scan run 27 slots past a waiting gap-8 stream,
+     whose displacement would then carry that lateness.
+   * Recovery hold (R3-1, R3-4). A visit that waits while the scan reads on is
+     placed late by the slots the scan moved on (the clamp is ``scan + 3`` at
+     its gap add), and while the scan reads every cycle its displacement
+     carries that lateness from visit to visit: four burst-1 gap-8 streams in
+     one slot each gain a slot a visit until the displacement saturates at 31
+     and the schedule slips (the review run, built with the credit and lead
+     rules alone, lost two visits of each). So while the issued visit has a
+     displacement of 8 or more (above a retry's 4 and a spill's 3) and the
+     visit FIFO will hold fewer than two visits after this edge, the scan
+     holds for that one cycle: the visit's gap add sees the scan one slot
+     nearer and its displacement shrinks by one. The hold waits for the frame
+     expander to run short, because a held read costs a decision when the
+     line is full: without that condition the run at load 1.01 made 930
+     decisions per 1,000 cycles.
 
-   A slot with two due visits no longer stops the scan, and the visits that
-   wait in the queue behind it are slow streams whose targets lie far ahead.
+   A slot with two due visits no longer stops the scan. One case still does
+   (R3-2): a slot with two due visits followed by a slot whose four entries are
+   all occupied, in any lap, since the read in flight is charged by occupancy
+   and the new read four. Charging the new read by its own slot's occupancy
+   needs a second read port on the occupancy array or more registers, which
+   lie beyond the wheel scan; the case stays open.
+
    The inputs are the issued visit and its displacement (the reinsertion's
-   E2 register and the displacement array's read), and the visit FIFO's count
-   after the edge, all at the scheduler's top; the reinsertion unit, the
-   frame expander and the memories are unchanged.
+   E2 register and the displacement array's read), the visit FIFO's count
+   after the edge and the reinsertion's pop flag, all at the scheduler's top;
+   the reinsertion unit, the frame expander and the memories are unchanged,
+   and no register is added.
 
 Layout of release 1.1
    A scripted stage on a copy of F4's routed database (DR-20): the key points
