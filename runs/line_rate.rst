@@ -139,3 +139,28 @@ same streams (none of them is part of the project):
   and no read while pops are held and a visit waits. Without the second rule
   the window after the two holds still passed, with 2,590 late inserts in it
   (stream 0 placed late on every visit); with it, none.
+
+Limit of the fix: due visits gathered in slots
+----------------------------------------------
+
+A scratch variant of the full-line phase (not part of the project) drew the
+slow streams' places in the pattern at random instead, keeping at most four
+entries in any slot of the wheel and none in stream 0's slots. Both releases
+then fall far short at load 1.00:
+
+* release 1.0: 18,576 decisions in the 20,480-cycle window (907 per 1,000),
+  1,833 ticks lost in the window, every stall with the due queue holding a
+  visit;
+* release 1.1: the scan lost 2,140 reads in the window (1,188 with the due
+  queue holding visits, 952 recovery holds), ticks were lost, and stream 0 and
+  many slow streams fell more than a visit short; the run stopped at its error
+  limit.
+
+At exactly line rate every read the scan loses is a decision lost for good.
+Slots with three or four due visits fill the 8-entry due queue, whose credits
+then stop the scan (design review, R3-2), and stream 0, held behind them, is
+placed late and held back by the recovery hold. Release 1.1 meets the line rate
+where the due visits are spread, at most two in a slot, as in the line-rate
+run; schedules that gather several due visits in a slot need a deeper due
+queue or a second occupancy read, which lie beyond the wheel scan's ECO. This
+stays an open item.
