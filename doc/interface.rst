@@ -184,9 +184,10 @@ further is lost: ``now`` holds and the lost-tick counter counts.
 
 While a visit waits to be reinserted, the scan reads on only while it is
 fewer than 27 slots past that visit's slot (release 1.1), so a late insert
-lands at most 32 slots past the slot where its stream was found. Release 1.0
-had no such bound, and there a read waited whenever a visit waited, which
-``TIME`` showed as ``scan`` falling behind ``now``.
+lands at most 32 slots past the slot where its stream was found, before a
+spill or a retry. Release 1.0 had no such bound; there, with a read in flight,
+the scan read again only into an empty due queue, so each slot with two due
+visits cost a read, which ``TIME`` showed as ``scan`` falling behind ``now``.
 
 Visits
 ~~~~~~
