@@ -91,11 +91,16 @@ Open items:
   synthesis). The scheduler's flop arrays (2,048 occupancy bits, 5,120
   displacement bits) and the 512-bit header registers set the count. The
   design is neither padded nor cut.
-- **Decision rate near full load.** At offered loads between 1.00 and 1.01
-  decisions per slot the steady decision rate was 996 to 998 per 1,000
-  cycles: the due queue's four-credit rule stalls the scan while a second
-  visit of one slot waits. From 1.01 up it is 1,000. Relaxing the rule broke
-  the rate of late-inserted streams.
+- **Line rate with due visits gathered in slots.** Release 1.0 made 996
+  decisions per 1,000 cycles at offered loads of 1.00 and 1.01 (runs, Line
+  rate; `make line-rate-1.0`); release 1.1 makes 1,000 where the due visits
+  are spread, at most two in a slot. Where several due visits share slots,
+  as with the slow streams' places drawn at random in a probe, both releases
+  fall to about 900: the 8-entry due queue's credits then stop the scan, and a
+  slot with two due visits followed by a slot whose four entries are all
+  occupied still costs a read in 1.1 (design review, R3-2). A deeper due
+  queue or a second occupancy read would be needed, beyond the wheel scan's
+  ECO. No run measures the loss under a generator's real schedules.
 - **Five mutants survive every run**, all in the 48-bit event counters. Four
   show only after 2^24 counted events and one after 2^32. A counter cannot be
   preset over the ring, the sign-off forbids a bench that reaches inside the
@@ -134,20 +139,23 @@ and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with coverage and mutants through `signoff`, beside synthesis, layout through placement, equivalence of the placed netlist with the RTL, the early constraint check, the own checks and their self-test |
+| `make ci` | The test command: the bench with coverage and mutants through `signoff` on release 1.1's copy, beside the bench on the released sources, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the early constraint check, the own checks and their self-test |
 | `make bench` | The testbench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | The base's flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make eco-revision` | The ECO revision, as scripted stages on a copy of the base's routed database |
-| `make signoff` | Both revisions to GDS; then `signoff` on each configuration, beside every own check on both layouts and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make rate-src`, `make rate-synth` | Release 1.1's sources: the released `rtl/`, `tb/` and `model/` copied under `build/rate/src` with `eco/rate.patch` applied, the copy's design file, and its synthesis |
+| `make line-rate-1.0` | The release 1.1 bench's line-rate run on the released RTL; passes only if that run fails below 1,000 decisions per 1,000 cycles |
+| `make bench-rate`, `make mutants-rate` | The bench, and the bench with coverage and mutants, on release 1.1's copy |
+| `make signoff` | The four layouts to GDS (release 1.0's base and ECO revision, release 1.1's fixed base and fixed ECO revision); then `signoff` on release 1.0's two configurations and, in a lane beside it, on release 1.1's two, beside every own check on all four layouts and the 1.1 hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars; `make signoff-1.0` runs release 1.0's part alone |
 | `make own-checks` | The own checks of both revisions alone |
 | `make handoff-all`, `make check-views-all` | The hand-off views of both revisions under `build/handoff`, and their checks |
 | `make selftest` | Each own check shown failing on its bad input |
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
-`build/` holds every result; none is committed. `make ci` took 13.4 minutes
-on a clean clone at commit 4babcc6, with the mutant check (13.4 minutes, 29
-of 30 and 16 of 20 caught) beside the layout steps (7 minutes), and 15.4
-minutes at e50fb8d with a sign-off run on the machine beside it; it took 34
-minutes before the two ran side by side and the bench ran twice.
+`build/` holds every result; none is committed. `make ci` took 15.6 minutes
+on a clean clone at commit b0d0981 (9 of 9 steps), with the mutant check on
+release 1.1's copy (15.6 minutes, 29 of 30 and 16 of 20 caught) beside the
+released bench and the layout steps; 13.4 minutes at 4babcc6, before the
+released bench joined it.
 `make signoff` from a clean checkout took 59.6 minutes in the release run,
 with `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`.
