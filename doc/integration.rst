@@ -296,3 +296,28 @@ What each view was checked against, in both revisions:
   themselves (the checks read the committed SDC, which they are written
   from); the abstract's blockages; the netlist's logic beyond its ports
   (the sign-off's ``equiv`` and ``rtl`` prove the layout's netlist).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the logic of the wheel scan only (the scheduler's read
+condition; plan, Release 1.1), so that the block makes one frame decision a
+cycle with every stream active at an offered load of exactly one decision a
+slot. For the integrator:
+
+* Pins, their edges, layers and order, the supply pins, the outline and the
+  port budgets are those of release 1.0, in both revisions: the fixed base
+  keeps F4's ports, pins, pin order, outline and clock tree (the sign-off
+  command's ``frozen`` check), and the fixed ECO revision is release 1.0's
+  pin ECO run again, unchanged, on the fixed base.
+* Take the 1.1 views: ``make handoff HANDOFF_REVISION=rate`` (fixed base,
+  east pins) or ``HANDOFF_REVISION=eco-rate`` (fixed ECO revision, south
+  pins), checked by ``make check-views`` with the same setting. They are
+  written and checked as release 1.0's are. The netlist, GDS, parasitics and
+  timing models differ from release 1.0's; the abstract and the pin order
+  table do not change, since no pin moves.
+* The register map, the ring packets and the counters are unchanged. Seen at
+  the ports, the scan's lead over a waiting visit is bounded (Pipit-SSM
+  interface, Slot time), and the decision rate at exactly line rate is one a
+  cycle where the due visits are spread (README, open items, for the case
+  where several due visits share slots).
