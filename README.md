@@ -35,7 +35,7 @@ sources; `rtl/`, `tb/` and `model/` stay as released.
 | --- | --- | --- |
 | Line-rate run (bench `line_rate`, full-line phase): fails on release 1.0 | done: 996 per 1,000 (load 1.00: 20,400 decisions in 20,480 cycles; 1.01: 20,469), stream 0 ten visits short | `make line-rate-1.0` at 111825b |
 | The same run on the 1.1 copy | done: 1,000 at loads 1.00 and 1.01, every stream within one visit at 1.00 and after two header-bus holds, 0 overflows | `make mutants-rate` at 111825b and at 00b9f71 |
-| Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 28 of 30 and 16 of 20 (bars 26 and 14); the two drawn in the new logic are caught | `make mutants-rate` at 00b9f71 |
+| Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 28 of 30 and 16 of 20 (bars 26 and 14); the two drawn in the new logic are caught. Mutant 0 (in the configuration master, unchanged) survived because its proof of equivalence did not finish on the loaded machine; it was proved at 111825b (29 of 30) and in CI at b0d0981 | `make mutants-rate` at 00b9f71 |
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
 | Functional ECO of F4 (fixed base) and the pin ECO on it (fixed ECO revision) | open: the scripted stage is not in place. Its first layout, with the patch's first form, missed setup at SS by 397 ps on the credit path; the patch now registers the occupancy snapshot (four flops), which the stage must add as scan flops on the clock tree's leaf net and stitch into a chain | runs, Line rate; plan, Release 1.1 |
 | Sign-off of `signoff/pipit_ssm_rate.toml` and `signoff/pipit_ssm_eco_rate.toml`, own checks and views of both 1.1 layouts | open: configurations, own checks (`make own-checks-rate`) and view rules are written; they wait for the layouts | scripts/signoff.mk |
