@@ -99,38 +99,52 @@ ECO_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_LIB)/eco.tcl
 
 eco-revision: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/final.png
 
+# The revision's stages on a start database, into a build folder: release 1.0's
+# revision on the base ($(FLOW_BUILD)) into $(ECO_BUILD), release 1.1's on the
+# fixed base into $(RATE_ECO_BUILD); the stage scripts are the same
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(FLOW_BUILD)/6_final.odb $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(1) $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of the revision's $(notdir $(basename $@)) changed"; fi
 endef
 
 define eco_run
 	@echo "flow: running the revision's $(notdir $(basename $@))"
-	@bash -c 'set -o pipefail; FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SDC) ECO_START=$(FLOW_BUILD)/6_final.odb \
+	@bash -c 'set -o pipefail; FLOW_BUILD=$(3) FLOW_SDC=$(ECO_SDC) ECO_START=$(2) \
 	  $(PNR) -threads $(FLOW_THREADS) -exit $(1) 2>&1 | tee $(basename $@).log'
 endef
 
-$(ECO_BUILD)/1_pins.stamp: $(FLOW_BLOCK)/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(FLOW_BUILD)/6_final.odb FORCE
-	$(eco_stamp)
-$(ECO_BUILD)/1_pins.odb: $(ECO_BUILD)/1_pins.stamp
-	$(call eco_run,$(FLOW_BLOCK)/eco_pins.tcl)
+# $(1): the start database, $(2): the revision's build folder
+define eco_revision_rules
+$(2)/1_pins.stamp: $(FLOW_BLOCK)/eco_pins.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(1) FORCE
+	$$(call eco_stamp,$(1))
+$(2)/1_pins.odb: $(2)/1_pins.stamp
+	$$(call eco_run,$(FLOW_BLOCK)/eco_pins.tcl,$(1),$(2))
 
-$(ECO_BUILD)/6_final.stamp: $(FLOW_BLOCK)/eco_final.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(ECO_BUILD)/1_pins.odb FORCE
-	$(eco_stamp)
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp
-	$(call eco_run,$(FLOW_BLOCK)/eco_final.tcl)
+$(2)/6_final.stamp: $(FLOW_BLOCK)/eco_final.tcl $(ECO_SCRIPTS) $(ECO_SDC_FILES) $(2)/1_pins.odb FORCE
+	$$(call eco_stamp,$(1))
+$(2)/6_final.odb: $(2)/6_final.stamp
+	$$(call eco_run,$(FLOW_BLOCK)/eco_final.tcl,$(1),$(2))
 
-# The final stages write their DEF beside their database
-$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
-$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
+# The final stage writes its DEF beside its database
+$(2)/6_final.def: $(2)/6_final.odb ;
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/gds_pins.py
-	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(ECO_BUILD)/6_final.stream.gds $@
+$(2)/6_final.gds: $(2)/6_final.odb $(FLOW_LIB)/gds_pins.py
+	$(FLOW_PYTHON) $(FLOW_LIB)/gds_pins.py --top pipit_ssm $(2)/6_final.stream.gds $$@
+endef
 
+$(eval $(call eco_revision_rules,$(FLOW_BUILD)/6_final.odb,$(ECO_BUILD)))
+
+# Each revision's picture (a recipe of its own: eval would join its lines)
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(ECO_BUILD)/final.png.log 2>&1
+
+# The base's final stage writes its DEF beside its database
+$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
+
+# Release 1.1: the fixed base and its revision
+include $(FLOW_DIR)/rate.mk
 
 # Draw the global routes' use of the tracks
 $(FLOW_BUILD)/congestion.png: $(FLOW_BUILD)/5_route.odb $(FLOW_LIB)/congestion_map.py

@@ -84,8 +84,9 @@ handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # The final stage writes its DEF beside its database (the flow's make include
-# says so for its own two layouts)
-ifeq ($(filter $(HANDOFF_LAYOUT).def,$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def),)
+# says so for its own four layouts)
+ifeq ($(filter $(HANDOFF_LAYOUT).def,$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
+  $(RATE_FLOW_BUILD)/6_final.def $(RATE_ECO_BUILD)/6_final.def),)
 $(HANDOFF_LAYOUT).def: $(HANDOFF_DB) ;
 endif
 
