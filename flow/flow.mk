@@ -177,9 +177,10 @@ FORCE:
 # The documents' layout pictures, from both revisions' final pictures
 # Quantised to 32 colours, which keeps them about a sixth of the size with no loss
 # that shows at this width.
-figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png
+figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png $(RATE_FLOW_BUILD)/final.png
 	convert $(FLOW_BUILD)/final.png -colors 32 doc/figures/layout.png
 	convert $(ECO_BUILD)/final.png -colors 32 doc/figures/layout_eco.png
+	convert $(RATE_FLOW_BUILD)/final.png -colors 32 doc/figures/layout_rate.png
 	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
 
 # Hand-off views of each revision, and their checks

@@ -131,6 +131,28 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 100,082
      - 57.6%
      - 14,941
+   * - F4R
+     - release 1.1's fixed base: functional ECO on F4's routed layout, commit e7c9251 (runs, Release 1.1 layouts)
+     - final, GDS
+     - +14.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 100,704
+     - 57.7%
+     - 15,019
+   * - E1R
+     - release 1.1's fixed ECO revision: E1's stages on F4R, commit f8b76cd
+     - final, GDS
+     - +14.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 100,704
+     - 57.7%
+     - 15,021
 
 Records
 -------
@@ -150,3 +172,5 @@ Records
    outline_goal
    eco_revision
    release_1_0
+   line_rate
+   rate_eco
