@@ -169,12 +169,12 @@ runs, Line rate.
      - Comparing a full resynthesis with F4 does not give a bounded patch: F4 holds repair, sizing and hold buffers, and a resynthesis renames its gates.
      - high
      - Find the change at register key points between the 1.0 and 1.1 synthesised netlists by proof; rebuild only the cones whose logic differs; every other cell keeps its size and place.
-     - Result to follow from the fixed base's layout (runs, Release 1.1 layouts).
+     - ``make rate-layout`` (``scripts/feco_cones.py``, ``flow/pipit_ssm/rate_eco.tcl``): of 47,922 key points, 35,114 equal by structure, 12,740 proved equal (ABC's SAT sweep and the equivalence checker), 68 changed (49 by simulation, 19 by a counter-example), all of them the read decision and what follows from it; four registers added, none removed. Only those cones and the new registers' were copied; 2,586 of their nets were taken from F4's proved-equal nets. Result on F4R (runs, Release 1.1 layouts, commit e7c9251): 1,864 cells added, 1,242 removed, 0 moved, 0 resized; setup +14.0 ps at SS, hold +9.6 ps at FF. The sign-off's ``frozen`` and ``goals`` on F4R: ``clock_tree`` changed only by the four added flops (listed under ``except``), ``rate_cells_added_or_moved`` 1,864.
    * - DR-21
      - The fixed base cannot pass a chain check against F4 if the fix adds registers.
      - medium
      - Compare the fixed base's chains with F4's edited by the patch's list of added and removed scan flops; the fixed ECO revision against the fixed base.
-     - The patch adds and removes no register, so the list is empty and F4's chains stand as they are: ``make own-scan-flush-rate`` compares the fixed base with F4 flop by flop and ``make own-scan-flush-eco-rate`` the fixed ECO revision with the fixed base. Result to follow (runs, Release 1.1 layouts).
+     - The patch adds four registers (the registered occupancy snapshot, for timing). The stage makes each a scan flop on the nearest ``clk`` leaf net and stitches it into the nearest chain (chain 11, 1,357 to 1,361 flops); it writes the list of edits (``build/rate/flow/scan_edits.txt``) and F4's chain list with them applied (``build/rate/flow/scan_chains.txt``). ``make own-scan-flush-rate`` traces and flushes the fixed base's 16 chains against that list; ``make own-scan-flush-eco-rate`` compares the fixed ECO revision's chains with the fixed base's flop by flop. Not done: a check that applies the edit list to F4's chains independently of the stage that wrote both. Results: see the README's release 1.1 rows.
    * - DR-22
      - "After the scan settles" gives the line-rate window no fixed start; at 1.01 the lag grows until ticks are lost, and a late window may not fit the bench's 40 s.
      - medium
