@@ -338,13 +338,17 @@ Wheel scan, release 1.1
    * Credits (DR-19). The due queue's entries after this cycle's push and
      pop, plus the due entries that the read whose address is registered can
      still bring, plus four for the new read, are at most 8. The read in
-     flight brings at most the entries set in its occupancy snapshot, less
-     the entry that a calendar write captured on that read's own edge sets:
-     that entry is never due in this lap (DR-1). A pick or write still in the
-     reinsertion registers (E5 to E7) reaches the calendar after the read's
-     edge, so it is never due to that read either; the compare stage's due
-     entries are already in the queue count. A new read is charged four,
-     since its slot's occupancy is not read until the next cycle.
+     flight brings at most the entries set in its slot's occupancy as it
+     stood in the cycle that decided the read, which is registered then
+     (``address_snapshot``, four flops): an entry set by then has its calendar
+     write captured before the read's edge, and one set later (a pick or
+     write still in the reinsertion registers, E5 to E7) has it on or after
+     that edge and is never due to that read (DR-1). The same register feeds
+     the due test a cycle later, so release 1.0's correction for the entry
+     written on the read's own edge is no longer needed. The compare stage's
+     due entries are already in the queue count. A new read is charged four.
+     Read combinationally through the occupancy's 512-way selection, the
+     credit path missed the cycle at SS by 397 ps in the first layout.
    * Lead (DR-18). While a visit waits in the due queue, the scan reads only
      while it is fewer than 27 slots past the head's found slot. The scan is
      then never more than 27 slots past a waiting visit, moves on at most two
@@ -385,8 +389,9 @@ Wheel scan, release 1.1
    The inputs are the issued visit and its displacement (the reinsertion's
    E2 register and the displacement array's read), the visit FIFO's count
    after the edge and the reinsertion's pop flag, all at the scheduler's top;
-   the reinsertion unit, the frame expander and the memories are unchanged,
-   and no register is added.
+   the reinsertion unit, the frame expander and the memories are unchanged.
+   The one register added is the four-bit occupancy snapshot of the read in
+   flight.
 
 Layout of release 1.1
    A scripted stage on a copy of F4's routed database (DR-20): the key points
@@ -396,7 +401,8 @@ Layout of release 1.1
    keeps its size and place. New cells are placed near their fan-in and
    fan-out, changed nets are routed incrementally, and setup and hold are
    repaired only on paths through the change. No clock cell, macro, pin or
-   outline changes, and no register is added (DR-21: the chains of the fixed
-   base are F4's, with an empty list of added and removed scan flops). The
-   ECO revision's pin stages then run unchanged on the fixed base.
+   outline changes. The four added registers are scan flops on a leaf net of
+   the ``clk`` tree, stitched into the nearest chain, and the chain list and a
+   list of the scan edits follow (DR-21). The ECO revision's pin stages then
+   run unchanged on the fixed base.
 
