@@ -311,8 +311,9 @@ Release 1.1
 Release 1.1 makes one frame decision a cycle with every stream active at an
 offered load of exactly one decision a slot, which release 1.0 missed (996
 decisions per 1,000 cycles at loads 1.00 and 1.01 in the line-rate run; runs,
-Line rate). It changes the wheel scan's read condition only: no port, memory,
-clock, register or register-map change, and no other unit's logic. The
+Line rate). It changes the wheel scan's read condition only, and adds a
+four-bit register to it: no port, memory, clock or register-map change, and no
+other unit's logic. The
 sources are the released ones with ``eco/rate.patch`` applied by make to a
 copy; the layouts are a functional ECO of the base's routed layout and the
 ECO revision's pin stages run again on it.
