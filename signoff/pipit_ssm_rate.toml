@@ -25,12 +25,16 @@ synth = "build/rate/synth/pipit_ssm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# What the fix keeps of the base: its start is F4's routed layout. No register is
-# added or removed, so nothing is listed under except.
+# What the fix keeps of the base: its start is F4's routed layout. The patch adds
+# four registers (the occupancy snapshot of a read), which the ECO makes as scan
+# flops on existing leaf nets of the clk tree: as new sinks of the tree they are
+# listed under except; no clock cell is added, moved or resized.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO of the wheel scan's read condition: only the cones whose logic differs are rebuilt; no port, pin, clock cell, register or macro changes"
+except = ["u_sched.u_ws.address_snapshot[0]$_DFF_P_", "u_sched.u_ws.address_snapshot[1]$_DFF_P_",
+  "u_sched.u_ws.address_snapshot[2]$_DFF_P_", "u_sched.u_ws.address_snapshot[3]$_DFF_P_"]
+reason = "a functional ECO of the wheel scan's read condition: only the cones whose logic differs are rebuilt; no port, pin, clock cell or macro changes. The four registers that release 1.1 adds (the occupancy snapshot taken in the cycle that decides a read) are new scan flops hung on existing leaf nets of the clk tree, so they are new sinks of the tree and listed under except"
 
 # At most 2,000 instances added or moved (architecture, release 1.1)
 [[goal]]
