@@ -37,8 +37,10 @@ sources; `rtl/`, `tb/` and `model/` stay as released.
 | The same run on the 1.1 copy | done: 1,000 at loads 1.00 and 1.01, every stream within one visit at 1.00 and after two header-bus holds, 0 overflows | `make mutants-rate` at 111825b and at 00b9f71 |
 | Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 28 of 30 and 16 of 20 (bars 26 and 14); the two drawn in the new logic are caught. Mutant 0 (in the configuration master, unchanged) survived because its proof of equivalence did not finish on the loaded machine; it was proved at 111825b (29 of 30) and in CI at b0d0981 | `make mutants-rate` at 00b9f71 |
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
-| Functional ECO of F4 (fixed base) and the pin ECO on it (fixed ECO revision) | open: the scripted stage is not in place. Its first layout, with the patch's first form, missed setup at SS by 397 ps on the credit path; the patch now registers the occupancy snapshot (four flops), which the stage must add as scan flops on the clock tree's leaf net and stitch into a chain | runs, Line rate; plan, Release 1.1 |
-| Sign-off of `signoff/pipit_ssm_rate.toml` and `signoff/pipit_ssm_eco_rate.toml`, own checks and views of both 1.1 layouts | open: configurations, own checks (`make own-checks-rate`) and view rules are written; they wait for the layouts | scripts/signoff.mk |
+| Functional ECO of F4 (fixed base F4R) and the pin ECO on it (fixed ECO revision E1R) | built by `make rate-layout` and `make rate-eco-revision` (runs, Release 1.1 layouts): 68 changed key points found by proof, 4 added registers as scan flops; 1,864 cells added, 1,242 removed, 0 moved or resized (at most 2,000 added or moved); setup +14.0 ps at SS, hold +9.6 ps at FF on F4R; E1R 75 moved and 113 resized as E1, setup +14.0 ps, hold +9.5 ps | stage reports of commit e7c9251 |
+| Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R's scan flush equal to F4R's. **Fails:** the floorplan check's chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage (E1R's clock, budget and count checks were still running at this writing) |
+| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **SIGNOFF FAIL, open.** `parasitics` fails: 16 nets that the added flops joined (their two clock leaves, scan enable and chain nets) have partial parasitics in the sign-off's extraction, so the stage's routing of those pins is not whole. `equiv` errs: 31 of 20,784 registers undecided, all in the unchanged CRC (`u_hdr.u_crc.partial[32..63,70]`), which the 1.1 synthesis maps differently from F4's; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check. Passed, among others: `rtl`, `frozen` (clock tree changed by the four listed flops only), `slack` (36 of 36), `electrical`, `lvs`, `clocks`, `sdc` | `signoff run signoff/pipit_ssm_rate.toml --record` on the same layouts (a failing run; its figures are not committed to the record) |
+| Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: the same run on E1R had not ended at this writing | |
 | Release 1.1 run from a clean checkout | open | |
 
 Release 1.0 was checked again at commit 111825b with the layouts of this
@@ -93,6 +95,15 @@ commit. The ECO revision changes no logic.
 | Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without the CRPR credit, up to 19.1 ps off with it (open) | written; pins agree; 2.1 ps without the credit, up to 20.0 ps with it (open) | `make handoff`, `make check-views` |
 
 Open items:
+
+- **Release 1.1 is not signed off** (Status above). On F4R the sign-off's
+  `parasitics` check finds 16 nets, those that the four added scan flops
+  joined, only partly extracted, and `equiv` leaves 31 unchanged CRC
+  registers undecided against the 1.1 synthesis, which maps that logic
+  differently from F4. The floorplan check's chain balance fails because the
+  four flops went into the nearest chain, as the plan asks. E1R's sign-off,
+  the 1.1 hand-off views and the release run from a clean checkout are not
+  done.
 
 - **Timing models against the block's own timing.** The models agree with
   the block within 2.1 ps on every clocked port path once the block's credit
@@ -165,6 +176,8 @@ and is not part of this repository.
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | The base's flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make eco-revision` | The ECO revision, as scripted stages on a copy of the base's routed database |
 | `make rate-src`, `make rate-synth` | Release 1.1's sources: the released `rtl/`, `tb/` and `model/` copied under `build/rate/src` with `eco/rate.patch` applied, the copy's design file, and its synthesis |
+| `make rate-layout`, `make rate-eco-revision` | Release 1.1's fixed base F4R, a functional ECO on a copy of F4's routed database, and release 1.0's pin ECO stages run on it (E1R) |
+| `make own-checks-rate`, `make handoff-rate-all`, `make check-views-rate-all` | The own checks, and the hand-off views with their checks, of both 1.1 layouts |
 | `make line-rate-1.0` | The release 1.1 bench's line-rate run on the released RTL; passes only if that run fails below 1,000 decisions per 1,000 cycles |
 | `make bench-rate`, `make mutants-rate` | The bench, and the bench with coverage and mutants, on release 1.1's copy |
 | `make signoff` | The four layouts to GDS (release 1.0's base and ECO revision, release 1.1's fixed base and fixed ECO revision); then `signoff` on release 1.0's two configurations and, in a lane beside it, on release 1.1's two, beside every own check on all four layouts and the 1.1 hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars; `make signoff-1.0` runs release 1.0's part alone |
