@@ -232,3 +232,23 @@ The check therefore holds the models to the block timed without that credit
 (within 5 ps; 2.1 ps at most on both revisions) and prints the difference with
 it; the 5 ps target against the block's own timing is not met for outputs and
 stays an open item in the README.
+
+Building release 1.1 showed four more faults that no row above names:
+
+* The credit rule as first planned read the read in flight's occupancy
+  through the 512-way selection in the same cycle as the read decision; the
+  functional ECO's first layout missed setup at SS by 397 ps on it. The
+  occupancy is now taken in the cycle that decides the read and registered
+  (four flops), which counts the same entries (plan, Release 1.1).
+* Adding registers by the functional ECO conflicts with the plan's own scan
+  target: each added flop goes into the nearest chain, so one ``clk`` chain is
+  four flops longer than the others and the floorplan check's balance of at
+  most one fails on the fixed base. Open.
+* The sign-off's ``equiv`` compares the layout with the 1.1 synthesis, which
+  maps the unchanged CRC logic differently from F4; 31 CRC registers stay
+  undecided. Open.
+* The sign-off's extraction finds the 16 nets that the added flops joined
+  (clock leaves, scan enable and chain nets) only partly routed, though the
+  router reported no violation and the scan flush, which reads the netlist,
+  passes. Open.
+
