@@ -38,7 +38,7 @@ sources; `rtl/`, `tb/` and `model/` stay as released.
 | Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 28 of 30 and 16 of 20 (bars 26 and 14); the two drawn in the new logic are caught. Mutant 0 (in the configuration master, unchanged) survived because its proof of equivalence did not finish on the loaded machine; it was proved at 111825b (29 of 30) and in CI at b0d0981 | `make mutants-rate` at 00b9f71 |
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
 | Functional ECO of F4 (fixed base F4R) and the pin ECO on it (fixed ECO revision E1R) | built by `make rate-layout` and `make rate-eco-revision` (runs, Release 1.1 layouts): 68 changed key points found by proof, 4 added registers as scan flops; 1,864 cells added, 1,242 removed, 0 moved or resized (at most 2,000 added or moved); setup +14.0 ps at SS, hold +9.6 ps at FF on F4R; E1R 75 moved and 113 resized as E1, setup +14.0 ps, hold +9.5 ps | stage reports of commit e7c9251 |
-| Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R's scan flush equal to F4R's. **Fails:** the floorplan check's chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage (E1R's clock, budget and count checks were still running at this writing) |
+| Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R: scan flush equal to F4R's chains, clock SS 329.0 / 53.4 ps and FF 220.2 / 48.3 ps, pin order (south edge, counterclockwise, other pins unchanged), macros in F4R's places, budgets 612.0 / 590.0 ps in both modes, SLVT 5.7%, utilisation 57.7%. **Fails:** F4R's floorplan check, on chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage: 16 of 17 passed |
 | Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **SIGNOFF FAIL, open.** `parasitics` fails: 16 nets that the added flops joined (their two clock leaves, scan enable and chain nets) have partial parasitics in the sign-off's extraction, so the stage's routing of those pins is not whole. `equiv` errs: 31 of 20,784 registers undecided, all in the unchanged CRC (`u_hdr.u_crc.partial[32..63,70]`), which the 1.1 synthesis maps differently from F4's; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check. Passed, among others: `rtl`, `frozen` (clock tree changed by the four listed flops only), `slack` (36 of 36), `electrical`, `lvs`, `clocks`, `sdc` | `signoff run signoff/pipit_ssm_rate.toml --record` on the same layouts (a failing run; its figures are not committed to the record) |
 | Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: the same run on E1R had not ended at this writing | |
 | Release 1.1 run from a clean checkout | open | |
