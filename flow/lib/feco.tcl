@@ -423,7 +423,11 @@ proc feco_make_registers {plan_registers made} {
     if {$twin == "NULL"} {
       error "feco: no master [feco_scan_twin $master_name] for $name"
     }
-    set flop [odb::dbInst_create $block $twin $name]
+    # The database keeps the brackets of the base's instance names escaped, as
+    # the netlist reader left them; a name made here must follow, or the DEF,
+    # the netlist and the extraction disagree on the new flop's pins.
+    set db_name [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
+    set flop [odb::dbInst_create $block $twin $db_name]
     foreach {pin net_name} $pins {
       set iterm [$flop findITerm $pin]
       if {$iterm == "NULL"} {
@@ -589,7 +593,8 @@ proc feco_hang_registers {flops plan_registers chains} {
   set nets [dict create]
   set edits {}
   foreach flop $flops entry $plan_registers {
-    set name [$flop getName]
+    # the plan's name, brackets unescaped as the chain list writes them
+    set name [lindex $entry 0]
     set clock [lindex $entry 2]
     lassign [feco_centre $flop] x y
 

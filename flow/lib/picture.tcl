@@ -46,7 +46,12 @@ if {$highlight ne ""} {
     if {[lindex $line 0] ne "added"} {
       continue
     }
+    # The change list escapes brackets as the DEF does; Tcl's list reading
+    # takes the escapes off, so look the name up with them put back too
     set inst [[ord::get_db_block] findInst [lindex $line 1]]
+    if {$inst == "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {"\[" "\\\[" "\]" "\\\]"} [lindex $line 1]]]
+    }
     if {$inst == "NULL"} {
       error "the change list names [lindex $line 1], which the layout lacks"
     }
