@@ -6,7 +6,9 @@ routed database (``make rate-layout``; ``flow/rate.mk``,
 ``flow/pipit_ssm/rate_eco.tcl`` and ``rate_final.tcl``, ``flow/lib/feco.tcl``,
 ``scripts/feco_cones.py``). E1R is release 1.0's pin ECO, its stages unchanged,
 run on F4R (``make rate-eco-revision``). Figures below are from the stage
-reports of the build at commit e7c9251, merged into main unchanged (``build/rate/flow/rate_eco.rpt``,
+reports of the build at commit 5a65c96, whose stage differs from e7c9251's only
+in the added flops' names (brackets escaped as the base's; the counts and
+slacks are the same) (``build/rate/flow/rate_eco.rpt``,
 ``build/rate/eco/*.log``); the sign-off of both is in the README.
 
 How the change was found (DR-20)
