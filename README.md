@@ -39,8 +39,8 @@ sources; `rtl/`, `tb/` and `model/` stay as released.
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
 | Functional ECO of F4 (fixed base F4R) and the pin ECO on it (fixed ECO revision E1R) | built by `make rate-layout` and `make rate-eco-revision` (runs, Release 1.1 layouts): 68 changed key points found by proof, 4 added registers as scan flops; 1,864 cells added, 1,242 removed, 0 moved or resized (at most 2,000 added or moved); setup +14.0 ps at SS, hold +9.6 ps at FF on F4R; E1R 75 moved and 113 resized as E1, setup +14.0 ps, hold +9.5 ps | stage reports of commit e7c9251 |
 | Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R: scan flush equal to F4R's chains, clock SS 329.0 / 53.4 ps and FF 220.2 / 48.3 ps, pin order (south edge, counterclockwise, other pins unchanged), macros in F4R's places, budgets 612.0 / 590.0 ps in both modes, SLVT 5.7%, utilisation 57.7%. **Fails:** F4R's floorplan check, on chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage: 16 of 17 passed |
-| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **SIGNOFF FAIL, open.** `parasitics` fails: 16 nets that the added flops joined (their two clock leaves, scan enable and chain nets) have partial parasitics in the sign-off's extraction, so the stage's routing of those pins is not whole. `equiv` errs: 31 of 20,784 registers undecided, all in the unchanged CRC (`u_hdr.u_crc.partial[32..63,70]`), which the 1.1 synthesis maps differently from F4's; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check. Passed, among others: `rtl`, `frozen` (clock tree changed by the four listed flops only), `slack` (36 of 36), `electrical`, `lvs`, `clocks`, `sdc` | `signoff run signoff/pipit_ssm_rate.toml --record` on the same layouts (a failing run; its figures are not committed to the record) |
-| Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: the same run on E1R had not ended at this writing | |
+| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **Not signed off, open.** The full run on the layouts of e7c9251's stage failed: `parasitics` (16 nets that the added flops joined only partly extracted; power and IR could not read the parasitics) and `equiv` (31 of 20,784 registers undecided, all in the unchanged CRC, `u_hdr.u_crc.partial[32..63,70]`, which the 1.1 synthesis maps differently from F4; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check). It passed, among others, `rtl`, `frozen`, `slack` (36 of 36), `electrical`, `lvs`, `clocks` and `sdc`. The added flops had taken unescaped names; with the base's escaped names (5a65c96), `--only frozen,parasitics,power,ir` passed `frozen` (6 of 6) and `parasitics` (3 of 3). `equiv`, a full run and the record remain | `signoff run signoff/pipit_ssm_rate.toml` at e9fae13 (killed after `ir`, its verdict settled) and `--only frozen,parasitics,power,ir` at 5a65c96 |
+| Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: its first run was stopped when F4R's naming fault was found; E1R has been rebuilt on the corrected F4R | |
 | Release 1.1 run from a clean checkout | open | |
 
 Release 1.0 was checked again at commit 111825b with the layouts of this
@@ -97,10 +97,9 @@ commit. The ECO revision changes no logic.
 Open items:
 
 - **Release 1.1 is not signed off** (Status above). On F4R the sign-off's
-  `parasitics` check finds 16 nets, those that the four added scan flops
-  joined, only partly extracted, and `equiv` leaves 31 unchanged CRC
-  registers undecided against the 1.1 synthesis, which maps that logic
-  differently from F4. The floorplan check's chain balance fails because the
+  `equiv` leaves 31 unchanged CRC registers undecided against the 1.1
+  synthesis, which maps that logic differently from F4; the parasitics fault
+  of the added flops' names is mended but F4R has had no full run since. The floorplan check's chain balance fails because the
   four flops went into the nearest chain, as the plan asks. E1R's sign-off,
   the 1.1 hand-off views and the release run from a clean checkout are not
   done.
