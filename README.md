@@ -39,7 +39,7 @@ sources; `rtl/`, `tb/` and `model/` stay as released.
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
 | Functional ECO of F4 (fixed base F4R) and the pin ECO on it (fixed ECO revision E1R) | built by `make rate-layout` and `make rate-eco-revision` (runs, Release 1.1 layouts): 68 changed key points found by proof, 4 added registers as scan flops; 1,864 cells added, 1,242 removed, 0 moved or resized (at most 2,000 added or moved); setup +14.0 ps at SS, hold +9.6 ps at FF on F4R; E1R 75 moved and 113 resized as E1, setup +14.0 ps, hold +9.5 ps | stage reports of commit e7c9251 |
 | Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R: scan flush equal to F4R's chains, clock SS 329.0 / 53.4 ps and FF 220.2 / 48.3 ps, pin order (south edge, counterclockwise, other pins unchanged), macros in F4R's places, budgets 612.0 / 590.0 ps in both modes, SLVT 5.7%, utilisation 57.7%. **Fails:** F4R's floorplan check, on chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage: 16 of 17 passed |
-| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **Not signed off, open.** The full run on the layouts of e7c9251's stage failed: `parasitics` (16 nets that the added flops joined only partly extracted; power and IR could not read the parasitics) and `equiv` (31 of 20,784 registers undecided, all in the unchanged CRC, `u_hdr.u_crc.partial[32..63,70]`, which the 1.1 synthesis maps differently from F4; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check). It passed, among others, `rtl`, `frozen`, `slack` (36 of 36), `electrical`, `lvs`, `clocks` and `sdc`. The added flops had taken unescaped names; with the base's escaped names (5a65c96), `--only frozen,parasitics,power,ir` passed `frozen` (6 of 6) and `parasitics` (3 of 3). `equiv`, a full run and the record remain | `signoff run signoff/pipit_ssm_rate.toml` at 8903020 (stopped after `ir`, its verdict settled) and `--only frozen,parasitics,power,ir` at 5a65c96 |
+| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **Not signed off, open.** The full run on the layouts of e7c9251's stage failed: `parasitics` (16 nets that the added flops joined only partly extracted; power and IR could not read the parasitics) and `equiv` (31 of 20,784 registers undecided, all in the unchanged CRC, `u_hdr.u_crc.partial[32..63,70]`, which the 1.1 synthesis maps differently from F4; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check). It passed, among others, `rtl`, `frozen`, `slack` (36 of 36), `electrical`, `lvs`, `clocks` and `sdc`. The added flops had taken unescaped names; with the base's escaped names (5a65c96), `--only frozen,parasitics,power,ir` passed `frozen` (6 of 6), `parasitics` (3 of 3) and `power` (4 of 4). `equiv`, a full run and the record remain | `signoff run signoff/pipit_ssm_rate.toml` at 8903020 (stopped after `ir`, its verdict settled) and `--only frozen,parasitics,power,ir` at 5a65c96 |
 | Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: its first run was stopped when F4R's naming fault was found; E1R has been rebuilt on the corrected F4R | |
 | Release 1.1 run from a clean checkout | open | |
 
@@ -185,10 +185,10 @@ and is not part of this repository.
 | `make selftest` | Each own check shown failing on its bad input |
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
-`build/` holds every result; none is committed. `make ci` took 15.6 minutes
-on a clean clone at commit b0d0981 (9 of 9 steps), with the mutant check on
-release 1.1's copy (15.6 minutes, 29 of 30 and 16 of 20 caught) beside the
-released bench and the layout steps; 13.4 minutes at 4babcc6, before the
-released bench joined it.
+`build/` holds every result; none is committed. `make ci` took 16.7 minutes
+on a clean clone at commit 5a65c96 (9 of 9 steps), with the mutant check on
+release 1.1's copy as the longest step beside the released bench and the
+layout steps; 15.6 minutes at b0d0981 (mutants 29 of 30 and 16 of 20), and
+13.4 minutes at 4babcc6, before the released bench joined it.
 `make signoff` from a clean checkout took 59.6 minutes in the release run,
 with `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`.
