@@ -163,7 +163,7 @@ runs, Line rate.
    * - DR-19
      - Credits taken from the occupancy can miss a calendar write in flight to the slot about to be read; the entry comes back due into a full queue and the stream leaves the wheel.
      - high
-     - Only the read whose address is registered is charged by occupancy: the occupancy of its slot as it stood in the cycle that decided the read, registered then (four flops, for timing). An entry set by then has its calendar write captured before the read's edge and is counted; one set later has its write on or after that edge and cannot be due to that read. A new read is charged four.
+     - Only the read whose address is registered is charged by occupancy: its snapshot, less the entry that a write captured on that read's own edge sets. Every pick or write still in the reinsertion registers reaches the calendar after that edge, so it cannot be due to that read; a new read is charged four. (A registered form, four flops, was built and dropped: see Found while building.)
      - RTL assertion ``assert_due_queue_no_overflow`` (DR-2) in every run, and the full-line phase, whose slow streams are written into slots read the next cycles. Result at commit 111825b (``make mutants-rate``): all twelve runs pass with the assertion in; the mutant check's draw on the new credit logic is caught.
    * - DR-20
      - Comparing a full resynthesis with F4 does not give a bounded patch: F4 holds repair, sizing and hold buffers, and a resynthesis renames its gates.

@@ -311,9 +311,8 @@ Release 1.1
 Release 1.1 makes one frame decision a cycle with every stream active at an
 offered load of exactly one decision a slot, which release 1.0 missed (996
 decisions per 1,000 cycles at loads 1.00 and 1.01 in the line-rate run; runs,
-Line rate). It changes the wheel scan's read condition only, and adds a
-four-bit register to it: no port, memory, clock or register-map change, and no
-other unit's logic. The
+Line rate). It changes the wheel scan's read condition only: no port, memory,
+clock, register or register-map change, and no other unit's logic. The
 sources are the released ones with ``eco/rate.patch`` applied by make to a
 copy; the layouts are a functional ECO of the base's routed layout and the
 ECO revision's pin stages run again on it.
@@ -339,17 +338,20 @@ Wheel scan, release 1.1
    * Credits (DR-19). The due queue's entries after this cycle's push and
      pop, plus the due entries that the read whose address is registered can
      still bring, plus four for the new read, are at most 8. The read in
-     flight brings at most the entries set in its slot's occupancy as it
-     stood in the cycle that decided the read, which is registered then
-     (``address_snapshot``, four flops): an entry set by then has its calendar
-     write captured before the read's edge, and one set later (a pick or
-     write still in the reinsertion registers, E5 to E7) has it on or after
-     that edge and is never due to that read (DR-1). The same register feeds
-     the due test a cycle later, so release 1.0's correction for the entry
-     written on the read's own edge is no longer needed. The compare stage's
-     due entries are already in the queue count. A new read is charged four.
-     Read combinationally through the occupancy's 512-way selection, the
-     credit path missed the cycle at SS by 397 ps in the first layout.
+     flight brings at most the entries set in its occupancy snapshot, less
+     the entry that a calendar write captured on that read's own edge sets:
+     that entry is never due in this lap (DR-1). A pick or write still in the
+     reinsertion registers (E5 to E7) reaches the calendar after the read's
+     edge, so it is never due to that read either; the compare stage's due
+     entries are already in the queue count. A new read is charged four,
+     since its slot's occupancy is not read until the next cycle. The credit
+     path runs from the address register through the occupancy's 512-way
+     selection to the read decision in one cycle. A registered form (the
+     occupancy taken at the scan's slot a cycle earlier, four flops) was
+     built and dropped: it needs a second 512-way selection, about 1,400
+     cells, which with the rest of the change put the functional ECO over its
+     2,000-cell cap; the layout closes the combinational path by resizing
+     cells on it (runs, Release 1.1 layouts).
    * Lead (DR-18). While a visit waits in the due queue, the scan reads only
      while it is fewer than 27 slots past the head's found slot. The scan is
      then never more than 27 slots past a waiting visit, moves on at most two
@@ -391,19 +393,22 @@ Wheel scan, release 1.1
    E2 register and the displacement array's read), the visit FIFO's count
    after the edge and the reinsertion's pop flag, all at the scheduler's top;
    the reinsertion unit, the frame expander and the memories are unchanged.
-   The one register added is the four-bit occupancy snapshot of the read in
-   flight.
 
 Layout of release 1.1
    A scripted stage on a copy of F4's routed database (DR-20): the key points
    (register inputs, clock-gate enables, outputs, macro inputs) whose logic
    differs between the 1.0 and 1.1 synthesised netlists are found by proof,
-   only their cones are rebuilt from the 1.1 synthesis, and every other cell
-   keeps its size and place. New cells are placed near their fan-in and
-   fan-out, changed nets are routed incrementally, and setup and hold are
-   repaired only on paths through the change. No clock cell, macro, pin or
-   outline changes. The four added registers are scan flops on a leaf net of
-   the ``clk`` tree, stitched into the nearest chain, and the chain list and a
-   list of the scan edits follow (DR-21). The ECO revision's pin stages then
-   run unchanged on the fixed base.
+   only their cones are rebuilt from the 1.1 synthesis, reading F4's nets of
+   equal function, and the old gates left without loads are swept. Key points
+   are compared in each netlist's own structure, as the sign-off's
+   equivalence proof meets them: where the 1.1 synthesis maps unchanged logic
+   otherwise (part of the CRC) and that prover, at its effort, leaves the
+   point open, the point is rebuilt in the 1.1 structure too. New cells are
+   placed near their fan-in and fan-out with every other cell locked, changed
+   nets are routed incrementally, and setup and hold are repaired only on
+   paths through the change: the new cells and the cells in the changed key
+   points' fan-in may be resized, and buffers count against the 2,000-cell
+   cap. No clock cell, register, macro, pin or outline changes (DR-21: the
+   patch adds and removes no register, so the fixed base's chains are F4's).
+   The ECO revision's pin stages then run unchanged on the fixed base.
 

@@ -68,23 +68,7 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
    // slots the scan may read: now - scan + 1, from 0 to 257
    logic [8:0] lag;
  
-@@ -51,6 +73,7 @@
-   logic        compare_valid;
-   logic [14:0] compare_slot;
-   logic [3:0]  snapshot;
-+  logic [3:0]  address_snapshot;
- 
-   // due queue
-   logic [QUEUE_DEPTH-1:0][9:0]  queue_stream;
-@@ -73,7 +96,6 @@
-   logic [3:0]      push_mask;
-   logic [2:0]      push_count;
-   logic [3:0][2:0] push_rank;
--  logic [3:0]      landing;
- 
-   // select the bank of the slot read
-   assign cal_row = cal_rdata[compare_slot[1:0]];
-@@ -120,11 +142,55 @@
+@@ -120,11 +142,51 @@
  
    assign queue_count_next = queue_count - {3'b000, pop} + {1'b0, push_count};
  
@@ -92,16 +76,12 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 -  assign room = address_valid ? (queue_count_next == 4'd0) : (queue_count_next <= 4'd4);
 +  // Credits (release 1.1, DR-19). A new read may bring four due entries. The
 +  // read whose address is registered brings at most the entries of its
-+  // occupancy snapshot, which is taken from the occupancy in the cycle that
-+  // decided the read (address_snapshot): an entry set there has its calendar
-+  // write captured before the read's own edge, and one set later has it on or
-+  // after that edge, so is never due to that read (DR-1). So every pick or
-+  // write still in the reinsertion registers is counted exactly. The compare
-+  // stage's due entries are in queue_count_next. Release 1.0 took four credits
-+  // for every read in flight, so with a read in flight the scan read again
-+  // only into an empty queue. The snapshot is registered so that the count is
-+  // ready early in the cycle: read combinationally through the occupancy's
-+  // 512-way selection it missed the cycle by 397 ps at SS.
++  // occupancy snapshot, less the entry that a calendar write captured on that
++  // read's own edge sets (never due in this lap, DR-1). A pick or write still
++  // in the reinsertion registers reaches the calendar after that edge, so it
++  // is never due to that read either. The compare stage's due entries are in
++  // queue_count_next. Release 1.0 took four credits for every read in flight,
++  // so with a read in flight the scan read again only into an empty queue.
 +  logic [2:0] address_credits;
 +  logic       lead_ok;
 +  logic       recover;
@@ -109,7 +89,7 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
 +  always_comb begin
 +    address_credits = 3'd0;
 +    for (int entry = 0; entry < 4; entry++) begin
-+      address_credits = address_credits + {2'b00, address_snapshot[entry]};
++      address_credits = address_credits + {2'b00, snapshot_bits[entry] & ~landing[entry]};
 +    end
 +  end
 +
@@ -143,33 +123,6 @@ diff -ruN a/rtl/ssm_wheel_scan.sv b/rtl/ssm_wheel_scan.sv
    assign scan_step = read_go;
  
    // a tick that would take now more than 256 slots ahead is lost
-@@ -166,9 +232,11 @@
-     end
-   end
- 
--  // drop the entry that a calendar write sets on the read's own edge
--  assign snapshot_slot = address_slot[8:0];
--  assign landing = (write_valid && (write_slot[8:0] == address_slot[8:0])) ? (4'b0001 << write_entry) : 4'b0000;
-+  // The occupancy of the slot that a read takes, seen in the cycle that
-+  // decides the read: it holds exactly the entries the read will see, without
-+  // the entry that a calendar write captured on the read's own edge sets
-+  // (release 1.0 read the occupancy a cycle later and took that entry out).
-+  assign snapshot_slot = scan[8:0];
- 
-   // read addresses and the occupancy snapshot
-   always_ff @(posedge clk) begin
-@@ -180,9 +248,10 @@
-         cal_raddr[bank] <= scan[8:2];
-       end
-     end
-+    address_snapshot <= snapshot_bits;
-     if (address_valid) begin
-       compare_slot <= address_slot;
--      snapshot     <= snapshot_bits & ~landing;
-+      snapshot     <= address_snapshot;
-     end
-   end
- 
 diff -ruN a/tb/pipit_ssm_tb.sv b/tb/pipit_ssm_tb.sv
 --- a/tb/pipit_ssm_tb.sv
 +++ b/tb/pipit_ssm_tb.sv

@@ -1,49 +1,60 @@
 #!/usr/bin/env python3
 """Functional ECO: compare gate netlists at their key points, and plan a patch.
 
-A key point is a point where the combinational logic ends: each register's
-next state (its data input, with the scan enable held at 0), each clock gate's
-enable and test enable, each output port and each SRAM input pin. The clock pin
-of every register and clock gate is compared too, which holds the clock
-structure. The logic is read from the cells' Liberty functions into one
-and-inverter graph (AIG) whose inputs are the key-point sources: register
-states, input ports, SRAM outputs and clock gate outputs. Two key points are
+A key point is where the combinational logic ends: each register's next state
+(from its data input, with the scan enable held at 0), each clock gate's enable
+and test enable, each output port and each SRAM input pin. The clock pin of
+every register and clock gate is compared too, which holds the clock structure.
+The logic is read from the cells' Liberty functions into one structurally
+hashed graph of AND and XOR nodes whose inputs are the key-point sources:
+register states, input ports, SRAM outputs and clock gate outputs. A key point
+of two netlists is
 
-  equal (structure)  when both netlists give them the same AIG node,
-  changed            when random simulation tells them apart,
-  equal (proved)     when ABC's SAT sweep (&sat) proves the miter unsatisfiable,
-  changed (undecided) when it does not; an undecided point counts as changed.
+  equal (structure)            when both give it the same node,
+  changed (simulation)         when random simulation tells the two apart,
+  equal (proved)               when ABC proves them equal (SAT sweeping, then SAT),
+  equal (proved at sign-off effort)  when ABC needs the sign-off prover's effort for it
+                               (more than a middle effort of 10,000 conflicts a node),
+  changed (eqcheck counter-example)  when ABC leaves it open and eqcheck shows a difference,
+  undecided by SAT, equal by eqcheck  when ABC leaves it open and eqcheck proves it,
+  changed (undecided)          otherwise.
+
+Only the three kinds of equal are: a point that ABC leaves open counts as
+changed, whatever eqcheck finds (sign-off proves with ABC), and the plan rebuilds
+it with the revised netlist's own structure, so that the sign-off prover meets
+the same structure on both sides. The plan rebuilds so the points that took the
+sign-off effort on a register bus that has open points too: a prover at that
+effort may or may not settle them in another miter.
 
 Subcommands:
 
-  compare  key points of a revised netlist against a reference; with
-           --expect-equal it fails on any key point that is not proved equal.
+  compare  the key points of a revised netlist against a reference; with
+           --expect-equal it fails unless ABC proves every key point equal.
   plan     the changed key points between the released and the revised
-           synthesised netlists, and the revised netlist's fan-in cones of those
-           points, mapped onto a routed layout's netlist: a 1.1 net whose AIG node
-           is that of a layout net is taken from the layout, so only the logic
-           that the layout lacks is copied. Writes a Tcl plan for the ECO stage.
+           synthesised netlists, and a patch of a routed layout's netlist that
+           gives each of them its revised function: the revised netlist's fan-in
+           cone, copied as new cells, except where a layout net is proved equal
+           to a revised net, or one gate of layout nets is (resubstitution), and
+           has room for the loads. A point that ABC leaves open is rebuilt with
+           the revised structure, reading only layout nets that the prover can
+           match in each netlist's own structure. The plan is proved to compute
+           the revised function at every changed key point before it is
+           written, as Tcl for the ECO stage.
 
-Registers and clock gates are matched by instance name; clock gates whose names
-differ are matched by the set of registers they clock. A register that only the
-revised netlist has (an added register) is planned as a new scan flop: its data
-input's cone is copied like any changed key point's, its output net is a new net
-that the copied cones read, and the plan names the clock it must hang on (the
-clock port, or the layout's clock gate, behind its clock pin). The ECO stage
-makes the flop, puts its clock pin on an existing leaf net of that clock and
-stitches it into a scan chain. A register that only the released netlist has (a
-removed register), or a clock gate that one netlist has and the other lacks,
-stops the plan.
+Registers are matched by instance name, and clock gates by the registers they
+clock. A register or clock gate that one netlist has and the other lacks stops
+the plan: such a change needs a scan flop on a clock gate's leaf net, which this
+stage does not make.
 """
 
 import argparse
+import fnmatch
 import gzip
 import os
 import random
 import re
 import subprocess
 import sys
-sys.setrecursionlimit(100000)
 import tempfile
 import time
 from collections import defaultdict
@@ -236,6 +247,9 @@ class Aig:
     some cells' functions give it, is recognised as an XOR too.
     """
 
+    # Whether the two-level form of an XOR becomes an XOR node
+    DETECT_XOR = True
+
     def __init__(self):
         self.fanin0 = [0]        # AND: first fanin literal; -1 for inputs; -2 for XOR
         self.fanin1 = [0]
@@ -281,7 +295,7 @@ class Aig:
         if a ^ 1 == b:
             return 0
         # !(u & v) & !(!u & !v) is u ^ v
-        if a & 1 and b & 1:
+        if self.DETECT_XOR and a & 1 and b & 1:
             x, y = a >> 1, b >> 1
             if self.fanin0[x] >= 0 and self.fanin0[y] >= 0:
                 u, v = self.fanin0[x], self.fanin1[x]
@@ -375,6 +389,20 @@ class Aig:
         return {literal: values[literal >> 1] ^ (mask if literal & 1 else 0) for literal in literals}
 
 
+class PlainAig(Aig):
+    """An and-inverter graph that keeps each netlist's own structure: no XOR node.
+
+    XOR logic becomes AND gates as written, and no grouping is undone, so the
+    graph shows a prover what ABC's sign-off proof meets. Key points are
+    compared in this graph; the XOR graph serves the plan's search for nets.
+    """
+
+    DETECT_XOR = False
+
+    def lxor(self, a, b):
+        return self.lor(self.land(a, b ^ 1), self.land(a ^ 1, b))
+
+
 def encode_delta(value):
     out = bytearray()
     while value & ~0x7F:
@@ -434,49 +462,16 @@ def write_aiger(aig, outputs, path):
     return len(inputs)
 
 
-def read_aiger(path):
-    """Read a binary AIGER file into a new graph; return (aig, output literals)."""
+def read_aiger_outputs(path):
+    """The output literals of a binary AIGER file."""
     with open(path, "rb") as handle:
-        data = handle.read()
-    end = data.index(b"\n")
-    fields = data[:end].split()
-    if fields[0] != b"aig":
-        raise RuntimeError(f"{path} is not a binary AIGER file")
-    maximum, inputs, latches, outputs, ands = (int(x) for x in fields[1:6])
-    if latches:
-        raise RuntimeError(f"{path} has latches")
-    position = end + 1
-    output_literals = []
-    for _ in range(outputs):
-        end = data.index(b"\n", position)
-        output_literals.append(int(data[position:end]))
-        position = end + 1
-    aig = Aig()
-    mapped = {0: 0}
-    for index in range(1, inputs + 1):
-        mapped[index] = aig.input(f"i{index}")
-
-    def decode():
-        nonlocal position
-        value = 0
-        shift = 0
-        while True:
-            byte = data[position]
-            position += 1
-            value |= (byte & 0x7F) << shift
-            if not byte & 0x80:
-                return value
-            shift += 7
-
-    def lit(literal):
-        return mapped[literal >> 1] ^ (literal & 1)
-
-    for index in range(ands):
-        lhs = 2 * (inputs + 1 + index)
-        rhs0 = lhs - decode()
-        rhs1 = rhs0 - decode()
-        mapped[lhs >> 1] = aig.land(lit(rhs0), lit(rhs1))
-    return aig, [lit(o) for o in output_literals]
+        fields = handle.readline().split()
+        if not fields or fields[0] != b"aig":
+            raise RuntimeError(f"{path} is not a binary AIGER file")
+        latches, outputs = int(fields[3]), int(fields[4])
+        for _ in range(latches):
+            handle.readline()
+        return [int(handle.readline()) for _ in range(outputs)]
 
 
 def run_abc(command):
@@ -489,50 +484,34 @@ def run_abc(command):
 def prove_pairs(aig, pairs, conflicts, work_dir, log, sweep_conflicts=1000):
     """Prove each pair of literals equal; return a list of booleans (True: proved equal).
 
-    1. SAT sweeping: both literals of each pair are outputs of one AIGER file,
-       and ABC's &fraig merges every pair of nodes that it proves equal. A pair
-       whose two outputs come out as one literal is proved.
-    2. SAT on a miter of what is left (ABC's &sat -a -z): each output that it
-       proves unsatisfiable becomes constant 0. Any other output is a
-       counter-example or undecided, and both count as not proved.
+    The pairs go into one miter with an output for each pair, the XOR of its two
+    literals. ABC sweeps the miter (&fraig -x: SAT sweeping, which merges the
+    nodes it proves equal) and then solves each output left (&sat -a -z); every
+    output proved unsatisfiable becomes constant 0. Any other output is a
+    counter-example or undecided, and both count as not proved.
     """
     if not pairs:
         return []
-    proved = [False] * len(pairs)
-    swept_in = os.path.join(work_dir, "pairs.aig")
-    swept_out = os.path.join(work_dir, "swept.aig")
-    outputs = [literal for pair in pairs for literal in pair]
-    write_aiger(aig, outputs, swept_in)
-    for path in (swept_out,):
-        if os.path.exists(path):
-            os.remove(path)
-    run_abc(f"&r {swept_in}; &fraig -C {sweep_conflicts}; &w {swept_out}")
-    swept, literals = read_aiger(swept_out)
-    if len(literals) != len(outputs):
-        raise RuntimeError("ABC's sweep changed the number of outputs")
-    left = []
-    for index in range(len(pairs)):
-        a, b = literals[2 * index], literals[2 * index + 1]
-        if a == b:
-            proved[index] = True
-        else:
-            left.append(index)
-    log(f"SAT sweeping proved {len(pairs) - len(left)} of {len(pairs)}")
-    if not left:
+    outputs = [aig.lxor(a, b) for a, b in pairs]
+    if any(output in (0, 1) for output in outputs):
+        # constant miter outputs: equal (0) or complementary (1), no solver needed
+        open_indexes = [i for i, output in enumerate(outputs) if output not in (0, 1)]
+        proved = [output == 0 for output in outputs]
+        for index, ok in zip(open_indexes, prove_pairs(aig, [pairs[i] for i in open_indexes], conflicts,
+                                                       work_dir, log, sweep_conflicts)):
+            proved[index] = ok
         return proved
-
     miter_in = os.path.join(work_dir, "miter.aig")
     miter_out = os.path.join(work_dir, "proved.aig")
-    xors = [swept.lxor(literals[2 * i], literals[2 * i + 1]) for i in left]
-    write_aiger(swept, xors, miter_in)
+    write_aiger(aig, outputs, miter_in)
     if os.path.exists(miter_out):
         os.remove(miter_out)
-    run_abc(f"&r {miter_in}; &sat -a -z -C {conflicts}; &w {miter_out}")
-    _, results = read_aiger(miter_out)
-    for index, result in zip(left, results):
-        if result == 0:
-            proved[index] = True
-    log(f"SAT proved {sum(1 for r in results if r == 0)} of the {len(left)} left")
+    run_abc(f"&r {miter_in}; &st; &fraig -x -C {sweep_conflicts}; &sat -a -z -C {conflicts}; &w {miter_out}")
+    results = read_aiger_outputs(miter_out)
+    if len(results) != len(pairs):
+        raise RuntimeError("ABC changed the number of miter outputs")
+    proved = [result == 0 for result in results]
+    log(f"SAT sweeping and SAT proved {sum(proved)} of {len(pairs)}")
     return proved
 
 
@@ -1011,6 +990,7 @@ class Design:
         else:
             ports = [f"s_{i}" for i in range(port_count)]
         outputs = [f"k_{i}" for i in range(len(keys))]
+        assigns = [f"  assign k_{i} = {net_name(self.keypoint_net(key))};" for i, key in enumerate(keys)]
         with open(path, "w") as out:
             out.write(f"module cone ({', '.join(ports + outputs)});\n")
             for port in ports:
@@ -1019,9 +999,7 @@ class Design:
                 out.write(f"  output {port};\n")
             for name in wires.values():
                 out.write(f"  wire {name};\n")
-            out.writelines(line + "\n" for line in body)
-            for i, key in enumerate(keys):
-                out.write(f"  assign k_{i} = {net_name(self.keypoint_net(key))};\n")
+            out.writelines(line + "\n" for line in body + assigns)
             out.write("endmodule\n")
         return len(instances)
 
@@ -1051,17 +1029,15 @@ def tree_variables(tree, found=None):
     return found
 
 
-def match_clock_gates(reference, revised, added=()):
+def match_clock_gates(reference, revised):
     """Name the revised netlist's clock gates after the reference's, by the registers they clock.
 
     Clock gates may feed clock gates; a gate with no register is matched by name.
-    Registers that the revised netlist adds (added) are left out of the sets, so
-    that a gate which gains a register keeps its match.
     Returns the list of problems (empty if every gate matched).
     """
     problems = []
     reference_sinks = {frozenset(v): k for k, v in reference.clock_gate_sinks().items()}
-    revised_sinks = {name: set(sinks) - set(added) for name, sinks in revised.clock_gate_sinks().items()}
+    revised_sinks = revised.clock_gate_sinks()
     for name, sinks in revised_sinks.items():
         match = reference_sinks.get(frozenset(sinks))
         if match is None:
@@ -1122,8 +1098,8 @@ def eqcheck_keypoints(reference, revised, keys, libraries, work_dir, log, wall=1
                              capture_output=True, text=True)
         if run.returncode == 0:
             for key in pending:
-                verdicts[key] = "equal (proved by eqcheck)"
-            log(f"eqcheck proved {len(pending)} key points equal")
+                verdicts[key] = "undecided by SAT, equal by eqcheck"
+            log(f"eqcheck proved {len(pending)} key points equal that SAT left undecided")
             pending = []
             break
         listed = set()
@@ -1148,27 +1124,20 @@ def eqcheck_keypoints(reference, revised, keys, libraries, work_dir, log, wall=1
     return verdicts
 
 
-def added_registers(reference, revised):
-    """The registers that only the revised netlist has, by name."""
-    return sorted(set(revised.registers) - set(reference.registers))
+# The conflict limit of the sign-off prover's sweep and SAT (ABC's &fraig -x and &sat)
+SIGNOFF_CONFLICTS = 50000
 
 
-def compare_keypoints(reference, revised, conflicts, work_dir, log, libraries, allow_added=False):
-    """Classify every key point; return (verdicts, problems).
-
-    A register that only one netlist has is a problem, except one that only the
-    revised netlist has when allow_added is set: its key points are then
-    verdicts 'missing in reference', which count as changed.
-    """
+def compare_keypoints(reference, revised, conflicts, work_dir, log, libraries):
+    """Classify every key point; return (verdicts, problems)."""
     aig = reference.aig
     problems = []
     only_reference = sorted(set(reference.registers) - set(revised.registers))
-    only_revised = added_registers(reference, revised)
+    only_revised = sorted(set(revised.registers) - set(reference.registers))
     for name in only_reference:
         problems.append(f"register {name} is in {reference.label} only")
-    if not allow_added:
-        for name in only_revised:
-            problems.append(f"register {name} is in {revised.label} only")
+    for name in only_revised:
+        problems.append(f"register {name} is in {revised.label} only")
     keys = sorted(set(reference.keypoints) | set(revised.keypoints))
     verdicts = {}
     candidates = []
@@ -1208,20 +1177,43 @@ def compare_keypoints(reference, revised, conflicts, work_dir, log, libraries, a
             break
     log(f"simulation told {len(candidates) - len(to_prove)} apart; {len(to_prove)} left to prove")
 
-    # Proof of the rest
-    proved = prove_pairs(aig, [(reference.keypoints[k], revised.keypoints[k]) for k in to_prove],
-                         conflicts, work_dir, log)
-    left = []
-    for key, ok in zip(to_prove, proved):
-        if ok:
-            verdicts[key] = "equal (proved)"
-        else:
-            left.append(key)
+    # Proof of the rest: a quick pass, a middle one, then the sign-off prover's
+    # effort on what is left open; a point that only the last settles lies near
+    # that prover's limit
+    left = to_prove
+    passes = ((1000, conflicts, "quick", "equal (proved)"),
+              (10000, 2 * conflicts, "middle", "equal (proved)"),
+              (SIGNOFF_CONFLICTS, SIGNOFF_CONFLICTS, "sign-off", "equal (proved at sign-off effort)"))
+    for sweep, solve, label, verdict in passes:
+        if not left:
+            break
+        proved = prove_pairs(aig, [(reference.keypoints[k], revised.keypoints[k]) for k in left],
+                             solve, work_dir, log, sweep)
+        still = []
+        for key, ok in zip(left, proved):
+            if ok:
+                verdicts[key] = verdict
+            else:
+                still.append(key)
+        log(f"ABC at {label} effort proved {len(left) - len(still)}; {len(still)} left")
+        left = still
 
     # eqcheck on what ABC left open
     if left:
         verdicts.update(eqcheck_keypoints(reference, revised, left, libraries, work_dir, log))
     return verdicts, problems
+
+
+def bus_of(key):
+    """A key point's register bus: its name without bit indexes and cell suffix."""
+    return re.sub(r"\[\d+\]", "", key.split("$")[0])
+
+
+def derive_design(design, aig):
+    """The same netlist as another design, in another graph, with its clock gates' names."""
+    derived = Design(design.netlist, design.cells, aig, design.label)
+    derived.rename = dict(design.rename)
+    return derived
 
 
 def load_design(path, cells, aig, label, log):
@@ -1266,68 +1258,28 @@ def read_def_places(path):
     return places
 
 
-def read_arrivals(path, design):
-    """Net arrivals and slacks from a file of feco_write_arrivals, less its latency.
-
-    Returns ({net: arrival}, {net: slack}); the file names output pins, which the
-    design's drivers map to nets.
-    """
-    pin_net = {}
-    for net, (instance, pin, _) in design.driver.items():
-        if instance != "port":
-            pin_net[(instance, pin)] = net
-    arrivals = {}
-    slacks = {}
-    latency = 0.0
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#"):
-                continue
-            fields = line.split()
-            if fields[0] == "latency":
-                latency = float(fields[1])
-                continue
-            instance, _, pin = normalise(fields[0]).rpartition("/")
-            net = pin_net.get((instance, pin))
-            if net is None:
-                continue
-            arrivals[net] = float(fields[1]) - latency
-            if fields[2] != "-":
-                slacks[net] = float(fields[2])
-    return arrivals, slacks
-
-
 class Planner:
     """Copies the revised netlist's cones onto the layout, reusing layout nets of equal function.
 
-    A revised net whose AIG literal is that of a usable layout net is taken from
-    the layout (the nearest such net to the key point, when there are several);
-    any other net is made by a copy of its revised driver, whose inputs are
-    realised the same way. Sources (registers, ports, SRAMs) always exist in the
-    layout, so every cone ends on layout nets.
+    A revised net is taken from the layout where a usable layout net has its
+    function (the same node of the XOR graph, or proved equal; the nearest such
+    net to the key point when there are several) and room for its loads (at
+    most LOAD_LIMIT pins on the net), or made by one new gate of such nets
+    (resubstitution, proved); otherwise its revised driver is copied and the
+    driver's inputs are realised the same way. Revised buffers are always
+    copied, so that the loads they spread do not gather on one layout net.
+    Sources (registers, ports, SRAMs) always exist in the layout, so every cone
+    ends on layout nets; a source net that is full gets a new buffer.
     """
 
-    # Delay allowed for a resubstituted gate in the timing rule (ps)
-    GATE_DELAY = 25.0
-
-    def __init__(self, revised, layout, places, prefix, timing=None, margin=0.0):
-        self.timing = timing      # (layout arrivals, revised arrivals, revised slacks) or None
-        self.shannon_window = float("inf")  # late nets within this of the latest choose the select (ps)
-        self.signatures = None    # revised net -> simulated values, for vertex_key
-        self.margin = margin
-        self.rejected = set()     # revised nets whose layout equals arrive too late
-        self.late = set()         # revised nets taken from late layout nets all the same
-        self.dependence = {}      # variable -> {net: whether the net depends on it}
-        self.cofactors = {}       # (variable, constant) -> {net: cofactored literal}
-        self.inverted = {}        # select net -> its inverted net
-        self.origin_of = {}       # new cell -> (revised net, context) it stands for
+    def __init__(self, revised, layout, places, prefix):
+        self.strict_reusable = {}   # revised net -> the layout net proved equal in the plain graph
+        self.added_loads = defaultdict(int)   # layout or new net -> loads the plan adds
         self.revised = revised
         self.layout = layout
         self.places = places
         self.prefix = prefix
         self.new_cells = []     # (name, master, {pin: net}, revised instance)
-        self.registers = []     # added registers: [name, revised master, {output pin: new net}, clock, D net]
-        self.register_outputs = {}  # an added register's new output net -> its revised literal
         self.net_of = {}        # revised net -> layout or new net
         self.new_nets = []
         self.reused = set()
@@ -1495,27 +1447,34 @@ class Planner:
             found[target] = (master, divisors, built)
         return found
 
-    def in_time(self, arrival, net):
-        """Whether a layout arrival may stand for a revised net.
+    def prove_strict_reuse(self, nets, revised_plain, conflicts, work_dir, log):
+        """Find which layout nets a cone rebuilt with the revised structure may read.
 
-        The revised synthesis's paths through the net keep their slack if the
-        layout's net comes no later than the revised net does; a later one is
-        allowed as far as the revised net's slack, less the margin, reaches.
-        Without timing, or without the revised net's timing, any net is in time.
+        In such a cone a layout net may stand for a revised net only where the
+        sign-off prover can tell that they are equal: each revised net of the
+        cones that has a layout net of equal function is proved equal to it in
+        the plain graph (each netlist's own structure), at the quick effort,
+        and only the nets so proved are reused.
         """
-        if self.timing is None or arrival is None:
-            return True
-        _, revised_arrivals, revised_slacks = self.timing
-        own = revised_arrivals.get(net)
-        if own is None:
-            return True
-        allowance = max(0.0, revised_slacks.get(net, 0.0) - self.margin)
-        return arrival - own <= allowance
-
-    def layout_arrival(self, net):
-        if self.timing is None:
-            return None
-        return self.timing[0].get(net)
+        layout_plain = derive_design(self.layout, revised_plain.aig)
+        owners = []
+        pairs = []
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found = self.by_literal.get(self.revised.net_literal(net))
+            if found:
+                owners.append((net, found[0]))
+                pairs.append((revised_plain.net_literal(net), layout_plain.net_literal(found[0])))
+            stack.extend(self.comb_inputs(net))
+        proved = prove_pairs(revised_plain.aig, pairs, conflicts, work_dir, log)
+        self.strict_reusable = {net: layout_net for (net, layout_net), ok in zip(owners, proved) if ok}
+        log(f"cones rebuilt with the revised structure: {len(seen)} nets, {len(owners)} with a layout net of "
+            f"equal function, {len(self.strict_reusable)} of them proved equal in each netlist's own structure")
 
     def driver_place(self, net):
         driver = self.layout.driver.get(net)
@@ -1536,80 +1495,37 @@ class Planner:
                 best, best_distance = net, distance
         return best
 
-    # Cells of the select that joins the two cofactors of a Shannon expansion
-    SELECT_MASTER = "AO22x1_ASAP7_75t_SL"
-    INVERTER_MASTER = "INVx1_ASAP7_75t_SL"
+    # The context of a cone rebuilt with the revised netlist's own structure
+    STRICT = ("strict",)
 
-    def context_of(self, net, context):
-        """The context in which a net is realised: the cofactor's, if the net depends on its variable."""
-        if context is None or not self.depends(net, context[0]):
-            return None
-        return context
+    # Most pins that a layout net may drive once the change reads it; a net over
+    # it takes no new loads, and the revised net is copied instead
+    LOAD_LIMIT = 16
 
-    def depends(self, net, variable):
-        """Whether a revised net's combinational fan-in reaches the variable net."""
-        table = self.dependence.setdefault(variable, {variable: True})
-        if net in table:
-            return table[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in table:
-                stack.pop()
-                continue
-            if self.same_node(current, variable):
-                table[current] = True
-                stack.pop()
-                continue
-            inputs = self.comb_inputs(current)
-            pending = [n for n in inputs if n not in table]
-            if pending:
-                stack.extend(pending)
-                continue
-            table[current] = any(table[n] for n in inputs)
-            stack.pop()
-        return table[net]
+    def fanout(self, net):
+        """The load pins of a revised net."""
+        return max(1, len(self.revised.loads.get(net, [])))
 
-    SIGNATURE_WIDTH = 256
+    def has_room(self, net, loads):
+        """Whether a layout net can take more loads within the limit."""
+        return len(self.layout.loads.get(net, [])) + self.added_loads[net] + loads <= self.LOAD_LIMIT
 
-    def signature(self, net):
-        """A revised net's values under random patterns (one run for all nets, so they compare)."""
-        if self.signatures is None:
-            literals = {}
-            for name, driver in self.revised.driver.items():
-                if driver[0] != "port":
-                    literals[name] = self.revised.net_literal(name)
-            values = self.revised.aig.simulate(sorted(set(literals.values())), self.SIGNATURE_WIDTH, seed=11)
-            self.signatures = {name: values[literal] for name, literal in literals.items()}
-        return self.signatures.get(net)
+    SOURCE_BUFFER_MASTER = "BUFx4_ASAP7_75t_L"
 
-    def vertex_key(self, net):
-        """One key for a net, its equals and its complements: by simulation, else by AIG node.
+    def source_buffer(self, literal, nets, near):
+        """A new buffer on a source's net, for loads that its own nets have no room for."""
+        source = self.choose(nets, near)
+        _, made = self.new_cell(self.SOURCE_BUFFER_MASTER, {"A": source, "Y": None}, None)
+        self.added_loads[source] += 1
+        self.by_literal[literal].append(made["Y"])
+        return made["Y"]
 
-        Nets that simulate alike or complemented (such as an AND3 and a NAND3 of
-        the same inputs, which the AIG hashes apart) share a key. A wrong merge
-        cannot pass unseen: the plan check proves every key point at the end.
-        """
-        mask = (1 << self.SIGNATURE_WIDTH) - 1
-        value = self.signature(net)
-        if value is None or value in (0, mask):
-            return ("node", self.revised.net_literal(net) >> 1)
-        return ("signature", min(value, value ^ mask))
-
-    def same_node(self, net, other):
-        """Whether two revised nets carry one function or its complement."""
-        return net == other or self.vertex_key(net) == self.vertex_key(other)
-
-    def variable_value(self, net, variable, constant):
-        """The constant a net of the variable's vertex takes when the variable is constant."""
-        if net == variable:
-            return constant
-        a, b = self.signature(net), self.signature(variable)
-        if a is not None and b is not None and a != b:
-            return constant ^ 1
-        if a is None or b is None:
-            return constant ^ ((self.revised.net_literal(net) ^ self.revised.net_literal(variable)) & 1)
-        return constant
+    def is_buffer(self, driver):
+        """Whether a revised driver is a buffer: a logic cell whose output repeats its one input."""
+        instance, pin, _ = driver
+        cell = self.revised.cell(self.revised.netlist.instances[instance][0])
+        inputs = [p for p, d in cell.pins.items() if d == "input"]
+        return cell.kind == "comb" and len(inputs) == 1 and cell.functions.get(pin) == inputs[0]
 
     def comb_inputs(self, net):
         """The input nets of a revised net's driver, if it is a logic cell; else none."""
@@ -1623,82 +1539,51 @@ class Planner:
         return [nets[0] for pin, nets in pins.items() if cell.pins[pin] == "input" and nets
                 and not nets[0].startswith("1'b")]
 
-    def literal(self, net, context):
-        """The revised net's literal, with the context's variable set to its constant."""
-        context = self.context_of(net, context)
-        if context is None:
-            return self.revised.net_literal(net)
-        variable, constant = context
-        if self.same_node(net, variable):
-            return self.variable_value(net, variable, constant)
-        table = self.cofactors.setdefault(context, {})
-        if net in table:
-            return table[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in table:
-                stack.pop()
-                continue
-            if self.same_node(current, variable):
-                table[current] = self.variable_value(current, variable, constant)
-                stack.pop()
-                continue
-            if not self.depends(current, variable):
-                table[current] = self.revised.net_literal(current)
-                stack.pop()
-                continue
-            pending = [n for n in self.comb_inputs(current) if n not in table]
-            if pending:
-                stack.extend(pending)
-                continue
-            instance, pin, _ = self.revised.driver[current]
-            master, pins = self.revised.netlist.instances[instance]
-            cell = self.revised.cell(master)
-            values = {p: table[n[0]] for p, n in pins.items() if cell.pins[p] == "input" and n}
-            table[current] = self.revised.aig.evaluate(parse_cached(cell.functions[pin]), values)
-            stack.pop()
-        return table[net]
-
     def realise(self, net, near, context=None):
-        """The layout or new net that carries the revised net's function (in a cofactor context)."""
+        """The layout or new net that carries the revised net's function.
+
+        In the strict context (Planner.STRICT) a layout net stands for a revised
+        net only where the two were proved equal in each netlist's own structure,
+        and no resubstitution is made: the cone keeps the revised structure.
+        """
         stack = [net]
         while stack:
             current = stack[-1]
-            where = self.context_of(current, context)
+            where = context
             key = (current, where)
             if key in self.net_of:
                 stack.pop()
                 continue
-            literal = self.literal(current, where)
-            if where is not None and self.same_node(current, where[0]):
-                # the cofactor's variable is a constant: a tie net of the layout
-                self.net_of[key] = self.choose(self.by_literal[literal], near)
-                stack.pop()
-                continue
+            literal = self.revised.net_literal(current)
             driver = self.revised.driver.get(current)
             source = driver is None or driver[0] == "port" or \
                 self.revised.cell(self.revised.netlist.instances[driver[0]][0]).kind != "comb"
             found = self.by_literal.get(literal)
-            if found and not source and current not in self.late:
-                timely = [n for n in found if self.in_time(self.layout_arrival(n), current)]
-                if not timely:
-                    self.rejected.add(current)
-                found = timely
+            if found and not source and self.is_buffer(driver):
+                # a revised buffer spreads its input's load: it is copied, so that the
+                # nets it serves do not all land on one layout net
+                found = []
+            if found and where == self.STRICT and not source:
+                # the revised structure is kept where the prover could not match the layout's
+                found = [self.strict_reusable[current]] if current in self.strict_reusable else []
             if found:
-                self.net_of[key] = self.choose(found, near)
+                roomy = [n for n in found if self.has_room(n, self.fanout(current))]
+                if not roomy and source:
+                    # a source whose nets are full: a new buffer takes the loads
+                    roomy = [self.source_buffer(literal, found, near)]
+                found = roomy
+            if found:
+                chosen = self.choose(found, near)
+                self.added_loads[chosen] += self.fanout(current)
+                self.net_of[key] = chosen
                 self.reused.add(key)
                 stack.pop()
                 continue
-            if literal in self.resubstituted:
-                _, divisors, _ = self.resubstituted[literal]
-                arrivals = [self.layout_arrival(self.choose(self.by_literal[d], near)) for d in divisors]
-                arrival = None if None in arrivals else max(arrivals) + self.GATE_DELAY
-                if current in self.late or self.in_time(arrival, current):
-                    self.gate_of_layout_nets(key, literal, near)
-                    stack.pop()
-                    continue
-                self.rejected.add(current)
+            if literal in self.resubstituted and where != self.STRICT and \
+                    all(any(self.has_room(n, 1) for n in self.by_literal[d]) for d in self.resubstituted[literal][1]):
+                self.gate_of_layout_nets(key, literal, near)
+                stack.pop()
+                continue
             if source:
                 raise ValueError(f"revised net {current} is a source that the layout lacks")
             instance = driver[0]
@@ -1710,36 +1595,14 @@ class Planner:
                     continue
                 if nets[0].startswith("1'b"):
                     raise ValueError(f"{instance} has a constant on {pin}; the plan takes only netlists with tie cells")
-                if (nets[0], self.context_of(nets[0], context)) not in self.net_of:
+                if (nets[0], context) not in self.net_of:
                     pending.append(nets[0])
             if pending:
                 stack.extend(pending)
                 continue
             self.copy(instance, master, pins, cell, where, context)
             stack.pop()
-        return self.net_of[(net, self.context_of(net, context))]
-
-    def add_register(self, instance, clock):
-        """Plan an added register: a new net for each of its outputs, which the cones then read.
-
-        Its data input is realised afterwards, once every added register's outputs
-        are known, since one added register may read another.
-        """
-        master, pins = self.revised.netlist.instances[instance]
-        cell = self.revised.cell(master)
-        outputs = {}
-        for pin, nets in sorted(pins.items()):
-            if cell.pins.get(pin) == "output" and nets:
-                net = f"{self.prefix}net_{len(self.new_nets)}"
-                self.new_nets.append(net)
-                self.net_of[(nets[0], None)] = net
-                self.register_outputs[net] = self.revised.net_literal(nets[0])
-                outputs[pin] = net
-        if not outputs:
-            raise ValueError(f"added register {instance} has no connected output")
-        entry = [instance, master, outputs, clock, None]
-        self.registers.append(entry)
-        return entry
+        return self.net_of[(net, context)]
 
     def new_cell(self, master, connections, origin):
         """Add a new cell; connections maps pins to nets, and None marks the output to make."""
@@ -1758,9 +1621,10 @@ class Planner:
         master, divisors, _ = self.resubstituted[literal]
         connections = {"Y": None}
         for pin, divisor in zip(("A", "B", "C"), divisors):
-            connections[pin] = self.choose(self.by_literal[divisor], near)
-        name, made = self.new_cell(master, connections, None)
-        self.origin_of[name] = key
+            chosen = self.choose([n for n in self.by_literal[divisor] if self.has_room(n, 1)], near)
+            self.added_loads[chosen] += 1
+            connections[pin] = chosen
+        _, made = self.new_cell(master, connections, None)
         self.net_of[key] = made["Y"]
 
     def copy(self, instance, master, pins, cell, where, context):
@@ -1771,136 +1635,13 @@ class Planner:
             if not nets:
                 continue
             if cell.pins[pin] == "input":
-                connections[pin] = self.net_of[(nets[0], self.context_of(nets[0], context))]
+                connections[pin] = self.net_of[(nets[0], context)]
             else:
                 connections[pin] = None
                 outputs.append((pin, nets[0]))
         name, made = self.new_cell(master, connections, instance)
         for pin, net in outputs:
-            self.net_of[(net, self.context_of(net, where))] = made[pin]
-            self.origin_of.setdefault(name, (net, where))
-
-    def shannon_variable(self, net):
-        """The net through which every late net reaches a key point's net, if any.
-
-        The late nets are layout nets taken for revised nets although they come
-        later than those did. If one net of the key point's cone dominates them
-        all (every path from a late net to the key point passes through it), the
-        key point can be built as a select on that net between two cofactors
-        that do not wait for it. Returns the dominator nearest the late nets.
-        Where no net dominates them all, the earliest late nets (by layout
-        arrival) are left to the cofactors until one does.
-        """
-        # The cone's nets, up to the late nets; a net and its complement (one AIG
-        # node, such as a gate's output and its inverse made apart) are one
-        # vertex, since a select on either serves both
-        nets = []
-        seen = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            nets.append(current)
-            if current not in self.late:
-                stack.extend(self.comb_inputs(current))
-        vertex_of_node = {}
-        for current in nets:
-            vertex_of_node.setdefault(self.vertex_key(current), current)
-        vertex = {n: vertex_of_node[self.vertex_key(n)] for n in nets}
-        children = defaultdict(set)
-        for current in nets:
-            if current in self.late:
-                continue
-            for child in self.comb_inputs(current):
-                if vertex[child] != vertex[current]:
-                    children[vertex[current]].add(vertex[child])
-        late_vertices = {vertex[n] for n in nets if n in self.late}
-        if not late_vertices:
-            return None
-        root = vertex[net]
-
-        # Post-order from the key point, so that its reverse lists loads first
-        order = []
-        visited = set()
-        stack = [(root, False)]
-        while stack:
-            current, done = stack.pop()
-            if done:
-                order.append(current)
-                continue
-            if current in visited:
-                continue
-            visited.add(current)
-            stack.append((current, True))
-            for child in children[current]:
-                if child not in visited:
-                    stack.append((child, False))
-        loads = defaultdict(set)
-        for current in order:
-            for child in children[current]:
-                loads[child].add(current)
-        dominators = {}
-        for current in reversed(order):
-            if current == root:
-                dominators[current] = {current}
-                continue
-            common = None
-            for load in loads[current]:
-                if load in dominators:
-                    common = set(dominators[load]) if common is None else common & dominators[load]
-            dominators[current] = (common or set()) | {current}
-        late = [n for n in order if n in late_vertices]
-        net = root
-        # The dominator of the late nets whose lateness is within the Shannon
-        # window of the latest's; failing one, that of fewer of them, the least
-        # late left to the cofactors one at a time. Late nets outside the window
-        # stay in the cofactors: they come early enough for the rest of the cone.
-        late.sort(key=lambda n: -self.lateness(n))
-        latest = self.lateness(late[0])
-        within = [n for n in late if self.lateness(n) >= latest - self.shannon_window]
-        for count in range(len(within), 0, -1):
-            common = None
-            for current in within[:count]:
-                common = set(dominators[current]) if common is None else common & dominators[current]
-            common.discard(net)
-            if common:
-                return max(common, key=lambda n: len(dominators[n]))
-        return None
-
-    def lateness(self, net):
-        """How late a late net's layout equal comes: its arrival less the revised net's required time.
-
-        The required time is the revised arrival plus the revised slack, so a net
-        with a long way still to go counts later than one that arrives later
-        but near its key point. Without the revised timing, the arrival alone.
-        """
-        arrival = self.late_arrival(net)
-        if self.timing is None:
-            return arrival
-        _, revised_arrivals, revised_slacks = self.timing
-        if net not in revised_arrivals or net not in revised_slacks:
-            return arrival
-        return arrival - (revised_arrivals[net] + revised_slacks[net])
-
-    def late_arrival(self, net):
-        """The earliest layout arrival among the layout nets equal to a revised net (0 if unknown)."""
-        arrivals = [self.layout_arrival(n) for n in self.by_literal.get(self.revised.net_literal(net), [])]
-        arrivals = [a for a in arrivals if a is not None]
-        return min(arrivals) if arrivals else 0.0
-
-    def shannon(self, net, variable, near):
-        """A key point's net as variable ? cofactor(1) : cofactor(0), joined by an AO22 and an inverter."""
-        select = self.realise(variable, near)
-        if select not in self.inverted:
-            _, made = self.new_cell(self.INVERTER_MASTER, {"A": select, "Y": None}, None)
-            self.inverted[select] = made["Y"]
-        one = self.realise(net, near, (variable, 1))
-        zero = self.realise(net, near, (variable, 0))
-        _, made = self.new_cell(self.SELECT_MASTER, {"A1": select, "A2": one, "B1": self.inverted[select],
-                                                     "B2": zero, "Y": None}, None)
-        return made["Y"]
+            self.net_of[(net, where)] = made[pin]
 
     def cone(self, net):
         """The new cells that a net's realisation uses (any context)."""
@@ -1946,10 +1687,6 @@ class Planner:
                 if current in value:
                     stack.pop()
                     continue
-                if current in self.register_outputs:
-                    value[current] = self.register_outputs[current]
-                    stack.pop()
-                    continue
                 if current not in by_output:
                     value[current] = self.layout.net_literal(current)
                     stack.pop()
@@ -1986,34 +1723,13 @@ def layout_usable(design, net):
     master = design.netlist.instances[driver[0]][0]
     if design.cell(master).kind == "clock_gate":
         return False
+    # test_mode is a static input that the reset logic reads (the synchronisers'
+    # bypass), and a rebuilt cone may read it as the synthesis does; the clocks,
+    # the scan enable and the scan inputs stay out of new logic
     name = design.aig.input_name.get(design.net_literal(net) >> 1) or ""
-    if name in ("P:clk", "P:ring_clk", "P:scan_en", "P:test_mode") or name.startswith(("G:", "P:scan_in")):
+    if name in ("P:clk", "P:ring_clk", "P:scan_en") or name.startswith(("G:", "P:scan_in")):
         return False
     return True
-
-
-def added_register_clock(revised, layout, layout_name, name):
-    """The clock an added register hangs on, as the plan names it, and a problem or None.
-
-    The register must be a plain flop with a data input, a clock and one output
-    (the stage gives it its scan twin), clocked from a port through buffers, or
-    from a clock gate that the layout has.
-    """
-    master, pins = revised.netlist.instances[name]
-    cell = revised.cell(master)
-    connected = {pin for pin, nets in pins.items() if nets}
-    if not connected <= {"D", "CLK", "Q", "QN"} or not {"D", "CLK"} <= connected:
-        return None, f"added register {name} ({master}) has pins {sorted(connected)}, not D, CLK and an output"
-    root = revised.clock_root(pins["CLK"][0])
-    if root is not None and root.startswith("P:"):
-        return f"port:{root[2:]}", None
-    if root is not None and root.startswith("G:"):
-        shared = revised.rename.get(root[2:], root[2:])
-        gate = layout_name.get(shared, shared)
-        if gate not in layout.clock_gates:
-            return None, f"added register {name} is clocked by gate {root[2:]}, which the layout lacks"
-        return f"gate:{gate}", None
-    return None, f"added register {name} is clocked through {root}, neither a port nor a clock gate"
 
 
 def tcl_quote(text):
@@ -2038,17 +1754,6 @@ def write_plan(path, planner, reconnect, header):
         out.write("set feco_reconnect {\n")
         for instance, pin, net in reconnect:
             out.write(f"  {{{tcl_quote(instance)} {tcl_quote(pin)} {tcl_quote(net)}}}\n")
-        out.write("}\n")
-        out.write("# feco_registers: added registers, {name master clock {pin net ...}}: the revised\n")
-        out.write("# netlist's master (the stage takes its scan twin), the clock behind its clock\n")
-        out.write("# pin (port:NAME, or gate:NAME for the layout's clock gate), and its data input's\n")
-        out.write("# and outputs' nets; clock, scan enable and scan input are the stage's to connect.\n")
-        out.write("set feco_registers {\n")
-        for name, master, outputs, clock, d_net in planner.registers:
-            pins = dict(outputs)
-            pins["D"] = d_net
-            text = " ".join(f"{pin} {tcl_quote(net)}" for pin, net in sorted(pins.items()))
-            out.write(f"  {{{tcl_quote(name)} {master} {tcl_quote(clock)} {{{text}}}}}\n")
         out.write("}\n")
 
 
@@ -2080,18 +1785,28 @@ def write_verdicts(path, verdicts, problems, title, reference_label, revised_lab
             out.write(f"problem {problem}\n")
         for key in changed:
             out.write(f"changed_key_point {key} {verdicts[key].replace(' ', '_')}\n")
+        for key in sorted(k for k, v in verdicts.items() if v == "equal (proved at sign-off effort)"):
+            out.write(f"near_limit_key_point {key} equal_(proved_at_sign-off_effort)\n")
     return changed
 
 
 def command_compare(args):
     log = make_logger(None)
     cells = read_liberty(args.lib)
-    aig = Aig()
+    aig = PlainAig()
     reference = load_design(args.reference, cells, aig, "reference", log)
     revised = load_design(args.revised, cells, aig, "revised", log)
     problems = match_clock_gates(reference, revised)
     reference.build_keypoints()
     revised.build_keypoints()
+    ignored = 0
+    for design in (reference, revised):
+        for key in list(design.keypoints):
+            if key.startswith("O:") and any(fnmatch.fnmatchcase(key[2:], p) for p in args.ignore_port):
+                del design.keypoints[key]
+                ignored += 1
+    if args.ignore_port:
+        log(f"left out {ignored} output port key points that match {' '.join(args.ignore_port)}")
     with tempfile.TemporaryDirectory() as work:
         verdicts, more = compare_keypoints(reference, revised, args.conflicts, work, log, args.lib)
     problems += more
@@ -2116,29 +1831,17 @@ def command_plan(args):
     start = time.time()
     cells = read_liberty(args.lib)
     log(f"read {len(cells)} Liberty cells ({time.time() - start:.1f} s)")
-    aig = Aig()
-    released = load_design(args.released, cells, aig, "released", log)
-    revised = load_design(args.revised, cells, aig, "revised", log)
-    layout = load_design(args.layout, cells, aig, "layout", log)
-    added = added_registers(released, revised)
-    problems = match_clock_gates(released, revised, added)
-    problems += match_clock_gates(released, layout)
+    # The key points are compared in each netlist's own structure, as the
+    # sign-off prover meets it
+    plain = PlainAig()
+    released = load_design(args.released, cells, plain, "released", log)
+    revised_plain = load_design(args.revised, cells, plain, "revised", log)
+    problems = match_clock_gates(released, revised_plain)
     released.build_keypoints()
-    revised.build_keypoints()
+    revised_plain.build_keypoints()
     with tempfile.TemporaryDirectory() as work:
-        verdicts, more = compare_keypoints(released, revised, args.conflicts, work, log, args.lib,
-                                           allow_added=True)
+        verdicts, more = compare_keypoints(released, revised_plain, args.conflicts, work, log, args.lib)
     problems += more
-    layout_name = {shared: name for name, shared in layout.rename.items()}
-    clocks = {}
-    for name in added:
-        clock, problem = added_register_clock(revised, layout, layout_name, name)
-        if problem:
-            problems.append(problem)
-        else:
-            clocks[name] = clock
-    for name in added:
-        log(f"added register {name} ({revised.registers[name]}), clocked from {clocks.get(name, '?')}")
     changed = write_verdicts(args.keypoints, verdicts, problems,
                              "key points of the revised synthesis against the released one",
                              args.released, args.revised)
@@ -2147,30 +1850,33 @@ def command_plan(args):
     if problems:
         for problem in problems:
             log(f"problem: {problem}")
-        log("STOP: a register is removed, a clock gate set differs, or an added register cannot be made")
+        log("STOP: the register or clock gate sets differ; a register to add or remove is not made here")
         report.close()
         return 2
-    # An added register's clock pin is a new key point by nature; its clock was checked above
-    added_keys = {f"{kind}:{name}" for name in added for kind in ("D", "CLK")}
-    kinds = {key.split(":")[0] for key in changed if key not in added_keys} - {"D", "ENA", "O", "MI"}
+    kinds = {key.split(":")[0] for key in changed} - {"D", "ENA", "O", "MI"}
     if kinds:
         log(f"STOP: key points of kinds {sorted(kinds)} changed (clock pins or test enables): the clock would change")
         report.close()
         return 2
 
+    # The plan searches the layout for nets in the XOR graph, where XOR logic
+    # grouped otherwise still meets
+    aig = Aig()
+    revised = derive_design(revised_plain, aig)
+    revised.build_keypoints()
+    layout = load_design(args.layout, cells, aig, "layout", log)
+    problems = match_clock_gates(released, layout)
+    if problems:
+        for problem in problems:
+            log(f"problem: {problem}")
+        log("STOP: the layout's clock gates do not match the released synthesis's")
+        report.close()
+        return 2
+
+    # The layout's name of each key point's instance
+    layout_name = {shared: name for name, shared in layout.rename.items()}
     places = read_def_places(args.layout_def)
-    timing = None
-    if args.layout_arrivals and args.revised_arrivals:
-        layout_arrivals, _ = read_arrivals(args.layout_arrivals, layout)
-        revised_arrivals, revised_slacks = read_arrivals(args.revised_arrivals, revised)
-        timing = (layout_arrivals, revised_arrivals, revised_slacks)
-        log(f"timing: {len(layout_arrivals)} layout net arrivals, {len(revised_arrivals)} revised net arrivals; "
-            f"a layout net may stand for a revised net only as far as the revised slack less {args.margin} ps allows")
-    planner = Planner(revised, layout, places, args.prefix, timing, args.margin)
-    if args.shannon_window is not None:
-        planner.shannon_window = args.shannon_window
-    for name in added:
-        planner.add_register(name, clocks[name])
+    planner = Planner(revised, layout, places, args.prefix)
     with tempfile.TemporaryDirectory() as work:
         planner.match_functions([revised.keypoint_net(key) for key in changed], args.conflicts, work, log)
 
@@ -2185,85 +1891,43 @@ def command_plan(args):
             raise RuntimeError(f"the layout has no instance {instance} for key point {key}")
         return places.get(instance)
 
-    # A first pass finds the late layout nets whose copies cost most: a revised
-    # net whose layout equal comes too late is copied, the smallest copies
-    # first, while all the copies together stay within the budget; the others
-    # are taken late, and the key points that take a late net are then built by
-    # Shannon expansion on the net that joins the late ones
-    if timing is not None:
-        trial = Planner(revised, layout, places, args.prefix, timing, args.margin)
-        trial.by_literal = planner.by_literal
-        trial.proved_equal = planner.proved_equal
-        trial.resubstituted = planner.resubstituted
-        for name in added:
-            trial.add_register(name, clocks[name])
-        for key in changed:
-            if key in added_keys:
-                if key.startswith("D:"):
-                    trial.realise(revised.keypoint_net(key), None)
-                continue
-            trial.realise(revised.keypoint_net(key), near_of(key))
-        copies = [(trial.cone(trial.net_of[(net, None)]), net) for net in trial.rejected]
-        # only the outermost copies count: a copy inside another is made with it
-        copies = [(cone, net) for cone, net in copies
-                  if not any(other is not cone and cone < other for other, _ in copies)]
-        copies.sort(key=lambda entry: (len(entry[0]), entry[1]))
-        kept = set()
-        for cone, net in copies:
-            if len(kept | cone) <= args.late_copy_budget:
-                kept |= cone
-            else:
-                planner.late.add(net)
-        log(f"first pass: {len(trial.new_cells)} new cells; {len(trial.rejected)} revised nets copied for time, "
-            f"{len(copies)} of them outermost; {len(planner.late)} of those taken late instead, which keeps the "
-            f"copies for time within {args.late_copy_budget} cells ({len(kept)})")
-
-        # Layout nets that the plan takes as they are but that arrive later than
-        # the Shannon threshold count as late: the key points that read them are
-        # built by Shannon expansion, so that the late nets pass one select gate
-        # only instead of the whole rest of the cone
-        if args.shannon_arrival is not None:
-            late_taken = set()
-            for (net, where) in trial.reused:
-                arrival = trial.layout_arrival(trial.net_of[(net, where)])
-                if arrival is not None and arrival > args.shannon_arrival and net not in planner.late:
-                    late_taken.add(net)
-            planner.late |= late_taken
-            log(f"Shannon pass: {len(late_taken)} layout nets that the plan takes arrive later than "
-                f"{args.shannon_arrival} ps after the clock; the key points that read them are built by Shannon expansion")
+    # Key points that ABC could not prove keep the revised structure, and so do
+    # the points of the same register bus that ABC proved only at the sign-off
+    # effort: that bus was synthesised otherwise, and a prover at that effort may
+    # or may not settle those bits in another miter
+    open_keys = [key for key in sorted(verdicts) if verdicts[key].startswith(("undecided", "changed (undecided)"))
+                 and key.split(":")[0] in ("D", "ENA", "O", "MI")]
+    open_buses = {bus_of(key) for key in open_keys}
+    strict_keys = sorted(set(open_keys) | {key for key, verdict in verdicts.items()
+                                           if verdict == "equal (proved at sign-off effort)"
+                                           and bus_of(key) in open_buses})
+    changed = sorted(set(changed) | set(strict_keys))
+    if strict_keys:
+        with tempfile.TemporaryDirectory() as work:
+            planner.prove_strict_reuse([revised.keypoint_net(key) for key in strict_keys], revised_plain,
+                                       args.conflicts, work, log)
 
     reconnect = []
     cones = {}
     targets = []
-    expanded = {}
+    rebuilt_strict = []
     for key in changed:
-        if key in added_keys:
-            continue
         kind = key.split(":")[0]
         instance, pin, bit = released.keypoint_pin[key]
         if kind == "ENA":
             instance = layout_name.get(instance, instance)
         near = near_of(key)
         net = revised.keypoint_net(key)
-        variable = planner.shannon_variable(net) if planner.late else None
-        if variable is not None:
-            target = planner.shannon(net, variable, near)
-            expanded[key] = variable
+        if key in strict_keys:
+            # a point that ABC could not prove keeps the revised structure
+            target = planner.realise(net, near, Planner.STRICT)
+            rebuilt_strict.append(key)
         else:
             target = planner.realise(net, near)
         cones[key] = planner.cone(target)
         targets.append((target, revised.net_literal(net)))
         layout_pin = f"{pin}[{bit}]" if kind == "MI" else pin
         reconnect.append((instance if kind != "O" else "port", layout_pin, target))
-
-    # The added registers' data inputs, which may read any cone's nets
-    for entry in planner.registers:
-        key = f"D:{entry[0]}"
-        net = revised.keypoint_net(key)
-        target = planner.realise(net, None)
-        entry[4] = target
-        cones[key] = planner.cone(target)
-        targets.append((target, revised.net_literal(net)))
     with tempfile.TemporaryDirectory() as work:
         failures = planner.check(targets, args.conflicts, work, log)
     if failures:
@@ -2272,21 +1936,14 @@ def command_plan(args):
 
     header = f"functional ECO plan: {len(changed)} changed key points, {len(planner.new_cells)} new cells"
     write_plan(args.plan, planner, reconnect, header)
-    log(f"changed key points: {len(changed)}, {len(added_keys)} of them those of the {len(added)} added registers")
+    log(f"changed key points: {len(changed)}")
     for key in changed:
-        if key in cones:
-            select = f", select on {expanded[key]}" if key in expanded else ""
-            log(f"  cone of {key}: {len(cones[key])} new cells ({verdicts[key]}{select})")
-    log(f"added registers: {len(planner.registers)}")
-    for name, master, outputs, clock, d_net in planner.registers:
-        log(f"  added register {name}: {master}, clock {clock}, D from {d_net}, "
-            + ", ".join(f"{pin} drives {net}" for pin, net in sorted(outputs.items())))
-    log(f"new cells: {len(planner.new_cells)} copies of revised gates, {len(planner.new_nets)} new nets")
+        log(f"  cone of {key}: {len(cones[key])} new cells ({verdicts[key]})")
+    log(f"new cells: {len(planner.new_cells)} (copies of revised gates, one-gate resubstitutions and "
+        f"buffers on full source nets), {len(planner.new_nets)} new nets")
     log(f"revised nets taken from layout nets of equal function: {len(planner.reused)}")
-    log(f"revised nets copied because their layout equals arrive too late: {len(planner.rejected)}")
-    log(f"key points built by Shannon expansion on a late net: {len(expanded)}")
-    for variable in sorted(set(expanded.values())):
-        log(f"  select net {variable}: {sum(1 for v in expanded.values() if v == variable)} key points")
+    log(f"key points that SAT left open or proved only at the sign-off effort, rebuilt with the revised "
+        f"structure: {len(rebuilt_strict)}")
     masters = defaultdict(int)
     for _, master, _, _ in planner.new_cells:
         masters[master] += 1
@@ -2306,6 +1963,8 @@ def main():
     compare.add_argument("--revised", required=True)
     compare.add_argument("--report", required=True)
     compare.add_argument("--expect-equal", action="store_true", help="fail unless every key point is equal")
+    compare.add_argument("--ignore-port", action="append", default=[],
+                         help="output ports (a pattern) not compared, such as outputs the layout adds")
     compare.add_argument("--conflicts", type=int, default=10000, help="SAT conflict limit a key point")
 
     plan = sub.add_parser("plan", help="plan the patch of a layout")
@@ -2315,20 +1974,6 @@ def main():
     plan.add_argument("--layout", required=True, help="the layout's netlist")
     plan.add_argument("--layout-def", required=True, help="the layout's DEF, for the places of its cells")
     plan.add_argument("--prefix", default="rate_")
-    plan.add_argument("--layout-arrivals", help="arrivals of the layout's nets (feco_write_arrivals)")
-    plan.add_argument("--revised-arrivals", help="arrivals and slacks of the revised netlist's nets")
-    plan.add_argument("--late-copy-budget", type=int, default=900,
-                      help="cells that copies made to avoid late layout nets may take together")
-    plan.add_argument("--margin", type=float, default=60.0,
-                      help="revised slack (ps) kept when a later layout net stands for a revised net")
-    plan.add_argument("--shannon-arrival", type=float,
-                      help="arrival (ps after the clock, the layout's clock insertion taken off) beyond which a layout "
-                           "net that the plan takes counts as late: the key points that read it are built by Shannon "
-                           "expansion on the net through which the late nets reach them (default: off)")
-    plan.add_argument("--shannon-window", type=float,
-                      help="with --shannon-arrival: only the late nets whose lateness (layout arrival less the "
-                           "revised required time) is within this many ps of a key point's latest choose its select "
-                           "net; the others stay in the cofactors (default: all)")
     plan.add_argument("--plan", required=True, help="Tcl plan to write")
     plan.add_argument("--keypoints", required=True, help="key point report to write")
     plan.add_argument("--report", required=True, help="log of the plan")

@@ -132,18 +132,18 @@ own-instance-count-eco: $(ECO_LAYOUT).def
 	$(PYTHON) scripts/instance_count.py --srams 23 --max 100000 $<
 
 # Release 1.1, fixed base: reset in four states on the copy's RTL; scan flush
-# against the fixed base's chain list (F4's chains with the four added snapshot
-# flops stitched in, as the list of scan edits beside it records, so the chains
-# are not compared with F4's); clock insertion and skew; header pin order;
-# macros in F4's places; SLVT share, utilisation, instance count; floorplan and
-# scan targets on the routed layout
+# against F4's chain list, with the chains compared flop by flop with F4's (the
+# patch adds and removes no register, so the list of scan edits is empty);
+# clock insertion and skew; header pin order; macros in F4's places; SLVT
+# share, utilisation, instance count; floorplan and scan targets on the routed
+# layout
 own-xcheck-rate: $(RATE_SRC)/applied.stamp
 	$(MAKE) xcheck XCHECK_DESIGN="$(RATE_SRC)/rtl/ssm_pkg.sv $(sort $(wildcard rtl/sram/*.sv)) \
 	  $(filter-out $(RATE_SRC)/rtl/ssm_pkg.sv,$(sort $(RATE_RTL_FILES)))" CHECKS_WORK=$(CURDIR)/build/own_checks/rate
 
-own-scan-flush-rate: $(RATE_LAYOUT).def
-	$(MAKE) scan-flush SCAN_LAYOUT=$(RATE_LAYOUT).def SCAN_CHAINS=build/rate/flow/scan_chains.txt \
-	  CHECKS_WORK=$(CURDIR)/build/own_checks/rate
+own-scan-flush-rate: $(RATE_LAYOUT).def $(BASE_LAYOUT).def
+	$(MAKE) scan-flush SCAN_LAYOUT=$(RATE_LAYOUT).def SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	  SCAN_BASE_LAYOUT=$(BASE_LAYOUT).def CHECKS_WORK=$(CURDIR)/build/own_checks/rate
 
 own-clock-check-rate: $(RATE_LAYOUT).def
 	$(MAKE) clock-check CLOCK_LAYOUT=$(RATE_LAYOUT).def CLOCK_SPEF_SS=$(RATE_LAYOUT).spef \
@@ -166,11 +166,11 @@ own-instance-count-rate: $(RATE_LAYOUT).def
 
 own-floorplan-rate: $(RATE_LAYOUT).def $(RATE_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py --routed --def $(RATE_LAYOUT).def --netlist $(RATE_SYNTH_NETLIST) \
-	  --chains build/rate/flow/scan_chains.txt --setup $(FLOW_BLOCK)/setup.tcl
+	  --chains $(FLOW_BUILD)/scan_chains.txt --setup $(FLOW_BLOCK)/setup.tcl
 
 # Release 1.1, fixed ECO revision: as the ECO revision's checks, against the fixed base
 own-scan-flush-eco-rate: $(ECO_RATE_LAYOUT).def $(RATE_LAYOUT).def
-	$(MAKE) scan-flush SCAN_LAYOUT=$(ECO_RATE_LAYOUT).def SCAN_CHAINS=build/rate/flow/scan_chains.txt \
+	$(MAKE) scan-flush SCAN_LAYOUT=$(ECO_RATE_LAYOUT).def SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
 	  SCAN_BASE_LAYOUT=$(RATE_LAYOUT).def CHECKS_WORK=$(CURDIR)/build/own_checks/eco_rate
 
 own-clock-check-eco-rate: $(ECO_RATE_LAYOUT).def

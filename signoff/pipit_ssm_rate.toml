@@ -26,15 +26,11 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # What the fix keeps of the base: its start is F4's routed layout. The patch adds
-# four registers, the wheel scan's occupancy snapshot of the read in flight; each
-# is a scan flop on a leaf net of the clk tree, stitched into the nearest chain
-# (build/rate/flow/scan_edits.txt), and counts as a change of the clock tree's sinks.
+# and removes no register, so F4's scan chains stand as they are.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_sched.u_ws.address_snapshot[0]$_DFF_P_", "u_sched.u_ws.address_snapshot[1]$_DFF_P_",
-          "u_sched.u_ws.address_snapshot[2]$_DFF_P_", "u_sched.u_ws.address_snapshot[3]$_DFF_P_"]
-reason = "a functional ECO of the wheel scan's read condition: only the cones whose logic differs are rebuilt, and the four registers that the patch adds (the occupancy snapshot) hang as scan flops on an existing leaf net of the clk tree; no port, pin, clock buffer, clock gate or macro changes"
+reason = "a functional ECO of the wheel scan's read condition: the cones whose logic differs are rebuilt, with the CRC bits that the 1.1 synthesis maps otherwise rebuilt in its structure, and cells on the paths through the change resized or buffered; no port, pin, register, clock buffer, clock gate or macro changes"
 
 # At most 2,000 instances added or moved (architecture, release 1.1)
 [[goal]]

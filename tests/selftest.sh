@@ -55,5 +55,20 @@ expect pass "design file list" \
 expect fail "stale design file list" \
   $python scripts/design_files.py --design $cases/design_stale.json
 
+# Key-point comparison of two gate netlists (the functional ECO's own check)
+libs=""
+for lib in $(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_LVT_SS_nldm_2*); do
+  libs="$libs --lib $lib"
+done
+expect pass "key points of a netlist built otherwise" \
+  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_equal.v \
+  --expect-equal --report build/selftest_cones.txt
+expect fail "key points of a netlist with a changed next state" \
+  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_changed.v \
+  --expect-equal --report build/selftest_cones.txt
+expect fail "key points of a netlist that lost a register" \
+  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_register_lost.v \
+  --expect-equal --report build/selftest_cones.txt
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -32,7 +32,7 @@ proc feco_net {made name} {
 
 # Make the plan's nets and cells, wire them, and move each key point onto its net
 # Returns a dict: cells (the new instances), touched (nets whose pins changed,
-# by name), old (the nets the key points left) and made (the new nets, by name).
+# by name) and old (the nets the key points left).
 proc feco_apply_plan {plan_nets plan_cells reconnect} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -99,7 +99,7 @@ proc feco_apply_plan {plan_nets plan_cells reconnect} {
     }
     dict set touched [$net getName] $net
   }
-  return [dict create cells $cells touched $touched old $old made $made]
+  return [dict create cells $cells touched $touched old $old]
 }
 
 # Whether the sweep may take an instance out once nothing reads it
@@ -346,494 +346,147 @@ proc feco_ps {value} {
   return [format "%.2f" $value]
 }
 
-# Nets of the new cells and of the key points, for repairs held to the change
-proc feco_change_nets {prefix} {
-  set nets {}
+# The nets in the combinational fan-in of the given instance pins, up to the
+# registers, clock gates, macros and ports; clock nets left out
+# These are the paths through the change, where repair may size cells.
+proc feco_fanin_nets {iterms} {
+  set seen [dict create]
+  set work {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net != "NULL"} {
+      lappend work $net
+    }
+  }
+  while {[llength $work] > 0} {
+    set next {}
+    foreach net $work {
+      set name [$net getName]
+      if {[dict exists $seen $name] || [$net isSpecial] || [$net getSigType] == "CLOCK"} {
+        continue
+      }
+      dict set seen $name $net
+      set driver [feco_driver $net]
+      if {$driver == ""} {
+        continue
+      }
+      set master [$driver getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] || [is_clock_cell $driver]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set work $next
+  }
+  return [dict values $seen]
+}
+
+# The database pins of the key points the plan moved (output ports left out)
+proc feco_keypoint_iterms {reconnect} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach entry $reconnect {
+    lassign $entry inst_name pin
+    if {$inst_name ne "port"} {
+      lappend iterms [[$block findInst $inst_name] findITerm $pin]
+    }
+  }
+  return $iterms
+}
+
+# Extract the routed wires and read them for both corners
+proc feco_extract {spef_file} {
+  global extraction_rules corners
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef_file
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Worst setup slack at the slow corner, worst hold slack at the fast one, and
+# the pins over a slew or capacitance limit
+proc feco_checks {} {
+  global setup_corner hold_corner
+  return [list [corner_worst_slack $setup_corner max] [corner_worst_slack $hold_corner min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+
+# Take the wires off the given nets and every net of a cell that is new, resized
+# or moved since the start, route them again and stop on any violation left
+proc feco_route_again {start nets stage} {
+  set unrouted [unroute_changed $start $nets]
+  puts "flow: [llength $unrouted] nets lost their wires"
+  global_route -end_incremental
+  detailed_route -output_drc [stage_file $stage.drc.rpt] -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db [stage_file $stage.failed.odb]
+    error "the detailed route left $violations violations; see [stage_file $stage.drc.rpt]"
+  }
+}
+
+# The placed instances that the start snapshot lacks: the change's and its repair's
+proc feco_new_cells {start} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $start [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# The instances and nets that the start holds dont_touch
+proc feco_held {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+    }
+  }
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match "${prefix}*" [$net getName]]} {
-      lappend nets $net
+    if {[$net isDoNotTouch]} {
+      lappend held $net
     }
   }
-  return $nets
+  return $held
 }
 
-# Write the latest arrival (ps, the later of rise and fall) and the worst setup
-# slack at every output pin of a cell, one pin a line, after a latency line
-# The plan compares arrivals at nets it may reuse with the revised synthesis's
-# arrivals at the nets they stand for; the latency (the clock's mean insertion
-# at the registers, 0 for ideal clocks) is taken off the layout's arrivals.
-proc feco_write_arrivals {file_name latency} {
-  set out [open $file_name w]
-  puts $out "# output pin, latest arrival and worst setup slack (ps); written by the functional ECO stage"
-  puts $out [format "latency %.2f" $latency]
-  set count 0
-  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-      continue
-    }
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      set slack "-"
-    } else {
-      set slack [format "%.2f" $slack]
-    }
-    puts $out [format "%s %.2f %s" [get_full_name $pin] [expr {max($rise, $fall)}] $slack]
-    incr count
+# Hold them dont_touch again
+proc feco_hold {held} {
+  foreach object $held {
+    $object setDoNotTouch 1
   }
-  close $out
-  puts "flow: arrivals of $count output pins written to $file_name"
 }
 
-# ---------------------------------------------------------------------------
-# Added registers: scan flops on an existing clock leaf, stitched into a chain
-# ---------------------------------------------------------------------------
-
-# The scan twin of a plain flop master, as the scan stage swaps them: the same
-# drive and threshold flavour, with SE and SI
-proc feco_scan_twin {master_name} {
-  global scan_swap
-  if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master_name -> base flavour]} {
-    error "feco: cannot read the flop master $master_name"
+# A list of instances less those held
+proc feco_without {insts held} {
+  set names [dict create]
+  foreach object $held {
+    dict set names $object 1
   }
-  if {[regexp {^SDF} $base]} {
-    return $master_name
+  set kept {}
+  foreach inst $insts {
+    if {![dict exists $names $inst]} {
+      lappend kept $inst
+    }
   }
-  if {![dict exists $scan_swap $base]} {
-    error "feco: no scan twin for $master_name"
-  }
-  return "[dict get $scan_swap $base]_ASAP7_75t_$flavour"
+  return $kept
 }
 
-# Make each added register of the plan as its scan twin, with the 1.1 instance
-# name, D on its planned cone and its outputs on the plan's new nets
-# Returns the new flops. Clock, scan enable and scan input are connected once
-# the flops have a first place (feco_hang_registers).
-proc feco_make_registers {plan_registers made} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set flops {}
-  foreach entry $plan_registers {
-    lassign $entry name master_name clock pins
-    if {[$block findInst $name] != "NULL"} {
-      error "feco: added register $name already exists"
-    }
-    set twin [$db findMaster [feco_scan_twin $master_name]]
-    if {$twin == "NULL"} {
-      error "feco: no master [feco_scan_twin $master_name] for $name"
-    }
-    # The database keeps the brackets of the base's instance names escaped, as
-    # the netlist reader left them; a name made here must follow, or the DEF,
-    # the netlist and the extraction disagree on the new flop's pins.
-    set db_name [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
-    set flop [odb::dbInst_create $block $twin $db_name]
-    foreach {pin net_name} $pins {
-      set iterm [$flop findITerm $pin]
-      if {$iterm == "NULL"} {
-        error "feco: [$twin getName] has no pin $pin for $name"
-      }
-      $iterm connect [feco_net $made $net_name]
-    }
-    foreach pin {CLK SE SI} {
-      if {[$flop findITerm $pin] == "NULL"} {
-        error "feco: [$twin getName] has no pin $pin"
-      }
-    }
-    lappend flops $flop
-  }
-  return $flops
-}
-
-# The clock behind a clock net, through clock buffers and inverters: port:NAME,
-# gate:NAME for a clock gate's output, or "" for anything else
-proc feco_clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net == "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] == "INPUT"} {
-        return "port:[$bterm getName]"
-      }
-    }
-    set driver [feco_driver $net]
-    if {$driver == ""} {
-      return ""
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^ICG} $master_name]} {
-      return "gate:[$driver getName]"
-    }
-    if {![regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# The clock port behind a clock, through clock gates too, as the scan stage
-# sorts flops into chains
-proc feco_clock_port {clock} {
-  set block [ord::get_db_block]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[string match "port:*" $clock]} {
-      return [string range $clock 5 end]
-    }
-    if {![string match "gate:*" $clock]} {
-      return ""
-    }
-    set gate [$block findInst [string range $clock 5 end]]
-    set clock [feco_clock_root [[$gate findITerm CLK] getNet]]
-  }
-  return ""
-}
-
-# Centre of an instance in database units
-proc feco_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The existing flops whose clock pin hangs on the given clock, each with its
-# clock net, nearest first to a point
-# A flop on a leaf of the port's tree is ungated; one behind a gate has that
-# gate as its clock.
-proc feco_flops_on_clock {clock x y skip} {
-  set block [ord::get_db_block]
-  set roots [dict create]
-  set found {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $skip [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net == "NULL"} {
-      continue
-    }
-    set net_name [$net getName]
-    if {![dict exists $roots $net_name]} {
-      dict set roots $net_name [feco_clock_root $net]
-    }
-    if {[dict get $roots $net_name] ne $clock} {
-      continue
-    }
-    lassign [feco_centre $inst] cx cy
-    lappend found [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst $net]
-  }
-  return [lsort -integer -index 0 $found]
-}
-
-# Read a chain list as the scan stage writes it: a dict of chain index to
-# {clock scan_in scan_out {flop ...}}
-proc feco_read_chains {file_name} {
-  set chains [dict create]
-  set in [open $file_name r]
-  set current ""
-  while {[gets $in line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {[lindex $line 0] eq "chain"} {
-      lassign $line - index clock length scan_in scan_out
-      set current $index
-      dict set chains $index [list $clock $scan_in $scan_out {} $length]
-      continue
-    }
-    if {$current eq ""} {
-      error "feco: $file_name has a flop before its first chain"
-    }
-    set entry [dict get $chains $current]
-    lset entry 3 [concat [lindex $entry 3] [list $line]]
-    dict set chains $current $entry
-  }
-  close $in
-  dict for {index entry} $chains {
-    if {[llength [lindex $entry 3]] != [lindex $entry 4]} {
-      error "feco: chain $index of $file_name lists [llength [lindex $entry 3]] flops, not [lindex $entry 4]"
-    }
-  }
-  return $chains
-}
-
-# Write a chain list in the scan stage's form
-proc feco_write_chains {file_name chains} {
-  set out [open $file_name w]
-  puts $out "# chain clock length scan_in scan_out"
-  dict for {index entry} $chains {
-    lassign $entry clock scan_in scan_out flops
-    puts $out "chain $index $clock [llength $flops] $scan_in $scan_out"
-    foreach flop $flops {
-      puts $out "  $flop"
-    }
-  }
-  close $out
-}
-
-# Hang each added flop on its clock, its scan enable and a scan chain
-# Clock: the leaf net of the nearest existing flop on the same clock (for an
-# ungated register, a leaf of the port's tree; for a gated one, the gate's
-# net), so no clock cell is added or changed. Scan enable: the net of the
-# nearest scan flop's SE pin. Chain: after the nearest flop X of a chain of the
-# flop's clock port that has a flop after it; the new flop's SI takes the net
-# that reached the successor's SI, and the successor's SI takes the new flop's
-# output (QN, which inverts as every flop of the chains does).
-# Returns a dict: clock_nets, nets (other nets whose pins changed), chains (the
-# edited chain list) and edits (one line an added flop, for the edit list).
-proc feco_hang_registers {flops plan_registers chains} {
-  set block [ord::get_db_block]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set new [dict create]
-  foreach flop $flops {
-    dict set new [$flop getName] 1
-  }
-  set clock_nets [dict create]
-  set nets [dict create]
-  set edits {}
-  foreach flop $flops entry $plan_registers {
-    # the plan's name, brackets unescaped as the chain list writes them
-    set name [lindex $entry 0]
-    set clock [lindex $entry 2]
-    lassign [feco_centre $flop] x y
-
-    # Clock: the nearest flop on the same clock lends its leaf net
-    set neighbours [feco_flops_on_clock $clock $x $y $new]
-    if {[llength $neighbours] == 0} {
-      error "feco: no flop hangs on $clock for $name"
-    }
-    lassign [lindex $neighbours 0] distance lender clock_net
-    if {[$clock_net getSigType] != "CLOCK"} {
-      error "feco: [$clock_net getName], the clock net of [$lender getName], is not a clock net"
-    }
-    [$flop findITerm CLK] connect $clock_net
-    dict set clock_nets [$clock_net getName] $clock_net
-
-    # Scan enable: the nearest scan flop's SE net
-    set se_net ""
-    set best ""
-    foreach inst [$block getInsts] {
-      if {![regexp {^SDF} [[$inst getMaster] getName]] || [dict exists $new [$inst getName]]} {
-        continue
-      }
-      set net [[$inst findITerm SE] getNet]
-      if {$net == "NULL"} {
-        continue
-      }
-      lassign [feco_centre $inst] cx cy
-      set d [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq "" || $d < $best} {
-        set best $d
-        set se_net $net
-      }
-    }
-    if {$se_net eq ""} {
-      error "feco: no scan flop to take a scan enable from for $name"
-    }
-    [$flop findITerm SE] connect $se_net
-    dict set nets [$se_net getName] $se_net
-
-    # Chain: after the nearest flop of a chain of this clock port with a successor
-    set port [feco_clock_port $clock]
-    set best ""
-    set place ""
-    dict for {index chain} $chains {
-      lassign $chain chain_clock - - order
-      if {$chain_clock ne $port} {
-        continue
-      }
-      for {set i 0} {$i < [llength $order] - 1} {incr i} {
-        set inst [$block findInst [lindex $order $i]]
-        if {$inst == "NULL"} {
-          error "feco: chain $index names [lindex $order $i], which the layout lacks"
-        }
-        lassign [feco_centre $inst] cx cy
-        set d [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $d < $best} {
-          set best $d
-          set place [list $index $i]
-        }
-      }
-    }
-    if {$place eq ""} {
-      error "feco: no chain of clock $port to stitch $name into"
-    }
-    lassign $place index position
-    set chain [dict get $chains $index]
-    set order [lindex $chain 3]
-    set before [lindex $order $position]
-    set after [lindex $order [expr {$position + 1}]]
-    set successor_si [[$block findInst $after] findITerm SI]
-    set chain_net [$successor_si getNet]
-    if {$chain_net == "NULL"} {
-      error "feco: the scan input of $after is open"
-    }
-    set output [$flop findITerm QN]
-    if {[$output getNet] == "NULL"} {
-      error "feco: the output of $name has no net"
-    }
-    [$flop findITerm SI] connect $chain_net
-    $successor_si disconnect
-    $successor_si connect [$output getNet]
-    dict set nets [$chain_net getName] $chain_net
-    dict set nets [[$output getNet] getName] [$output getNet]
-    lset chain 3 [linsert $order [expr {$position + 1}] $name]
-    dict set chains $index $chain
-
-    lappend edits [list added $name [[$flop getMaster] getName] $index [expr {$position + 1}] $before $after \
-      [$clock_net getName] [$lender getName] [$se_net getName]]
-    puts "flow: added flop $name: clock net [$clock_net getName] (of [$lender getName]), scan enable\
-      [$se_net getName], chain $index between $before and $after"
-  }
-  return [dict create clock_nets [dict values $clock_nets] nets [dict values $nets] chains $chains edits $edits]
-}
-
-# Write the list of added and removed scan flops, with their chain and place
-proc feco_write_scan_edits {file_name edits} {
-  set block [ord::get_db_block]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set out [open $file_name w]
-  puts $out "# Scan flops added to or removed from the base's chains by the functional ECO."
-  puts $out "# change instance master chain position(from scan_in, 0 first) after before x_um y_um clock_net scan_enable_net"
-  puts $out "# The plan refuses removed registers, so no line is 'removed'."
-  foreach edit $edits {
-    lassign $edit change name master chain position before after clock_net lender se_net
-    lassign [[$block findInst $name] getLocation] x y
-    puts $out [format "%s %s %s %d %d %s %s %.3f %.3f %s %s" $change $name $master $chain $position $before $after \
-      [expr {double($x) / $units}] [expr {double($y) / $units}] $clock_net $se_net]
-  }
-  close $out
-}
-
-# Take the wires off the given nets and off every net of an instance that is new,
-# resized or moved since the start; return the nets
-# As eco.tcl's unroute_changed, except that the listed clock nets (the leaves
-# that gained an added flop) may lose their wires too; any other clock net stops.
-proc feco_unroute_changed {start nets clock_nets} {
-  set allowed [dict create]
-  foreach net $clock_nets {
-    dict set allowed [$net getName] 1
-  }
-  set touched [dict create]
-  foreach net [concat $nets $clock_nets] {
-    dict set touched [$net getName] $net
-  }
+# The instances whose master differs from a snapshot's
+proc feco_resized_cells {start} {
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[is_fill_master [$inst getMaster]]} {
-      continue
-    }
-    if {[dict exists $start $name]} {
-      lassign [dict get $start $name] master0 x0 y0
-      lassign [$inst getLocation] x y
-      if {$master0 eq [[$inst getMaster] getName] && $x == $x0 && $y == $y0} {
-        continue
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
     }
   }
-  dict for {name net} $touched {
-    if {[$net getSigType] == "CLOCK" && ![dict exists $allowed $name]} {
-      error "feco: clock net $name would lose its wires"
-    }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict values $touched]
-}
-
-# Read a slack file of feco_write_slacks into a dict: pin -> {setup hold}
-proc feco_read_slacks {file_name} {
-  set slacks [dict create]
-  foreach line [read_entries $file_name] {
-    if {[string index $line 0] eq "#" || [llength $line] != 3} {
-      continue
-    }
-    dict set slacks [lindex $line 0] [lrange $line 1 2]
-  }
-  return $slacks
-}
-
-# Write the functional ECO's report from the plan's log, the stage's files and
-# the final figures: the changed key points and the cones rebuilt (the plan's
-# lines), the added registers and their places, the counts against the base,
-# the final timing, and each changed key point's slacks before and after
-proc feco_write_report {file_name plan_log before_file after_file edits_file counts swept_file final} {
-  lassign $final setup hold limits violations
-  set out [open $file_name w]
-  puts $out "# Functional ECO of release 1.1 on the base's routed layout: report of the stage"
-  puts $out "# Written by the fixed base's final stage from the plan's log and the stage's files."
-  puts $out ""
-  puts $out "## Plan: changed key points, cones rebuilt (new cells each), added registers"
-  set plan_lines 0
-  foreach line [read_entries $plan_log] {
-    if {[regexp {^feco: (key points |changed key points|  cone of |added register|  added register|new cells|revised nets|key points built|plan check)} $line]} {
-      puts $out [string range $line 6 end]
-      incr plan_lines
-    }
-  }
-  if {$plan_lines == 0} {
-    close $out
-    error "feco: the plan's log $plan_log has no plan lines"
-  }
-  puts $out ""
-  puts $out "## Added scan flops: chain, place, clock leaf and scan enable"
-  foreach line [read_entries $edits_file] {
-    puts $out $line
-  }
-  puts $out ""
-  puts $out "## Changes against the base (fill apart)"
-  dict for {kind count} $counts {
-    puts $out [format "%-13s %7d" $kind $count]
-  }
-  puts $out [format "%-13s %7d" swept [expr {[llength [read_entries $swept_file]] - 1}]]
-  puts $out [format "%-13s %7d   (added + moved, budget 2000)" spent \
-    [expr {[dict get $counts added] + [dict get $counts moved]}]]
-  puts $out ""
-  puts $out "## Fixed base, extracted, propagated clocks"
-  puts $out [format "worst setup at SS  %9.2f ps" $setup]
-  puts $out [format "worst hold at FF   %9.2f ps" $hold]
-  puts $out [format "slew or capacitance violations %d" $limits]
-  puts $out [format "routing violations after fill  %d" $violations]
-  puts $out ""
-  puts $out "## Changed key points: worst setup slack at SS and hold slack at FF (ps), before and after"
-  puts $out "# before: the base with the release 1.0 logic; after: the fixed base; '-' where no path is timed"
-  puts $out "# (an added flop has no 'before')"
-  puts $out [format "%-60s %10s %10s %10s %10s" "key point pin" "setup0" "hold0" "setup1" "hold1"]
-  set before [feco_read_slacks $before_file]
-  set after [feco_read_slacks $after_file]
-  dict for {pin values} $after {
-    if {$pin eq "worst"} {
-      continue
-    }
-    set was [expr {[dict exists $before $pin] ? [dict get $before $pin] : {- -}}]
-    puts $out [format "%-60s %10s %10s %10s %10s" $pin {*}$was {*}$values]
-  }
-  set was [expr {[dict exists $before worst] ? [dict get $before worst] : {- -}}]
-  set now [expr {[dict exists $after worst] ? [dict get $after worst] : {- -}}]
-  puts $out [format "%-60s %10s %10s %10s %10s" worst {*}$was {*}$now]
-  close $out
-  puts "flow: wrote the functional ECO's report to $file_name"
-}
-
-# Hold every cell of the start (the base) dont_touch again, after allow_edits_on
-# freed the cells on the change's nets; return the cells left free (new ones)
-proc feco_hold_base {start} {
-  set free {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-      $inst setDoNotTouch 1
-    } elseif {![$inst isDoNotTouch]} {
-      lappend free $inst
-    }
-  }
-  return $free
+  return $cells
 }

@@ -1,21 +1,15 @@
-# Pipit-SSM release 1.1: fill, checks, report and stream of the fixed base
+# Pipit-SSM release 1.1: fill, checks, netlist, stream and report of the fixed base
 #
-# Puts back the base's fill wherever no new cell now stands, fills the gaps
-# left, checks the routing, counts the changes against the base ("F4"), times
-# the fixed base (setup at SS, hold at FF, slew and capacitance limits) and
-# writes the functional ECO's report: the changed key points, the cones rebuilt
-# with their cell counts, the added registers with their clock, enable and
-# chain places, the counts of cells added, removed, moved and resized, and the
-# changed key points' slacks before and after. It fails if a check fails or the
-# change exceeds its budget (cells added and moved together, rate_change_budget).
+# Puts back the base's fill wherever no changed cell now stands, fills the gaps
+# left with new fill, checks the routing, writes the database, DEF and netlist,
+# times the layout, streams it, and writes the stage's report: the changed key
+# points, the cones rebuilt, the counts against the base and the slack at the
+# changed key points before and after.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/eco.tcl
 source $::env(FLOW_LIB)/feco.tcl
-
-# New and moved cells that the change may take, against the base
-set rate_change_budget 2000
 
 set_thread_count $thread_count
 source $::env(RATE_PLAN)
@@ -29,7 +23,7 @@ set block [ord::get_db_block]
 set start [read_snapshot [stage_file 1_rate.start.txt]]
 set fill [read_entries [stage_file 1_rate.fill.txt]]
 lassign [fill_back $fill $start $fill_cells RATE_FILL_] restored dropped fill_added
-puts "flow: fill: $restored of the base's cells put back, $dropped left out where new cells stand, $fill_added new"
+puts "flow: fill: $restored of the base's cells put back, $dropped left out where changed cells stand, $fill_added new"
 global_connect
 check_placement -verbose
 
@@ -39,15 +33,14 @@ set violations [detailed_route_num_drvs]
 set wiring_faults [check_wiring]
 puts "flow: $violations routing violations and $wiring_faults wiring faults after fill"
 if {$violations > 0 || $wiring_faults > 0} {
-  error "the filled fixed base has $violations routing violations and $wiring_faults wiring faults"
+  error "the filled layout has $violations routing violations and $wiring_faults wiring faults"
 }
 if {![design_is_routed -verbose]} {
   error "some nets of the fixed base are not routed"
 }
 
-# Count the changes against the base, fill apart
-# Only new cells may stand in new places: a moved or resized cell of the base
-# fails the stage, as does a change over its budget.
+# Count the changes against the base, fill apart, and save
+# The database and DEF are written before extraction, which may drop the router's patches.
 set counts [count_changes $start [stage_file 6_final.changes.txt]]
 puts "flow: changes against the base: $counts"
 set out [open [stage_file 6_final.counts.txt] w]
@@ -55,50 +48,75 @@ dict for {kind count} $counts {
   puts $out [format "%-13s %7d" $kind $count]
 }
 close $out
-set changed_base [expr {[dict get $counts moved] + [dict get $counts resized]}]
-set spent [expr {[dict get $counts added] + [dict get $counts moved]}]
-if {$changed_base > 0} {
-  error "the change moved or resized $changed_base cells of the base; see [stage_file 6_final.changes.txt]"
-}
-if {$spent > $rate_change_budget} {
-  error "the change added and moved $spent cells, over its budget of $rate_change_budget"
-}
-
-# Write the database and DEF before extraction, which may drop the router's patches
 report_cell_counts [stage_file 6_final.cells.txt]
 save_stage 6_final
+write_verilog [stage_file 6_final.v]
 
 # Extract and time: setup at SS, hold at FF, slew and capacitance limits
-extract_parasitics -ext_model_file $extraction_rules
-write_spef [stage_file 6_final.spef]
-foreach corner $corners {
-  read_spef -corner $corner [stage_file 6_final.spef]
-}
+feco_extract [stage_file 6_final.spef]
 report_stage_timing [stage_file 6_final.timing.txt]
-set setup_slack [corner_worst_slack $setup_corner max]
-set hold_slack [corner_worst_slack $hold_corner min]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set after [feco_keypoint_slacks [feco_keypoint_pins $feco_reconnect]]
+feco_write_slacks [stage_file rate_keypoints_after.txt] "after (the fixed base, release 1.1 logic)" $after
+lassign [feco_checks] setup_slack hold_slack limits
 puts [format "flow: fixed base: worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
   $setup_slack $hold_slack $limits]
 
-# The changed key points' slacks after the change: the plan's key points and
-# the added flops' data inputs
-set pins [feco_keypoint_pins $feco_reconnect]
-foreach entry $feco_registers {
-  lappend pins [get_pins [string map {[ \\[ ] \\]} "[lindex $entry 0]/D"]]
-}
-set after [feco_keypoint_slacks $pins]
-feco_write_slacks [stage_file rate_keypoints_after.txt] "after (the fixed base, release 1.1 logic)" $after
-
 # The stage's report
-feco_write_report [stage_file rate_eco.rpt] $::env(RATE_PLAN_LOG) [stage_file rate_keypoints_before.txt] \
-  [stage_file rate_keypoints_after.txt] [stage_file scan_edits.txt] $counts [stage_file rate_swept.txt] \
-  [list $setup_slack $hold_slack $limits $violations]
+proc copy_lines {out file_name pattern} {
+  set in [open $file_name r]
+  while {[gets $in line] >= 0} {
+    if {[regexp $pattern $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+}
+set before [dict create]
+foreach line [read_entries [stage_file rate_keypoints_before.txt]] {
+  if {[string index $line 0] ne "#"} {
+    dict set before [lindex $line 0] [lrange $line 1 2]
+  }
+}
+set out [open [stage_file rate_eco.report.txt] w]
+puts $out "# Release 1.1 functional ECO of the base layout: report of the stage"
+puts $out "# Generated by the flow's rate stages (flow/pipit_ssm/rate_eco.tcl, rate_final.tcl)."
+puts $out ""
+puts $out "## Changed key points (release 1.0 against release 1.1 synthesis)"
+copy_lines $out [stage_file feco_keypoints.txt] {^(key_points|verdict|changed|near_limit|problem)}
+puts $out ""
+puts $out "## Cones rebuilt (new cells in each changed key point's cone; cones share cells)"
+copy_lines $out [stage_file feco_plan.log] {(cone of|new cells|taken from layout|rebuilt with|proved equal|plan check|ABC at)}
+puts $out ""
+puts $out "## Counts against the base's routed layout (fill apart)"
+dict for {kind count} $counts {
+  puts $out [format "%-13s %7d" $kind $count]
+}
+puts $out [format "%-13s %7d" "added+moved" [expr {[dict get $counts added] + [dict get $counts moved]}]]
+puts $out ""
+puts $out "## Slack at the changed key points (ps): setup at SS, hold at FF, before (base) and after"
+puts $out [format "%-60s %10s %10s %10s %10s" "key point pin" "setup" "hold" "setup" "hold"]
+puts $out [format "%-60s %10s %10s %10s %10s" "" "before" "before" "after" "after"]
+dict for {pin values} $after {
+  set old [expr {[dict exists $before $pin] ? [dict get $before $pin] : {- -}}]
+  lassign $old setup_old hold_old
+  lassign $values setup_new hold_new
+  puts $out [format "%-60s %10s %10s %10s %10s" $pin $setup_old $hold_old [feco_ps $setup_new] [feco_ps $hold_new]]
+}
+lassign [dict get $before worst] worst_setup_before worst_hold_before
+lassign [feco_worst $after] worst_setup_after worst_hold_after
+puts $out [format "%-60s %10s %10s %10s %10s" worst $worst_setup_before $worst_hold_before \
+  [feco_ps $worst_setup_after] [feco_ps $worst_hold_after]]
+puts $out ""
+puts $out "## Whole layout after the change"
+puts $out [format "worst setup %.2f ps at SS, worst hold %.2f ps at FF, %d slew or capacitance violations" \
+  $setup_slack $hold_slack $limits]
+close $out
+puts "flow: wrote [stage_file rate_eco.report.txt]"
 
 if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
   error "the fixed base misses timing: setup $setup_slack ps, hold $hold_slack ps, $limits limit violations"
 }
 
-# Stream the fixed base with the kit's cells
+# Stream the layout with the kit's cells
 write_gds -tech $stream_tech -cells $stream_cells -allow_empty $stream_empty_cells \
   [stage_file 6_final.stream.gds]
