@@ -168,13 +168,13 @@ runs, Line rate.
    * - DR-20
      - Comparing a full resynthesis with F4 does not give a bounded patch: F4 holds repair, sizing and hold buffers, and a resynthesis renames its gates.
      - high
-     - Find the change at register key points between the 1.0 and 1.1 synthesised netlists by proof; rebuild only the cones whose logic differs; every other cell keeps its size and place.
-     - ``make rate-layout`` (``scripts/feco_cones.py``, ``flow/pipit_ssm/rate_eco.tcl``): of 47,922 key points, 35,114 equal by structure, 12,740 proved equal (ABC's SAT sweep and the equivalence checker), 68 changed (49 by simulation, 19 by a counter-example), all of them the read decision and what follows from it; four registers added, none removed. Only those cones and the new registers' were copied; 2,586 of their nets were taken from F4's proved-equal nets. Result on F4R (runs, Release 1.1 layouts, commit e7c9251): 1,864 cells added, 1,242 removed, 0 moved, 0 resized; setup +14.0 ps at SS, hold +9.6 ps at FF. The sign-off's ``frozen`` and ``goals`` on F4R: ``clock_tree`` changed only by the four added flops (listed under ``except``), ``rate_cells_added_or_moved`` 1,864.
+     - Find the change at register key points between the 1.0 and 1.1 synthesised netlists by proof; rebuild only the cones whose logic differs; every other cell keeps its place, and only cells on paths through the change are resized.
+     - ``make rate-layout`` (``scripts/feco_cones.py``, ``flow/pipit_ssm/rate_eco.tcl``), commit 33976b4 (runs, Release 1.1 layouts): of 47,922 key points, 34,883 equal by structure, 12,937 proved by ABC, 64 changed (54 by simulation, 10 by a counter-example), all of them the read decision and what follows from it; no register added or removed. 38 CRC key points that the sign-off's prover cannot match between F4 and the 1.1 synthesis were rebuilt in the 1.1 structure. 1,091 cells planned (208 for the change, 883 for the CRC); F4R: 1,187 added, 751 removed, 2,239 resized, 385 moved (added + moved 1,572); setup +7.7 ps at SS, hold +9.6 ps at FF; the stage's key-point check of F4R against the 1.1 synthesis: 0 changed. Sign-off of F4R (``frozen``, ``equiv``, ``goals``): see the README's release 1.1 rows.
    * - DR-21
      - The fixed base cannot pass a chain check against F4 if the fix adds registers.
      - medium
      - Compare the fixed base's chains with F4's edited by the patch's list of added and removed scan flops; the fixed ECO revision against the fixed base.
-     - The patch adds four registers (the registered occupancy snapshot, for timing). The stage makes each a scan flop on the nearest ``clk`` leaf net and stitches it into the nearest chain (chain 11, 1,357 to 1,361 flops); it writes the list of edits (``build/rate/flow/scan_edits.txt``) and F4's chain list with them applied (``build/rate/flow/scan_chains.txt``). ``make own-scan-flush-rate`` traces and flushes the fixed base's 16 chains against that list; ``make own-scan-flush-eco-rate`` compares the fixed ECO revision's chains with the fixed base's flop by flop. Not done: a check that applies the edit list to F4's chains independently of the stage that wrote both. Results: see the README's release 1.1 rows.
+     - The patch adds and removes no register (the stage stops on either), so the list of edits is empty and F4R's chains are F4's. ``make own-scan-flush-rate`` traces and flushes F4R's 16 chains against F4's chain list and compares them with F4's flop by flop; ``make own-scan-flush-eco-rate`` compares the fixed ECO revision's chains with F4R's. A registered form of the credits added four flops, and stitching them into the nearest chain broke the chain balance; that form was dropped (Found while building). Results: see the README's release 1.1 rows.
    * - DR-22
      - "After the scan settles" gives the line-rate window no fixed start; at 1.01 the lag grows until ticks are lost, and a late window may not fit the bench's 40 s.
      - medium
@@ -235,20 +235,27 @@ stays an open item in the README.
 
 Building release 1.1 showed four more faults that no row above names:
 
-* The credit rule as first planned read the read in flight's occupancy
-  through the 512-way selection in the same cycle as the read decision; the
-  functional ECO's first layout missed setup at SS by 397 ps on it. The
-  occupancy is now taken in the cycle that decides the read and registered
-  (four flops), which counts the same entries (plan, Release 1.1).
+* The credit rule reads the read in flight's occupancy through the 512-way
+  selection in the same cycle as the read decision. The stage's first form,
+  which repaired by buffering only and kept every base cell's size, left it
+  397 ps short at SS. A registered form (the occupancy taken at the scan's
+  slot a cycle earlier, four flops) needs a second 512-way selection, about
+  1,400 cells; with the CRC rebuild below the plan alone came to 2,545 to
+  2,815 cells, over the cap. The patch keeps the combinational form, and the
+  stage closes it by resizing cells on the paths through the change (runs,
+  Release 1.1 layouts). Closed at F4R's +7.7 ps at SS.
 * Adding registers by the functional ECO conflicts with the plan's own scan
-  target: each added flop goes into the nearest chain, so one ``clk`` chain is
-  four flops longer than the others and the floorplan check's balance of at
-  most one fails on the fixed base. Open.
+  target: with the registered form, each added flop went into the nearest
+  chain, so one ``clk`` chain was four flops longer than the others and the
+  floorplan check's balance of at most one failed. Gone with that form; the
+  stage now stops on an added register.
 * The sign-off's ``equiv`` compares the layout with the 1.1 synthesis, which
-  maps the unchanged CRC logic differently from F4; 31 CRC registers stay
-  undecided. Open.
-* The sign-off's extraction finds the 16 nets that the added flops joined
-  (clock leaves, scan enable and chain nets) only partly routed, though the
-  router reported no violation and the scan flush, which reads the netlist,
-  passes. Open.
-
+  groups the unchanged CRC's XOR trees otherwise than F4: 31 CRC registers
+  stayed undecided on the first fixed base. The stage now compares key points
+  in each netlist's own structure at the sign-off prover's effort and rebuilds
+  the 38 that it leaves open, or proves only at that effort, in the 1.1
+  structure. Result: see the README's release 1.1 rows.
+* The sign-off's extraction found the 16 nets that the registered form's
+  added flops joined only partly extracted: the flops had taken unescaped
+  names while the base's are escaped. Fixed at 5a65c96, then gone with that
+  form.

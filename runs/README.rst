@@ -132,27 +132,27 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 57.6%
      - 14,941
    * - F4R
-     - release 1.1's fixed base: functional ECO on F4's routed layout, commit e7c9251 (runs, Release 1.1 layouts)
+     - release 1.1's fixed base: functional ECO on F4's routed layout, commit 33976b4 (runs, Release 1.1 layouts)
      - final, GDS
-     - +14.0
+     - +7.7
      - 0
      - +9.6
      - 0
      - 0
-     - 100,704
+     - 100,518
      - 57.7%
-     - 15,019
+     - 15,024
    * - E1R
-     - release 1.1's fixed ECO revision: E1's stages on F4R, commit f8b76cd
+     - release 1.1's fixed ECO revision: E1's stages on F4R, commit 33976b4
      - final, GDS
-     - +14.0
+     - +7.7
      - 0
-     - +9.5
+     - +9.3
      - 0
      - 0
-     - 100,704
+     - 100,518
      - 57.7%
-     - 15,021
+     - 15,026
 
 Records
 -------

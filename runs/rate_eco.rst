@@ -3,55 +3,71 @@ Release 1.1 layouts: the fixed base F4R and the fixed ECO revision E1R
 
 F4R is release 1.1's fixed base: a scripted functional ECO on a copy of F4's
 routed database (``make rate-layout``; ``flow/rate.mk``,
-``flow/pipit_ssm/rate_eco.tcl`` and ``rate_final.tcl``, ``flow/lib/feco.tcl``,
-``scripts/feco_cones.py``). E1R is release 1.0's pin ECO, its stages unchanged,
-run on F4R (``make rate-eco-revision``). Figures below are from the stage
-reports of the build at commit 5a65c96, whose stage differs from e7c9251's only
-in the added flops' names (brackets escaped as the base's; the counts and
-slacks are the same) (``build/rate/flow/rate_eco.rpt``,
+``flow/pipit_ssm/rate_start.tcl``, ``rate_eco.tcl`` and ``rate_final.tcl``,
+``flow/lib/feco.tcl``, ``scripts/feco_cones.py``). E1R is release 1.0's pin
+ECO, its stages unchanged, run on F4R (``make rate-eco-revision``). Figures
+below are from the stage reports of the build at commit 33976b4
+(``build/rate/flow/feco_plan.log``, ``feco_keypoints.txt``,
+``rate_eco.report.txt``, ``6_final.counts.txt``, ``equiv.txt`` and
 ``build/rate/eco/*.log``); the sign-off of both is in the README.
 
 How the change was found (DR-20)
 --------------------------------
 
 ``scripts/feco_cones.py`` reads the released and the release 1.1 synthesised
-netlists into one and-inverter graph through the cells' Liberty functions, and
-compares them at every key point: each register's data input (scan enable at
-0), each clock gate's enable and test enable, each output port and each SRAM
-input, with registers, input ports, SRAM outputs and clock gate outputs as
-its inputs, matched by name. Of 47,922 key points, 35,114 were equal by
-structure, 12,678 proved equal by ABC's SAT sweep and 62 by the equivalence
-checker; 49 were told apart by simulation and 19 by a counter-example of the
-checker. An undecided key point would count as changed. The 68 changed key
-points are the wheel scan's read decision and what follows from it, and
-nothing else: the scan, ``scan_ahead``, ``lag``, ``address_valid`` and
-``cal_ren`` registers, the snapshot register, the five
-clock gates whose enable is the read decision, and the reinsertion's
-``e4_lead`` (which takes the scan step). The 1.1 netlist adds four registers,
-``u_sched.u_ws.address_snapshot[0..3]``, and removes none.
+netlists through the cells' Liberty functions and compares them at every key
+point: each register's data input (scan enable at 0), each clock gate's
+enable and test enable, each output port and each SRAM input, with registers,
+input ports, SRAM outputs and clock gate outputs as its inputs, matched by
+name. The key points are compared in an and-inverter graph that keeps each
+netlist's own structure, as the sign-off's equivalence proof meets it: by
+structure, by random simulation, then by ABC at a quick, a middle and the
+sign-off's effort (50,000 conflicts), and what ABC leaves open goes to the
+equivalence checker.
+
+Of 47,922 key points, 34,883 were equal by structure and 12,937 proved equal
+by ABC; 54 were told apart by simulation and 10 by a counter-example of the
+checker. Those 64 are the wheel scan's read decision and what follows from it,
+and nothing else: the ``scan``, ``scan_ahead``, ``lag``, ``address_valid`` and
+``cal_ren`` registers, the five clock gates whose enable is the read decision,
+and the reinsertion's ``e4_lead`` (which takes the scan step). The two
+netlists have the same registers: the patch adds and removes none.
+
+Another 32 key points, all of them bits of the CRC's ``partial`` register
+(``u_hdr.u_crc``, unchanged RTL), are equal in function (the checker proves
+them) but ABC leaves them open at the sign-off's effort: the 1.1 synthesis
+groups their XOR trees otherwise than the released one. The first fixed base,
+which kept F4's CRC, failed the sign-off's ``equiv`` on 31 such registers.
+The stage therefore rebuilds them in the 1.1 structure, together with the 6
+bits of the same register that ABC proved only at the sign-off's effort: 38
+key points.
 
 What was rebuilt
 ----------------
 
-Only the cones of the changed key points and of the four new registers were
-copied from the 1.1 synthesis, as cells named ``rate_*``. A 1.1 net whose
-function a net of F4 already computes (proved) is taken from F4, unless it
-arrives too late there: 2,586 nets were taken from F4, 106 copied because F4's
-equal net arrived too late. Key points that read a late F4 net (the 1,024-way
-displacement read and the queue count) are built by Shannon expansion on the
-read decision. The old gates left without loads were swept. Every other cell
-of F4 keeps its master and place; repair buffered only the change's nets.
+Only the cones of the 102 key points were copied from the 1.1 synthesis, as
+cells named ``rate_*``: 1,091 cells, 208 for the wheel scan's change and 883
+for the CRC bits. A 1.1 net whose function a net of F4 already computes
+(proved) is taken from F4, or made by one new gate of F4's nets: 559 nets were
+taken from F4. In the CRC cones, an F4 net stands for a 1.1 net only where the
+two were proved equal in each netlist's own structure (664 of 1,550 nets). The
+old gates left without loads were swept (751). No clock buffer, clock gate,
+register, macro or pin was added, removed, moved or resized, and the scan
+chains are F4's.
 
-Each new register is the scan twin of its synthesised flop (SDFHx1), hung on
-the leaf net of the nearest flop of the ``clk`` tree (``clknet_leaf_152_clk``
-and ``clknet_leaf_146_clk``) and the nearest scan enable net, and stitched into
-the nearest chain (chain 11, which grows from 1,357 to 1,361 flops). The list of
-these edits is ``build/rate/flow/scan_edits.txt`` and the fixed base's chain
-list ``build/rate/flow/scan_chains.txt`` (DR-21). No clock buffer or clock gate
-was added, removed, moved or resized.
+Repair touched only the paths through the change (the new cells and the
+changed key points' fan-in, about 9,400 nets), with every other cell locked
+and held: the credit path (the address register through the occupancy's
+512-way selection, the due test's push count and the credit adder to the read
+decision and ``lag``) was 406 ps short at SS after the change. Rounds 1 to 4
+only sized cells (thresholds first), which left it 16.7 ps short; round 5 let
+the repair clone gates, and its steps for that added a few buffers. An earlier
+build whose later rounds buffered freely put 655 buffers on that cone for its
+last 17 ps, which took the change over the cap (1,799 added and 374 moved).
 
-Counts against F4, fill apart: 1,864 cells added, 1,242 removed, 0 moved,
-0 resized (added + moved 1,864, within the 2,000 allowed).
+Counts against F4, fill apart: 1,187 cells added (1,091 planned, 96 by
+repair), 751 removed, 2,239 resized, 385 moved (resized cells legalised);
+added + moved 1,572, within the 2,000 allowed.
 
 Slacks
 ------
@@ -73,21 +89,39 @@ flow's constraints:
      - +107.6 ps
      - +27.0 ps
    * - F4R
-     - +14.0 ps (a clock-gate enable of the read decision)
+     - +7.7 ps (``u_sched.u_ws.lag[3]``, from the calendar macro's read)
      - +9.64 ps
-     - +14.0 ps
-     - +24.7 ps
+     - +7.7 ps
+     - +32.6 ps
 
-No slew or capacitance violation, no routing violation after fill. The new
-registers' inputs have +184 to +212 ps at SS. The read decision's cone was
-40 to 75 ps short at SS before the Shannon selects; with the occupancy read
-combinational in the credit path (the patch's first form), the first layout
-missed SS by 397 ps, which led to the registered snapshot.
+No slew or capacitance violation, no routing violation after fill. The
+stage's own key-point check of F4R's netlist against the 1.1 synthesis
+(``build/rate/flow/equiv.txt``, the scan outputs left out): 47,906 key points,
+26,816 equal by structure, 21,089 proved, 1 proved only at the sign-off's
+effort (``partial[93]``), 0 changed. It is the stage's check; the sign-off's
+``equiv`` is the one that counts.
 
-E1R, the pin ECO on F4R: 0 cells added, 75 moved, 113 resized, 0 removed,
-as on F4 (E1).
+E1R, the pin ECO on F4R: 0 cells added, 75 moved, 113 resized, 0 removed, as
+on F4 (E1); setup +7.7 ps at SS, hold +9.26 ps at FF.
 
 The picture ``doc/figures/layout_rate.png`` (``make figures``, from
-``make rate-layout``'s drawing) shows F4R with the changed cells marked: the
-new cells gather along the scheduler's band in the north and east, near the
-wheel scan's registers and the occupancy array.
+``make rate-layout``'s drawing) shows F4R with the added cells marked: one
+group at the wheel scan and the occupancy array in the north, one at the
+header unit's CRC in the south.
+
+Earlier forms
+-------------
+
+* The patch's first form read the occupancy combinationally in the credit
+  path; the stage's first form, which repaired by buffering only and kept
+  every base cell's size, missed SS by 397 ps on it.
+* The credits were then taken from a registered snapshot (four flops at the
+  scan's slot, a cycle earlier). That needs a second 512-way selection of the
+  occupancy, indexed by the scan instead of the address register: about 1,400
+  cells. Built with it (commit 5a65c96), F4R had 1,864 cells added (within
+  the cap), but it kept F4's CRC and failed the sign-off's ``equiv``. A trial
+  of that stage with the CRC rule above added (its plans only, not committed)
+  came to 2,815 planned cells, 2,704 without its copies for time and 2,545
+  with no timing rule: over the cap before any repair. The four flops also put one chain four
+  flops over the others. The patch went back to the combinational form, which
+  the sizing repair closes.
