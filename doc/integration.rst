@@ -321,3 +321,48 @@ slot. For the integrator:
   interface, Slot time), and the decision rate at exactly line rate is one a
   cycle where the due visits are spread (README, open items, for the case
   where several due visits share slots).
+
+Figures of release 1.1's two layouts (runs, Release 1.1 layouts: the layouts
+of commit 33976b4, their recorded sign-off runs, ``make own-checks-rate`` and
+the 1.1 views' checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Fixed base (F4R)
+     - Fixed ECO revision (E1R)
+   * - Header pins, order, other pins, supply pins
+     - F4's (the sign-off's ``frozen``: 0 changes to ports, pins, pin order, outline and clock tree)
+     - E1's, built the same way on F4R (``make pin-order``)
+   * - Header budgets (outside, from the mean clock arrival)
+     - 470 ps out, 470 ps in
+     - 612 ps out, 590 ps in
+   * - Worst header output setup slack at SS (sign-off)
+     - +398.3 ps (``hdr_data[504]``)
+     - +215.8 ps (``hdr_data[509]``)
+   * - ``hdr_ready`` setup slack at SS (block timing of the view check)
+     - +254.3 ps
+     - +129.9 ps (a clock-gate enable)
+   * - ``clk`` insertion delay and skew at SS (``make clock-check``, flop and SRAM clock pins)
+     - 323.2 ps, 50.1 ps
+     - 323.2 ps, 47.9 ps
+   * - The same at FF
+     - 212.2 ps, 43.7 ps
+     - 214.7 ps, 45.2 ps
+   * - Worst setup and hold inside the block (sign-off)
+     - +27.9 ps at SS (the wheel scan's credit path), +9.1 ps at FF
+     - +27.9 ps, +8.9 ps
+   * - Static IR drop at TT (sign-off, SRAMs at the requirements' power)
+     - VDD 2.30%, VSS 2.47%
+     - VDD 2.30%, VSS 2.47%
+   * - Timing models against the block (``make check-views``), 72 clocked comparisons each
+     - within 2.00 ps without the CRPR credit; with it, 28 over 5 ps, up to 29.2 ps on ``scan_out``
+     - within 2.67 ps without the credit; with it, 28 over 5 ps, up to 29.2 ps on ``scan_out``
+   * - View pins
+     - 688 abstract pins (2 supply), 686 netlist ports and 688 pin order rows agree
+     - the same
+
+The reference arrivals at the models' pins, given above for release 1.0,
+were not read out for release 1.1.
+

@@ -109,6 +109,130 @@ The picture ``doc/figures/layout_rate.png`` (``make figures``, from
 group at the wheel scan and the occupancy array in the north, one at the
 header unit's CRC in the south.
 
+Sign-off of both layouts
+------------------------
+
+``signoff run signoff/pipit_ssm_rate.toml -j 4 --record`` on F4R at commit
+33976b4 (79.2 minutes, beside the next run for most of it)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pipit_ssm_rate: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/pipit_ssm_eco_rate.toml -j 5 --record`` on E1R at
+commit 33976b4 (63.6 minutes)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed
+   PASS  design       14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pipit_ssm_eco_rate: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Worst paths and figures of these runs (``build/signoff_rate/report.json``,
+``build/signoff_eco_rate/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F4R
+     - E1R
+   * - Setup, ``func``, SS
+     - +27.9 ps, ``u_sched.u_ws.address_slot[3]`` to ``lag[3]`` (the credit path)
+     - +27.9 ps, the same path
+   * - Header output setup, ``func``, SS
+     - +398.3 ps, ``hdr_data[504]``
+     - +215.8 ps, ``hdr_data[509]``
+   * - Hold, ``func``, FF
+     - +9.1 ps, ``u_hdr.u_out.skid_entry[865]`` to ``hdr_data[193]`` (scan input)
+     - +8.9 ps, the same path
+   * - ``equiv`` against the 1.1 synthesis
+     - 20,780 of 20,780 registers' next states, 611 of 611 outputs, 3,281 of 3,281 macro inputs proved
+     - 6 of 6 items
+   * - ``frozen``
+     - 0 changes to ports, pins, pin order, outline and clock tree (against F4)
+     - 0 changes to ports, logic, clock tree and outline (against F4R)
+   * - Cells added or moved (goal)
+     - 1,572 (at most 2,000); 2,239 resized, 751 removed
+     - 75 (at most 4,000); 113 resized, 0 removed
+   * - Clock slew at TT; ``clk`` port-register skew at SS
+     - 39.2 ps; 28.6 ps
+     - 40.0 ps; 28.3 ps
+   * - Routing; wire
+     - 0 violations, 0 of 97,031 nets open; 853.1 mm
+     - 0 violations; 887.4 mm
+   * - DRC; LVS
+     - 0 judged markers on 126 of 630 windows (89,870 in the 15 rules that stock blocks break); LVS 7 of 7
+     - 0 judged markers (91,676 in those rules); LVS 7 of 7
+   * - Static IR at TT; power
+     - VDD 2.30%, VSS 2.47%; 138.8 mW
+     - the same; 138.8 mW
+   * - Line rate (goal)
+     - 1,000 decisions per 1,000 cycles
+     - 1,000
+
 Earlier forms
 -------------
 

@@ -145,6 +145,112 @@ models' difference with the block's own timing with the CRPR credit::
    view pins: PASS, 688 abstract pins (2 supply), 686 netlist ports and 688 pin order rows agree in names and directions, and abstract and pin order in edge, layer and position to 0.005 um (2 none, 34 north, 578 south, 74 west)
    model timing: against the block's own timing with the CRPR credit, 28 of 72 comparisons over 5 ps, largest -20.00 ps (eco/func/ss hdr_out clk hold): not met, the credit that a timing model cannot carry
 
+Target figures
+--------------
+
+The README's target table at this release, from the release run unless a
+row names another run (moved here when release 1.1 took its place):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Base revision, F4
+     - ECO revision, E1
+     - From
+   * - Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5%
+     - setup slack +75.8 ps
+     - +74.8 ps
+     - ``signoff`` slack
+   * - Hold with 8 ps uncertainty
+     - +9.1 ps at FF, +23.8 ps at SS (scan inputs)
+     - +9.1 ps at FF, +23.8 ps at SS
+     - ``signoff`` slack
+   * - Ring 125 MHz asynchronous; scan shift 100 MHz
+     - 36 of 36 slack items in ``func`` and ``shift``
+     - 36 of 36
+     - ``signoff`` slack
+   * - Header budgets: base 470 ps out and in; ECO 612 ps out, 590 ps in
+     - worst output +399.9 ps at SS
+     - worst output +205.5 ps at SS; ``hdr_ready`` +130.6 ps at SS, on a clock-gate enable
+     - ``signoff`` slack; ``hdr_ready``: block timing of ``make check-views``
+   * - ECO budgets held in both modes (DR-13)
+     - -
+     - 577 outputs at 612.0 ps, ``hdr_ready`` at 590.0 ps, ``func`` and ``shift``
+     - ``make eco-sdc-check``
+   * - Port control 530 ps in; ring 3.2 ns
+     - pass
+     - pass
+     - ``signoff`` slack
+   * - Core clock insertion at most 350 ps, skew at most 80 ps
+     - SS 322.8 and 49.7 ps; FF 212.2 and 43.7 ps
+     - SS 323.3 and 47.8 ps; FF 215.0 and 45.4 ps
+     - ``make clock-check``, flop and SRAM clock pins, extracted
+   * - Clock slew at most 60 ps; port registers within 58.8 ps of the mean
+     - 39.2 ps; 28.5 ps
+     - 40.6 ps; 28.5 ps
+     - ``signoff`` clocks
+   * - ECO: no clock, register, logic or outline change; at most 4,000 cells added or moved
+     - -
+     - 0 changes to ports, logic, clock tree and outline; 75 added or moved (113 resized, 0 removed); 23 macros in the base's places
+     - ``signoff`` frozen and goals; ``make macro-check``
+   * - SLVT at most 32% of cells
+     - 5.0%
+     - 5.2%
+     - ``scripts/slvt_share.py``
+   * - Outline fixed at RTL freeze, die at most 61,300 um2
+     - die 209.9 x 291.6 um, 61,206 um2; core 205.6 x 287.3 um; 57.6% used
+     - the same
+     - ``signoff`` goals; ``scripts/utilisation.py``
+   * - Header bus: base east edge, southern half; ECO south edge, eastern two thirds, same order
+     - pass
+     - pass, order counterclockwise as the base, other pins unchanged
+     - ``make pin-order``; ``make check-floorplan``
+   * - Scan: 16 chains, each flushed
+     - 16 chains pass
+     - 16 chains pass, equal to the base's flop by flop
+     - ``make scan-flush``
+   * - Signals M1 to M7, power M8 and M9
+     - 0 violations, no signal above M7, 843.9 mm of wire
+     - 0 violations, 878.1 mm
+     - ``signoff`` routing
+   * - DRC and LVS
+     - 0 markers beyond the 15 rules that stock blocks break, on 126 of 630 windows; LVS pass
+     - the same
+     - ``signoff`` drc, lvs
+   * - Static IR drop at most 3% per rail
+     - VDD 2.30%, VSS 2.47% at TT
+     - VDD 2.30%, VSS 2.47%
+     - ``signoff`` ir (SRAM power as the requirements give it)
+   * - Power (no limit)
+     - 138.7 mW at TT on the workload, an estimate: 119.4 mW of it the SRAMs' own Liberty view
+     - 138.8 mW
+     - ``signoff`` power
+   * - One frame decision per cycle, 1,024 streams
+     - 1,000 decisions per 1,000 cycles
+     - the same RTL
+     - bench ``workload``, ``signoff`` goals
+   * - No spill past three slots
+     - 0 overflows
+     - the same RTL
+     - bench ``workload``, ``signoff`` goals
+   * - About 50,000 instances, 23 SRAMs (planned size corrected to about 77,000 synthesised cells)
+     - not met: 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps
+     - the same count
+     - ``signoff`` size; ``scripts/instance_count.py``
+   * - Coverage 90% of lines and branches
+     - 99.7% of lines, 99.2% of branches
+     - the same
+     - ``signoff`` coverage
+   * - Mutants 26 of 30, 14 of 20
+     - 29 of 30 and 16 of 20
+     - 29 of 30 and 16 of 20
+     - ``signoff`` mutants
+   * - Hand-off views of each revision, each fit for use
+     - written; pins agree; models within 2.0 ps of the block timed without the CRPR credit, up to 19.1 ps off with it (open)
+     - written; pins agree; 2.1 ps without the credit, up to 20.0 ps with it (open)
+     - ``make handoff``, ``make check-views``
+
 Open at this release
 --------------------
 

@@ -8,7 +8,9 @@ IPv4 and L4 checksums. Headers leave as 512 bits and a 64-bit descriptor on
 valid/ready. Configuration and counters sit on a register ring. The block is
 built in ASAP7 at 850 MHz, flat, with 23 SRAMs, in two revisions: the base,
 with the header bus on the east edge, and the ECO revision, which moves it to
-the south edge with the later port budgets.
+the south edge with the later port budgets. Release 1.1 puts a fix of the
+wheel scan onto both by a functional ECO of the base's routed database (F4R)
+and the pin ECO run again on it (E1R).
 
 | Base revision (F4): header bus on the east edge | ECO revision (E1): header bus on the south edge |
 | --- | --- |
@@ -24,96 +26,107 @@ is the output stage's fence (plan, Floorplan).
 
 ## Status
 
-**Release 1.1 is in progress; release 1.0 (commit a34c66c) stands, and has
-the line-rate defect.** At an offered load of exactly one decision a slot with
-every stream active, release 1.0 makes 996 decisions per 1,000 cycles (runs,
-Line rate). Release 1.1 fixes the wheel scan's read condition (plan, Release
-1.1) as a patch, `eco/rate.patch`, that make applies to a copy of the released
-sources; `rtl/`, `tb/` and `model/` stay as released.
+**Release 1.1 is built and both of its layouts are signed off; its release
+run from a clean checkout is started, not finished at this commit. Release 1.0 (commit a34c66c)
+stands, and has the line-rate defect.** At an offered load of exactly one
+decision a slot with every stream active, release 1.0 makes 996 decisions per
+1,000 cycles (runs, Line rate). Release 1.1 fixes the wheel scan's read
+condition (plan, Release 1.1) as a patch, `eco/rate.patch`, that make applies
+to a copy of the released sources; `rtl/`, `tb/` and `model/` stay as
+released. Its layouts are a functional ECO of F4's routed database (F4R,
+the fixed base) and release 1.0's pin ECO run again on it (E1R, the fixed
+ECO revision). Figures of release 1.1 come from the layouts of commit 33976b4
+(runs, Release 1.1 layouts) and the sign-off runs named in each row.
+
+![Release 1.1 fixed base F4R, cells added by the functional ECO marked](doc/figures/layout_rate.png)
+
+The picture (`make figures`) marks the cells that the functional ECO added
+in white: one group at the wheel scan and the occupancy array in the north,
+one at the header unit's CRC in the south.
 
 | Release 1.1 item | State | From |
 | --- | --- | --- |
 | Line-rate run (bench `line_rate`, full-line phase): fails on release 1.0 | done: 996 per 1,000 (load 1.00: 20,400 decisions in 20,480 cycles; 1.01: 20,469), stream 0 ten visits short | `make line-rate-1.0` at 111825b |
-| The same run on the 1.1 copy | done: 1,000 at loads 1.00 and 1.01, every stream within one visit at 1.00 and after two header-bus holds, 0 overflows | `make mutants-rate` at 111825b and at 00b9f71 |
-| Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 28 of 30 and 16 of 20 (bars 26 and 14); the two drawn in the new logic are caught. Mutant 0 (in the configuration master, unchanged) survived because its proof of equivalence did not finish on the loaded machine; it was proved at 111825b (29 of 30) and in CI at b0d0981 | `make mutants-rate` at 00b9f71 |
+| The same run on the 1.1 copy | done: 1,000 at loads 1.00 and 1.01, every stream within one visit at 1.00 and after two header-bus holds, 0 overflows | `make mutants-rate` on the patch of 33976b4 (the patch of 111825b) |
+| Bench, coverage and mutants on the 1.1 copy | 12 of 12 runs pass; 99.7% of lines and 99.2% of branches; mutants 29 of 30 and 16 of 20 (bars 85% and 70%); the survivors are the event-counter mutants of the open items | `make mutants-rate` on the patch of 33976b4 |
 | Plan review of the fix | done: seven findings (design review, R3-1 to R3-7); two fixed in the patch, one left open (R3-2) | doc/design_review.rst |
-| Functional ECO of F4 (fixed base F4R) and the pin ECO on it (fixed ECO revision E1R) | built by `make rate-layout` and `make rate-eco-revision` (runs, Release 1.1 layouts): 68 changed key points found by proof, 4 added registers as scan flops; 1,864 cells added, 1,242 removed, 0 moved or resized (at most 2,000 added or moved); setup +14.0 ps at SS, hold +9.6 ps at FF on F4R; E1R 75 moved and 113 resized as E1, setup +14.0 ps, hold +9.5 ps | stage reports of commit e7c9251 |
-| Own checks on F4R and E1R | all pass but one: four-state reset, scan flush (16 chains, chain 11 1,361 flops), clock SS 323.4 / 50.3 ps and FF 212.2 / 43.7 ps, pin order, macros in F4's places, SLVT 5.6%, utilisation 57.7%, 92,536 instances; E1R: scan flush equal to F4R's chains, clock SS 329.0 / 53.4 ps and FF 220.2 / 48.3 ps, pin order (south edge, counterclockwise, other pins unchanged), macros in F4R's places, budgets 612.0 / 590.0 ps in both modes, SLVT 5.7%, utilisation 57.7%. **Fails:** F4R's floorplan check, on chain balance (clk chains 1,356 to 1,361 flops against at most one apart), since all four added flops went into the nearest chain | `make own-checks-rate` on the layouts of e7c9251's stage: 16 of 17 passed |
-| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | **Not signed off, open.** The full run on the layouts of e7c9251's stage failed: `parasitics` (16 nets that the added flops joined only partly extracted; power and IR could not read the parasitics) and `equiv` (31 of 20,784 registers undecided, all in the unchanged CRC, `u_hdr.u_crc.partial[32..63,70]`, which the 1.1 synthesis maps differently from F4; the stage's own comparison proved those key points equal between the two syntheses, which does not stand in for the check). It passed, among others, `rtl`, `frozen`, `slack` (36 of 36), `electrical`, `lvs`, `clocks` and `sdc`. The added flops had taken unescaped names; with the base's escaped names (5a65c96), `--only frozen,parasitics,power,ir` passed `frozen` (6 of 6), `parasitics` (3 of 3) and `power` (4 of 4). `equiv`, a full run and the record remain | `signoff run signoff/pipit_ssm_rate.toml` at 8903020 (stopped after `ir`, its verdict settled) and `--only frozen,parasitics,power,ir` at 5a65c96 |
-| Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | open: its first run was stopped when F4R's naming fault was found; E1R has been rebuilt on the corrected F4R | |
-| Release 1.1 run from a clean checkout | open | |
+| Functional ECO of F4 (F4R) and the pin ECO on it (E1R) | built by `make rate-layout` and `make rate-eco-revision`: 64 key points changed in logic and 38 CRC key points rebuilt in the 1.1 structure for the sign-off's equivalence; no register added or removed; F4R 1,187 cells added, 751 removed, 2,239 resized, 385 moved (added + moved 1,572, at most 2,000); setup +7.7 ps at SS, hold +9.6 ps at FF in the flow's report; E1R 75 moved and 113 resized, as E1 | stage reports of 33976b4 (runs, Release 1.1 layouts) |
+| Own checks on F4R and E1R | 17 of 17 pass: four-state reset; scan flush, 16 chains equal to F4's (F4R) and to F4R's (E1R) flop by flop; clock SS 323.2 / 50.1 ps and FF 212.2 / 43.7 ps (F4R), SS 323.2 / 47.9 ps and FF 214.7 / 45.2 ps (E1R); pin order; macros in F4's places; SLVT 7.5% and 7.6%; utilisation 57.7%; 92,350 instances; floorplan and scan targets; E1R's budgets 612.0 / 590.0 ps in both modes | `make own-checks-rate` on the layouts of 33976b4, 13.4 minutes |
+| Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | `SIGNOFF PASS pipit_ssm_rate: 29 passed` (record not applicable while recording): `equiv` proves all 20,780 registers, 611 outputs and 3,281 macro inputs against the 1.1 synthesis; `frozen`: 0 changes to ports, pins, pin order, outline and clock tree against F4; 1,572 cells added or moved (at most 2,000), 2,239 resized, 751 removed; setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +9.1 ps at FF, header outputs +398.3 ps at SS; line rate 1,000; IR 2.30% / 2.47%; 138.8 mW (runs, Release 1.1 layouts) | `signoff run signoff/pipit_ssm_rate.toml --record` at 33976b4, 79.2 minutes at `-j 4` beside E1R's run |
+| Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | `SIGNOFF PASS pipit_ssm_eco_rate: 29 passed` (record not applicable while recording): setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +8.9 ps at FF, header outputs +215.8 ps at SS; frozen: 0 changes to ports, logic, clock tree and outline; 75 cells added or moved; IR 2.30% / 2.47%; 138.8 mW | `signoff run signoff/pipit_ssm_eco_rate.toml --record` at 33976b4, 63.6 minutes at `-j 5` |
+| Hand-off views of F4R and E1R | written and checked: pins agree (688 abstract pins, 686 ports, 688 pin order rows); models within 2.0 ps (F4R) and 2.7 ps (E1R) of the block timed without the CRPR credit, up to 29.2 ps off with it (`scan_out`; open, as in 1.0) | `make handoff-rate check-views-rate handoff-eco-rate check-views-eco-rate` at 33976b4 |
+| Release 1.1 run from a clean checkout | started from a clean clone of cf8349f (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`); its result is not in this commit | |
 
-Release 1.0 was checked again at commit 111825b with the layouts of this
-build: `signoff run signoff/pipit_ssm.toml` ended in `SIGNOFF PASS pipit_ssm:
-29 passed` (record 18 of 18), in 64 minutes with five cores beside other work.
+Targets of the specification on release 1.1's two layouts. Release 1.0's
+figures, F4 and E1, stay in its release record (runs, Release 1.0); release 1.0
+is the release with the line-rate defect.
 
-**Release 1.0, commit a34c66c.** From a clean checkout with an empty
-`build/`, one `make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions to
-GDS, ran the sign-off command with the release bars on each configuration,
-ran every own check on both layouts and built and checked the hand-off views
-of both. It ended with every step passed in 59.6 minutes (runs, Release 1.0):
-
-- base (`signoff/pipit_ssm.toml`, layout F4): `SIGNOFF PASS pipit_ssm: 29 passed`;
-- ECO revision (`signoff/pipit_ssm_eco.toml`, layout E1): `SIGNOFF PASS pipit_ssm_eco: 30 passed`;
-- own checks: 16 of 16 passed on the two layouts; hand-off views of both
-  revisions written, and their checks passed.
-
-The figures below come from that run unless the row names another. The
-release clone's DEF files of both layouts are byte for byte those of an
-earlier build from the same scripts, and the `record` check found every
-figure of F4 as recorded at cdeb6c3 and of E1 as recorded at 19886be. The
-ECO revision is a scripted stage on a copy of F4's routed database.
-
-**RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6. A later change
-to it needs a reason from a report, a review or a failing test, named in its
-commit. The ECO revision changes no logic.
-
-| Target (specification) | Base revision, F4 | ECO revision, E1 | From |
+| Target (specification) | Fixed base, F4R | Fixed ECO revision, E1R | From |
 | --- | --- | --- | --- |
-| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +75.8 ps | +74.8 ps | `signoff` slack |
-| Hold with 8 ps uncertainty | +9.1 ps at FF, +23.8 ps at SS (scan inputs) | +9.1 ps at FF, +23.8 ps at SS | `signoff` slack |
+| Core clock 850 MHz at SS, 0.63 V, 100 C, OCV 5% | setup slack +27.9 ps | +27.9 ps | `signoff` slack, record runs at 33976b4 |
+| Hold with 8 ps uncertainty | +9.1 ps at FF, +23.8 ps at SS (scan inputs) | +8.9 ps at FF, +23.8 ps at SS | `signoff` slack |
 | Ring 125 MHz asynchronous; scan shift 100 MHz | 36 of 36 slack items in `func` and `shift` | 36 of 36 | `signoff` slack |
-| Header budgets: base 470 ps out and in; ECO 612 ps out, 590 ps in | worst output +399.9 ps at SS | worst output +205.5 ps at SS; `hdr_ready` +130.6 ps at SS, on a clock-gate enable | `signoff` slack; `hdr_ready`: block timing of `make check-views` |
-| ECO budgets held in both modes (DR-13) | - | 577 outputs at 612.0 ps, `hdr_ready` at 590.0 ps, `func` and `shift` | `make eco-sdc-check` |
+| Header budgets: base 470 ps out and in; ECO 612 ps out, 590 ps in | worst output +398.3 ps at SS; `hdr_ready` +254.3 ps | worst output +215.8 ps at SS; `hdr_ready` +129.9 ps at SS, on a clock-gate enable | `signoff` slack; `hdr_ready`: block timing of `make check-views-rate`, `check-views-eco-rate` |
+| ECO budgets held in both modes (DR-13) | - | 577 outputs at 612.0 ps, `hdr_ready` at 590.0 ps, `func` and `shift` | `make own-checks-rate` |
 | Port control 530 ps in; ring 3.2 ns | pass | pass | `signoff` slack |
-| Core clock insertion at most 350 ps, skew at most 80 ps | SS 322.8 and 49.7 ps; FF 212.2 and 43.7 ps | SS 323.3 and 47.8 ps; FF 215.0 and 45.4 ps | `make clock-check`, flop and SRAM clock pins, extracted |
-| Clock slew at most 60 ps; port registers within 58.8 ps of the mean | 39.2 ps; 28.5 ps | 40.6 ps; 28.5 ps | `signoff` clocks |
-| ECO: no clock, register, logic or outline change; at most 4,000 cells added or moved | - | 0 changes to ports, logic, clock tree and outline; 75 added or moved (113 resized, 0 removed); 23 macros in the base's places | `signoff` frozen and goals; `make macro-check` |
-| SLVT at most 32% of cells | 5.0% | 5.2% | `scripts/slvt_share.py` |
-| Outline fixed at RTL freeze, die at most 61,300 um2 | die 209.9 x 291.6 um, 61,206 um2; core 205.6 x 287.3 um; 57.6% used | the same | `signoff` goals; `scripts/utilisation.py` |
-| Header bus: base east edge, southern half; ECO south edge, eastern two thirds, same order | pass | pass, order counterclockwise as the base, other pins unchanged | `make pin-order`; `make check-floorplan` |
-| Scan: 16 chains, each flushed | 16 chains pass | 16 chains pass, equal to the base's flop by flop | `make scan-flush` |
-| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7, 843.9 mm of wire | 0 violations, 878.1 mm | `signoff` routing |
+| Core clock insertion at most 350 ps, skew at most 80 ps | SS 323.2 and 50.1 ps; FF 212.2 and 43.7 ps | SS 323.2 and 47.9 ps; FF 214.7 and 45.2 ps | `make own-checks-rate`, flop and SRAM clock pins, extracted |
+| Clock slew at most 60 ps; port registers within 58.8 ps of the mean | 39.2 ps; 28.6 ps | 40.0 ps; 28.3 ps | `signoff` clocks |
+| Functional ECO: F4's ports, pins, outline, clock tree and macros kept; at most 2,000 cells added or moved | 0 changes to ports, pins, pin order, outline and clock tree; 1,572 added or moved (2,239 resized, 751 removed); 23 macros in F4's places | - | `signoff` frozen and goals; `make own-checks-rate` |
+| Pin ECO: no clock, register, logic or outline change; at most 4,000 cells added or moved | - | 0 changes to ports, logic, clock tree and outline against F4R; 75 added or moved (113 resized, 0 removed); macros in F4R's places | `signoff` frozen and goals; `make own-checks-rate` |
+| SLVT at most 32% of cells | 7.5% | 7.6% | `scripts/slvt_share.py` |
+| Outline fixed at RTL freeze, die at most 61,300 um2 | die 209.9 x 291.6 um, 61,206 um2; 57.7% used | the same | `signoff` goals; `scripts/utilisation.py` |
+| Header bus: base east edge, southern half; ECO south edge, eastern two thirds, same order | pass | pass, order counterclockwise as the base, other pins unchanged | `make pin-order` |
+| Scan: 16 chains, each flushed | 16 chains pass, equal to F4's flop by flop | 16 chains pass, equal to F4R's | `make scan-flush` |
+| Signals M1 to M7, power M8 and M9 | 0 violations, no signal above M7, 853.1 mm of wire | 0 violations, 887.4 mm | `signoff` routing |
 | DRC and LVS | 0 markers beyond the 15 rules that stock blocks break, on 126 of 630 windows; LVS pass | the same | `signoff` drc, lvs |
-| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT | VDD 2.30%, VSS 2.47% | `signoff` ir (SRAM power as the requirements give it) |
-| Power (no limit) | 138.7 mW at TT on the workload, an estimate: 119.4 mW of it the SRAMs' own Liberty view | 138.8 mW | `signoff` power |
-| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles | the same RTL | bench `workload`, `signoff` goals |
+| Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT | the same | `signoff` ir (SRAM power as the requirements give it) |
+| Power (no limit) | 138.8 mW at TT on the workload, an estimate (the SRAMs' own Liberty view most of it) | 138.8 mW | `signoff` power |
+| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles on the workload, and 1,000 at exactly line rate (loads 1.00 and 1.01) | the same RTL | bench `workload` and `line_rate`, `signoff` goals |
 | No spill past three slots | 0 overflows | the same RTL | bench `workload`, `signoff` goals |
-| About 50,000 instances, 23 SRAMs (planned size corrected to about 77,000 synthesised cells) | not met: 77,248 cells after synthesis; 91,914 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
+| About 50,000 instances, 23 SRAMs (planned size corrected to about 77,000 synthesised cells) | not met: 77,673 cells after the 1.1 synthesis; 92,350 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
 | Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | the same | `signoff` coverage |
-| Mutants 26 of 30, 14 of 20 | 29 of 30 and 16 of 20 | 29 of 30 and 16 of 20 | `signoff` mutants |
-| Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without the CRPR credit, up to 19.1 ps off with it (open) | written; pins agree; 2.1 ps without the credit, up to 20.0 ps with it (open) | `make handoff`, `make check-views` |
+| Mutants 85% and 70% (26 of 30, 14 of 20) | 29 of 30 and 16 of 20 | the same | `signoff` mutants |
+| Hand-off views of each revision, each fit for use | written; pins agree; models within 2.0 ps of the block timed without the CRPR credit, up to 29.2 ps off with it (open) | written; pins agree; 2.7 ps without the credit, up to 29.2 ps with it (open) | `make handoff-rate`, `make check-views-rate` (and `-eco-rate`) |
+
+**Release 1.0, commit a34c66c**, stands as released: from a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS pipit_ssm: 29
+passed` and `SIGNOFF PASS pipit_ssm_eco: 30 passed`, 16 of 16 own checks and
+both revisions' views in 59.6 minutes (runs, Release 1.0, with its target
+table). It was checked again at 111825b (`SIGNOFF PASS pipit_ssm: 29 passed`).
+
+**RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6; release 1.1's
+change is the patch `eco/rate.patch`. The pin ECO revisions change no logic.
 
 Open items:
 
-- **Release 1.1 is not signed off** (Status above). On F4R the sign-off's
-  `equiv` leaves 31 unchanged CRC registers undecided against the 1.1
-  synthesis, which maps that logic differently from F4; the parasitics fault
-  of the added flops' names is mended but F4R has had no full run since. The floorplan check's chain balance fails because the
-  four flops went into the nearest chain, as the plan asks. E1R's sign-off,
-  the 1.1 hand-off views and the release run from a clean checkout are not
-  done.
+- **Release 1.1's release run** from a clean checkout was started at
+  cf8349f and had not ended at this commit; both 1.1 configurations passed
+  their recorded runs at 33976b4, and release 1.0's passed at 111825b.
+- **The credit path has the least setup slack in 1.1**: +27.9 ps at SS from
+  the wheel scan's address register through the occupancy's 512-way selection
+  and the credit adder to the read decision (+75.8 ps in release 1.0). The
+  functional ECO closed it by resizing 2,239 cells on the paths through the
+  change; a registered form of the credits would add a second 512-way
+  selection, which the 2,000-cell cap of the ECO does not allow (runs,
+  Release 1.1 layouts).
+- **The CRC is rebuilt in release 1.1's structure**: 38 bits of the CRC's
+  `partial` register, whose RTL did not change, were rebuilt by the
+  functional ECO (883 of its 1,091 planned cells) because the 1.1 synthesis
+  groups their XOR trees otherwise and the sign-off's equivalence proof
+  cannot match the two at its effort. One more bit (`partial[93]`) is proved
+  only at that effort by the stage's own check; the sign-off proved all.
 
 - **Timing models against the block's own timing.** The models agree with
-  the block within 2.1 ps on every clocked port path once the block's credit
-  for the clock path an output's register shares with its budget's reference
-  register (CRPR) is left out, which no timing model can carry. Against the
-  block's own timing with that credit, outputs read up to 20 ps less slack
-  through the models: the 5 ps asked of the view check is not met there.
+  the block within 2.1 ps (release 1.0) and 2.7 ps (release 1.1) on every
+  clocked port path once the block's credit for the clock path an output's
+  register shares with its budget's reference register (CRPR) is left out,
+  which no timing model can carry. Against the block's own timing with that
+  credit, outputs read up to 20 ps (1.0) and 29.2 ps (1.1, `scan_out`) less
+  slack through the models: the 5 ps asked of the view check is not met there.
   Paths bounded by `set_max_delay -ignore_clock_latency` (the reset, and the
   scan pins across clocks) cannot be expressed in a model and are not
   compared (integration notes, View checks).
-- **Hold at FF has 9.1 ps to spare** in both revisions, on a scan input.
+- **Hold at FF has 8.9 to 9.1 ps to spare** in every revision, on a scan input.
   The SRAM pins' 15 ps margin rests on their typical-only timing view.
 - **The instance count is far above the requirements' 50,000.** The planned
   size is corrected, not met: trial synthesis of the frozen RTL gives 77,271
