@@ -26,10 +26,12 @@ all: synth
 # Stamp a stage's inputs by content
 # The stamp file holds the settings and the checksum of every input. It is rewritten
 # only when these change, so a stage is redone for changed content, never for a date.
+# Each check writes a temporary file of its own (the shell's process number in
+# its name), since the sign-off lanes run make side by side on the same stamps.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Synthesis and equivalence rules

@@ -31,10 +31,12 @@ layout: route final
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the inputs' checksums or the settings change,
 # so a stage is redone for a changed input and never for a newer date alone.
+# The stamp check writes a temporary file of its own (the shell's process number
+# in its name), since the sign-off lanes run make side by side on the same stamps.
 define flow_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Run one stage script, with its log beside the database
@@ -104,8 +106,8 @@ eco-revision: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/fin
 # fixed base into $(RATE_ECO_BUILD); the stage scripts are the same
 define eco_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(1) $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of the revision's $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo "$(1) $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of the revision's $(notdir $(basename $@)) changed"; fi
 endef
 
 define eco_run

@@ -34,10 +34,12 @@ rate-layout: $(RATE_FLOW_BUILD)/6_final.odb $(RATE_FLOW_BUILD)/6_final.gds $(RAT
 rate-plan: $(RATE_FLOW_BUILD)/feco_plan.tcl
 rate-eco-revision: $(RATE_ECO_BUILD)/6_final.odb $(RATE_ECO_BUILD)/6_final.gds $(RATE_ECO_BUILD)/final.png
 
+# A stamp of the inputs' content; the check writes a temporary file of its own,
+# since the sign-off lanes run make side by side on the same stamps
 define rate_stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(RATE_START) $(FLOW_SDC) $(FLOW_THREADS) $(notdir $(EQ_LIBS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of the fixed base's $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { echo "$(RATE_START) $(FLOW_SDC) $(FLOW_THREADS) $(notdir $(EQ_LIBS))"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of the fixed base's $(notdir $(basename $@)) changed"; fi
 endef
 
 # Run a stage script of the fixed base; a failed stage leaves no database behind
