@@ -55,7 +55,7 @@ one at the header unit's CRC in the south.
 | Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | `SIGNOFF PASS pipit_ssm_rate: 29 passed` (record not applicable while recording): `equiv` proves all 20,780 registers, 611 outputs and 3,281 macro inputs against the 1.1 synthesis; `frozen`: 0 changes to ports, pins, pin order, outline and clock tree against F4; 1,572 cells added or moved (at most 2,000), 2,239 resized, 751 removed; setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +9.1 ps at FF, header outputs +398.3 ps at SS; line rate 1,000; IR 2.30% / 2.47%; 138.8 mW (runs, Release 1.1 layouts) | `signoff run signoff/pipit_ssm_rate.toml --record` at 33976b4, 79.2 minutes at `-j 4` beside E1R's run |
 | Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | `SIGNOFF PASS pipit_ssm_eco_rate: 29 passed` (record not applicable while recording): setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +8.9 ps at FF, header outputs +215.8 ps at SS; frozen: 0 changes to ports, logic, clock tree and outline; 75 cells added or moved; IR 2.30% / 2.47%; 138.8 mW | `signoff run signoff/pipit_ssm_eco_rate.toml --record` at 33976b4, 63.6 minutes at `-j 5` |
 | Hand-off views of F4R and E1R | written and checked: pins agree (688 abstract pins, 686 ports, 688 pin order rows); models within 2.0 ps (F4R) and 2.7 ps (E1R) of the block timed without the CRPR credit, up to 29.2 ps off with it (`scan_out`; open, as in 1.0) | `make handoff-rate check-views-rate handoff-eco-rate check-views-eco-rate` at 33976b4 |
-| Release 1.1 run from a clean checkout | started from a clean clone of cf8349f (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`); its result is not in this commit | |
+| Release 1.1 run from a clean checkout | started from a clean clone of 22baf87 (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`); its result is not in this commit. A first start at cf8349f was stopped after its fixed-base sign-off step failed at once: two lanes' makes raced on one stamp's temporary file, mended at 22baf87 | |
 
 Targets of the specification on release 1.1's two layouts. Release 1.0's
 figures, F4 and E1, stay in its release record (runs, Release 1.0); release 1.0
@@ -100,7 +100,7 @@ change is the patch `eco/rate.patch`. The pin ECO revisions change no logic.
 Open items:
 
 - **Release 1.1's release run** from a clean checkout was started at
-  cf8349f and had not ended at this commit; both 1.1 configurations passed
+  22baf87 and had not ended at this commit; both 1.1 configurations passed
   their recorded runs at 33976b4, and release 1.0's passed at 111825b.
 - **The credit path has the least setup slack in 1.1**: +27.9 ps at SS from
   the wheel scan's address register through the occupancy's 512-way selection
@@ -198,10 +198,11 @@ and is not part of this repository.
 | `make selftest` | Each own check shown failing on its bad input |
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
-`build/` holds every result; none is committed. `make ci` took 16.7 minutes
-on a clean clone at commit 5a65c96 (9 of 9 steps), with the mutant check on
-release 1.1's copy as the longest step beside the released bench and the
-layout steps; 15.6 minutes at b0d0981 (mutants 29 of 30 and 16 of 20), and
-13.4 minutes at 4babcc6, before the released bench joined it.
-`make signoff` from a clean checkout took 59.6 minutes in the release run,
-with `SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`.
+`build/` holds every result; none is committed. `make ci` (`.ci/run`) took
+15.6 minutes on a clean clone at commit cf8349f (9 of 9 steps), with the
+mutant check on release 1.1's copy as the longest step beside the released
+bench and the layout steps; 16.7 minutes at 5a65c96 and 13.4 minutes at
+4babcc6, before the released bench joined it. `make signoff` from a clean
+checkout took 59.6 minutes in release 1.0's release run, with
+`SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` and two configurations; release
+1.1's has four.
