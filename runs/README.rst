@@ -174,3 +174,4 @@ Records
    release_1_0
    line_rate
    rate_eco
+   release_1_1

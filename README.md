@@ -26,9 +26,14 @@ is the output stage's fence (plan, Floorplan).
 
 ## Status
 
-**Release 1.1 is built and both of its layouts are signed off; its release
-run from a clean checkout is started, not finished at this commit. Release 1.0 (commit a34c66c)
-stands, and has the line-rate defect.** At an offered load of exactly one
+**Release 1.1, commit 22baf87, is signed off, and release 1.0 (commit
+a34c66c) stands, with the line-rate defect.** From a clean checkout with an
+empty `build/`, one `make signoff SIGNOFF_FLAGS=--release` built all four
+layouts and ended with `SIGNOFF PASS` on `pipit_ssm_rate` (30 passed) and
+`pipit_ssm_eco_rate` (30 passed), and on release 1.0's `pipit_ssm` (29
+passed) and `pipit_ssm_eco` (30 passed), each with its `record` check; every
+own check on the four layouts and the 1.1 views passed; 145.9 minutes (runs,
+Release 1.1). At an offered load of exactly one
 decision a slot with every stream active, release 1.0 makes 996 decisions per
 1,000 cycles (runs, Line rate). Release 1.1 fixes the wheel scan's read
 condition (plan, Release 1.1) as a patch, `eco/rate.patch`, that make applies
@@ -55,7 +60,7 @@ one at the header unit's CRC in the south.
 | Sign-off of `signoff/pipit_ssm_rate.toml` (F4R) | `SIGNOFF PASS pipit_ssm_rate: 29 passed` (record not applicable while recording): `equiv` proves all 20,780 registers, 611 outputs and 3,281 macro inputs against the 1.1 synthesis; `frozen`: 0 changes to ports, pins, pin order, outline and clock tree against F4; 1,572 cells added or moved (at most 2,000), 2,239 resized, 751 removed; setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +9.1 ps at FF, header outputs +398.3 ps at SS; line rate 1,000; IR 2.30% / 2.47%; 138.8 mW (runs, Release 1.1 layouts) | `signoff run signoff/pipit_ssm_rate.toml --record` at 33976b4, 79.2 minutes at `-j 4` beside E1R's run |
 | Sign-off of `signoff/pipit_ssm_eco_rate.toml` (E1R) | `SIGNOFF PASS pipit_ssm_eco_rate: 29 passed` (record not applicable while recording): setup +27.9 ps at SS (`address_slot` to `lag`, the credit path), hold +8.9 ps at FF, header outputs +215.8 ps at SS; frozen: 0 changes to ports, logic, clock tree and outline; 75 cells added or moved; IR 2.30% / 2.47%; 138.8 mW | `signoff run signoff/pipit_ssm_eco_rate.toml --record` at 33976b4, 63.6 minutes at `-j 5` |
 | Hand-off views of F4R and E1R | written and checked: pins agree (688 abstract pins, 686 ports, 688 pin order rows); models within 2.0 ps (F4R) and 2.7 ps (E1R) of the block timed without the CRPR credit, up to 29.2 ps off with it (`scan_out`; open, as in 1.0) | `make handoff-rate check-views-rate handoff-eco-rate check-views-eco-rate` at 33976b4 |
-| Release 1.1 run from a clean checkout | started from a clean clone of 22baf87 (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`); its result is not in this commit. A first start at cf8349f was stopped after its fixed-base sign-off step failed at once: two lanes' makes raced on one stamp's temporary file, mended at 22baf87 | |
+| Release 1.1 run from a clean checkout | done: every step passed, the four sign-offs with `SIGNOFF PASS` and every `record` check within 2%; 145.9 minutes. A first start at cf8349f was stopped after its fixed-base sign-off step failed at once: two lanes' makes raced on one stamp's temporary file, mended at 22baf87 | `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5` on a clean clone of 22baf87 (runs, Release 1.1) |
 
 Targets of the specification on release 1.1's two layouts. Release 1.0's
 figures, F4 and E1, stay in its release record (runs, Release 1.0); release 1.0
@@ -99,9 +104,6 @@ change is the patch `eco/rate.patch`. The pin ECO revisions change no logic.
 
 Open items:
 
-- **Release 1.1's release run** from a clean checkout was started at
-  22baf87 and had not ended at this commit; both 1.1 configurations passed
-  their recorded runs at 33976b4, and release 1.0's passed at 111825b.
 - **The credit path has the least setup slack in 1.1**: +27.9 ps at SS from
   the wheel scan's address register through the occupancy's 512-way selection
   and the credit adder to the read decision (+75.8 ps in release 1.0). The
@@ -204,5 +206,5 @@ mutant check on release 1.1's copy as the longest step beside the released
 bench and the layout steps; 16.7 minutes at 5a65c96 and 13.4 minutes at
 4babcc6, before the released bench joined it. `make signoff` from a clean
 checkout took 59.6 minutes in release 1.0's release run, with
-`SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` and two configurations; release
-1.1's has four.
+`SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` and two configurations, and
+145.9 minutes in release 1.1's, with `SIGNOFF_JOBS=5` and four.
