@@ -56,3 +56,37 @@ line-rate-1.0: $(RATE_DESIGN_1_0)
 	  --out build/signoff_line_rate_1_0
 	$(PYTHON) scripts/expect_bench_failure.py --log build/signoff_line_rate_1_0/bench/run.test=line_rate.log \
 	  --figure line_rate_decisions_per_kcycle --below 1000
+
+# Probe of gathered due visits (design review, R3-2): the line-rate run with the
+# slow streams' places drawn at random (tests/probes/line_rate_gathered.patch on a
+# copy of the 1.1 bench), on release 1.1 and on release 1.0. A listed miss: each
+# target fails while its run falls short, and prints the run's figure and notes.
+RATE_PROBE_SRC := $(RATE_DIR)/probe_src
+RATE_PROBE_PATCH := tests/probes/line_rate_gathered.patch
+RATE_PROBE_DESIGN_1_1 := $(RATE_DIR)/design_1.1_gathered.json
+RATE_PROBE_DESIGN_1_0 := $(RATE_DIR)/design_1.0_gathered.json
+
+.PHONY: line-rate-gathered line-rate-gathered-1.1 line-rate-gathered-1.0
+
+$(RATE_PROBE_SRC)/applied.stamp: $(RATE_SRC)/applied.stamp $(RATE_PROBE_PATCH)
+	@rm -rf $(RATE_PROBE_SRC)
+	@mkdir -p $(RATE_PROBE_SRC)
+	@cp -r $(RATE_SRC)/rtl $(RATE_SRC)/tb $(RATE_SRC)/model $(RATE_PROBE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(RATE_PROBE_SRC) < $(RATE_PROBE_PATCH)
+	@cp $< $@
+
+$(RATE_PROBE_DESIGN_1_1): design.json scripts/rate_design.py $(RATE_PROBE_SRC)/applied.stamp
+	$(PYTHON) scripts/rate_design.py --source design.json --copy $(RATE_PROBE_SRC) --output $@ --runs line_rate
+
+$(RATE_PROBE_DESIGN_1_0): design.json scripts/rate_design.py $(RATE_PROBE_SRC)/applied.stamp
+	$(PYTHON) scripts/rate_design.py --source design.json --copy $(RATE_PROBE_SRC) --output $@ --released-rtl --runs line_rate
+
+# The sign-off command's bench check is the verdict; the log's figure and notes follow it.
+line-rate-gathered-1.1 line-rate-gathered-1.0: line-rate-gathered-%: $(RATE_DIR)/design_%_gathered.json
+	signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) -D design=$< --only design,bench \
+	  --out build/signoff_line_rate_gathered_$*; \
+	status=$$?; \
+	grep -h -e "^FIGURE" -e "line_rate:" -e "too many errors" build/signoff_line_rate_gathered_$*/bench/run.test=line_rate.log; \
+	exit $$status
+
+line-rate-gathered: line-rate-gathered-1.1 line-rate-gathered-1.0
