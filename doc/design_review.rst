@@ -189,7 +189,7 @@ runs, Line rate.
      - The credit rule charges a new read four and counts later-lap entries of the read in flight: a slot with two due visits followed by a slot holding four entries (of any lap) still stops the scan, and the estimate is about one such pair in seven.
      - medium
      - Not fixed: charging the new read by its own occupancy needs a second read port on the occupancy array or four more registers, beyond the wheel scan. Listed as an open item.
-     - Not covered by the full-line phase, whose wheel holds at most three slow entries a slot. Open item in the README, with the case; no run measures its rate loss under random placement.
+     - Not covered by the full-line phase, whose wheel holds at most three slow entries a slot. Measured by ``make line-rate-gathered`` (the line-rate run with the slow streams' places at random; a listed miss): at commit c155753, 899 decisions per 1,000 cycles on release 1.1 and on release 1.0, 16 and 17 overflows (runs, Line rate). ``scripts/line_rate_backlog.py`` counts such schedules' backlog at 21 to 79 cycles, over the displacement's 31 slots in 85% of draws: the remedy is architectural. Open item in the README.
    * - R3-3
      - The lead bound covers one late visit: at load 1.00 a header-bus hold lets the scan read 27 slots past a waiting gap-8 stream, whose displacement then holds 24 to 27; a second hold takes it past 31.
      - high

@@ -387,7 +387,11 @@ Wheel scan, release 1.1
    all occupied, in any lap, since the read in flight is charged by occupancy
    and the new read four. Charging the new read by its own slot's occupancy
    needs a second read port on the occupancy array or more registers, which
-   lie beyond the wheel scan; the case stays open.
+   lie beyond the wheel scan; the case stays open. Where due visits gather
+   (places drawn at random), both releases make 899 decisions per 1,000
+   cycles, and the schedule's own backlog, 21 to 79 cycles, mostly exceeds
+   the 31 slots that the displacement carries (runs, Line rate): meeting
+   the line rate there needs a change of the architecture, not of the scan.
 
    The inputs are the issued visit and its displacement (the reinsertion's
    E2 register and the displacement array's read), the visit FIFO's count

@@ -1,5 +1,5 @@
 Line rate: one decision a cycle with every stream active at load 1.00 and 1.01
-=============================================================================
+==============================================================================
 
 The bench run ``line_rate`` ends with a full-line phase (Pipit-SSM interface,
 Rate): all 1,024 streams active at offered loads of exactly 1.00 and 1.01
@@ -143,24 +143,72 @@ same streams (none of them is part of the project):
 Limit of the fix: due visits gathered in slots
 ----------------------------------------------
 
-A scratch variant of the full-line phase (not part of the project) drew the
-slow streams' places in the pattern at random instead, keeping at most four
-entries in any slot of the wheel and none in stream 0's slots. Both releases
-then fall far short at load 1.00:
+``make line-rate-gathered`` (a listed miss) applies
+``tests/probes/line_rate_gathered.patch`` to a copy of the release 1.1 bench
+and runs its ``line_rate`` run through ``signoff`` on release 1.1
+(``line-rate-gathered-1.1``) and on the released RTL
+(``line-rate-gathered-1.0``). The full-line phase then draws the slow
+streams' places in the pattern at random, from the bench's fixed seed: none in
+stream 0's slots, at most four slow entries in any slot of the wheel (three in
+the bench). The run's error limit is raised so that it reaches its figure;
+its windows and pass bars are the bench's. Both releases fail, at commit
+c155753 (about 45 s each):
 
-* release 1.0: 18,576 decisions in the 20,480-cycle window (907 per 1,000),
-  1,833 ticks lost in the window, every stall with the due queue holding a
-  visit;
-* release 1.1: the scan lost 2,140 reads in the window (1,188 with the due
-  queue holding visits, 952 recovery holds), ticks were lost, and stream 0 and
-  many slow streams fell more than a visit short; the run stopped at its error
-  limit.
+.. list-table::
+   :header-rows: 1
 
-At exactly line rate every read the scan loses is a decision lost for good.
-Slots with three or four due visits fill the 8-entry due queue, whose credits
-then stop the scan (design review, R3-2), and stream 0, held behind them, is
-placed late and held back by the recovery hold. Release 1.1 meets the line rate
-where the due visits are spread, at most two in a slot, as in the line-rate
-run; schedules that gather several due visits in a slot need a deeper due
-queue or a second occupancy read, which lie beyond the wheel scan's ECO. This
-stays an open item.
+   * - Window
+     - Release 1.1
+     - Release 1.0
+   * - Load 1.00: decisions in 20,480 cycles
+     - 18,417 (899 per 1,000)
+     - 18,567 (906 per 1,000)
+   * - Load 1.00: late inserts, lost ticks in the window
+     - 2,311; 1,969
+     - 0; 1,854
+   * - Load 1.00: scan's lag behind now, window open and close
+     - 147 and 255 slots
+     - 215 and 255 slots
+   * - Load 1.00: streams more than one visit off their rate
+     - 5 (stream 0: 2,301 visits against 2,560)
+     - 2
+   * - Load 1.00 after two header-bus holds: streams off their rate
+     - 2
+     - 57
+   * - Load 1.01: decisions in 20,480 cycles
+     - 18,514 (904 per 1,000)
+     - 18,418 (899 per 1,000)
+   * - ``FIGURE line_rate_decisions_per_kcycle``
+     - 899
+     - 899
+   * - Overflows over the run (spills past three slots)
+     - 16
+     - 17
+
+The lag reaches the 255 slots at which ticks are lost in every window: at one
+tick a cycle the scan never gains on ``now``, so each read it loses is a
+decision lost for good. Slots with three or four due visits fill the 8-entry
+due queue, whose credits then stop the scan (design review, R3-2), and the
+visits behind them are placed late.
+
+How much a fix would have to hold is a property of the schedule, counted by
+``scripts/line_rate_backlog.py``: with a scan that never stops and a due queue
+without bound, no decision is lost once the queue holds the schedule's
+backlog, the largest sum of (decisions - 1) over any stretch of the 2,048-slot
+pattern; the last visit of that stretch then waits that many cycles. The
+script models no spill, retry or late insert. Its output at c155753::
+
+   spread places (the bench's full-line phase): backlog 3 cycles
+   gathered places, 2000 draws from seed 1: backlog least 21, median 40, 90th percentile 52, 99th percentile 64, most 79 cycles
+     draws with a backlog of at most 8 cycles: 0.0%
+     draws with a backlog of at most 27 cycles: 4.5%
+     draws with a backlog of at most 31 cycles: 15.2%
+
+The displacement carries at most 31 slots of lateness (Pipit-SSM interface,
+Scheduler), so in 85% of such draws even an unbounded due queue would leave
+some stream placed late and off its rate. Release 1.1 meets the line rate
+where due visits are spread (backlog 3); schedules whose due visits gather
+need a change of the architecture, such as a due queue and displacement that
+hold the backlog, or a scan allowed to read ahead of ``now``, which lies
+beyond the wheel scan's ECO. This stays an open item, with this run as its
+listed miss.

@@ -137,16 +137,20 @@ Open items:
   synthesis). The scheduler's flop arrays (2,048 occupancy bits, 5,120
   displacement bits) and the 512-bit header registers set the count. The
   design is neither padded nor cut.
-- **Line rate with due visits gathered in slots.** Release 1.0 made 996
-  decisions per 1,000 cycles at offered loads of 1.00 and 1.01 (runs, Line
-  rate; `make line-rate-1.0`); release 1.1 makes 1,000 where the due visits
-  are spread, at most two in a slot. Where several due visits share slots,
-  as with the slow streams' places drawn at random in a probe, both releases
-  fall to about 900: the 8-entry due queue's credits then stop the scan, and a
-  slot with two due visits followed by a slot whose four entries are all
-  occupied still costs a read in 1.1 (design review, R3-2). A deeper due
-  queue or a second occupancy read would be needed, beyond the wheel scan's
-  ECO. No run measures the loss under a generator's real schedules.
+- **Line rate with due visits gathered in slots (a listed miss).** Release
+  1.0 made 996 decisions per 1,000 cycles at offered loads of 1.00 and 1.01
+  (runs, Line rate; `make line-rate-1.0`); release 1.1 makes 1,000 where the
+  due visits are spread, at most two in a slot. With the slow streams' places
+  drawn at random (`make line-rate-gathered`, at c155753), both releases make
+  899 per 1,000 and spill past three slots 16 and 17 times: slots with three
+  or four due visits fill the 8-entry due queue, whose credits stop the scan,
+  and at one tick a cycle the scan never regains a lost read (design review,
+  R3-2). Counted on the schedule alone, such draws have a backlog of 21 to 79
+  cycles (median 40), over the displacement's 31 slots in 85% of them, so even
+  an unbounded due queue would leave streams late: the remedy is a change of
+  the architecture (a queue and displacement that hold the backlog, or a scan
+  that reads ahead of now), beyond the wheel scan's ECO. No run measures the
+  loss under a generator's real schedules.
 - **Five mutants survive every run**, all in the 48-bit event counters. Four
   show only after 2^24 counted events and one after 2^32. A counter cannot be
   preset over the ring, the sign-off forbids a bench that reaches inside the
@@ -193,6 +197,7 @@ and is not part of this repository.
 | `make rate-layout`, `make rate-eco-revision` | Release 1.1's fixed base F4R, a functional ECO on a copy of F4's routed database, and release 1.0's pin ECO stages run on it (E1R) |
 | `make own-checks-rate`, `make handoff-rate-all`, `make check-views-rate-all` | The own checks, and the hand-off views with their checks, of both 1.1 layouts |
 | `make line-rate-1.0` | The release 1.1 bench's line-rate run on the released RTL; passes only if that run fails below 1,000 decisions per 1,000 cycles |
+| `make line-rate-gathered` | The line-rate run with the slow streams' places drawn at random, on release 1.1 and 1.0: a listed miss, failing while either falls short of 1,000 (open items) |
 | `make bench-rate`, `make mutants-rate` | The bench, and the bench with coverage and mutants, on release 1.1's copy |
 | `make signoff` | The four layouts to GDS (release 1.0's base and ECO revision, release 1.1's fixed base and fixed ECO revision); then `signoff` on release 1.0's two configurations and, in a lane beside it, on release 1.1's two, beside every own check on all four layouts and the 1.1 hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars; `make signoff-1.0` runs release 1.0's part alone |
 | `make own-checks` | The own checks of both revisions alone |
