@@ -206,7 +206,8 @@ and is not part of this repository.
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
 `build/` holds every result; none is committed. `make ci` (`.ci/run`) took
-15.6 minutes on a clean clone at commit cf8349f (9 of 9 steps), with the
+14.7 minutes on a clean clone at commit 2d3a80b and 15.6 minutes at cf8349f
+(9 of 9 steps each), with the
 mutant check on release 1.1's copy as the longest step beside the released
 bench and the layout steps; 16.7 minutes at 5a65c96 and 13.4 minutes at
 4babcc6, before the released bench joined it. `make signoff` from a clean
