@@ -95,5 +95,11 @@ ci:
 # Everything to GDS, both revisions, the whole sign-off, the own checks and the views
 include scripts/signoff.mk
 
+# Rebuild of a past release from its commit
+include scripts/release.mk
+
+# The line-rate run of release 2.0's plan, and the structures tried against it
+include tests/line_rate/line_rate.mk
+
 clean:
 	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_* build/own_checks

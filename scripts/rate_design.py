@@ -8,10 +8,11 @@ stays as released.
 
 With --released-rtl the design keeps the released RTL and model and takes only the
 copy's bench: release 1.0 under the release 1.1 bench, for the line-rate run that
-must fail on it. --runs keeps only the named bench runs.
+must fail on it. --runs keeps only the named bench runs; --data adds folders
+that the copy's bench reads data from.
 
 Usage: scripts/rate_design.py --source design.json --copy build/rate/src --output build/rate/design.json
-       [--released-rtl] [--runs line_rate ...]
+       [--released-rtl] [--runs line_rate ...] [--data FOLDER ...]
 """
 
 import argparse
@@ -37,6 +38,7 @@ def main():
     parser.add_argument("--released-rtl", action="store_true",
                         help="keep the released RTL and model; take only the copy's bench")
     parser.add_argument("--runs", nargs="+", help="bench runs to keep, by test name")
+    parser.add_argument("--data", nargs="+", default=[], help="data folders that the copy's bench reads")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -61,8 +63,12 @@ def main():
             return 1
         design["bench"]["plusargs"] = kept
 
+    for folder in args.data:
+        if folder not in design["bench"]["data"]:
+            design["bench"]["data"].append(folder)
+
     # every path that the copy names must exist
-    missing = [path for path in design["files"] + design["bench"]["files"] + [design["model"]]
+    missing = [path for path in design["files"] + design["bench"]["files"] + [design["model"]] + design["bench"]["data"]
                if not os.path.exists(path)]
     if missing:
         print("rate_design: missing in the copy: " + ", ".join(missing), file=sys.stderr)

@@ -1,0 +1,85 @@
+# The line-rate run of release 2.0's plan, and the structures tried against it
+#
+#   make line-rate-1.1             the run on release 1.1: it must fail (the
+#                                  target passes only if the run fails with its
+#                                  figure below 1,000)
+#   make line-rate-variants        the run on each variant of release 1.1's
+#                                  scheduler that scripts/scan_variant.py makes
+#                                  (design review, DR-24); a table of every
+#                                  variant's windows in build/line_rate/variants.txt
+#   make line-rate-variant-areas   trial synthesis of each variant, with the
+#                                  area of release 1.0's synthesis beside it
+#                                  (DR-26), in build/line_rate/areas.txt
+#
+# The copy is release 1.1's (build/rate/src: the released sources with the
+# release 1.1 patch) with tests/line_rate/line_rate_places.patch applied to its
+# bench. rtl/, tb/ and model/ stay as released.
+
+LINE_RATE_DIR := build/line_rate
+LINE_RATE_SRC := $(LINE_RATE_DIR)/src
+LINE_RATE_PATCH := tests/line_rate/line_rate_places.patch
+LINE_RATE_DATA := tests/line_rate/worst_draw.hex
+LINE_RATE_DESIGN := $(LINE_RATE_DIR)/design_1.1.json
+LINE_RATE_OUT := build/signoff_line_rate_1_1
+LINE_RATE_VARIANTS := $(shell $(PYTHON) scripts/scan_variant.py --list)
+LINE_RATE_VARIANT_INPUTS := scripts/scan_variant.py tests/probes/scan_variants/ssm_wheel_scan.sv
+
+.PHONY: line-rate-1.1 line-rate-variants line-rate-variant-areas
+
+# kept between runs, so that a variant is remade only when its inputs change
+.PRECIOUS: $(LINE_RATE_DIR)/variants/%/src.stamp $(LINE_RATE_DIR)/variants/%/design.json
+
+# The copy, remade whenever release 1.1's copy or the patch changes
+$(LINE_RATE_DIR)/src.stamp: $(RATE_SRC)/applied.stamp $(LINE_RATE_PATCH) FORCE
+	$(call content_stamp,line-rate copy)
+
+$(LINE_RATE_SRC)/applied.stamp: $(LINE_RATE_DIR)/src.stamp
+	@rm -rf $(LINE_RATE_SRC)
+	@mkdir -p $(LINE_RATE_SRC)
+	@cp -r $(RATE_SRC)/rtl $(RATE_SRC)/tb $(RATE_SRC)/model $(LINE_RATE_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(LINE_RATE_SRC) < $(LINE_RATE_PATCH)
+	@cp $< $@
+
+$(LINE_RATE_DESIGN): design.json scripts/rate_design.py $(LINE_RATE_SRC)/applied.stamp $(LINE_RATE_DATA)
+	$(PYTHON) scripts/rate_design.py --source design.json --copy $(LINE_RATE_SRC) --output $@ \
+	  --runs line_rate --data tests/line_rate
+
+# Release 1.1 under the run: the sign-off command's bench check fails, and the
+# check of its log decides
+line-rate-1.1: $(LINE_RATE_DESIGN)
+	-signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only design,bench -D design=$(LINE_RATE_DESIGN) \
+	  --out $(LINE_RATE_OUT)
+	$(PYTHON) scripts/expect_bench_failure.py --log $(LINE_RATE_OUT)/bench/run.test=line_rate.log \
+	  --figure line_rate_decisions_per_kcycle --below 1000
+
+# Each variant: its copy, its design file, the run through the sign-off command's
+# bench check (which fails wherever the variant misses the line), and its synthesis.
+# The variants are probes: their verdicts are read from the table, not from make.
+$(LINE_RATE_DIR)/variants/%/src.stamp: $(LINE_RATE_SRC)/applied.stamp $(LINE_RATE_VARIANT_INPUTS) FORCE
+	$(call content_stamp,variant $*)
+
+$(LINE_RATE_DIR)/variants/%/design.json: $(LINE_RATE_DIR)/variants/%/src.stamp design.json scripts/rate_design.py
+	$(PYTHON) scripts/scan_variant.py --source $(LINE_RATE_SRC) --output $(LINE_RATE_DIR)/variants/$*/src --variant $*
+	$(PYTHON) scripts/rate_design.py --source design.json --copy $(LINE_RATE_DIR)/variants/$*/src --output $@ \
+	  --runs line_rate --data tests/line_rate
+
+$(LINE_RATE_DIR)/variants/%/bench.log: $(LINE_RATE_DIR)/variants/%/design.json
+	-signoff run $(RATE_SIGNOFF_CONFIG) -j 2 --only design,bench -D design=$< \
+	  --out $(LINE_RATE_DIR)/variants/$*/signoff > $(LINE_RATE_DIR)/variants/$*/signoff.txt 2>&1
+	cp $(LINE_RATE_DIR)/variants/$*/signoff/bench/run.test=line_rate.log $@
+
+$(LINE_RATE_DIR)/variants/%/synth.log: $(LINE_RATE_DIR)/variants/%/design.json tools/synth.tcl
+	rm -rf $(LINE_RATE_DIR)/variants/$*/synth
+	mkdir -p $(LINE_RATE_DIR)/variants/$*/synth
+	$(SYNTHESIS) tools/synth.tcl $(NUM_MOD) $(LINE_RATE_DIR)/variants/$*/synth \
+	  $(patsubst rtl/%,$(LINE_RATE_DIR)/variants/$*/src/rtl/%,$(RTL_FILES)) > $@ 2>&1
+
+line-rate-variants: $(foreach variant,$(LINE_RATE_VARIANTS),$(LINE_RATE_DIR)/variants/$(variant)/bench.log)
+	$(PYTHON) scripts/line_rate_table.py --output $(LINE_RATE_DIR)/variants.txt \
+	  $(foreach variant,$(LINE_RATE_VARIANTS),$(variant)=$(LINE_RATE_DIR)/variants/$(variant)/bench.log)
+
+line-rate-variant-areas: $(SYNTH_NETLIST) $(RATE_SYNTH_NETLIST) \
+  $(foreach variant,$(LINE_RATE_VARIANTS),$(LINE_RATE_DIR)/variants/$(variant)/synth.log)
+	$(PYTHON) scripts/synth_area_table.py --reference release-1.0=$(SYNTH_DIR)/synth.log --output $(LINE_RATE_DIR)/areas.txt \
+	  release-1.1=$(RATE_SYNTH_DIR)/synth.log \
+	  $(foreach variant,$(LINE_RATE_VARIANTS),$(variant)=$(LINE_RATE_DIR)/variants/$(variant)/synth.log)
