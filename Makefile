@@ -89,7 +89,7 @@ selftest:
 # bench on the released sources, the base's layout to global placement, its proof
 # against the RTL, the early constraint check and the own checks.
 ci:
-	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants-rate" \
+	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants-rate line-rate-1.1" \
 	  --lane "bench synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
 
 # Everything to GDS, both revisions, the whole sign-off, the own checks and the views

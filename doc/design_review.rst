@@ -9,7 +9,9 @@ rows DR-13 to DR-17 from its review of the ECO revision and the hand-off,
 rows R2-1 to R2-6 from a second reading of the plan, rows DR-18 to DR-22 from
 the review of release 1.1's plan (one decision a cycle at exactly line rate),
 and rows R3-1 to R3-7 from one reading of the 1.1 fix's plan, with only the
-requirements and the plan, before its patch was laid out (section Release 1.1).
+requirements and the plan, before its patch was laid out (section Release 1.1),
+and rows DR-23 to DR-26 and R4-1 to R4-10 from the review of release 2.0's
+direction and one reading of its plan (section Release 2.0).
 Results name the run that produced them.
 
 .. list-table::
@@ -215,6 +217,100 @@ runs, Line rate.
      - low
      - Unchanged from release 1.0 and stated in the interface description: the lag is a counter of 0 to 257, gaps are at most 32,000, and a wrapped distance above 32,001 counts as before.
      - Bench runs ``long_run`` (gap 32,000, refused gaps) and ``line_rate`` (lag at its limit in the catch-up). Result at commit 111825b: pass.
+
+Release 2.0
+-----------
+
+Rows DR-23 to DR-26 come from the review of the architecture's direction for
+release 2.0 (line rate with due visits gathered in slots). The R4 rows come
+from one reading of the 2.0 plan (the plan's Release 2.0 section, as first
+written) against the requirements, which worked cases cycle by cycle and ran
+nothing; the plan was then rewritten with them. Release 2.0 stopped before the
+RTL (plan, Release 2.0), so the fixes below are the plan's, tested on the
+cycle-exact variants of ``make line-rate-variants`` at commit 7d78cf6 and on
+release 1.1 by ``make line-rate-1.1`` (runs, Line rate: Release 2.0's
+line-rate run, and Release 2.0: the structures tried). No row is closed by a
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and result
+   * - DR-23
+     - Two slots a read outrun the 8-cycle loop: a burst-8 gap-8 stream with a clamp widened to ``scan + 6`` goes to s + 10, 8 frames in 10 cycles; a lagging scan reading pairs moves a gap-8 stream's displacement up 6 a visit until it saturates.
+     - high
+     - Plan: no second slot while a visit lies between its due test and its calendar write (compare stage, due or retry queue, E2 to E6) or the read in flight may hold a due entry; the clamp stays ``scan + 3``.
+     - Line-rate run's DR-23 phase (200-cycle hold, then load 0.98 with a gap-8 stream at half the line; fails at displacement 31): passes on release 1.1 (no lag regained; displacement at least 0). The failing case itself: variant ``pairs-clamp6``, 727 decisions in the burst-8 gap-8 phase's 1,000 cycles, the DR-23 phase's check fires (stream 0's displacement reached 31), figure 834. Variant ``pairs-dr23`` keeps the rule: 907, 519 pairs in the run. Open with release 2.0.
+   * - DR-24
+     - The model named to decide and size the change has no cycles, so it cannot show that an 8-entry queue taking a pair only after the last is compared runs at 1.1's rate.
+     - high
+     - The decision and sizing come from cycle-exact variants of release 1.1's scheduler under the line-rate run, calibrated first.
+     - ``make line-rate-variants`` at 7d78cf6: the calibration variant reproduces release 1.1 window for window (907; 18,584 and 18,638 decisions at load 1.00 on the gathered and worst places; 39 and 21 overflows); 18 more variants on the seed and worst draws (runs, Line rate). Done; the decision is a stop.
+   * - DR-25
+     - At slot 511 a pair's second slot belongs to the next lap; compared with the scan's lap, stream 0's entry in slot 0 is missed for up to 64 laps.
+     - high
+     - Plan: each slot of a pair is compared with its own lap; the second slot of a pair at 511 with lap + 1 (mod 64), across the slot-time wrap.
+     - Line-rate run's DR-25 phase (seven lap ends, two through the wrap, the scan going on from 457 and 458 so that a pair would start at 511 and at 510; headers in slot order against the model): passes on release 1.1 and on every variant that keeps slot order; a scratch scan comparing slot 0 with the old lap failed it (three streams one visit short at the wrap). The variants compare each slot with its own lap. Open with release 2.0.
+   * - DR-26
+     - The outline is fixed and leaves about 300 um2 of synthesised area over release 1.0; the change had no budget.
+     - high
+     - A trial synthesis of each structure before layout; stop before layout if none fits.
+     - ``make line-rate-variant-areas`` at 7d78cf6: the paired read's datapath about +556 um2 over release 1.1 in the probe's form; visit FIFO of 32 +532 um2; 64-entry queue with 8-bit displacement +2,716 um2; the nearest structure to the line (980) +1,440 um2 over release 1.0. Stopped before the RTL and layout.
+   * - R4-1
+     - The loop is seven cycles of reads, not eight: the write is captured at E7 and a read whose address register holds the slot at E7 sees it, so a gap-8 stream has one spare cycle after its gap add that the clamp does not use.
+     - high
+     - Plan restated; a pair after every visit's gap add that keeps each placement's search start ahead of the scan (4 slots at the gap add, 3 a cycle later) keeps DR-1.
+     - Variant ``pairs-gap-add``: 906, 2,097 pairs, no DR-1 assertion fired. The spare cycle does not change the result.
+   * - R4-2
+     - The stop argument bounded the wrong quantity: holding the line needs one slot a cycle with each stall repaid by a pair, not more than one a cycle; an exact per-visit rule was not tried.
+     - high
+     - Plan: a pair moves the scan one slot past its own first slot's visits at once, so an exact rule allows a pair only where the first slot holds no entry in any lap; and where the lag is already zero no rule of pairs adds a decision.
+     - ``scripts/line_rate_backlog.py``: 4.1 to 10.5% of the wheel's slots hold no entry in any lap over 2,000 gathered draws. Variant ``queue-16-no-recovery``: lag 0 as the gathered 1.00 window opens and closes, no tick lost, 19,684 decisions of 20,480, stream 0 off its rate: the loss is the gap-8 stream's wait, not the lag.
+   * - R4-3
+     - Assumptions unstated: the minimum gap, no forwarding of the write to the compare stage, the entry order within a slot, one tick a cycle.
+     - medium
+     - Stated in the plan (gaps 1 to 32,000, no forwarding, slot and entry order, one tick a cycle at the line). Forwarding the write to the compare stage would shorten the loop; it changes the reinsertion and was not tried.
+     - Plan, Release 2.0. Not run: forwarding.
+   * - R4-4
+     - Credits block pairs whatever the gap-8 stream does: a pair is charged eight, so it needs an empty queue and an empty read in flight.
+     - medium
+     - The variants charge each slot of the new read four and the read in flight by occupancy, with 8- to 64-entry queues.
+     - Variants ``pairs-dr1-q16`` and ``pairs-dr1-q64-wide`` take 8,425 and 8,418 pairs: credits do not stop pairs there, and the line is still short (947). A run without the gap-8 stream was not made.
+   * - R4-5
+     - DR-23's condition omitted the retry queue: a visit waiting there for a full stretch of slots could be passed by pairs and written behind the scan.
+     - medium
+     - Plan: the retry queue is in the condition.
+     - Variants ``pairs-gap-add`` and its combinations hold pairs while a retry waits; no DR-1 assertion fired in any variant.
+   * - R4-6
+     - A pair at slot 511 at slot time 32,767 needs the lag, clamp, lead and DR-1 compares modulo 2^15.
+     - low
+     - Each slot of a pair has its own slot time; compares as in release 1.1.
+     - Line-rate run's DR-25 phase (two wraps, both parities): passes on the variants that keep slot order.
+   * - R4-7
+     - With pairs the lead bound of 27 can reach 32 before a gap add if DR-23 is relaxed.
+     - low
+     - Plan: under DR-23 no pair is taken while a visit waits, so the bound is met as in release 1.1.
+     - Variants that relax DR-23 (``pairs-dr1-*``) place the gap-8 stream late and off its rate (2,312 visits of 2,560): the relaxation is rejected on rates before the bound matters.
+   * - R4-8
+     - A header-bus hold longer than the visit FIFO leaves a lag that a one-slot scan never regains; a second hold can take it past 256.
+     - medium
+     - The line-rate run's DR-23 phase measures it; a scan that regains lag needs pairs.
+     - Release 1.1: lag 183 after the 200-cycle hold, not regained after 16,678 cycles at load 0.98, no tick lost, rates held (a note in the run). Open with release 2.0.
+   * - R4-9
+     - The area claim had no figure; the second occupancy port is overstated (a pair takes one even and one odd slot); the plan said both that the backlog exceeds the displacement and that a wider displacement is never used.
+     - medium
+     - Plan gives the trial synthesis figures and the split 256-way selection; the displacement statement now rests on the runs.
+     - ``make line-rate-variant-areas`` at 7d78cf6 (DR-26). The 64-entry queue with 8-bit displacement gives the 16-entry queue's figures within one decision (919).
+   * - R4-10
+     - A structure not considered: step over slots with no entry (no calendar read, no credit), and a step of two where the next slot is empty and every visit in flight has a stall to spare.
+     - medium
+     - Not built: a slot with no entry in any lap is 4.1 to 10.5% of the wheel's slots in gathered draws, and where the lag is zero (R4-2) stepping faster adds no decision.
+     - ``scripts/line_rate_backlog.py`` (empty slots); variant ``queue-16-no-recovery`` (lag zero, line short). Not run as a variant.
 
 Found while building
 --------------------

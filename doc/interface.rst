@@ -255,6 +255,18 @@ cycles at offered loads of 1.00 and 1.01 (the bench's line-rate run, where
 each slot holding two due visits cost it a slot read); release 1.1 makes
 1,000.
 
+Where due visits gather in slots, that rate is not met. With the slow
+streams' places drawn at random (up to four entries a slot, a gap-8 stream at
+half the line), release 1.1 makes 907 decisions per 1,000 cycles at loads 1.00
+and 1.01, spills past three slots, and the gap-8 stream falls about one visit
+in ten behind its rate (runs, Line rate: Release 2.0's line-rate run). The
+schedule itself then queues up to 79 cycles of decisions ahead of a visit;
+how much a traffic generator meets depends on the start slots that the user
+writes. Start slots spread as in the bench's spread places (at most two due
+visits in a slot) keep the line rate in that run. A
+scheduler that meets it for gathered places was not found within the block's
+area (plan, Release 2.0).
+
 Header edits
 ------------
 

@@ -416,3 +416,98 @@ Layout of release 1.1
    patch adds and removes no register, so the fixed base's chains are F4's).
    The ECO revision's pin stages then run unchanged on the fixed base.
 
+
+Release 2.0 (planned; stopped before the RTL)
+---------------------------------------------
+
+Release 2.0 was to make one frame decision a cycle where due visits gather in
+slots (the slow streams' places drawn at random), which releases 1.0 and 1.1
+miss (907 decisions per 1,000 cycles on release 1.1 in the line-rate run of
+this plan; runs, Line rate). It was planned as a derivative: a change of the
+scheduler's RTL only, with memories, ports, clocks, the register map and
+every other unit unchanged, and a new layout in F4's outline, pins and macro
+places. The plan below was run cycle for cycle, with the other structures the
+architecture names and some beyond them, before any RTL (design review,
+DR-24), and it stops there: no structure tried holds the line, and those that
+come nearest break the interface's visit order and cost several times the
+area that the outline leaves (DR-26; runs, Line rate: release 2.0
+structures).
+
+Assumptions. One tick a cycle at the line (the hardest case); gaps of 1 and
+more (the interface's range); the reinsertion's calendar write is not
+forwarded to the compare stage, so an entry is seen by a read only through
+the macro; entries of one slot are visited in entry order and slots in slot
+order (Pipit-SSM interface, Scheduler).
+
+Wheel scan, release 2.0 as planned
+   The calendar is banked by ``slot[1:0]``, so slots ``s`` and ``s + 1`` lie in
+   different banks, each with its own read port. Cycle by cycle, from the
+   scan's decision (E0, as in the reinsertion's listing above):
+
+   * E0, decision. A single read of slot ``scan`` under release 1.1's rules.
+     A paired read of ``scan`` and ``scan + 1`` when, besides those rules,
+     both slots are not after ``now`` (the lag counter is at least 2), the
+     credits admit both slots, and DR-23's condition holds (below). The scan
+     register steps by the slots read (0, 1 or 2).
+   * E1, address. CAL captures both addresses; the occupancy array gives both
+     slots' bits, less the entry that a calendar write captured on this edge
+     sets (DR-1, for each slot). A pair always takes one even and one odd
+     slot, so the array's selection can be split into two 256-way halves
+     rather than doubled.
+   * E2, compare. Each slot is compared with its own lap: the second slot of a
+     pair that starts at slot 511 belongs to lap + 1 (mod 64), across the
+     slot-time wrap too (DR-25). Due entries of both slots leave the
+     occupancy array (a second clear port) and enter the due queue in slot,
+     then entry order: up to eight entries in one cycle.
+   * Credits (DR-2, DR-19, at E0). The queue's entries after this cycle's
+     push and pop, plus the entries that the read in flight may bring (its
+     slots' occupancy at E1, each less its landing entry), plus four for each
+     slot of the new read, are at most the queue's depth.
+   * DR-23, at E0. No second slot while a visit lies between its due test
+     (E2) and its calendar write (E7): the compare stage finds one, the due
+     queue or the retry queue holds one, or the reinsertion holds one from E2
+     to E6; and none while the read in flight may hold a due entry (its
+     occupancy at E1 is not empty). The late-insert clamp stays ``scan + 3``.
+   * Reinsertion, at E3. The lead that the gap add uses counts the scan's step
+     of that cycle (0, 1 or 2 slots); E4 to E7 are unchanged.
+   * DR-18, at E0. The lead bound over a waiting visit stays 27 slots,
+     counted in slots; under DR-23 no pair is taken while a visit waits, so
+     the bound is met as in release 1.1.
+
+What the runs show
+   The loop from the read of a slot (E0) to the first read that sees the
+   entry written back is eight cycles for a one-slot scan, and seven would
+   do: the write is captured at E7 and a read whose address register holds the
+   slot at E7 sees it. A gap-8 stream therefore has one cycle to spare after
+   its gap add, which the clamp, taken at the gap add, does not use; a pair in
+   that cycle keeps the calendar writes ahead of the scan (the
+   ``pairs-gap-add`` variant). A pair also moves the scan one slot past the
+   visits of its own first slot at once, so a rule that holds DR-23 for every
+   visit allows a pair only where the first slot is known to hold no due
+   entry, a slot with no entry in any lap (4.1 to 10.5% of the wheel's slots
+   in gathered draws). With a gap-8 stream at half the line one of its visits
+   is nearly always between its due test and its gap add, and paired reads
+   within DR-23 are rare (519 over the whole run) and gain nothing (907).
+
+   The decisive figure is not the lag. With a 16-entry due queue and no
+   recovery hold the scan stays level with ``now`` through the gathered
+   window at load 1.00 (0 slots behind as it opens and as it closes, no tick
+   lost), and the window still makes 19,684 decisions of 20,480. The gap-8
+   stream waits in the schedule's dense stretches, for room in the visit
+   FIFO or behind other due visits; at one slot a cycle nothing repays the
+   wait, its displacement saturates at 31 and its schedule slips. With no lag
+   left to regain, no rule of when to read two slots can add a decision. What
+   shortens that wait lies outside the plan: offering the newest due visit
+   first breaks the interface's slot order, and a visit FIFO of 32 costs 532
+   um2 alone; together they bring the gathered set within 8 decisions of the
+   line and leave the worst set (backlog 79) at 980 per 1,000, still spilling
+   past three slots. A deeper due queue with a wider displacement (919) and a
+   scan that reads ahead of ``now`` (907) do not reach the cause.
+
+Area (DR-26)
+   The paired read's datapath (second occupancy read and clear, second lap
+   compare, an 8-wide push into the due queue, second bank selection) came to
+   about 556 um2 over release 1.1 in the probe's form; a visit FIFO of 32
+   adds 532 um2 and an 8-bit displacement with a 64-entry queue 2,716 um2.
+   F4's outline leaves about 300 um2 over release 1.0 (runs, Line rate:
+   release 2.0 structures).

@@ -99,6 +99,28 @@ passed` and `SIGNOFF PASS pipit_ssm_eco: 30 passed`, 16 of 16 own checks and
 both revisions' views in 59.6 minutes (runs, Release 1.0, with its target
 table). It was checked again at 111825b (`SIGNOFF PASS pipit_ssm: 29 passed`).
 
+**Release 2.0 was stopped before the RTL.** It was to make one decision a
+cycle where due visits gather in slots, as a change of the scheduler and a new
+layout of both revisions. Its line-rate run (`tests/line_rate/line_rate_places.patch`
+on release 1.1's bench: spread, gathered and worst-draw places, a 0.98
+window, a DR-23 hold phase and a DR-25 lap-wrap phase) fails on release 1.1
+with 907 decisions per 1,000 cycles (`make line-rate-1.1` at 7d78cf6). The
+architecture's direction (two slots a read within DR-23) and its named
+alternatives (a deeper due queue with a wider displacement, a scan that reads
+ahead of `now`) were run cycle for cycle as 19 variants of release 1.1's
+scheduler (`make line-rate-variants` at 7d78cf6): the direction gives 907,
+the alternatives 907 and 919, and the nearest to the line, 980, needs a visit
+order that breaks the interface and about 1,440 um2 where the outline leaves
+about 300 (`make line-rate-variant-areas`). The cause is the gap-8 stream's
+8-cycle loop at one slot a cycle, not the scan's lag: one variant keeps the
+lag at zero and still makes 19,684 decisions in 20,480 cycles (runs, Line
+rate: Release 2.0: the structures tried; plan, Release 2.0; design review,
+Release 2.0). No 2.0 layout, sign-off or view exists.
+
+**Releases rebuild from their commits.** `make release-rebuild RELEASE=<commit>`
+extracts a release commit's tree under `build/release/` and runs that tree's
+own `make signoff SIGNOFF_FLAGS=--release`.
+
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6; release 1.1's
 change is the patch `eco/rate.patch`. The pin ECO revisions change no logic.
 
@@ -141,16 +163,20 @@ Open items:
   1.0 made 996 decisions per 1,000 cycles at offered loads of 1.00 and 1.01
   (runs, Line rate; `make line-rate-1.0`); release 1.1 makes 1,000 where the
   due visits are spread, at most two in a slot. With the slow streams' places
-  drawn at random (`make line-rate-gathered`, at c155753), both releases make
-  899 per 1,000 and spill past three slots 16 and 17 times: slots with three
-  or four due visits fill the 8-entry due queue, whose credits stop the scan,
-  and at one tick a cycle the scan never regains a lost read (design review,
-  R3-2). Counted on the schedule alone, such draws have a backlog of 21 to 79
-  cycles (median 40), over the displacement's 31 slots in 85% of them, so even
-  an unbounded due queue would leave streams late: the remedy is a change of
-  the architecture (a queue and displacement that hold the backlog, or a scan
-  that reads ahead of now), beyond the wheel scan's ECO. No run measures the
-  loss under a generator's real schedules.
+  drawn at random both releases fall short: 899 per 1,000 in the probe of
+  `make line-rate-gathered` (at c155753), and release 1.1 907 in release
+  2.0's line-rate run (`make line-rate-1.1` at 7d78cf6: 18,584 and 18,638
+  decisions in 20,480 cycles at load 1.00 on the seed's and the worst draw's
+  places, 39 and 21 spills past three slots, the gap-8 stream about a tenth
+  behind its rate). Release 2.0 was to fix it and stopped before the RTL: no
+  structure tried holds the line, the nearest (980) breaks the interface's
+  visit order and needs about five times the area that F4's outline leaves
+  (status above; runs, Line rate). What limits it: the gap-8 stream at half
+  the line waits in the schedule's dense stretches, and with an 8-cycle
+  reinsertion loop at one slot a cycle nothing repays the wait. A remedy
+  would change the reinsertion loop, the visit FIFO's depth or the visit
+  order, beyond the scheduler-only derivative that fits the outline. No run
+  measures the loss under a generator's real schedules.
 - **Five mutants survive every run**, all in the 48-bit event counters. Four
   show only after 2^24 counted events and one after 2^32. A counter cannot be
   preset over the ring, the sign-off forbids a bench that reaches inside the
@@ -189,7 +215,7 @@ and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with coverage and mutants through `signoff` on release 1.1's copy, beside the bench on the released sources, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the early constraint check, the own checks and their self-test |
+| `make ci` | The test command: the bench with coverage and mutants through `signoff` on release 1.1's copy, then release 2.0's line-rate run on release 1.1 (which must fail), beside the bench on the released sources, synthesis, layout through placement, equivalence of the placed netlist with the RTL, the early constraint check, the own checks and their self-test |
 | `make bench` | The testbench runs through `signoff` |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | The base's flow stage by stage; each stage is redone only when its inputs' content changes |
 | `make eco-revision` | The ECO revision, as scripted stages on a copy of the base's routed database |
@@ -198,6 +224,9 @@ and is not part of this repository.
 | `make own-checks-rate`, `make handoff-rate-all`, `make check-views-rate-all` | The own checks, and the hand-off views with their checks, of both 1.1 layouts |
 | `make line-rate-1.0` | The release 1.1 bench's line-rate run on the released RTL; passes only if that run fails below 1,000 decisions per 1,000 cycles |
 | `make line-rate-gathered` | The line-rate run with the slow streams' places drawn at random, on release 1.1 and 1.0: a listed miss, failing while either falls short of 1,000 (open items) |
+| `make line-rate-1.1` | Release 2.0's line-rate run (release 1.1's bench with `tests/line_rate/line_rate_places.patch`) on release 1.1; passes only if that run fails below 1,000 |
+| `make line-rate-variants`, `make line-rate-variant-areas` | The same run on each cycle-exact variant of release 1.1's scheduler (`scripts/scan_variant.py`), tabulated in `build/line_rate/variants.txt`, and each variant's trial synthesis against release 1.0's, in `build/line_rate/areas.txt` |
+| `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree under `build/release/<commit>`, with that tree's own `make signoff SIGNOFF_FLAGS=--release` |
 | `make bench-rate`, `make mutants-rate` | The bench, and the bench with coverage and mutants, on release 1.1's copy |
 | `make signoff` | The four layouts to GDS (release 1.0's base and ECO revision, release 1.1's fixed base and fixed ECO revision); then `signoff` on release 1.0's two configurations and, in a lane beside it, on release 1.1's two, beside every own check on all four layouts and the 1.1 hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars; `make signoff-1.0` runs release 1.0's part alone |
 | `make own-checks` | The own checks of both revisions alone |
