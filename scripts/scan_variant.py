@@ -45,6 +45,8 @@ VARIANTS = {
     "pairs-dr1-q16-reserve64": {"macros": {"PAIR_RULE": 3, "QD": 16, "RES": 64}},
     "newest-first": {"macros": {"NEWEST": 1}},
     "pairs-gap-add": {"macros": {"PAIR_RULE": 4}},
+    "pairs-oracle-q16": {"macros": {"PAIR_RULE": 5, "QD": 16}},
+    "pairs-oracle-q16-no-recovery": {"macros": {"PAIR_RULE": 5, "QD": 16, "NORECOVER": 1}},
     "pairs-gap-add-newest-q16-no-recovery": {"macros": {"PAIR_RULE": 4, "NEWEST": 1, "QD": 16, "NORECOVER": 1}},
     "pairs-gap-add-newest-q16-no-recovery-fifo-32": {"macros": {"PAIR_RULE": 4, "NEWEST": 1, "QD": 16, "NORECOVER": 1}, "fifo32": True},
     "newest-first-q16": {"macros": {"NEWEST": 1, "QD": 16}},
@@ -111,7 +113,7 @@ def make_variant(source, output, name):
         ("  input  logic              scan_step,",
          "  input  logic [1:0]        scan_step,\n  output logic              visit_busy,\n"
          "  output logic              placement_busy,\n  output logic              before_gap_add,\n"
-         "  output logic              placement_clear,"),
+         "  output logic              placement_clear,\n  output logic              stream0_busy,"),
         ("assign schedule_lead = schedule + ~scan + {14'd0, ~scan_step};",
          "assign schedule_lead = schedule - scan - {13'd0, scan_step};"),
         ("(lead_plain < 15'd3) | (lead_plain > 15'd32001)", f"(lead_plain < 15'd{clamp}) | (lead_plain > 15'd32001)"),
@@ -126,21 +128,27 @@ def make_variant(source, output, name):
          "  logic [14:0] guard_e4_lead;\n  logic [14:0] guard_e5_lead;\n"
          "  assign guard_e4_lead = search_start - scan;\n  assign guard_e5_lead = e5_start - scan;\n"
          "  assign placement_clear = (~(take_visit | take_seed | take_probe | take_retry) | ((guard_e4_lead >= 15'd4) & (guard_e4_lead < 15'd32000)))\n"
-         "                         & (~(e5_visit | e5_seed | e5_probe | e5_retry) | ((guard_e5_lead >= 15'd3) & (guard_e5_lead < 15'd32000)));"),
+         "                         & (~(e5_visit | e5_seed | e5_probe | e5_retry) | ((guard_e5_lead >= 15'd3) & (guard_e5_lead < 15'd32000)));\n"
+         "  logic write_stream0;\n"
+         "  always_ff @(posedge clk) write_stream0 <= place & e5_visit & (e5_stream == 10'd0);\n"
+         "  assign stream0_busy = (issue_visit & (issue_stream == 10'd0)) | (e3_visit & (e3_stream == 10'd0))\n"
+         "                      | (e4_visit & (e4_stream == 10'd0)) | (e5_visit & (e5_stream == 10'd0))\n"
+         "                      | (write_valid & write_stream0);"),
     ])
 
     # scheduler: wire the new ports
     edit(os.path.join(rtl, "ssm_scheduler.sv"), [
         ("  logic              scan_step;",
          "  logic [1:0]        scan_step;\n  logic              visit_busy;\n"
-         "  logic              placement_busy;\n  logic              before_gap_add;\n  logic              placement_clear;\n  logic [8:0]        snapshot_slot2;\n"
+         "  logic              placement_busy;\n  logic              before_gap_add;\n  logic              placement_clear;\n  logic              stream0_busy;\n  logic [8:0]        snapshot_slot2;\n"
          "  logic [3:0]        snapshot_bits2;\n  logic [8:0]        clear_slot2;\n  logic [3:0]        clear_mask2;"),
         ("    .snapshot_bits (snapshot_bits),\n    .clear_slot    (clear_slot),\n    .clear_mask    (clear_mask),\n",
          "    .snapshot_bits (snapshot_bits),\n    .snapshot_slot2 (snapshot_slot2),\n"
          "    .snapshot_bits2 (snapshot_bits2),\n    .clear_slot    (clear_slot),\n    .clear_mask    (clear_mask),\n"
          "    .clear_slot2   (clear_slot2),\n    .clear_mask2   (clear_mask2),\n"
          "    .visit_busy (visit_busy),\n    .placement_busy (placement_busy),\n"
-         "    .before_gap_add (before_gap_add),\n    .placement_clear (placement_clear),\n"),
+         "    .before_gap_add (before_gap_add),\n    .placement_clear (placement_clear),\n"
+         "    .stream0_busy (stream0_busy),\n"),
         ("    .snapshot_bits (snapshot_bits),\n    .window_start",
          "    .snapshot_bits (snapshot_bits),\n    .snapshot_slot2 (snapshot_slot2),\n"
          "    .snapshot_bits2 (snapshot_bits2),\n    .clear_slot2   (clear_slot2),\n"
@@ -148,7 +156,7 @@ def make_variant(source, output, name):
         ("    .scan_step             (scan_step),",
          "    .scan_step             (scan_step),\n    .visit_busy      (visit_busy),\n"
          "    .placement_busy  (placement_busy),\n    .before_gap_add  (before_gap_add),\n"
-         "    .placement_clear (placement_clear),"),
+         "    .placement_clear (placement_clear),\n    .stream0_busy    (stream0_busy),"),
     ])
 
     # a displacement of 8 bits

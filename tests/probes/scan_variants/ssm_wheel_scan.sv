@@ -16,6 +16,9 @@
 //                 its calendar write (calendar writes stay ahead of the scan,
 //                 DR-1; visits before their gap add may see the scan further
 //                 on than a one-slot scan, which DR-23 forbids)
+//              5: an oracle bound, not a design: DR-23 held exactly for the bench's
+//                 gap-8 stream (stream 0, whose entries lie in slots 0 mod 8) and
+//                 DR-1 for every placement; other visits may see the scan on
 //              4: DR-23 at the gap add, DR-1 at the write: no second slot while
 //                 a visit lies between its due test and its gap add (compare
 //                 stage, due queue, E2 and E3 registers, a waiting retry) or the
@@ -81,6 +84,7 @@ module ssm_wheel_scan (
   input  logic             placement_busy, // a gap add, pick or write (E4 to E6)
   input  logic             before_gap_add, // a visit at E2 or E3, or a retry waiting
   input  logic             placement_clear, // every placement stays ahead after a pair
+  input  logic             stream0_busy,    // stream 0's visit from E2 to its calendar write (oracle)
   output logic             visit_avail,
   output logic [9:0]       visit_stream,
   output logic [14:0]      visit_found,
@@ -185,11 +189,25 @@ module ssm_wheel_scan (
   assign read_go = running & (lag != 10'd0) & room & lead_ok & ~pops_held & ~recover;
 
   // pair rule
+  logic [14:0] address_slot2;
+  assign address_slot2 = address_slot + 15'd1;
   logic pair_ok;
+  logic stream0_waiting;
+  logic stream0_read;
+  // a read in flight, or the new pair's first slot, may hold stream 0's entry
+  assign stream0_read = (address_valid & ((address_slot[2:0] == 3'd0) | (address_pair & (address_slot2[2:0] == 3'd0))))
+                      | (scan[2:0] == 3'd0);
   always_comb begin
+    stream0_waiting = 1'b0;
+    for (int p = 0; p < QD; p++) begin
+      if ((QB'(p - int'(queue_head)) < QB'(queue_count)) || (queue_count == (QB+1)'(QD)))
+        stream0_waiting = stream0_waiting | (queue_stream[p] == 10'd0);
+    end
+    for (int e = 0; e < 8; e++) stream0_waiting = stream0_waiting | (due[e] & (entry_stream[e] == 10'd0));
     case (`PAIR_RULE)
       1: pair_ok = 1'b1;                                   // free pairs
       3: pair_ok = ~placement_busy;                  // DR-1 only: nothing between gap add and write
+      5: pair_ok = ~stream0_busy & ~stream0_waiting & ~stream0_read & placement_clear;
       4: pair_ok = ~before_gap_add & placement_clear & ~(|due) & queue_empty &
                    ~(address_valid & ((|(snapshot_bits & ~landing)) | (address_pair & (|(snapshot_bits2 & ~landing2)))));
       2: pair_ok = ~visit_busy & ~(|due) & queue_empty &   // DR-23 simplest
@@ -225,8 +243,6 @@ module ssm_wheel_scan (
       for (int b = 0; b < 4; b++) cal_ren[b] <= (read_go & (scan[1:0] == 2'(b))) | (pair_go & (scan1[1:0] == 2'(b)));
     end
   end
-  logic [14:0] address_slot2;
-  assign address_slot2 = address_slot + 15'd1;
   assign snapshot_slot  = address_slot[8:0];
   assign snapshot_slot2 = address_slot2[8:0];
   assign landing  = (write_valid && (write_slot[8:0] == address_slot[8:0])) ? (4'b0001 << write_entry) : 4'b0000;
