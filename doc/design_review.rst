@@ -227,8 +227,8 @@ from one reading of the 2.0 plan (the plan's Release 2.0 section, as first
 written) against the requirements, which worked cases cycle by cycle and ran
 nothing; the plan was then rewritten with them. Release 2.0 stopped before the
 RTL (plan, Release 2.0), so the fixes below are the plan's, tested on the
-cycle-exact variants of ``make line-rate-variants`` at commit 7d78cf6 and on
-release 1.1 by ``make line-rate-1.1`` (runs, Line rate: Release 2.0's
+cycle-exact variants of ``make line-rate-variants`` and ``make line-rate-gap16``
+at commit 78ef8db and on release 1.1 by ``make line-rate-1.1`` (runs, Line rate: Release 2.0's
 line-rate run, and Release 2.0: the structures tried). No row is closed by a
 release.
 
@@ -245,42 +245,42 @@ release.
      - Two slots a read outrun the 8-cycle loop: a burst-8 gap-8 stream with a clamp widened to ``scan + 6`` goes to s + 10, 8 frames in 10 cycles; a lagging scan reading pairs moves a gap-8 stream's displacement up 6 a visit until it saturates.
      - high
      - Plan: no second slot while a visit lies between its due test and its calendar write (compare stage, due or retry queue, E2 to E6) or the read in flight may hold a due entry; the clamp stays ``scan + 3``.
-     - Line-rate run's DR-23 phase (200-cycle hold, then load 0.98 with a gap-8 stream at half the line; fails at displacement 31): passes on release 1.1 (no lag regained; displacement at least 0). The failing case itself: variant ``pairs-clamp6``, 727 decisions in the burst-8 gap-8 phase's 1,000 cycles, the DR-23 phase's check fires (stream 0's displacement reached 31), figure 834. Variant ``pairs-dr23`` keeps the rule: 907, 519 pairs in the run. Open with release 2.0.
+     - Line-rate run's DR-23 phase (200-cycle hold, then load 0.98 with a gap-8 stream at half the line; fails at displacement 31): passes on release 1.1 (no lag regained; displacement at least 0). The failing case itself: variant ``pairs-clamp6``, 727 decisions in the burst-8 gap-8 phase's 1,000 cycles, the DR-23 phase's check fires (stream 0's displacement reached 31), figure 833. Variant ``pairs-dr23`` keeps the rule: 904, 547 pairs in the run. The oracle variants, which hold DR-23 for stream 0 alone, also fire the displacement check in that phase. Open with release 2.0.
    * - DR-24
      - The model named to decide and size the change has no cycles, so it cannot show that an 8-entry queue taking a pair only after the last is compared runs at 1.1's rate.
      - high
      - The decision and sizing come from cycle-exact variants of release 1.1's scheduler under the line-rate run, calibrated first.
-     - ``make line-rate-variants`` at 7d78cf6: the calibration variant reproduces release 1.1 window for window (907; 18,584 and 18,638 decisions at load 1.00 on the gathered and worst places; 39 and 21 overflows); 18 more variants on the seed and worst draws (runs, Line rate). Done; the decision is a stop.
+     - ``make line-rate-variants`` at 78ef8db: the calibration variant reproduces release 1.1 window for window (904; 18,529 and 18,615 decisions at load 1.00 on the gathered and worst places); 20 more variants on the seed and worst draws, and seven with the half-line stream at gap 16 (``make line-rate-gap16``; runs, Line rate). Done; the decision is a stop.
    * - DR-25
      - At slot 511 a pair's second slot belongs to the next lap; compared with the scan's lap, stream 0's entry in slot 0 is missed for up to 64 laps.
      - high
      - Plan: each slot of a pair is compared with its own lap; the second slot of a pair at 511 with lap + 1 (mod 64), across the slot-time wrap.
-     - Line-rate run's DR-25 phase (seven lap ends, two through the wrap, the scan going on from 457 and 458 so that a pair would start at 511 and at 510; headers in slot order against the model): passes on release 1.1 and on every variant that keeps slot order; a scratch scan comparing slot 0 with the old lap failed it (three streams one visit short at the wrap). The variants compare each slot with its own lap. Open with release 2.0.
+     - Line-rate run's DR-25 phase (seven lap ends, two through the wrap, the scan going on from 457 and 458 so that a pair would start at 511 and at 510; headers in slot order against the model): passes on release 1.1 and on every variant that keeps slot order; the two variants with a visit FIFO of 32 reach the wraps from one parity only, so the phase's parity check fails there; a scratch scan comparing slot 0 with the old lap failed it (three streams one visit short at the wrap). The variants compare each slot with its own lap. Open with release 2.0.
    * - DR-26
      - The outline is fixed and leaves about 300 um2 of synthesised area over release 1.0; the change had no budget.
      - high
      - A trial synthesis of each structure before layout; stop before layout if none fits.
-     - ``make line-rate-variant-areas`` at 7d78cf6: the paired read's datapath about +556 um2 over release 1.1 in the probe's form; visit FIFO of 32 +532 um2; 64-entry queue with 8-bit displacement +2,716 um2; the nearest structure to the line (980) +1,440 um2 over release 1.0. Stopped before the RTL and layout.
+     - ``make line-rate-variant-areas`` at 78ef8db: the paired read's datapath about +556 um2 over release 1.1 in the probe's form; visit FIFO of 32 +532 um2; 64-entry queue with 8-bit displacement +2,557 um2 over the 16-entry queue; the nearest structure to the line (991) +1,440 um2 over release 1.0. Stopped before the RTL and layout.
    * - R4-1
      - The loop is seven cycles of reads, not eight: the write is captured at E7 and a read whose address register holds the slot at E7 sees it, so a gap-8 stream has one spare cycle after its gap add that the clamp does not use.
      - high
      - Plan restated; a pair after every visit's gap add that keeps each placement's search start ahead of the scan (4 slots at the gap add, 3 a cycle later) keeps DR-1.
-     - Variant ``pairs-gap-add``: 906, 2,097 pairs, no DR-1 assertion fired. The spare cycle does not change the result.
+     - Variant ``pairs-gap-add``: 903, 2,059 pairs, no DR-1 assertion fired. The spare cycle does not change the result.
    * - R4-2
      - The stop argument bounded the wrong quantity: holding the line needs one slot a cycle with each stall repaid by a pair, not more than one a cycle; an exact per-visit rule was not tried.
      - high
      - Plan: a pair moves the scan one slot past its own first slot's visits at once, so an exact rule allows a pair only where the first slot holds no entry in any lap; and where the lag is already zero no rule of pairs adds a decision.
-     - ``scripts/line_rate_backlog.py``: 4.1 to 10.5% of the wheel's slots hold no entry in any lap over 2,000 gathered draws. Variant ``queue-16-no-recovery``: lag 0 as the gathered 1.00 window opens and closes, no tick lost, 19,684 decisions of 20,480, stream 0 off its rate: the loss is the gap-8 stream's wait, not the lag.
+     - ``scripts/line_rate_backlog.py``: 4.1 to 10.5% of the wheel's slots hold no entry in any lap over 2,000 gathered draws. Variant ``pairs-oracle-q16-no-recovery`` (DR-23 held exactly for the gap-8 stream): lag 1 as the gathered 1.00 window opens and closes, no tick lost, 19,640 decisions of 20,480, stream 0 at 2,350 visits of 2,560: the loss is the gap-8 stream's wait, not the lag. With that stream at gap 16, ``pairs-oracle-q16`` makes 20,479 of 20,480 on both draws.
    * - R4-3
      - Assumptions unstated: the minimum gap, no forwarding of the write to the compare stage, the entry order within a slot, one tick a cycle.
      - medium
-     - Stated in the plan (gaps 1 to 32,000, no forwarding, slot and entry order, one tick a cycle at the line). Forwarding the write to the compare stage would shorten the loop; it changes the reinsertion and was not tried.
-     - Plan, Release 2.0. Not run: forwarding.
+     - Stated in the plan (gaps 1 to 32,000, no forwarding, slot and entry order, one tick a cycle at the line). Forwarding the write to the compare stage would shorten the loop after the gap add; the pairs it would admit are those after every visit's gap add, which ``pairs-gap-add`` already takes while the writes stay ahead, and those gain nothing, since visits before their gap add and reads in flight that may hold due entries hold the pairs back.
+     - Plan, Release 2.0. Not run as a variant: forwarding (reasoned from ``pairs-gap-add``, 903 with 2,059 pairs).
    * - R4-4
      - Credits block pairs whatever the gap-8 stream does: a pair is charged eight, so it needs an empty queue and an empty read in flight.
      - medium
      - The variants charge each slot of the new read four and the read in flight by occupancy, with 8- to 64-entry queues.
-     - Variants ``pairs-dr1-q16`` and ``pairs-dr1-q64-wide`` take 8,425 and 8,418 pairs: credits do not stop pairs there, and the line is still short (947). A run without the gap-8 stream was not made.
+     - Variants ``pairs-dr1-q16`` and ``pairs-dr1-q64-wide`` take about 8,400 pairs: credits do not stop pairs there, and the line is still short (949, 951). ``make line-rate-gap16`` runs the half-line stream at gap 16: ``pairs-dr23`` 962, ``pairs-dr1-q16`` 999 (20,479 of 20,480 on both draws, 1,000 elsewhere). Without the gap-8 stream's short loop, credits and the simplest rule still hold the direction back; a finer rule comes within one decision.
    * - R4-5
      - DR-23's condition omitted the retry queue: a visit waiting there for a full stretch of slots could be passed by pairs and written behind the scan.
      - medium
@@ -295,17 +295,17 @@ release.
      - With pairs the lead bound of 27 can reach 32 before a gap add if DR-23 is relaxed.
      - low
      - Plan: under DR-23 no pair is taken while a visit waits, so the bound is met as in release 1.1.
-     - Variants that relax DR-23 (``pairs-dr1-*``) place the gap-8 stream late and off its rate (2,312 visits of 2,560): the relaxation is rejected on rates before the bound matters.
+     - Variants that relax DR-23 (``pairs-dr1-*``) place the gap-8 stream late and off its rate (2,300 visits of 2,560 in ``pairs-dr1-q16``): the relaxation is rejected on rates before the bound matters.
    * - R4-8
      - A header-bus hold longer than the visit FIFO leaves a lag that a one-slot scan never regains; a second hold can take it past 256.
      - medium
      - The line-rate run's DR-23 phase measures it; a scan that regains lag needs pairs.
-     - Release 1.1: lag 183 after the 200-cycle hold, not regained after 16,678 cycles at load 0.98, no tick lost, rates held (a note in the run). Open with release 2.0.
+     - Release 1.1: lag 183 after the 200-cycle hold, not regained after 16,678 cycles at load 0.98, no tick lost, rates held (a note in the run). No variant regains it with the gap-8 stream at half the line (``pairs-dr1-q16`` and ``pairs-oracle-q16`` end at 255 and 254); with that stream at gap 16 both regain it in about 10,500 cycles (``make line-rate-gap16``). Open with release 2.0.
    * - R4-9
      - The area claim had no figure; the second occupancy port is overstated (a pair takes one even and one odd slot); the plan said both that the backlog exceeds the displacement and that a wider displacement is never used.
      - medium
      - Plan gives the trial synthesis figures and the split 256-way selection; the displacement statement now rests on the runs.
-     - ``make line-rate-variant-areas`` at 7d78cf6 (DR-26). The 64-entry queue with 8-bit displacement gives the 16-entry queue's figures within one decision (919).
+     - ``make line-rate-variant-areas`` at 78ef8db (DR-26). The 64-entry queue with 8-bit displacement gives the 16-entry queue's figures (921).
    * - R4-10
      - A structure not considered: step over slots with no entry (no calendar read, no credit), and a step of two where the next slot is empty and every visit in flight has a stall to spare.
      - medium

@@ -257,9 +257,9 @@ each slot holding two due visits cost it a slot read); release 1.1 makes
 
 Where due visits gather in slots, that rate is not met. With the slow
 streams' places drawn at random (up to four entries a slot, a gap-8 stream at
-half the line), release 1.1 makes 907 decisions per 1,000 cycles at loads 1.00
-and 1.01, spills past three slots, and the gap-8 stream falls about one visit
-in ten behind its rate (runs, Line rate: Release 2.0's line-rate run). The
+half the line), release 1.1 makes 904 to 913 decisions per 1,000 cycles at
+loads 1.00 and 1.01, spills past three slots, and the gap-8 stream falls about
+one visit in ten behind its rate (runs, Line rate: Release 2.0's line-rate run). The
 schedule itself then queues up to 79 cycles of decisions ahead of a visit;
 how much a traffic generator meets depends on the start slots that the user
 writes. Start slots spread as in the bench's spread places (at most two due

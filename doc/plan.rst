@@ -422,7 +422,7 @@ Release 2.0 (planned; stopped before the RTL)
 
 Release 2.0 was to make one frame decision a cycle where due visits gather in
 slots (the slow streams' places drawn at random), which releases 1.0 and 1.1
-miss (907 decisions per 1,000 cycles on release 1.1 in the line-rate run of
+miss (904 decisions per 1,000 cycles on release 1.1 in the line-rate run of
 this plan; runs, Line rate). It was planned as a derivative: a change of the
 scheduler's RTL only, with memories, ports, clocks, the register map and
 every other unit unchanged, and a new layout in F4's outline, pins and macro
@@ -487,27 +487,30 @@ What the runs show
    entry, a slot with no entry in any lap (4.1 to 10.5% of the wheel's slots
    in gathered draws). With a gap-8 stream at half the line one of its visits
    is nearly always between its due test and its gap add, and paired reads
-   within DR-23 are rare (519 over the whole run) and gain nothing (907).
+   within DR-23 are rare (547 over the whole run) and gain nothing (904).
 
-   The decisive figure is not the lag. With a 16-entry due queue and no
-   recovery hold the scan stays level with ``now`` through the gathered
-   window at load 1.00 (0 slots behind as it opens and as it closes, no tick
-   lost), and the window still makes 19,684 decisions of 20,480. The gap-8
-   stream waits in the schedule's dense stretches, for room in the visit
-   FIFO or behind other due visits; at one slot a cycle nothing repays the
-   wait, its displacement saturates at 31 and its schedule slips. With no lag
-   left to regain, no rule of when to read two slots can add a decision. What
-   shortens that wait lies outside the plan: offering the newest due visit
-   first breaks the interface's slot order, and a visit FIFO of 32 costs 532
-   um2 alone; together they bring the gathered set within 8 decisions of the
-   line and leave the worst set (backlog 79) at 980 per 1,000, still spilling
-   past three slots. A deeper due queue with a wider displacement (919) and a
-   scan that reads ahead of ``now`` (907) do not reach the cause.
+   The decisive figure is not the lag. A variant that holds DR-23 exactly for
+   the gap-8 stream, with a 16-entry due queue and no recovery hold, keeps
+   the scan one slot behind ``now`` through the gathered window at load 1.00
+   (no tick lost), and the window still makes 19,640 decisions of 20,480. The
+   gap-8 stream waits in the schedule's dense stretches, for room in the
+   visit FIFO or behind other due visits; its loop has one slot to spare, so
+   the wait makes it late, its displacement saturates at 31 and its schedule
+   slips. With no lag left to regain, no rule of when to read two slots can
+   add a decision. With that stream at gap 16 instead (still half the line,
+   eight slots to spare), the same pairs come within one decision of the line
+   on both gathered draws. What shortens the gap-8 stream's wait lies outside
+   the plan: offering the newest due visit first breaks the interface's slot
+   order, and a visit FIFO of 32 costs 532 um2 alone; together they bring the
+   gathered set to the line and leave the worst set (backlog 79) at 991 per
+   1,000. A deeper due queue with a wider displacement (921) and a scan that
+   reads ahead of ``now`` (907) do not reach the cause.
 
 Area (DR-26)
    The paired read's datapath (second occupancy read and clear, second lap
    compare, an 8-wide push into the due queue, second bank selection) came to
    about 556 um2 over release 1.1 in the probe's form; a visit FIFO of 32
-   adds 532 um2 and an 8-bit displacement with a 64-entry queue 2,716 um2.
+   adds 532 um2 and an 8-bit displacement with a 64-entry queue 2,557 um2 more
+   than a 16-entry queue.
    F4's outline leaves about 300 um2 over release 1.0 (runs, Line rate:
    release 2.0 structures).

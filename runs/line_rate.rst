@@ -220,7 +220,7 @@ The line-rate run that release 2.0 was to pass is release 1.1's bench with
 ``tests/line_rate/line_rate_places.patch`` applied (``tests/line_rate/line_rate.mk``
 applies it to a copy of release 1.1's sources; ``rtl/``, ``tb/`` and ``model/``
 stay as released). Its full-line phase runs three sets of places, each from a
-fresh start:
+fresh start, each stream seeded in the wheel slot of its place:
 
 * spread: release 1.1's places (schedule backlog 3 cycles);
 * gathered: the slow streams' places drawn from the bench's seed as the probe
@@ -243,42 +243,55 @@ two-slot read would start at 511 on some and at 510 on others; every header
 is checked in slot order against the model, and the run fails unless both
 parities were reached. ``FIGURE line_rate_decisions_per_kcycle`` is the lowest
 window at loads 1.00 and 1.01 over the three sets. The run fails below 1,000,
-on any overflow, on a displacement of 31 in the DR-23 phase, and on a stream
-more than one visit off its rate at 1.00 or below.
+on any overflow in a set, on a displacement of 31 in the DR-23 phase, and on a
+stream more than one visit off its rate at 1.00 or below; each window's line
+gives its decisions, the lag at its opening and close, and its late inserts,
+lost ticks and overflows.
 
-Release 1.1 fails it, as ``make line-rate-1.1`` requires (the target passes
-only if the run fails with its figure below 1,000). Its lines at commit
-7d78cf6, window by window:
+The run first seeded each stream at stream mod 512, as release 1.1's bench
+does, with a first gap to its place. With gathered places that crowds the
+first visits into wheel slots that still hold other streams' seeded entries:
+every scheduler tried spilled past three slots 32 to 34 times (gathered) and
+17 times (worst) before the first window, even one that held the line (a
+scratch build of the gap-16 probe below, printing each window's overflows:
+none in any 1.00 window). Seeding in the place's own wheel slot removes that:
+no wheel slot then holds more than the draw's four slow entries.
+
+Release 1.1 fails the run, as ``make line-rate-1.1`` requires (the target
+passes only if the run fails with its figure below 1,000). Its lines at
+commit 78ef8db:
 
 .. code-block:: text
 
-   line_rate: spread, load 1.00: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 0 slots as the window opened, 0 as it closed; late inserts 0, lost ticks 0 in the window; 0 streams off their rate
-   line_rate: spread, load 1.00 after two holds of the header bus: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 103 slots as the window opened, 103 as it closed; late inserts 0, lost ticks 0 in the window; 0 streams off their rate
+   line_rate: spread, load 1.00: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 0 slots as the window opened, 0 as it closed; late inserts 0, lost ticks 0, overflows 0 in the window; 0 streams off their rate
+   line_rate: spread, load 1.00 after two holds of the header bus: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 103 slots as the window opened, 103 as it closed; late inserts 0, lost ticks 0, overflows 0 in the window; 0 streams off their rate
    line_rate: DR-23: now - scan 183 after the hold
    line_rate: DR-23: the lag is not regained: now - scan 183 after 16678 cycles below the line
-   line_rate: spread, load 0.98 after the DR-23 hold: 20070 decisions in 20480 cycles (979 per 1,000); now - scan 183 slots as the window opened, 183 as it closed; late inserts 0, lost ticks 0 in the window; 0 streams off their rate
+   line_rate: spread, load 0.98 after the DR-23 hold: 20070 decisions in 20480 cycles (979 per 1,000); now - scan 183 slots as the window opened, 183 as it closed; late inserts 0, lost ticks 0, overflows 0 in the window; 0 streams off their rate
    line_rate: DR-23: stream 0's displacement from the header order over 4957 visits: at least 0 before the hold, at least 0 from the hold on; 0 visits at 31 or more
-   line_rate: spread, load 1.01: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 7 slots as the window opened, 186 as it closed; late inserts 2547, lost ticks 0 in the window; 0 streams off their rate (not checked above the line)
-   line_rate: gathered, load 1.00: 18584 decisions in 20480 cycles (907 per 1,000); now - scan 170 slots as the window opened, 255 as it closed; late inserts 2334, lost ticks 1811 in the window; 2 streams off their rate
-   line_rate: gathered, load 1.00 after two holds of the header bus: 18577 decisions in 20480 cycles (907 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2333, lost ticks 1906 in the window; 1 streams off their rate
-   line_rate: gathered, load 0.98: 18139 decisions in 20480 cycles (885 per 1,000); now - scan 217 slots as the window opened, 255 as it closed; late inserts 2329, lost ticks 1890 in the window; 2 streams off their rate
-   line_rate: gathered, load 1.01: 18669 decisions in 20480 cycles (911 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2320, lost ticks 1999 in the window; 0 streams off their rate (not checked above the line)
-   line_rate: gathered places over the set: late inserts 11029, lost ticks 8299, overflows 39
-   line_rate: worst, load 1.00: 18638 decisions in 20480 cycles (910 per 1,000); now - scan 153 slots as the window opened, 256 as it closed; late inserts 2329, lost ticks 1622 in the window; 1 streams off their rate
-   line_rate: worst, load 1.00 after two holds of the header bus: 18627 decisions in 20480 cycles (909 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2331, lost ticks 1709 in the window; 2 streams off their rate
-   line_rate: worst, load 1.01: 18657 decisions in 20480 cycles (910 per 1,000); now - scan 215 slots as the window opened, 255 as it closed; late inserts 2301, lost ticks 1832 in the window; 0 streams off their rate (not checked above the line)
-   line_rate: worst places over the set: late inserts 8024, lost ticks 5618, overflows 21
-   FIGURE line_rate_decisions_per_kcycle 907
+   line_rate: spread, load 1.01: 20480 decisions in 20480 cycles (1000 per 1,000); now - scan 7 slots as the window opened, 186 as it closed; late inserts 2547, lost ticks 0, overflows 0 in the window; 0 streams off their rate (not checked above the line)
+   line_rate: spread places over the set: late inserts 3011, lost ticks 0, overflows 0
+   line_rate: gathered, load 1.00: 18529 decisions in 20480 cycles (904 per 1,000); now - scan 209 slots as the window opened, 255 as it closed; late inserts 2327, lost ticks 1894, overflows 10 in the window; 2 streams off their rate
+   line_rate: gathered, load 1.00 after two holds of the header bus: 18588 decisions in 20480 cycles (907 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2334, lost ticks 1902, overflows 9 in the window; 2 streams off their rate
+   line_rate: gathered, load 0.98: 18144 decisions in 20480 cycles (885 per 1,000); now - scan 216 slots as the window opened, 255 as it closed; late inserts 2331, lost ticks 1889, overflows 4 in the window; 2 streams off their rate
+   line_rate: gathered, load 1.01: 18718 decisions in 20480 cycles (913 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2326, lost ticks 1948, overflows 2 in the window; 0 streams off their rate (not checked above the line)
+   line_rate: gathered places over the set: late inserts 10883, lost ticks 8285, overflows 28
+   line_rate: worst, load 1.00: 18615 decisions in 20480 cycles (908 per 1,000); now - scan 168 slots as the window opened, 255 as it closed; late inserts 2331, lost ticks 1690, overflows 0 in the window; 1 streams off their rate
+   line_rate: worst, load 1.00 after two holds of the header bus: 18620 decisions in 20480 cycles (909 per 1,000); now - scan 255 slots as the window opened, 255 as it closed; late inserts 2332, lost ticks 1796, overflows 0 in the window; 2 streams off their rate
+   line_rate: worst, load 1.01: 18714 decisions in 20480 cycles (913 per 1,000); now - scan 218 slots as the window opened, 255 as it closed; late inserts 2309, lost ticks 1780, overflows 1 in the window; 0 streams off their rate (not checked above the line)
+   line_rate: worst places over the set: late inserts 8018, lost ticks 5703, overflows 1
+   FIGURE line_rate_decisions_per_kcycle 904
    line_rate: DR-25: settled at slot 65601: visits 6084, spills 0 0 0, late inserts 0; even stops 3, odd stops 4
-   run line_rate: 11 errors, 661208 cycles, 6213 headers checked
-   expect_bench_failure: PASS, the run failed as it must: line_rate_decisions_per_kcycle 907, below 1000
+   run line_rate: 12 errors, 661208 cycles, 6213 headers checked
+   expect_bench_failure: PASS, the run failed as it must: line_rate_decisions_per_kcycle 904, below 1000
 
 The errors are stream 0 (gap 8) and stream 1 off their rates in the gathered
-and worst windows (stream 0: 2,318 to 2,322 visits against 2,560), the
-overflows of those two sets, and the figure. The spread set, the DR-23 and the
-DR-25 phases pass on release 1.1; at one tick a cycle a scan that reads one
-slot a cycle cannot regain the lag of the DR-23 hold, which the run prints as
-a note. The run takes 661,208 cycles, 6.2 s in the sign-off command's bench
+and worst windows at 1.00 and below (stream 0: 2,317 to 2,324 visits against
+2,560), the overflows of those two sets (28 and 1, 25 of them inside the
+gathered windows), and the figure. The spread set, the DR-23 and the DR-25
+phases pass on release 1.1; at one tick a cycle a scan that reads one slot a
+cycle cannot regain the lag of the DR-23 hold, which the run prints as a note.
+The run takes 661,208 cycles, about 6 s in the sign-off command's bench
 check; the twelve runs of that bench came to 12.9 s together, against the
 check's 40 s. Each check that the run adds was seen to fail on a bad input in
 scratch builds (not part of the project): the displacement check on a scan
@@ -286,7 +299,8 @@ without release 1.1's held-pops rule (displacement 31 on stream 0's visit
 8,061), the DR-25 visit and slot-order checks on a scan that compares slot 0
 with the old lap while it lags (three lap-end streams one visit short at the
 wrap), the parity check with filler streams that never stopped the scan, and
-the worst-draw file's checks on a corrupted copy.
+the worst-draw file's checks on a corrupted copy. The committed variant
+``pairs-clamp6`` below fails the displacement check too.
 
 Release 2.0: the structures tried
 ---------------------------------
@@ -305,210 +319,319 @@ and tabulates each log with ``scripts/line_rate_table.py``;
 ``make line-rate-variant-areas`` synthesises each with the base's script and
 tabulates cells and area with ``scripts/synth_area_table.py``. The variant
 ``calibration`` is the variant scan with every setting at release 1.1's value:
-it reproduces release 1.1 window for window (907; 18,584 and 18,638 decisions
-at load 1.00 in the gathered and worst sets; 39 and 21 overflows), as it did
-the recorded probe figures before (899, 2,311 late inserts, 16 overflows at
-commit c155753's run).
+it reproduces release 1.1 window for window (904; 18,529 and 18,615 decisions
+at load 1.00 in the gathered and worst sets), as it reproduced the recorded
+probe figures (899, 2,311 late inserts, 16 overflows at commit c155753's run)
+in a scratch build first.
 
-Figures at commit 7d78cf6 (``build/line_rate/variants.txt``,
+Figures at commit 78ef8db (``build/line_rate/variants.txt``,
 ``build/line_rate/areas.txt``). Decisions are per 20,480 cycles at load 1.00;
-"slot order" counts the headers that left out of the slot order that the
-interface states; area is against release 1.0's synthesis (30,384.1 um2;
-release 1.1 +105.8 um2).
+"out of order" counts the headers that left out of the slot order that the
+interface states; overflows are those inside the windows; area is against
+release 1.0's synthesis (30,384.1 um2; release 1.1 +105.8 um2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 9 9 7 9 10
+   :widths: 24 30 8 8 6 7 7 10
 
    * - Variant
      - What it changes
      - Gathered
      - Worst
      - Figure
-     - Over-flows
+     - Out of order
+     - Over-flows in windows
      - Area, um2
    * - ``calibration``
      - nothing (release 1.1)
-     - 18,584
-     - 18,638
-     - 907
-     - 60
+     - 18,529
+     - 18,615
+     - 904
+     - 0
+     - 26
      - +662.3
    * - ``pairs-dr23``
      - two slots a read, DR-23's simplest rule (the direction)
-     - 18,592
-     - 18,649
-     - 907
-     - 56
+     - 18,529
+     - 18,625
+     - 904
+     - 0
+     - 26
      - +610.2
    * - ``pairs-gap-add``
      - two slots a read, DR-23 held at the gap add and DR-1 at the write
-     - 18,563
-     - 18,624
-     - 906
-     - 52
+     - 18,501
+     - 18,637
+     - 903
+     - 0
+     - 4
      - +633.6
    * - ``queue-16``
      - a 16-entry due queue
-     - 19,162
-     - 18,835
-     - 919
-     - 86
+     - 19,189
+     - 18,872
+     - 921
+     - 0
+     - 33
      - +821.2
    * - ``queue-64-wide``
      - a 64-entry due queue, 8-bit displacement, lead bound 200
-     - 19,162
-     - 18,836
-     - 919
-     - 82
+     - 19,189
+     - 18,872
+     - 921
+     - 0
+     - 33
      - +3,377.9
    * - ``read-ahead-64``
      - the scan may read 64 slots ahead of ``now`` (the bench's settling check fails: the scan passes ``now``)
-     - 18,584
-     - 18,633
+     - 18,635
+     - 18,626
      - 907
-     - 60
+     - 0
+     - 29
      - +642.8
    * - ``pairs-dr1-q16``
      - two slots a read while no placement is between gap add and write (breaks DR-23); 16-entry queue
-     - 19,490
-     - 19,402
-     - 947
-     - 66
+     - 19,440
+     - 19,480
+     - 949
+     - 0
+     - 32
      - +837.8
    * - ``pairs-dr1-q16-reserve64``
      - the same, pairs only while the lag exceeds 64
-     - 19,490
-     - 19,403
-     - 947
-     - 66
+     - 19,440
+     - 19,480
+     - 949
+     - 0
+     - 32
      - +832.9
    * - ``pairs-dr1-q64-wide``
      - the same with the 64-entry queue and 8-bit displacement
-     - 19,490
-     - 19,402
-     - 947
-     - 61
+     - 19,480
+     - 19,520
+     - 951
+     - 0
+     - 32
      - +3,346.6
+   * - ``pairs-oracle-q16``
+     - an oracle bound: DR-23 held exactly for the gap-8 stream only (read from the bench's layout); 16-entry queue
+     - 19,600
+     - 19,440
+     - 949
+     - 0
+     - 37
+     - +807.6
+   * - ``pairs-oracle-q16-no-recovery``
+     - the same, no recovery hold
+     - 19,640
+     - 19,600
+     - 957
+     - 0
+     - 68
+     - +858.9
    * - ``pairs-clamp6``
      - two slots a read whenever lag and credits allow, clamp ``scan + 6`` (DR-23's failing case: 727 decisions in the burst-8 gap-8 phase, displacement 31 in the DR-23 phase)
-     - 17,233
-     - 17,238
-     - 834
-     - 56
+     - 17,240
+     - 17,200
+     - 833
+     - 0
+     - 28
      - +653.6
    * - ``visit-fifo-32``
      - a visit FIFO of 32
-     - 18,584
-     - 18,625
-     - 903
-     - 73
+     - 18,529
+     - 18,615
+     - 904
+     - 0
+     - 26
      - +1,194.1
    * - ``queue-16-no-recovery``
      - 16-entry queue, no recovery hold
-     - 19,684
-     - 19,460
-     - 950
-     - 85
+     - 19,610
+     - 19,513
+     - 952
+     - 0
+     - 69
      - +822.9
    * - ``newest-first``
-     - the due queue offers its newest visit first (slot order broken: 336 headers)
-     - 18,494
-     - 19,243
-     - 902
-     - 85
+     - the due queue offers its newest visit first
+     - 19,822
+     - 19,660
+     - 920
+     - 336
+     - 16
      - +581.9
    * - ``newest-first-q16``
-     - the same, 16 entries (336)
-     - 20,040
-     - 19,167
-     - 935
-     - 65
+     - the same, 16 entries
+     - 19,843
+     - 19,380
+     - 946
+     - 336
+     - 3
      - +804.6
    * - ``newest-first-q16-no-recovery``
-     - the same, no recovery hold (336)
-     - 20,328
-     - 19,796
-     - 966
-     - 51
+     - the same, no recovery hold
+     - 20,254
+     - 19,960
+     - 974
+     - 336
+     - 2
      - +804.8
    * - ``newest-first-fifo-32``
-     - newest first, visit FIFO of 32 (290)
-     - 18,494
-     - 19,661
-     - 902
-     - 87
+     - newest first, visit FIFO of 32
+     - 19,852
+     - 19,697
+     - 935
+     - 290
+     - 13
      - +1,207.3
    * - ``newest-first-q16-no-recovery-fifo-32``
-     - newest first, 16 entries, no recovery hold, visit FIFO of 32 (290)
-     - 20,472
-     - 20,114
-     - 980
-     - 53
+     - newest first, 16 entries, no recovery hold, visit FIFO of 32
+     - 20,480
+     - 20,300
+     - 991
+     - 290
+     - 5
      - +1,439.9
    * - ``pairs-gap-add-newest-q16-no-recovery``
-     - the finer pair rule with newest first, 16 entries, no recovery hold (336)
-     - 20,326
-     - 19,809
-     - 967
-     - 53
+     - the finer pair rule with newest first, 16 entries, no recovery hold
+     - 20,206
+     - 19,970
+     - 975
+     - 336
+     - 2
      - +767.1
    * - ``pairs-gap-add-newest-q16-no-recovery-fifo-32``
-     - the same with a visit FIFO of 32 (290)
-     - 20,472
-     - 20,116
-     - 982
-     - 53
+     - the same with a visit FIFO of 32
+     - 20,480
+     - 20,270
+     - 989
+     - 290
+     - 4
      - +1,402.6
 
 Every variant passes the spread set. None holds the line on the gathered or
-the worst places, and every one spills past three slots there. The areas are
-of probe RTL, not of a designed change: the variant scan carries the second
-slot's datapath even where pairs are off (the calibration variant is +662.3
-um2 where release 1.1 is +105.8), so the differences between variants are the
-meaningful figures: the visit FIFO of 32 adds 531.8 um2 to the calibration
-variant, the 8-bit displacement and 64-entry queue 2,715.6 um2, and the second
-slot's datapath about 556 um2 over release 1.1. DR-26 leaves about 300 um2.
+the worst places. Besides the rate and overflow failures, ``pairs-clamp6`` and
+the two oracle variants fire the DR-23 phase's displacement check, the two
+variants with a visit FIFO of 32 reach the DR-25 phase's wraps from one parity
+only, and ``read-ahead-64`` fails the bench's settling check. The areas are of probe RTL, not of a designed change: the
+variant scan carries the second slot's datapath even where pairs are off (the
+calibration variant is +662.3 um2 where release 1.1 is +105.8), so the
+differences between variants are the meaningful figures: the visit FIFO of
+32 adds 531.8 um2 to the calibration variant, the 8-bit displacement and
+64-entry queue 2,556.7 um2 to the 16-entry queue, and the second slot's
+datapath about 556 um2 over release 1.1. DR-26 leaves about 300 um2.
+
+The gap-8 stream, probed
+   ``make line-rate-gap16`` runs seven of the variants on the same run with
+   ``tests/probes/line_rate_gap16.patch``: stream 0 at burst 8 and gap 16,
+   still half the line, but with eight slots to spare in its reinsertion loop
+   instead of one. Figures at commit 78ef8db (``build/line_rate/gap16.txt``):
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 10 10 8 12 12
+
+      * - Variant (stream 0 at burst 8, gap 16)
+        - Gathered
+        - Worst
+        - Figure
+        - Late inserts, gathered 1.00
+        - Overflows in windows
+      * - ``calibration``
+        - 19,831
+        - 19,681
+        - 960
+        - 0
+        - 1
+      * - ``pairs-dr23``
+        - 19,869
+        - 19,728
+        - 962
+        - 0
+        - 1
+      * - ``pairs-gap-add``
+        - 19,985
+        - 19,932
+        - 973
+        - 0
+        - 1
+      * - ``queue-16``
+        - 20,262
+        - 19,970
+        - 975
+        - 0
+        - 1
+      * - ``queue-16-no-recovery``
+        - 20,262
+        - 19,970
+        - 975
+        - 0
+        - 1
+      * - ``pairs-dr1-q16``
+        - 20,479
+        - 20,479
+        - 999
+        - 0
+        - 1
+      * - ``pairs-oracle-q16``
+        - 20,479
+        - 20,479
+        - 999
+        - 0
+        - 1
+
+   Without the gap-8 stream, two slots a read that keep the calendar writes
+   ahead (``pairs-dr1-q16``) or that hold DR-23 for the half-line stream alone
+   (``pairs-oracle-q16``) come within one decision of the line in the gathered
+   and worst windows at 1.00 (20,479 of 20,480), make 1,000 in every other
+   window, regain the lag of the DR-23 hold (about 10,500 cycles at 0.98),
+   with no late insert at 1.00 (``pairs-dr1-q16``: 10 after the holds, 7 at 1.01) and one overflow, in the gathered 1.01 window. DR-23's
+   simplest rule still holds pairs back (962).
 
 What the runs show:
 
-* Two slots a read within DR-23 change nothing (907, 519 paired reads over the
-  whole run; 906 with the rule held at the gap add only). A gap-8 stream at
-  half the line is found every eight slots and its loop from one read of its
-  slot to the next that sees it written back is eight cycles with one cycle to
-  spare after its gap add, so with the scan behind ``now`` one of its visits is
-  nearly always between its due test and its gap add. A pair also moves the
-  scan one slot past the visits of its own first slot at once, so a rule that
-  holds DR-23 exactly for every visit allows a pair only where the first slot
-  is known to hold no due entry before it is read: a slot with no entry in
-  any lap, 4.1 to 10.5% of the wheel's 512 slots (median 7.6%) over the 2,000
-  gathered draws that ``scripts/line_rate_backlog.py`` counts.
-* Pairs that keep only the calendar writes ahead of the scan regain the lag
-  (no lost tick in the gathered windows) but place the gap-8 stream late by
-  each pair taken in its loop: its displacement saturates, it slips (2,312
-  visits against 2,560), and the line falls with it (947).
-* The decisive case is ``queue-16-no-recovery``: in the gathered window at
-  load 1.00 the scan is 0 slots behind ``now`` as the window opens and as it
-  closes, no tick is lost, and the window still makes 19,684 decisions, with
-  stream 0 off its rate. With the lag gone no rule of when to read two slots
-  can add a decision. The loss is the gap-8 stream waiting, in the schedule's
-  dense stretches, for room in the visit FIFO or behind other due visits: at
-  one slot a cycle nothing repays that wait, so its displacement saturates and
-  its schedule slips.
-* What reduces that wait is outside the architecture's list and the budget:
-  offering the newest due visit first breaks the slot order that the
+* Two slots a read within DR-23's simplest rule change nothing (904, 547
+  paired reads over the whole run; 903 with the rule held at the gap add
+  only, 2,059 pairs). A gap-8 stream at half the line is found every eight
+  slots and its loop from one read of its slot to the next that sees it
+  written back is eight cycles, with one cycle to spare after its gap add, so
+  with the scan behind ``now`` one of its visits is nearly always between its
+  due test and its gap add. A pair also moves the scan one slot past the
+  visits of its own first slot at once, so a rule that holds DR-23 exactly for
+  every visit allows a pair only where the first slot is known to hold no due
+  entry before it is read: a slot with no entry in any lap, 4.1 to 10.5% of
+  the wheel's 512 slots (median 7.6%) over the 2,000 gathered draws that
+  ``scripts/line_rate_backlog.py`` counts.
+* The decisive case is ``pairs-oracle-q16-no-recovery``: it holds DR-23 for
+  the gap-8 stream exactly and lets every other visit see the scan move on,
+  and in the gathered window at load 1.00 the scan is 1 slot behind ``now`` as
+  the window opens and as it closes, no tick is lost, and the window still
+  makes 19,640 decisions, with stream 0 at 2,350 visits against 2,560 and
+  2,362 late inserts (and stream 0's displacement reaches 31 in the DR-23
+  phase, which the run's check reports). With the lag gone no rule of when to read two slots can
+  add a decision. The loss is the gap-8 stream waiting, in the schedule's
+  dense stretches, for room in the visit FIFO or behind other due visits: its
+  loop has one slot to spare, so the wait makes it late, its displacement
+  saturates and its schedule slips. The gap-16 probe shows the converse: with
+  slack in that loop the same pairs hold the line within one decision.
+* What shortens that wait lies outside the architecture's list and the
+  budget: offering the newest due visit first breaks the slot order that the
   interface states (290 to 336 headers out of order) and a visit FIFO of 32
   adds 532 um2; together, with a 16-entry queue and no recovery hold, the
-  gathered set comes within 8 decisions of the line, the worst set (backlog
-  79) stays at 980 per 1,000, and the run still spills past three slots.
+  gathered set reaches the line and the worst set (backlog 79) stays at 991
+  per 1,000, with overflows in the windows.
 * A deeper due queue and a wider displacement remove the credit stalls but
-  not the gap-8 stream's waits (919 either way: the 64-entry queue with the
-  8-bit displacement gives the 16-entry queue's figures within one decision,
-  for 2,700 um2 more). A scan that reads ahead of
-  ``now`` cannot outrun one tick a cycle (907).
+  not the gap-8 stream's waits (921 either way: the 64-entry queue with the
+  8-bit displacement gives the 16-entry queue's figures, for 2,557 um2 more).
+  A scan that reads ahead of ``now`` cannot outrun one tick a cycle (907).
 
 Release 2.0 is therefore stopped before the RTL, as DR-26 directs when no
-structure fits: no structure tried holds the line on gathered places, and
-those that come nearest break the interface's visit order and cost about five
-times the area that F4's outline leaves. Gathered places stay an open item (README),
-with this run as its listed miss.
+structure fits: no structure tried holds the line on gathered places with the
+run's gap-8 stream at half the line, and those that come nearest break the
+interface's visit order and cost about five times the area that F4's outline
+leaves. Where no stream's gap is below 16, two slots a read with a finer rule
+than DR-23's simplest form come within one decision of the line; that result
+is a probe, and its rule needs its own proof or assertion (DR-23). Gathered
+places stay an open item (README), with this run as its listed miss.

@@ -247,6 +247,68 @@ layouts first, then release 1.1's two, then the 1.1 views)::
    handoff-eco-rate       passed in 1.3 min: pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
    check-views-eco-rate   passed in 0.5 min: model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -2.67 ps (eco-rate/func/ss hdr_out clk hold); 0 entries timed on one side only; 12 set_max_delay groups not compared
 
+Rebuilt from its commit
+-----------------------
+
+``make release-rebuild RELEASE=22baf87 RELEASE_JOBS=4`` at commit 7d78cf6's
+make file extracted commit 22baf87's tree under ``build/release/22baf87/tree``
+(``git archive``, an empty ``build/``), linked what lies beside the checkout
+beside it, and ran that tree's own ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4`` from an empty environment. It rebuilt all four layouts and
+ended with exit 0 after 11,024 s (183.7 minutes; the steps' summary says 41
+passed, 0 failed, 0 skipped in 171.4 minutes after the layouts), with other
+work on the machine beside it. The steps, as the tree's make printed them:
+
+.. code-block:: text
+
+   own-xcheck             passed in 0.0 min: xcheck: PASS, 3 seeds
+   own-scan-flush-base    passed in 1.7 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list
+   own-clock-check-base   passed in 2.5 min: clock check: PASS, SS 322.8 ps insertion and 49.7 ps skew, FF 212.2 ps insertion and 43.7 ps skew (caps 350 and 80 ps)
+   own-pin-order-base     passed in 0.0 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base          passed in 0.0 min: SLVT share: PASS: 5.0% of 91891 cells, at most 32%
+   own-utilisation-base   passed in 0.1 min: utilisation: PASS: 57.6%
+   own-instance-count-base passed in 0.0 min: instance count: PASS, 91914 instances (at most 100000), 23 SRAMs
+   own-floorplan-base     passed in 0.1 min: floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco     passed in 2.9 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco    passed in 3.1 min: clock check: PASS, SS 323.3 ps insertion and 47.8 ps skew, FF 215.0 ps insertion and 45.4 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco      passed in 0.1 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits; eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco         passed in 0.0 min: macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco        passed in 1.6 min: eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco           passed in 0.1 min: SLVT share: PASS: 5.2% of 91891 cells, at most 32%
+   own-utilisation-eco    passed in 0.0 min: utilisation: PASS: 57.6%
+   own-instance-count-eco passed in 0.0 min: instance count: PASS, 91914 instances (at most 100000), 23 SRAMs
+   own-xcheck-rate        passed in 0.0 min: xcheck: PASS, 3 seeds
+   own-scan-flush-rate    passed in 2.5 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-rate   passed in 3.2 min: clock check: PASS, SS 323.2 ps insertion and 50.1 ps skew, FF 212.2 ps insertion and 43.7 ps skew (caps 350 and 80 ps)
+   own-pin-order-rate     passed in 0.1 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-macros-rate        passed in 0.1 min: macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-slvt-rate          passed in 0.1 min: SLVT share: PASS: 7.5% of 92327 cells, at most 32%
+   own-utilisation-rate   passed in 0.1 min: utilisation: PASS: 57.7%
+   own-instance-count-rate passed in 0.1 min: instance count: PASS, 92350 instances (at most 100000), 23 SRAMs
+   own-floorplan-rate     passed in 0.2 min: floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco-rate passed in 2.7 min: scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco-rate passed in 4.2 min: clock check: PASS, SS 323.2 ps insertion and 47.9 ps skew, FF 214.7 ps insertion and 45.2 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco-rate passed in 0.1 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits; eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco-rate    passed in 0.1 min: macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco-rate   passed in 2.0 min: eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco-rate      passed in 0.1 min: SLVT share: PASS: 7.6% of 92327 cells, at most 32%
+   own-utilisation-eco-rate passed in 0.1 min: utilisation: PASS: 57.7%
+   own-instance-count-eco-rate passed in 0.1 min: instance count: PASS, 92350 instances (at most 100000), 23 SRAMs
+   handoff-rate           passed in 2.0 min: pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   check-views-rate       passed in 0.8 min: model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -2.00 ps (rate/shift/ss scan_in ring_clk setup); 0 entries timed on one side only; 12 set_max_delay groups not compared
+   handoff-eco-rate       passed in 1.5 min: pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
+   check-views-eco-rate   passed in 0.6 min: model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -2.67 ps (eco-rate/func/ss hdr_out clk hold); 0 entries timed on one side only; 12 set_max_delay groups not compared
+   signoff-base           passed in 77.7 min: SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-rate           passed in 84.3 min: SIGNOFF PASS pipit_ssm_rate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-eco            passed in 82.9 min: SIGNOFF PASS pipit_ssm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-eco-rate       passed in 87.1 min: SIGNOFF PASS pipit_ssm_eco_rate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The four verdicts are those of the release run above: ``SIGNOFF PASS`` on
+``pipit_ssm`` (29 passed) and ``pipit_ssm_eco`` (30) of release 1.0, and on
+``pipit_ssm_rate`` and ``pipit_ssm_eco_rate`` (30 each) of release 1.1, every
+``record`` check within 2%. Every own check and view check printed the same
+figures as in the release run above, on all four layouts.
+
 Open at this release
 --------------------
 

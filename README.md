@@ -104,22 +104,29 @@ cycle where due visits gather in slots, as a change of the scheduler and a new
 layout of both revisions. Its line-rate run (`tests/line_rate/line_rate_places.patch`
 on release 1.1's bench: spread, gathered and worst-draw places, a 0.98
 window, a DR-23 hold phase and a DR-25 lap-wrap phase) fails on release 1.1
-with 907 decisions per 1,000 cycles (`make line-rate-1.1` at 7d78cf6). The
+with 904 decisions per 1,000 cycles (`make line-rate-1.1` at 78ef8db). The
 architecture's direction (two slots a read within DR-23) and its named
 alternatives (a deeper due queue with a wider displacement, a scan that reads
-ahead of `now`) were run cycle for cycle as 19 variants of release 1.1's
-scheduler (`make line-rate-variants` at 7d78cf6): the direction gives 907,
-the alternatives 907 and 919, and the nearest to the line, 980, needs a visit
+ahead of `now`) were run cycle for cycle as 21 variants of release 1.1's
+scheduler (`make line-rate-variants` at 78ef8db): the direction gives 904,
+the alternatives 921 and 907, and the nearest to the line, 991, needs a visit
 order that breaks the interface and about 1,440 um2 where the outline leaves
-about 300 (`make line-rate-variant-areas`). The cause is the gap-8 stream's
-8-cycle loop at one slot a cycle, not the scan's lag: one variant keeps the
-lag at zero and still makes 19,684 decisions in 20,480 cycles (runs, Line
-rate: Release 2.0: the structures tried; plan, Release 2.0; design review,
-Release 2.0). No 2.0 layout, sign-off or view exists.
+about 300 (`make line-rate-variant-areas`). What stops it is the run's gap-8
+stream at half the line, whose 8-cycle loop has one slot to spare: a variant
+that holds DR-23 for that stream alone keeps the lag at one slot and still
+makes 19,640 decisions in 20,480 cycles, while with the stream at gap 16
+(`make line-rate-gap16`) two slots a read come within one decision of the
+line (runs, Line rate: Release 2.0: the structures tried; plan, Release 2.0;
+design review, Release 2.0). No 2.0 layout, sign-off or view exists.
 
 **Releases rebuild from their commits.** `make release-rebuild RELEASE=<commit>`
 extracts a release commit's tree under `build/release/` and runs that tree's
-own `make signoff SIGNOFF_FLAGS=--release`.
+own `make signoff SIGNOFF_FLAGS=--release`. Run on release 1.1's commit
+22baf87, it rebuilt the four layouts and ended with `SIGNOFF PASS` on
+`pipit_ssm` (29 passed), `pipit_ssm_eco`, `pipit_ssm_rate` and
+`pipit_ssm_eco_rate` (30 each), 41 of 41 steps, every own check and view check
+with the release run's figures, in 183.7 minutes (runs, Release 1.1: rebuilt
+from its commit).
 
 **RTL freeze.** The RTL (`rtl/`) is frozen at commit e6adce6; release 1.1's
 change is the patch `eco/rate.patch`. The pin ECO revisions change no logic.
@@ -164,19 +171,22 @@ Open items:
   (runs, Line rate; `make line-rate-1.0`); release 1.1 makes 1,000 where the
   due visits are spread, at most two in a slot. With the slow streams' places
   drawn at random both releases fall short: 899 per 1,000 in the probe of
-  `make line-rate-gathered` (at c155753), and release 1.1 907 in release
-  2.0's line-rate run (`make line-rate-1.1` at 7d78cf6: 18,584 and 18,638
+  `make line-rate-gathered` (at c155753), and release 1.1 904 in release
+  2.0's line-rate run (`make line-rate-1.1` at 78ef8db: 18,529 and 18,615
   decisions in 20,480 cycles at load 1.00 on the seed's and the worst draw's
-  places, 39 and 21 spills past three slots, the gap-8 stream about a tenth
+  places, 28 and 1 spills past three slots, the gap-8 stream about a tenth
   behind its rate). Release 2.0 was to fix it and stopped before the RTL: no
-  structure tried holds the line, the nearest (980) breaks the interface's
+  structure tried holds the line, the nearest (991) breaks the interface's
   visit order and needs about five times the area that F4's outline leaves
   (status above; runs, Line rate). What limits it: the gap-8 stream at half
   the line waits in the schedule's dense stretches, and with an 8-cycle
-  reinsertion loop at one slot a cycle nothing repays the wait. A remedy
-  would change the reinsertion loop, the visit FIFO's depth or the visit
-  order, beyond the scheduler-only derivative that fits the outline. No run
-  measures the loss under a generator's real schedules.
+  reinsertion loop at one slot a cycle nothing repays the wait; with that
+  stream at gap 16 two slots a read come within one decision of the line, by
+  a rule finer than DR-23's simplest form that still needs its proof. A
+  remedy for gap-8 streams would change the reinsertion loop, the visit
+  FIFO's depth or the visit order, beyond the scheduler-only derivative that
+  fits the outline. No run measures the loss under a generator's real
+  schedules.
 - **Five mutants survive every run**, all in the 48-bit event counters. Four
   show only after 2^24 counted events and one after 2^32. A counter cannot be
   preset over the ring, the sign-off forbids a bench that reaches inside the
@@ -226,6 +236,7 @@ and is not part of this repository.
 | `make line-rate-gathered` | The line-rate run with the slow streams' places drawn at random, on release 1.1 and 1.0: a listed miss, failing while either falls short of 1,000 (open items) |
 | `make line-rate-1.1` | Release 2.0's line-rate run (release 1.1's bench with `tests/line_rate/line_rate_places.patch`) on release 1.1; passes only if that run fails below 1,000 |
 | `make line-rate-variants`, `make line-rate-variant-areas` | The same run on each cycle-exact variant of release 1.1's scheduler (`scripts/scan_variant.py`), tabulated in `build/line_rate/variants.txt`, and each variant's trial synthesis against release 1.0's, in `build/line_rate/areas.txt` |
+| `make line-rate-gap16` | The same run with its half-line stream at burst 8 and gap 16 (`tests/probes/line_rate_gap16.patch`) on seven of the variants, in `build/line_rate/gap16.txt` |
 | `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree under `build/release/<commit>`, with that tree's own `make signoff SIGNOFF_FLAGS=--release` |
 | `make bench-rate`, `make mutants-rate` | The bench, and the bench with coverage and mutants, on release 1.1's copy |
 | `make signoff` | The four layouts to GDS (release 1.0's base and ECO revision, release 1.1's fixed base and fixed ECO revision); then `signoff` on release 1.0's two configurations and, in a lane beside it, on release 1.1's two, beside every own check on all four layouts and the 1.1 hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars; `make signoff-1.0` runs release 1.0's part alone |
@@ -235,8 +246,9 @@ and is not part of this repository.
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
 `build/` holds every result; none is committed. `make ci` (`.ci/run`) took
-14.7 minutes on a clean clone at commit 2d3a80b and 15.6 minutes at cf8349f
-(9 of 9 steps each), with the
+17.4 minutes on a clean clone at commit 89d606d (10 of 10 steps, with release
+2.0's line-rate run on release 1.1 after the mutant check), and before that
+14.7 minutes at 2d3a80b and 15.6 minutes at cf8349f (9 of 9 steps each), with the
 mutant check on release 1.1's copy as the longest step beside the released
 bench and the layout steps; 16.7 minutes at 5a65c96 and 13.4 minutes at
 4babcc6, before the released bench joined it. `make signoff` from a clean
