@@ -246,8 +246,11 @@ and is not part of this repository.
 | `make figures` | The layout pictures and the congestion map of `doc/figures` |
 
 `build/` holds every result; none is committed. `make ci` (`.ci/run`) took
-17.4 minutes on a clean clone at commit 89d606d (10 of 10 steps, with release
-2.0's line-rate run on release 1.1 after the mutant check), and before that
+15.3 minutes on a clean clone at commit 785fb82 and 17.4 minutes at 89d606d
+(10 of 10 steps, with release 2.0's line-rate run on release 1.1 after the
+mutant check); on the clean clone of 785fb82, `make line-rate-variants
+line-rate-gap16` and `make line-rate-variant-areas` gave the recorded tables line
+for line. Before that,
 14.7 minutes at 2d3a80b and 15.6 minutes at cf8349f (9 of 9 steps each), with the
 mutant check on release 1.1's copy as the longest step beside the released
 bench and the layout steps; 16.7 minutes at 5a65c96 and 13.4 minutes at
