@@ -86,7 +86,7 @@ is the release with the line-rate defect.
 | DRC and LVS | 0 markers beyond the 15 rules that stock blocks break, on 126 of 630 windows; LVS pass | the same | `signoff` drc, lvs |
 | Static IR drop at most 3% per rail | VDD 2.30%, VSS 2.47% at TT | the same | `signoff` ir (SRAM power as the requirements give it) |
 | Power (no limit) | 138.8 mW at TT on the workload, an estimate (the SRAMs' own Liberty view most of it) | 138.8 mW | `signoff` power |
-| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles on the workload, and 1,000 at exactly line rate (loads 1.00 and 1.01) | the same RTL | bench `workload` and `line_rate`, `signoff` goals |
+| One frame decision per cycle, 1,024 streams | 1,000 decisions per 1,000 cycles on the workload, and 1,000 at exactly line rate (loads 1.00 and 1.01) with spread places; not met where due visits gather: 904 (open) | the same RTL | bench `workload` and `line_rate`, `signoff` goals; `make line-rate-1.1` at 78ef8db |
 | No spill past three slots | 0 overflows | the same RTL | bench `workload`, `signoff` goals |
 | About 50,000 instances, 23 SRAMs (planned size corrected to about 77,000 synthesised cells) | not met: 77,673 cells after the 1.1 synthesis; 92,350 placed and routed plus 8,168 taps | the same count | `signoff` size; `scripts/instance_count.py` |
 | Coverage 90% of lines and branches | 99.7% of lines, 99.2% of branches | the same | `signoff` coverage |
