@@ -19,7 +19,7 @@ PLACED_DB = $(FLOW_BUILD)/4_place.odb
 
 export FLOW_HOME
 
-.PHONY: all synth bench mutants bench-rate mutants-rate early placed-equiv checks selftest ci signoff trial clean FORCE
+.PHONY: all synth bench mutants early placed-equiv checks selftest ci signoff trial clean FORCE
 
 all: synth
 
@@ -36,9 +36,6 @@ endef
 
 # Synthesis and equivalence rules
 include tools/tools.mk
-
-# Release 1.1: the patched copy of the sources and its synthesis
-include eco/rate.mk
 
 # Own checks beside sign-off
 include scripts/checks.mk
@@ -60,13 +57,6 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
-# The same on the release 1.1 copy of the sources, the design that now ships
-bench-rate: $(RATE_DESIGN)
-	signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff_bench_rate
-
-mutants-rate: $(RATE_DESIGN)
-	signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants_rate
-
 # Constraints and taps before routing, on the placed design or else the netlist
 early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --early $< --out build/signoff_early
@@ -84,22 +74,23 @@ selftest:
 	@bash tests/selftest.sh
 	@$(PYTHON) scripts/selftest_checks.py
 
-# Continuous integration: the bench with its coverage and mutants on the release 1.1
-# copy (the mutant check runs the bench first, so that bench runs once), beside the
-# bench on the released sources, the base's layout to global placement, its proof
-# against the RTL, the early constraint check and the own checks.
+# Continuous integration: the bench with its coverage and mutants (the mutant
+# check runs the bench first, so that bench runs once) and the gathered line-rate
+# run, a listed miss that passes only while it fails; beside them synthesis at
+# the grade's clock, the base's layout to global placement, its proof against the
+# RTL, the early constraint check, the own checks and their self-test.
 ci:
-	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants-rate line-rate-1.1" \
-	  --lane "bench synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
+	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants line-rate-gathered" \
+	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
 
-# Everything to GDS, both revisions, the whole sign-off, the own checks and the views
+# Everything to GDS, both revisions, the four sign-offs, the own checks and the views
 include scripts/signoff.mk
 
 # Rebuild of a past release from its commit
 include scripts/release.mk
 
-# The line-rate run of release 2.0's plan, and the structures tried against it
+# The gathered line-rate run (a listed miss), and the structures tried against it
 include tests/line_rate/line_rate.mk
 
 clean:
-	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_* build/own_checks
+	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_* build/own_checks build/line_rate

@@ -2,8 +2,9 @@
 
 # Bound the asynchronous reset
 # rst_n has no clock: it enters each domain through a synchroniser, and in test mode it
-# reaches the registers directly. One core period keeps its skew inside a cycle.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# reaches the registers directly. One core period ($core_period, set by the mode's
+# file) keeps its skew inside a cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not checked on the reset pin, which has no clock to hold against.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -11,9 +12,9 @@ set_false_path -hold -from [get_ports rst_n]
 # The clocks are asynchronous. Words cross only through the ring FIFOs, whose Gray
 # pointers pass two-flop synchronisers, and the reset handshake; one core period keeps
 # each crossing path shorter than a synchroniser's settling cycle.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from the ring side.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold is not checked between the asynchronous clocks, whose edges have no fixed phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same from the ring side.

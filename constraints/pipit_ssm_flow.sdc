@@ -1,7 +1,11 @@
 # Pipit-SSM implementation constraints
+#
+# The layout is built for the 950 MHz grade (architecture, section 12), and the
+# same database is signed off at 850 MHz too.
+set core_period 1052.6
 
 # Create the core and ring clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 
 # Apply the port and crossing constraints

@@ -1,7 +1,13 @@
 # Pipit-SSM functional mode
+#
+# The core period is the 850 MHz part's (1,176 ps) unless the grade's file set it
+# before sourcing this one (pipit_ssm_950_func.sdc: 1,052.6 ps).
+if {![info exists core_period]} {
+  set core_period 1176
+}
 
 # Create the core and ring clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 
 # Hold the test pins at their functional values

@@ -47,8 +47,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Scan chains
 # A chain runs on one clock, core or ring, and the layout picks which, so the scan pins
 # are timed against both. They get a quarter of the core period in every mode, which
-# keeps a path from one clock's chain within the bound on the crossings.
-set scan_budget 294
+# keeps a path from one clock's chain within the bound on the crossings: 294 ps at
+# 850 MHz, 263.15 ps at 950 MHz.
+set scan_budget [expr {$core_period / 4.0}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs

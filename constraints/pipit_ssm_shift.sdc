@@ -1,4 +1,11 @@
 # Pipit-SSM scan shift mode
+#
+# The shift clock is 100 MHz in every grade. The core period still sets the
+# bound on the crossings and the scan pins' budget: the 850 MHz part's (1,176 ps)
+# unless the grade's file set it before sourcing this one.
+if {![info exists core_period]} {
+  set core_period 1176
+}
 
 # Create the shift clocks on the functional clock pins
 create_clock -name clk -period 10000 [get_ports clk]

@@ -101,9 +101,8 @@ ECO_SCRIPTS := $(FLOW_SCRIPTS) $(FLOW_LIB)/eco.tcl
 
 eco-revision: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/final.png
 
-# The revision's stages on a start database, into a build folder: release 1.0's
-# revision on the base ($(FLOW_BUILD)) into $(ECO_BUILD), release 1.1's on the
-# fixed base into $(RATE_ECO_BUILD); the stage scripts are the same
+# The revision's stages on a start database, into a build folder: the pin ECO
+# stages on the base's routed database ($(FLOW_BUILD)) into $(ECO_BUILD)
 define eco_stamp
 	@mkdir -p $(dir $@)
 	@new=$@.new.$$$$; { echo "$(1) $(ECO_SDC) $(FLOW_THREADS)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
@@ -145,9 +144,6 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 # The base's final stage writes its DEF beside its database
 $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
 
-# Release 1.1: the fixed base and its revision
-include $(FLOW_DIR)/rate.mk
-
 # Draw the global routes' use of the tracks
 $(FLOW_BUILD)/congestion.png: $(FLOW_BUILD)/5_route.odb $(FLOW_LIB)/congestion_map.py
 	$(FLOW_PYTHON) $(FLOW_LIB)/congestion_map.py --segments $(FLOW_BUILD)/5_route.segments.txt \
@@ -179,10 +175,9 @@ FORCE:
 # The documents' layout pictures, from both revisions' final pictures
 # Quantised to 32 colours, which keeps them about a sixth of the size with no loss
 # that shows at this width.
-figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png $(RATE_FLOW_BUILD)/final.png
+figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png
 	convert $(FLOW_BUILD)/final.png -colors 32 doc/figures/layout.png
 	convert $(ECO_BUILD)/final.png -colors 32 doc/figures/layout_eco.png
-	convert $(RATE_FLOW_BUILD)/final.png -colors 32 doc/figures/layout_rate.png
 	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
 
 # Hand-off views of each revision, and their checks

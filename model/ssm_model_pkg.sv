@@ -11,8 +11,11 @@ package ssm_model_pkg;
   localparam int LATE_DIST    = 3;
   localparam int MAX_LANES    = 6;
 
-  // how far the scan may run on past a visit that waits in the due queue
-  localparam int SCAN_LEAD    = 100;
+  // how far past a visit's found slot the clamp can reach: the scan reads
+  // only while fewer than 27 slots past the oldest waiting visit, moves on at
+  // most two more slots before that visit's gap add, and the clamp adds 3
+  // (release 1.1; release 1.0's scan had no such bound, and this was 100)
+  localparam int SCAN_LEAD    = 32;
 
   localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
   localparam logic [31:0] ID_BASE   = 32'h5353_0000;

@@ -22,6 +22,14 @@ module ssm_wheel_scan (
   input  logic [14:0]      write_slot,
   input  logic [1:0]       write_entry,
 
+  // the visit issued at E2 (one cycle a visit), its stream's displacement, the
+  // visit FIFO's count after this edge, and the reinsertion's registered flag
+  // that lets the due queue pop (release 1.1: recovery hold, held pops)
+  input  logic             issue_visit,
+  input  logic [4:0]       issue_displacement,
+  input  logic [4:0]       visit_fifo_count_next,
+  input  logic             pop_allowed,
+
   // oldest due visit
   output logic             visit_avail,
   output logic [9:0]       visit_stream,
@@ -39,6 +47,20 @@ module ssm_wheel_scan (
 
   localparam int         QUEUE_DEPTH = 8;
   localparam logic [8:0] LAG_LIMIT   = 9'd257;
+
+  // The scan reads only while it is fewer than SCAN_LEAD slots past the
+  // due-queue head's found slot, so that it is never more than SCAN_LEAD slots
+  // past a waiting visit: less than the displacement absorbs (31, less the
+  // 3-slot clamp) (release 1.1, DR-18).
+  localparam logic [14:0] SCAN_LEAD = 15'd27;
+
+  // A displacement above a retry's 4 slots and a spill's 3 comes from a late
+  // insert.
+  localparam logic [4:0] LATE_DISPLACEMENT = 5'd8;
+
+  // The recovery hold is taken only while the visit FIFO will hold fewer
+  // visits than this, when the frame expander is about to run short anyway.
+  localparam logic [4:0] RECOVER_FIFO = 5'd2;
 
   // slots the scan may read: now - scan + 1, from 0 to 257
   logic [8:0] lag;
@@ -120,11 +142,51 @@ module ssm_wheel_scan (
 
   assign queue_count_next = queue_count - {3'b000, pop} + {1'b0, push_count};
 
-  // keep four queue entries for every read in flight (the four-credit rule)
-  assign room = address_valid ? (queue_count_next == 4'd0) : (queue_count_next <= 4'd4);
+  // Credits (release 1.1, DR-19). A new read may bring four due entries. The
+  // read whose address is registered brings at most the entries of its
+  // occupancy snapshot, less the entry that a calendar write captured on that
+  // read's own edge sets (never due in this lap, DR-1). A pick or write still
+  // in the reinsertion registers reaches the calendar after that edge, so it
+  // is never due to that read either. The compare stage's due entries are in
+  // queue_count_next. Release 1.0 took four credits for every read in flight,
+  // so with a read in flight the scan read again only into an empty queue.
+  logic [2:0] address_credits;
+  logic       lead_ok;
+  logic       recover;
+
+  always_comb begin
+    address_credits = 3'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      address_credits = address_credits + {2'b00, snapshot_bits[entry] & ~landing[entry]};
+    end
+  end
+
+  assign room = ({1'b0, queue_count_next} + {2'b00, (address_valid ? address_credits : 3'd0)}) <= 5'd4;
+
+  // the scan stays within SCAN_LEAD slots of the oldest waiting visit
+  assign lead_ok = queue_empty | ((scan - queue_found[queue_head]) < SCAN_LEAD);
+
+  // Held pops. While the reinsertion holds the due queue's pops (the visit FIFO
+  // lacks room, or a retry waits) and a visit waits, the scan does not read: the
+  // line then has the FIFO's visits of work, and a read would only move the scan
+  // further past the waiting visit, which the displacement then carries.
+  logic pops_held;
+  assign pops_held = ~pop_allowed & ~queue_empty;
+
+  // Recovery hold. A visit that waited while the scan read on is placed late
+  // by as many slots as the scan moved on, and while the scan reads every
+  // cycle its displacement carries that lateness from visit to visit: four
+  // burst-1 gap-8 streams that share a slot would each gain a slot a visit
+  // until the displacement saturates and the schedule slips. While a visit
+  // whose displacement came from a late insert is issued, the scan holds one
+  // cycle, so that its gap add sees the scan one slot nearer and its
+  // displacement shrinks by one; only while the frame expander is about to
+  // run short of visits, since a held read costs a decision when the line is
+  // full.
+  assign recover = issue_visit & (issue_displacement >= LATE_DISPLACEMENT) & (visit_fifo_count_next < RECOVER_FIFO);
 
   // read while the scan is not after now
-  assign read_go   = running & (lag != 9'd0) & room;
+  assign read_go   = running & (lag != 9'd0) & room & lead_ok & ~pops_held & ~recover;
   assign scan_step = read_go;
 
   // a tick that would take now more than 256 slots ahead is lost

@@ -4,9 +4,10 @@ Pipit-SSM runs
 Each row is one run of the layout flow that decided something. Setup is at
 SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
 the specification, as the flow's own report gives them; sign-off figures are
-in the README. Instances leave out fill cells and include taps. Cell area is
-the standard cells' area, leaving out taps, fill and the SRAMs (18,820 um2),
-as ``scripts/utilisation.py`` reads it from the run's DEF.
+in each release's record (runs, Release 1.0; runs, Release 1.1). Instances
+leave out fill cells and include taps. Cell area is the standard cells' area,
+leaving out taps, fill and the SRAMs (18,820 um2), as
+``scripts/utilisation.py`` reads it from the run's DEF.
 
 The die is 209.9 x 291.6 um (61,206 um2; core 205.6 x 287.3 um) from F2 on,
 and is kept by every later run and by the ECO revision. P1 and P2 had cores

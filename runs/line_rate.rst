@@ -634,4 +634,79 @@ interface's visit order and cost about five times the area that F4's outline
 leaves. Where no stream's gap is below 16, two slots a read with a finer rule
 than DR-23's simplest form come within one decision of the line; that result
 is a probe, and its rule needs its own proof or assertion (DR-23). Gathered
-places stay an open item (README), with this run as its listed miss.
+places stay an open item (README; below, The open item), with this run as
+its listed miss. No 2.0 layout, sign-off or view exists.
+
+On a clean clone of 785fb82, ``make line-rate-variants line-rate-gap16`` and
+``make line-rate-variant-areas`` gave the tables above line for line (runs,
+Release 1.1: Continuous integration).
+
+The open item
+-------------
+
+As the README gave it at release 2.0's stop (moved here when release 1.2
+began on main; the README keeps a short form).
+
+Release 2.0 was to make one decision a cycle where due visits gather in
+slots, as a change of the scheduler and a new layout of both revisions. Its
+line-rate run (``tests/line_rate/line_rate_places.patch`` on release 1.1's
+bench: spread, gathered and worst-draw places, a 0.98 window, a DR-23 hold
+phase and a DR-25 lap-wrap phase) fails on release 1.1 with 904 decisions per
+1,000 cycles (``make line-rate-1.1`` at 78ef8db). The architecture's
+direction (two slots a read within DR-23) and its named alternatives (a
+deeper due queue with a wider displacement, a scan that reads ahead of
+``now``) were run cycle for cycle as 21 variants of release 1.1's scheduler
+(``make line-rate-variants`` at 78ef8db): the direction gives 904, the
+alternatives 921 and 907, and the nearest to the line, 991, needs a visit
+order that breaks the interface and about 1,440 um2 where the outline leaves
+about 300 (``make line-rate-variant-areas``). What stops it is the run's
+gap-8 stream at half the line, whose 8-cycle loop has one slot to spare: a
+variant that holds DR-23 for that stream alone keeps the lag at one slot and
+still makes 19,640 decisions in 20,480 cycles, while with the stream at gap
+16 (``make line-rate-gap16``) two slots a read come within one decision of
+the line (above; plan, Release 2.0; design review, Release 2.0).
+
+Line rate with due visits gathered in slots (a listed miss). Release 1.0
+made 996 decisions per 1,000 cycles at offered loads of 1.00 and 1.01
+(``make line-rate-1.0``); release 1.1 makes 1,000 where the due visits are
+spread, at most two in a slot. With the slow streams' places drawn at random
+both releases fall short: 899 per 1,000 in the probe of ``make
+line-rate-gathered`` (at c155753), and release 1.1 904 in release 2.0's
+line-rate run (``make line-rate-1.1`` at 78ef8db: 18,529 and 18,615
+decisions in 20,480 cycles at load 1.00 on the seed's and the worst draw's
+places, 28 and 1 spills past three slots, the gap-8 stream about a tenth
+behind its rate). Release 2.0 was to fix it and stopped before the RTL: no
+structure tried holds the line, the nearest (991) breaks the interface's
+visit order and needs about five times the area that F4's outline leaves.
+What limits it: the gap-8 stream at half the line waits in the schedule's
+dense stretches, and with an 8-cycle reinsertion loop at one slot a cycle
+nothing repays the wait; with that stream at gap 16 two slots a read come
+within one decision of the line, by a rule finer than DR-23's simplest form
+that still needs its proof. A remedy for gap-8 streams would change the
+reinsertion loop, the visit FIFO's depth or the visit order, beyond the
+scheduler-only derivative that fits the outline. No run measures the loss
+under a generator's real schedules.
+
+From release 1.2 on, main's ``rtl/``, ``tb/`` and ``model/`` carry release
+1.1's function, and the run stays on them as ``make line-rate-gathered``: a
+listed miss, so the target passes only while the run fails below 1,000.
+Release 1.2 changes no function, so the figure stays release 1.1's 904 until
+a run on main's sources is recorded.
+
+Target names
+------------
+
+The records above name each target as it was at the commit they cite:
+
+* ``make line-rate-1.0`` (commits 4582c97 to 77cea42): the release 1.1
+  bench's line-rate run on release 1.0's RTL. It has left main; release
+  1.1's tree (22baf87) has it.
+* ``make line-rate-gathered`` (c155753 to 77cea42): the probe with
+  ``tests/probes/line_rate_gathered.patch``, on release 1.1 and 1.0. The
+  probe and its patch have left main.
+* ``make line-rate-1.1`` (7d78cf6 to 77cea42): release 2.0's line-rate run on
+  release 1.1's copy of the sources. From release 1.2 on, the same run on
+  main's merged sources is named ``make line-rate-gathered``.
+* ``make line-rate-variants``, ``make line-rate-variant-areas`` and ``make
+  line-rate-gap16`` keep their names; from release 1.2 on they make their
+  variants from main's sources.

@@ -204,3 +204,13 @@ Known weakness: the displacement mutants are caught because the crowded run's
 streams include the four whose write decode each mutant breaks (444, 455, 530,
 589). A new draw that breaks another stream's decode is caught only if that
 stream spills or clamps in a run that checks its visits exactly.
+
+Limits of the check's build
+---------------------------
+
+The mutant check reads the RTL through Yosys and simulates what Yosys
+writes. A write at a variable offset of a packed vector came out wrong
+there, and a 2,048-bit next state did not compile within an hour (Build
+time-out, above). The RTL therefore decodes such indices into enables, and
+keeps the occupancy as one register a slot. (Moved from the README's open
+items when release 1.2 began.)

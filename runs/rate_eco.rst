@@ -9,7 +9,8 @@ ECO, its stages unchanged, run on F4R (``make rate-eco-revision``). Figures
 below are from the stage reports of the build at commit 33976b4
 (``build/rate/flow/feco_plan.log``, ``feco_keypoints.txt``,
 ``rate_eco.report.txt``, ``6_final.counts.txt``, ``equiv.txt`` and
-``build/rate/eco/*.log``); the sign-off of both is in the README.
+``build/rate/eco/*.log``); the sign-off of both is below, and the release
+run's in runs, Release 1.1.
 
 How the change was found (DR-20)
 --------------------------------

@@ -261,4 +261,36 @@ Open at this release
   building).
 * Five counter mutants survive (runs, Mutant check).
 * The instance count is corrected, not met; the decision rate is 996 to 998
-  per 1,000 cycles at offered loads of 1.00 to 1.01 (README, open items).
+  per 1,000 cycles at offered loads of 1.00 to 1.01 (runs, NUM_MOD trial
+  synthesis; runs, Line rate).
+
+State as the README gave it
+---------------------------
+
+Moved here from the README when release 1.2 began on main.
+
+Release 1.0, commit a34c66c, stands as released: from a clean checkout,
+``make signoff SIGNOFF_FLAGS=--release`` ended with ``SIGNOFF PASS
+pipit_ssm: 29 passed`` and ``SIGNOFF PASS pipit_ssm_eco: 30 passed``, 16 of
+16 own checks and both revisions' views in 59.6 minutes (above). It was
+checked again at 111825b (``SIGNOFF PASS pipit_ssm: 29 passed``). It is the
+release with the line-rate defect: 996 decisions per 1,000 cycles at an
+offered load of exactly one decision a slot with every stream active (runs,
+Line rate), which release 1.1 fixes. ``make release-rebuild
+RELEASE=a34c66c`` rebuilds it from its commit; its two layouts were also
+rebuilt and signed off again, ``SIGNOFF PASS`` on ``pipit_ssm`` (29) and
+``pipit_ssm_eco`` (30), within release 1.1's rebuild from 22baf87 (runs,
+Release 1.1: Rebuilt from its commit).
+
+Pictures
+   The README showed both revisions routed, side by side:
+   ``doc/figures/layout.png``, the base revision F4 with the header bus on
+   the east edge, and ``doc/figures/layout_eco.png``, the ECO revision E1
+   with it on the south edge, both as committed at this release (``make
+   figures``). The pictures show the routed die without the supply grid,
+   and name no instance, since the drawing can fit only some names. The
+   north band holds the configuration memories CFG0-3 and six two-high
+   stacks of register files (stream state ST0-7, calendar CAL0-3); the
+   middle band the descriptor and template memories DSC0-1 and TPL0-3; the
+   list memory LST stands alone in the south-west corner; the grey box in
+   the south-east corner is the output stage's fence (plan, Floorplan).

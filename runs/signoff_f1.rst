@@ -5,7 +5,7 @@ The routed layout F1 (commit 2eb7b4f, ``build/flow/6_final``) was judged by
 ``signoff`` in separate ``--only`` runs: routing, slack and clocks in one;
 size, structure, equivalence, crossings, placement, macros, grid, power, IR,
 DRC, LVS and the constraint checks in another. Gate-level simulation was not
-run, and the mutant check stopped at its time-out (README, Status).
+run, and the mutant check stopped at its time-out (runs, Mutant check).
 
 Verdict lines of the first run::
 

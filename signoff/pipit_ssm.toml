@@ -1,7 +1,11 @@
-# Pipit-SSM sign-off configuration
+# Pipit-SSM sign-off configuration: the base (F5) at 850 MHz
+#
+# Release 1.2's base is built for the 950 MHz grade (signoff/pipit_ssm_950.toml)
+# and signed off here against the requirements' limits at 850 MHz, on the same
+# layout.
 
 include = "signoff/pipit_ssm.limits.toml"
-design = "design.json"
+design = "$design"
 
 # Each tool's time-out three times over: the mutant check's proof that a mutant
 # changes nothing stops after about a minute, which a loaded machine can cut short
@@ -9,6 +13,8 @@ patience = 3
 
 # The routed layout; an earlier stage can stand in for checks of the logic (-D layout=...)
 [vars]
+# The design file; the line-rate runs and probes give a copy's (-D design=...)
+design = "design.json"
 layout = "build/flow/6_final"
 
 [files]
@@ -107,3 +113,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
+
+# One decision a cycle at offered loads of 1.00 and 1.01 with all 1,024 streams
+# active: the lower of the line_rate run's windows (architecture, release 1.1;
+# the 950 MHz grade's limits hold the same goal)
+[[goal]]
+figure = "bench_line_rate_decisions_per_kcycle"
+min = 1000

@@ -1,20 +1,22 @@
-# Pipit-SSM sign-off configuration, ECO revision
+# Pipit-SSM sign-off configuration, ECO revision (E5) at 850 MHz
 #
 # The revision moves the header pins to the south edge and gives them the later
 # budgets (requirements, ports and timing): 612 ps out and 590 ps in, from the mean
-# clock arrival. It is built on a copy of the base's routed layout and keeps the
+# clock arrival. It is built on a copy of the base's (F5's) routed layout and keeps the
 # base's logic, clock tree, ports and outline. Everything else equals the base's
 # configuration.
 
 include = "signoff/pipit_ssm.limits.toml"
 name = "pipit_ssm_eco"
-design = "design.json"
+design = "$design"
 
 # Each tool's time-out three times over: the mutant check's proof that a mutant
 # changes nothing stops after about a minute, which a loaded machine can cut short
 patience = 3
 
 [vars]
+# The design file; the line-rate runs and probes give a copy's (-D design=...)
+design = "design.json"
 layout = "build/eco/6_final"
 
 # The base's synthesised netlist, so that equiv and rtl prove the revision equal
@@ -133,3 +135,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
+
+# One decision a cycle at offered loads of 1.00 and 1.01 with all 1,024 streams
+# active: the lower of the line_rate run's windows (architecture, release 1.1;
+# the 950 MHz grade's limits hold the same goal)
+[[goal]]
+figure = "bench_line_rate_decisions_per_kcycle"
+min = 1000

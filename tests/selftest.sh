@@ -55,20 +55,21 @@ expect pass "design file list" \
 expect fail "stale design file list" \
   $python scripts/design_files.py --design $cases/design_stale.json
 
-# Key-point comparison of two gate netlists (the functional ECO's own check)
-libs=""
-for lib in $(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_LVT_SS_nldm_2*); do
-  libs="$libs --lib $lib"
-done
-expect pass "key points of a netlist built otherwise" \
-  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_equal.v \
-  --expect-equal --report build/selftest_cones.txt
-expect fail "key points of a netlist with a changed next state" \
-  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_changed.v \
-  --expect-equal --report build/selftest_cones.txt
-expect fail "key points of a netlist that lost a register" \
-  $python scripts/feco_cones.py compare $libs --reference $cases/cone_reference.v --revised $cases/cone_register_lost.v \
-  --expect-equal --report build/selftest_cones.txt
+# The grade's design file: the core clock must be found once
+expect pass "grade design file from the design file" \
+  $python scripts/grade_design.py --source design.json --period-ns 1.0526 --output build/selftest_design_950.json
+expect fail "grade design file from a design file without the core clock" \
+  $python scripts/grade_design.py --source $cases/design_stale.json --period-ns 1.0526 --output build/selftest_design_950.json
+
+# A past release's lock, from its tree: this checkout's tree holds the bench, so
+# a lock of its files is made; an empty tree holds none, so none can be made
+rm -rf build/selftest_lock build/selftest_empty_tree
+mkdir -p build/selftest_lock/tb build/selftest_empty_tree
+cp tb/pipit_ssm_tb.sv build/selftest_lock/tb/
+expect pass "release lock from a tree that holds the locked files" \
+  $python scripts/release_lock.py --lock build/selftest_lock --tree . --output build/selftest_lock_out
+expect fail "release lock from a tree that holds none of them" \
+  $python scripts/release_lock.py --lock build/selftest_lock --tree build/selftest_empty_tree --output build/selftest_lock_out
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -9,13 +9,16 @@ set_thread_count $thread_count
 open_netlist $::env(FLOW_NETLIST)
 load_timing
 
-# Size the core from the synthesized cell area
-# The core holds the cells and 18,820 um2 of SRAM at 52%, 1.4 times as tall as wide.
+# The outline is F4's, fixed at RTL freeze: every revision and grade keeps it, so
+# that the block is a drop-in for the top level (architecture, section 12). It
+# was sized to hold the frozen RTL's cells and 18,820 um2 of SRAM at 52%, 1.4
+# times as tall as wide. The starting utilisation that this netlist gives in it
+# is printed here, and the floorplan check holds it to 52% within 1%.
 set sram_area 18820.0
-set target_utilisation 0.52
-set aspect_ratio 1.4
 set site_width 0.054
 set row_height 0.27
+set core_width 205.578
+set core_height 287.280
 
 # Keep the core height and margin on 2.16 um, a multiple of the rows (0.27) and
 # of the M4 tracks (0.048), so that macros flush with the top have their pins on track.
@@ -27,15 +30,13 @@ set macro_total [macro_area]
 if {abs($macro_total - $sram_area) > 1.0} {
   error "the netlist has [format %.1f $macro_total] um2 of macros, not $sram_area"
 }
-set core_area [expr {($cell_area + $sram_area) / $target_utilisation}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($aspect_ratio * $core_width / $vertical_grid) * $vertical_grid}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-puts [format "flow: cell area %.1f um2, core %.3f x %.3f um (%.1f um2)" \
-  $cell_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "flow: cell area %.1f um2, core %.3f x %.3f um (%.1f um2), starting utilisation %.2f%%" \
+  $cell_area $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # Make the die, core and rows
 initialize_floorplan -site $site_name \

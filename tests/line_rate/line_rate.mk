@@ -1,29 +1,31 @@
 # The line-rate run of release 2.0's plan, and the structures tried against it
 #
-#   make line-rate-1.1             the run on release 1.1: it must fail (the
-#                                  target passes only if the run fails with its
-#                                  figure below 1,000)
+#   make line-rate-gathered        the run on main's sources (release 1.1's
+#                                  function): a listed miss, so the target passes
+#                                  only while the run fails with its figure below
+#                                  1,000
 #   make line-rate-variants        the run on each variant of release 1.1's
 #                                  scheduler that scripts/scan_variant.py makes
 #                                  (design review, DR-24); a table of every
 #                                  variant's windows in build/line_rate/variants.txt
 #   make line-rate-variant-areas   trial synthesis of each variant, with the
-#                                  areas of releases 1.0 and 1.1 beside it
-#                                  (DR-26), in build/line_rate/areas.txt
+#                                  area of main's synthesis beside it (DR-26),
+#                                  in build/line_rate/areas.txt
 #   make line-rate-gap16           the probe tests/probes/line_rate_gap16.patch
 #                                  (the half-line stream at gap 16 instead of 8)
 #                                  on some of the variants, in build/line_rate/gap16.txt
 #
-# The copy is release 1.1's (build/rate/src: the released sources with the
-# release 1.1 patch) with tests/line_rate/line_rate_places.patch applied to its
-# bench. rtl/, tb/ and model/ stay as released.
+# The copy is main's rtl/, tb/ and model/ (release 1.1's function) with
+# tests/line_rate/line_rate_places.patch applied to its bench; the locked bench
+# itself is not changed. The records of release 2.0's study (runs, line rate)
+# name the commit their figures come from.
 
 LINE_RATE_DIR := build/line_rate
 LINE_RATE_SRC := $(LINE_RATE_DIR)/src
 LINE_RATE_PATCH := tests/line_rate/line_rate_places.patch
 LINE_RATE_DATA := tests/line_rate/worst_draw.hex
-LINE_RATE_DESIGN := $(LINE_RATE_DIR)/design_1.1.json
-LINE_RATE_OUT := build/signoff_line_rate_1_1
+LINE_RATE_DESIGN := $(LINE_RATE_DIR)/design_gathered.json
+LINE_RATE_OUT := build/signoff_line_rate_gathered
 LINE_RATE_VARIANTS := $(shell $(PYTHON) scripts/scan_variant.py --list)
 LINE_RATE_VARIANT_INPUTS := scripts/scan_variant.py tests/probes/scan_variants/ssm_wheel_scan.sv
 LINE_RATE_GAP16_SRC := $(LINE_RATE_DIR)/src_gap16
@@ -31,16 +33,18 @@ LINE_RATE_GAP16_PATCH := tests/probes/line_rate_gap16.patch
 LINE_RATE_GAP16_VARIANTS := calibration pairs-dr23 pairs-gap-add queue-16 queue-16-no-recovery pairs-dr1-q16 \
   pairs-oracle-q16
 
-.PHONY: line-rate-1.1 line-rate-variants line-rate-variant-areas line-rate-gap16
+.PHONY: line-rate-gathered line-rate-variants line-rate-variant-areas line-rate-gap16
 
-# The copy, remade whenever release 1.1's copy or the patch changes
-$(LINE_RATE_DIR)/src.stamp: $(RATE_SRC)/applied.stamp $(LINE_RATE_PATCH) FORCE
+# The copy, remade whenever a source or the patch changes
+LINE_RATE_SOURCES := $(sort $(wildcard rtl/*.sv rtl/sram/*.sv tb/*.sv model/*.sv))
+
+$(LINE_RATE_DIR)/src.stamp: $(LINE_RATE_SOURCES) $(LINE_RATE_PATCH) FORCE
 	$(call content_stamp,line-rate copy)
 
 $(LINE_RATE_SRC)/applied.stamp: $(LINE_RATE_DIR)/src.stamp
 	@rm -rf $(LINE_RATE_SRC)
 	@mkdir -p $(LINE_RATE_SRC)
-	@cp -r $(RATE_SRC)/rtl $(RATE_SRC)/tb $(RATE_SRC)/model $(LINE_RATE_SRC)/
+	@cp -r rtl tb model $(LINE_RATE_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(LINE_RATE_SRC) < $(LINE_RATE_PATCH)
 	@cp $< $@
 
@@ -59,10 +63,10 @@ $(LINE_RATE_GAP16_SRC)/applied.stamp: $(LINE_RATE_DIR)/src_gap16.stamp
 	patch -p1 --no-backup-if-mismatch -d $(LINE_RATE_GAP16_SRC) < $(LINE_RATE_GAP16_PATCH)
 	@cp $< $@
 
-# Release 1.1 under the run: the sign-off command's bench check fails, and the
+# Main's sources under the run: the sign-off command's bench check fails, and the
 # check of its log decides
-line-rate-1.1: $(LINE_RATE_DESIGN)
-	-signoff run $(RATE_SIGNOFF_CONFIG) -j $(CORES) --only design,bench -D design=$(LINE_RATE_DESIGN) \
+line-rate-gathered: $(LINE_RATE_DESIGN)
+	-signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only design,bench -D design=$(LINE_RATE_DESIGN) \
 	  --out $(LINE_RATE_OUT)
 	$(PYTHON) scripts/expect_bench_failure.py --log $(LINE_RATE_OUT)/bench/run.test=line_rate.log \
 	  --figure line_rate_decisions_per_kcycle --below 1000
@@ -81,7 +85,7 @@ $(LINE_RATE_DIR)/$(1)/%/design.json: $(LINE_RATE_DIR)/$(1)/%/src.stamp design.js
 	  --runs line_rate --data tests/line_rate
 
 $(LINE_RATE_DIR)/$(1)/%/bench.log: $(LINE_RATE_DIR)/$(1)/%/design.json
-	-signoff run $(RATE_SIGNOFF_CONFIG) -j 2 --only design,bench -D design=$$< \
+	-signoff run $(SIGNOFF_CONFIG) -j 2 --only design,bench -D design=$$< \
 	  --out $(LINE_RATE_DIR)/$(1)/$$*/signoff > $(LINE_RATE_DIR)/$(1)/$$*/signoff.txt 2>&1
 	cp $(LINE_RATE_DIR)/$(1)/$$*/signoff/bench/run.test=line_rate.log $$@
 
@@ -102,10 +106,9 @@ line-rate-variants: $(foreach variant,$(LINE_RATE_VARIANTS),$(LINE_RATE_DIR)/var
 	$(PYTHON) scripts/line_rate_table.py --output $(LINE_RATE_DIR)/variants.txt \
 	  $(foreach variant,$(LINE_RATE_VARIANTS),$(variant)=$(LINE_RATE_DIR)/variants/$(variant)/bench.log)
 
-line-rate-variant-areas: $(SYNTH_NETLIST) $(RATE_SYNTH_NETLIST) \
+line-rate-variant-areas: $(SYNTH_NETLIST) \
   $(foreach variant,$(LINE_RATE_VARIANTS),$(LINE_RATE_DIR)/variants/$(variant)/synth.log)
-	$(PYTHON) scripts/synth_area_table.py --reference release-1.0=$(SYNTH_DIR)/synth.log --output $(LINE_RATE_DIR)/areas.txt \
-	  release-1.1=$(RATE_SYNTH_DIR)/synth.log \
+	$(PYTHON) scripts/synth_area_table.py --reference main=$(SYNTH_DIR)/synth.log --output $(LINE_RATE_DIR)/areas.txt \
 	  $(foreach variant,$(LINE_RATE_VARIANTS),$(variant)=$(LINE_RATE_DIR)/variants/$(variant)/synth.log)
 
 line-rate-gap16: $(foreach variant,$(LINE_RATE_GAP16_VARIANTS),$(LINE_RATE_DIR)/gap16/$(variant)/bench.log)

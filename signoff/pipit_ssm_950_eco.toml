@@ -1,42 +1,41 @@
-# Pipit-SSM sign-off configuration, release 1.1 fixed ECO revision
+# Pipit-SSM sign-off configuration, ECO revision (E5) at the 950 MHz grade
 #
-# The ECO revision's pin stages, unchanged, run on the release 1.1 fixed base
-# instead of F4: the header pins move to the south edge with the later budgets
-# (612 ps out and 590 ps in, from the mean clock arrival). The revision keeps the
-# fixed base's logic, clock tree, ports and outline. Everything else equals the
-# ECO revision's configuration, with the copy's design file and netlist and the
-# line-rate goal.
+# The grade's locked limits with the revision's header budgets (612 ps out and
+# 590 ps in, from the mean clock arrival) and [frozen] against the base (F5), as
+# in the 850 MHz configuration of the revision; the design file is the design's
+# with the core clock at the grade's period.
 
-include = "signoff/pipit_ssm.limits.toml"
-name = "pipit_ssm_eco_rate"
+include = "signoff/pipit_ssm_950.limits.toml"
+name = "pipit_ssm_950_eco"
 design = "$design"
 
-# Each tool's time-out three times over, as for the base
+# Each tool's time-out three times over: the mutant check's proof that a mutant
+# changes nothing stops after about a minute, which a loaded machine can cut short
 patience = 3
 
 [vars]
-design = "build/rate/design.json"
-layout = "build/rate/eco/6_final"
+design = "build/design_950.json"
+layout = "build/eco/6_final"
 
-# The copy's synthesised netlist, so that equiv and rtl prove the revision equal
-# to the fixed RTL
+# The base's synthesised netlist, so that equiv and rtl prove the revision equal
+# to the frozen RTL
 [files]
-synth = "build/rate/synth/pipit_ssm.v"
+synth = "build/synth/pipit_ssm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
 # Modes: the base's constraints with the revision's header budgets
 [[mode]]
 name = "func"
-sdc = ["constraints/eco/pipit_ssm_eco_func.sdc"]
+sdc = ["constraints/eco/pipit_ssm_950_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/eco/pipit_ssm_eco_shift.sdc"]
+sdc = ["constraints/eco/pipit_ssm_950_eco_shift.sdc"]
 
-# What the revision keeps of the fixed base: its start is the fixed base's routed layout
+# What the revision keeps of the base: its start is the base's routed layout
 [frozen]
-start = "build/rate/flow/6_final.def"
+start = "build/flow/6_final.def"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "the revision moves the header pins and re-buffers their nets only; no logic change, and no clock cell, register or macro is touched"
 
@@ -54,11 +53,6 @@ value = "cells_resized"
 figure = "eco_cells_removed"
 value = "cells_removed"
 
-# One decision a cycle at offered loads of 1.00 and 1.01 (architecture, release 1.1)
-[[goal]]
-figure = "bench_line_rate_decisions_per_kcycle"
-min = 1000
-
 # Header budgets of the revision, in both modes
 [[timing.port]]
 name = ["hdr_data*", "hdr_desc*", "hdr_valid"]
@@ -71,11 +65,11 @@ input_ns = [0.0, 0.590]
 # Scan pins, which the specification leaves free: a quarter of the core period
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.294]
+input_ns = [0.0, 0.263]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.294]
+output_ns = [0.0, 0.263]
 
 # Other functional ports in shift mode keep their functional budgets
 [[timing.port]]
@@ -139,3 +133,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
+

@@ -1,74 +1,46 @@
-# Pipit-SSM sign-off configuration, release 1.1 fixed base
+# Pipit-SSM sign-off configuration: the base (F5) at the 950 MHz grade
 #
-# Release 1.1 makes one frame decision a cycle at exactly line rate. The fix is a
-# patch of the wheel scan (eco/rate.patch), applied by make to a copy of the
-# released sources under build/rate, and a functional ECO on a copy of the base's
-# routed layout (F4): only the cones whose logic differs from release 1.0 are
-# rebuilt. Constraints, ports, clock tree and outline are the base's.
+# The grade's locked limits: the requirements' with the core clock at 1.0526 ns,
+# the SRAM power scaled to it and the line-rate goal (architecture, section 12).
+# The layout, netlist and everything else are the 850 MHz configuration's; the
+# design file is the design's with the core clock at the grade's period, so that
+# the bench runs at it.
 
-include = "signoff/pipit_ssm.limits.toml"
-name = "pipit_ssm_rate"
+include = "signoff/pipit_ssm_950.limits.toml"
+name = "pipit_ssm_950"
 design = "$design"
 
-# Each tool's time-out three times over, as for the base
+# Each tool's time-out three times over: the mutant check's proof that a mutant
+# changes nothing stops after about a minute, which a loaded machine can cut short
 patience = 3
 
-# The copy's design file, and the fixed base's routed layout
+# The routed layout; an earlier stage can stand in for checks of the logic (-D layout=...)
 [vars]
-design = "build/rate/design.json"
-layout = "build/rate/flow/6_final"
+design = "build/design_950.json"
+layout = "build/flow/6_final"
 
-# The copy's synthesised netlist, so that equiv and rtl prove the layout equal to
-# the fixed RTL
 [files]
-synth = "build/rate/synth/pipit_ssm.v"
+synth = "build/synth/pipit_ssm.v"
 def = "$layout.def"
 gds = "$layout.gds"
-
-# What the fix keeps of the base: its start is F4's routed layout. The patch adds
-# and removes no register, so F4's scan chains stand as they are.
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO of the wheel scan's read condition: the cones whose logic differs are rebuilt, with the CRC bits that the 1.1 synthesis maps otherwise rebuilt in its structure, and cells on the paths through the change resized or buffered; no port, pin, register, clock buffer, clock gate or macro changes"
-
-# At most 2,000 instances added or moved (architecture, release 1.1)
-[[goal]]
-figure = "rate_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 2000
-
-[[goal]]
-figure = "rate_cells_resized"
-value = "cells_resized"
-
-[[goal]]
-figure = "rate_cells_removed"
-value = "cells_removed"
-
-# One decision a cycle at offered loads of 1.00 and 1.01 with all 1,024 streams
-# active: the lower of the line_rate run's two windows
-[[goal]]
-figure = "bench_line_rate_decisions_per_kcycle"
-min = 1000
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/pipit_ssm_func.sdc"]
+sdc = ["constraints/pipit_ssm_950_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pipit_ssm_shift.sdc"]
+sdc = ["constraints/pipit_ssm_950_shift.sdc"]
 
 # Scan pins, which the specification leaves free: a quarter of the core period
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.294]
+input_ns = [0.0, 0.263]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.294]
+output_ns = [0.0, 0.263]
 
 # Functional ports in shift mode
 # The specification gives their budgets for the functional mode; shift keeps the same.
@@ -143,3 +115,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout; the clock gates already take their test enable from scan_en after synthesis"
+
