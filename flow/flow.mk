@@ -18,11 +18,12 @@ FLOW_SDC_FILES := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 export FLOW_BLOCK FLOW_LIB FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
-.PHONY: floorplan place cts route eco final layout eco-revision figures check-floorplan flow-clean FORCE
+.PHONY: floorplan place cts pin-trial route eco final layout eco-revision figures check-floorplan flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/floorplan.png
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/place.png
 cts: $(FLOW_BUILD)/5_cts.odb
+pin-trial: $(FLOW_BUILD)/5_pin_trial.txt
 route: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/congestion.png
 eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/final.png
@@ -71,7 +72,21 @@ $(FLOW_BUILD)/5_cts.stamp: $(FLOW_BLOCK)/clock.tcl $(FLOW_SCRIPTS) $(FLOW_LIB)/c
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
 	$(call flow_run,$(FLOW_BLOCK)/clock.tcl)
 
-$(FLOW_BUILD)/5_route.stamp: $(FLOW_BLOCK)/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_cts.odb FORCE
+# The ECO revision's pin move tried on the clock tree (design review, DR-29): the
+# base is routed only when hdr_ready keeps its margin at the revision's budget
+PIN_TRIAL_SDC ?= constraints/eco/pipit_ssm_eco_flow.sdc
+
+$(FLOW_BUILD)/5_pin_trial.stamp: $(FLOW_BLOCK)/pin_trial.tcl $(FLOW_SCRIPTS) $(FLOW_LIB)/eco.tcl $(FLOW_SDC_FILES) \
+  $(wildcard constraints/eco/*.sdc) $(FLOW_BUILD)/5_cts.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/5_pin_trial.txt: $(FLOW_BUILD)/5_pin_trial.stamp
+	@echo "flow: running 5_pin_trial"
+	@rm -f $@
+	@bash -c 'set -o pipefail; FLOW_SDC=$(PIN_TRIAL_SDC) $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_BLOCK)/pin_trial.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/5_pin_trial.log' || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BLOCK)/route.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_cts.odb \
+  $(FLOW_BUILD)/5_pin_trial.txt FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp
 	$(call flow_run,$(FLOW_BLOCK)/route.tcl)
@@ -162,6 +177,17 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/6_final.odb $(FLOW_LIB)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=600 \
 	  $(PICTURE_TOOL) -no_init -exit $(FLOW_LIB)/picture.tcl > $(FLOW_BUILD)/final.png.log 2>&1
 
+# The grade's watched paths (both credit branches, E4 to E5, checksum to output
+# stage, hdr_ready) at placement, after the tree and routed
+WATCHED_STAGES := 4_place 5_cts 6_final
+
+.PHONY: watched-paths
+watched-paths: $(foreach stage,$(WATCHED_STAGES),$(FLOW_BUILD)/$(stage).paths.txt)
+
+$(FLOW_BUILD)/%.paths.txt: $(FLOW_BUILD)/%.odb $(FLOW_BLOCK)/path_groups.tcl $(FLOW_SCRIPTS)
+	@bash -c 'set -o pipefail; PATHS_STAGE=$* $(PNR) -threads $(FLOW_THREADS) -exit $(FLOW_BLOCK)/path_groups.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/$*.paths.log | grep "^paths:"'
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/4_place.def --netlist $(FLOW_NETLIST) \
@@ -179,6 +205,9 @@ figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion
 	convert $(FLOW_BUILD)/final.png -colors 32 doc/figures/layout.png
 	convert $(ECO_BUILD)/final.png -colors 32 doc/figures/layout_eco.png
 	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
+
+# The placement picture: cells coloured by unit, macros named, the worst path
+include $(FLOW_DIR)/place_picture.mk
 
 # Hand-off views of each revision, and their checks
 include $(FLOW_DIR)/handoff.mk

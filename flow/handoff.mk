@@ -1,16 +1,18 @@
 # Hand-off views of a revision, and their checks
 #
-#   make handoff [HANDOFF_REVISION=base|eco|rate|eco-rate]
+#   make handoff [HANDOFF_REVISION=base|eco]
 #     writes build/handoff/REVISION: the routed database, DEF and GDS, the netlist,
-#     the abstract (LEF), the SDC of each mode, timing models of each mode at SS, TT
-#     and FF, SPEF at each corner, the pin order and a manifest.
-#   make check-views [HANDOFF_REVISION=base|eco|rate|eco-rate]
+#     the abstract (LEF), the SDC of each mode at each speed grade (850 and 950
+#     MHz), timing models of each mode at SS, TT and FF, SPEF at each corner, the
+#     pin order and a manifest.
+#   make check-views [HANDOFF_REVISION=base|eco]
 #     checks the abstract, netlist and pin order against each other, and the timing
 #     models under a wrapper top against the block's own timing at SS and FF.
-#   make handoff-all, check-views-all: both revisions of release 1.0;
-#   make handoff-rate-all, check-views-rate-all: both revisions of release 1.1.
+#   make handoff-all, check-views-all: both revisions (F5 and E5).
 #
-# A database built elsewhere is only read: give its path as HANDOFF_DB (its .def
+# The timing models are written and checked with the 950 MHz grade's constraints:
+# a model's arcs do not depend on the period, and the grade's is the tighter. A
+# database built elsewhere is only read: give its path as HANDOFF_DB (its .def
 # and .gds lie beside it), not as FLOW_BUILD, whose stage rules write their stamps.
 
 HANDOFF_REVISION ?= base
@@ -20,32 +22,31 @@ HANDOFF_BLOCK ?= $(or $(FLOW_BLOCK),flow/pipit_ssm)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_CHECK_DIR ?= build/view_checks/$(HANDOFF_REVISION)
 
-# Each revision's database and its SDC of each mode: release 1.0's base and ECO
-# revision, and release 1.1's fixed base (rate) and fixed ECO revision (eco-rate)
+# Each revision's database and its SDC of each mode at each grade: the base (F5)
+# and the ECO revision (E5)
 ifeq ($(HANDOFF_REVISION),eco)
 HANDOFF_DB ?= build/eco/6_final.odb
 HANDOFF_PIN_EDGE := eco
-HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_eco_func.sdc
-HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_eco_shift.sdc
-else ifeq ($(HANDOFF_REVISION),eco-rate)
-HANDOFF_DB ?= build/rate/eco/6_final.odb
-HANDOFF_PIN_EDGE := eco
-HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_eco_func.sdc
-HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_eco_shift.sdc
-else ifeq ($(HANDOFF_REVISION),rate)
-HANDOFF_DB ?= build/rate/flow/6_final.odb
-HANDOFF_PIN_EDGE := base
-HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_func.sdc
-HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_shift.sdc
+HANDOFF_SDC_FUNC ?= constraints/eco/pipit_ssm_950_eco_func.sdc
+HANDOFF_SDC_SHIFT ?= constraints/eco/pipit_ssm_950_eco_shift.sdc
+HANDOFF_SDC_FUNC_850 ?= constraints/eco/pipit_ssm_eco_func.sdc
+HANDOFF_SDC_SHIFT_850 ?= constraints/eco/pipit_ssm_eco_shift.sdc
 else
 HANDOFF_DB ?= $(or $(FLOW_BUILD),build/flow)/6_final.odb
 HANDOFF_PIN_EDGE := base
-HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_func.sdc
-HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_shift.sdc
+HANDOFF_SDC_FUNC ?= constraints/pipit_ssm_950_func.sdc
+HANDOFF_SDC_SHIFT ?= constraints/pipit_ssm_950_shift.sdc
+HANDOFF_SDC_FUNC_850 ?= constraints/pipit_ssm_func.sdc
+HANDOFF_SDC_SHIFT_850 ?= constraints/pipit_ssm_shift.sdc
 endif
 HANDOFF_LAYOUT = $(basename $(HANDOFF_DB))
 HANDOFF_SDC_func = $(HANDOFF_SDC_FUNC)
 HANDOFF_SDC_shift = $(HANDOFF_SDC_SHIFT)
+HANDOFF_SDC_func_950 = $(HANDOFF_SDC_FUNC)
+HANDOFF_SDC_shift_950 = $(HANDOFF_SDC_SHIFT)
+HANDOFF_SDC_func_850 = $(HANDOFF_SDC_FUNC_850)
+HANDOFF_SDC_shift_850 = $(HANDOFF_SDC_SHIFT_850)
+HANDOFF_GRADES := 950 850
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CHECK_CORNERS := ss ff
@@ -53,14 +54,15 @@ HANDOFF_MODES := func shift
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS = $(HANDOFF_BLOCK)/views.tcl $(HANDOFF_BLOCK)/setup.tcl
 # An SDC sources others, its neighbours and the base's, so all of them count as inputs.
-HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(wildcard constraints/*.sdc constraints/*/*.sdc))
+HANDOFF_SDC_FILES = $(sort $(HANDOFF_SDC_FUNC) $(HANDOFF_SDC_SHIFT) $(HANDOFF_SDC_FUNC_850) $(HANDOFF_SDC_SHIFT_850) \
+  $(wildcard constraints/*.sdc constraints/*/*.sdc))
 
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/pipit_ssm.,odb def gds)
 HANDOFF_SESSIONS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/func_$(corner).stamp $(HANDOFF_WORK)/shift_$(corner).stamp) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).stamp)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/sdc_$(mode)_$(grade).stamp))
 HANDOFF_PINS = $(HANDOFF_DIR)/pipit_ssm.pins.txt
 
-.PHONY: handoff check-views handoff-all check-views-all handoff-rate-all check-views-rate-all handoff-clean
+.PHONY: handoff check-views handoff-all check-views-all handoff-clean
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -72,21 +74,12 @@ check-views-all:
 	$(MAKE) check-views HANDOFF_REVISION=base
 	$(MAKE) check-views HANDOFF_REVISION=eco
 
-handoff-rate-all:
-	$(MAKE) handoff HANDOFF_REVISION=rate
-	$(MAKE) handoff HANDOFF_REVISION=eco-rate
-
-check-views-rate-all:
-	$(MAKE) check-views HANDOFF_REVISION=rate
-	$(MAKE) check-views HANDOFF_REVISION=eco-rate
-
 handoff-clean:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # The final stage writes its DEF beside its database (the flow's make include
-# says so for its own four layouts)
-ifeq ($(filter $(HANDOFF_LAYOUT).def,$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
-  $(RATE_FLOW_BUILD)/6_final.def $(RATE_ECO_BUILD)/6_final.def),)
+# says so for its own two layouts)
+ifeq ($(filter $(HANDOFF_LAYOUT).def,$(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def),)
 $(HANDOFF_LAYOUT).def: $(HANDOFF_DB) ;
 endif
 
@@ -127,10 +120,11 @@ $(HANDOFF_WORK)/shift_%.stamp: $(HANDOFF_SCRIPTS) $(HANDOFF_SDC_FILES) $(HANDOFF
 	$(call handoff_session,shift $* $(HANDOFF_SDC_SHIFT),$(HANDOFF_DIR)/pipit_ssm_shift_$*.lib,\
 	  VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_SDC_SHIFT) VIEW_SPEF=$(HANDOFF_DIR)/pipit_ssm_$*.spef)
 
-# Each mode's SDC, from the slow corner's arrivals
+# Each mode's SDC at each grade (stem MODE_GRADE), from the slow corner's arrivals
 $(HANDOFF_WORK)/sdc_%.stamp: $(HANDOFF_SCRIPTS) $(HANDOFF_SDC_FILES) $(HANDOFF_DB) $(HANDOFF_WORK)/func_ss.stamp FORCE
 	$(call handoff_session,sdc $* $(HANDOFF_SDC_$*),$(HANDOFF_DIR)/pipit_ssm_$*.sdc,\
-	  VIEW_STEP=sdc VIEW_MODE=$* VIEW_CORNER=ss VIEW_SDC=$(HANDOFF_SDC_$*) VIEW_SPEF=$(HANDOFF_DIR)/pipit_ssm_ss.spef)
+	  VIEW_STEP=sdc VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_SDC_NAME=pipit_ssm_$*.sdc VIEW_CORNER=ss \
+	  VIEW_SDC=$(HANDOFF_SDC_$*) VIEW_SPEF=$(HANDOFF_DIR)/pipit_ssm_ss.spef)
 
 # The pin order: the header pins checked on their revision's edge segment (east
 # for the bases, south for the ECO revisions), and

@@ -305,3 +305,38 @@ proc report_port_slacks {label outputs inputs file_name} {
   }
   close $out
 }
+
+# The nets that the header pin move may edit: every header port's net, and the
+# net behind hdr_ready's input buffer. Returns {port_nets ready_nets}.
+proc header_edit_nets {block header_pins} {
+  set port_nets {}
+  foreach name $header_pins {
+    lappend port_nets [[$block findBTerm $name] getNet]
+  }
+  set ready_nets {}
+  foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
+        lappend ready_nets [$pin getNet]
+      }
+    }
+  }
+  return [list $port_nets $ready_nets]
+}
+
+# Bring hdr_ready's input buffer to its pin, at the core's bottom edge
+# It stays where the base put it, beside the east pin, unless moved; at the pin
+# the long wire is on the buffered side, where repair can size and split it.
+proc bring_ready_buffer {block} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ready_box [[lindex [[$block findBTerm hdr_ready] getBPins] 0] getBBox]
+  set ready_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2}]
+  foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation $ready_x [[$block getCoreArea] yMin]
+    puts [format "flow: hdr_ready's buffer %s moved from %.2f %.2f to the pin at %.2f" [$inst getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($ready_x) / $units}]]
+  }
+}
+

@@ -68,35 +68,12 @@ puts [format "flow: header pins on the south edge from %.2f to %.2f um" $segment
 
 # Allow edits only on the port nets, the net behind hdr_ready's input buffer,
 # and their non-register cells
-set port_nets {}
-foreach name $header_pins {
-  lappend port_nets [[$block findBTerm $name] getNet]
-}
-set ready_nets {}
-foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
-  foreach pin [[$iterm getInst] getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
-      lappend ready_nets [$pin getNet]
-    }
-  }
-}
+lassign [header_edit_nets $block $header_pins] port_nets ready_nets
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 puts "flow: [llength $port_nets] port nets and [llength $port_cells] port cells may change"
 
 # Bring hdr_ready's input buffer to its new pin
-# It stays where the base put it, beside the east pin, unless moved; at the pin
-# the long wire is on the buffered side, where repair can size and split it.
-set ready_pin [lindex [[$block findBTerm hdr_ready] getBPins] 0]
-set ready_box [$ready_pin getBBox]
-set ready_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2}]
-foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set core [$block getCoreArea]
-  $inst setLocation $ready_x [$core yMin]
-  puts [format "flow: hdr_ready's buffer %s moved from %.2f %.2f to the pin at %.2f" [$inst getName] \
-    [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($ready_x) / $units}]]
-}
+bring_ready_buffer $block
 
 # Buffer and size the port nets for slew and load, and repair setup where a port
 # path fails; every other cell is locked in place

@@ -10,6 +10,7 @@
 #   VIEW_OUT     the revision's hand-off folder
 #   VIEW_SPEF    shift and sdc: the corner's SPEF, written by the func session
 #   VIEW_STEP    model (the default) or sdc
+#   VIEW_SDC_NAME  sdc: the written SDC's name (default pipit_ssm_MODE.sdc)
 #
 # A func session extracts the layout and writes the corner's SPEF; every model
 # session writes the timing model pipit_ssm_MODE_CORNER.lib, and the SS session
@@ -87,7 +88,10 @@ if {$step eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  write_sdc [file join $views pipit_ssm_$mode.sdc]
+  # The SDC's name: the mode's, or VIEW_SDC_NAME where one mode has an SDC for
+  # each speed grade
+  set sdc_name [expr {[info exists ::env(VIEW_SDC_NAME)] ? $::env(VIEW_SDC_NAME) : "pipit_ssm_$mode.sdc"}]
+  write_sdc [file join $views $sdc_name]
   puts "views: wrote the $mode SDC from the [string toupper $view_corner] corner's arrivals"
 } else {
   # Read the mode's constraints without their driving cells, against the built
