@@ -340,3 +340,17 @@ proc bring_ready_buffer {block} {
   }
 }
 
+# Buffer and size the given cells' nets for slew and load, and repair setup where
+# a path through them fails, with every other cell locked in place; then
+# legalise and free every cell again
+proc repair_port_cells {port_cells} {
+  set locked [lock_all_but $port_cells]
+  estimate_parasitics -placement
+  repair_design
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -few_cells -skip_cell_moves
+  }
+  detailed_placement
+  unlock $locked
+  allow_all_edits
+}

@@ -77,15 +77,7 @@ bring_ready_buffer $block
 
 # Buffer and size the port nets for slew and load, and repair setup where a port
 # path fails; every other cell is locked in place
-set locked [lock_all_but $port_cells]
-estimate_parasitics -placement
-repair_design
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -few_cells -skip_cell_moves
-}
-detailed_placement
-unlock $locked
-allow_all_edits
+repair_port_cells $port_cells
 global_connect
 
 # Route the port nets and every net of a changed cell again

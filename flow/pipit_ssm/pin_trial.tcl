@@ -53,15 +53,7 @@ lassign [header_edit_nets $block $header_pins] port_nets ready_nets
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 bring_ready_buffer $block
 
-set locked [lock_all_but $port_cells]
-estimate_parasitics -placement
-repair_design
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -few_cells -skip_cell_moves
-}
-detailed_placement
-unlock $locked
-allow_all_edits
+repair_port_cells $port_cells
 
 # Time the moved ports: outputs and hdr_ready, setup with its gating checks
 estimate_parasitics -placement
