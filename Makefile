@@ -92,5 +92,11 @@ include scripts/release.mk
 # The gathered line-rate run (a listed miss), and the structures tried against it
 include tests/line_rate/line_rate.mk
 
+# Design review DR-27's probe: short-gap streams at one tick a cycle
+include tests/probes/gap7/gap7.mk
+
+# Design review DR-28's trial: the read decision restructured, in lockstep with release 1.1's
+include tests/probes/dr28/dr28.mk
+
 clean:
 	rm -rf build/synth build/synth_trial build/placed_equiv build/ci build/signoff_* build/own_checks build/line_rate

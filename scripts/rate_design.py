@@ -9,10 +9,11 @@ stays as released.
 With --released-rtl the design keeps the released RTL and model and takes only the
 copy's bench: release 1.0 under the release 1.1 bench, for the line-rate run that
 must fail on it. --runs keeps only the named bench runs; --data adds folders
-that the copy's bench reads data from.
+that the copy's bench reads data from; --add-runs adds runs that a probe's patch
+gave the copy's bench.
 
 Usage: scripts/rate_design.py --source design.json --copy build/rate/src --output build/rate/design.json
-       [--released-rtl] [--runs line_rate ...] [--data FOLDER ...]
+       [--released-rtl] [--runs line_rate ...] [--data FOLDER ...] [--add-runs NAME ...]
 """
 
 import argparse
@@ -39,6 +40,8 @@ def main():
                         help="keep the released RTL and model; take only the copy's bench")
     parser.add_argument("--runs", nargs="+", help="bench runs to keep, by test name")
     parser.add_argument("--data", nargs="+", default=[], help="data folders that the copy's bench reads")
+    parser.add_argument("--add-runs", nargs="+", default=[],
+                        help="bench runs that a probe's patch adds to the copy's bench, by test name")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -54,6 +57,9 @@ def main():
         else:
             bench_files.append(path)
     design["bench"]["files"] = bench_files
+
+    for name in args.add_runs:
+        design["bench"]["plusargs"].append("+test=" + name)
 
     if args.runs:
         wanted = ["+test=" + name for name in args.runs]

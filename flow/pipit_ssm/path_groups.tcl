@@ -24,12 +24,17 @@ set_thread_count $thread_count
 set stage $::env(PATHS_STAGE)
 set report [stage_file $stage.paths.txt]
 
+# After the tree the port budgets count from the propagated mean clock arrival,
+# which the SDC computes only when it is told that the tree is built
+set placed [expr {[string match "4_*" $stage] || [string match "3_*" $stage]}]
 open_stage $stage
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 load_timing
-if {[string match "4_*" $stage] || [string match "3_*" $stage]} {
+if {$placed} {
   estimate_parasitics -placement
 } else {
-  set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   set spef [stage_file $stage.spef]
   if {[file exists $spef]} {
