@@ -14,13 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2, straps on M5, M6 and M7, a mesh on M8 and M9
 # The M9 straps are the block's supply pins.
+# M8 is at half M9's pitch: at 950 MHz, with M8 at M9's 21.6 um, the static
+# drop reached 2.76% at the calendar register files of the north-east corner
+# (two regfiles a column, 1.35 mW each), where the current ran up to 10.8 um
+# along one M7 strap to the next M8 strap. M8 carries no signals, and M9, the
+# supply pins, keeps its pitch, so the top level sees the same pins (runs,
+# Release 1.2 trials: the grid).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
 
 # Connect the layers
