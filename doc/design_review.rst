@@ -10,8 +10,9 @@ rows R2-1 to R2-6 from a second reading of the plan, rows DR-18 to DR-22 from
 the review of release 1.1's plan (one decision a cycle at exactly line rate),
 and rows R3-1 to R3-7 from one reading of the 1.1 fix's plan, with only the
 requirements and the plan, before its patch was laid out (section Release 1.1),
-and rows DR-23 to DR-26 and R4-1 to R4-10 from the review of release 2.0's
-direction and one reading of its plan (section Release 2.0).
+rows DR-23 to DR-26 and R4-1 to R4-10 from the review of release 2.0's
+direction and one reading of its plan (section Release 2.0), and rows DR-27 to
+DR-29 from the review of release 1.2, the 950 MHz grade (section Release 1.2).
 Results name the run that produced them.
 
 .. list-table::
@@ -72,7 +73,7 @@ Results name the run that produced them.
      - Macro bands with 14 um between every macro did not fit the outline width.
      - medium
      - Back-to-back abutment; 14 um only across pin channels; macros rearranged, not the outline.
-     - Layout picture (``doc/figures/layout.png``) and the floorplan check (``make check-floorplan``): macros R0 or MY, 14 um pin channels, abutted backs, keep-outs, pins, chains. Result: pass on F4's placement in the release 1.0 run (commit a34c66c), the placement of F3 too; the north band spans the core width of 205.6 um, with pin channels of 17.7 um.
+     - Layout picture (``doc/figures/layout_f4.png``; F5's in ``layout.png``) and the floorplan check (``make check-floorplan``): macros R0 or MY, 14 um pin channels, abutted backs, keep-outs, pins, chains. Result: pass on F4's placement in the release 1.0 run (commit a34c66c), the placement of F3 too; the north band spans the core width of 205.6 um, with pin channels of 17.7 um.
    * - DR-11
      - Output flops moved in the ECO would break the 80 ps skew cap.
      - medium
@@ -171,12 +172,12 @@ runs, Line rate.
      - Comparing a full resynthesis with F4 does not give a bounded patch: F4 holds repair, sizing and hold buffers, and a resynthesis renames its gates.
      - high
      - Find the change at register key points between the 1.0 and 1.1 synthesised netlists by proof; rebuild only the cones whose logic differs; every other cell keeps its place, and only cells on paths through the change are resized.
-     - ``make rate-layout`` (``scripts/feco_cones.py``, ``flow/pipit_ssm/rate_eco.tcl``), commit 33976b4 (runs, Release 1.1 layouts): of 47,922 key points, 34,883 equal by structure, 12,937 proved by ABC, 64 changed (54 by simulation, 10 by a counter-example), all of them the read decision and what follows from it; no register added or removed. 38 CRC key points that the sign-off's prover cannot match between F4 and the 1.1 synthesis were rebuilt in the 1.1 structure. 1,091 cells planned (208 for the change, 883 for the CRC); F4R: 1,187 added, 751 removed, 2,239 resized, 385 moved (added + moved 1,572); setup +7.7 ps at SS, hold +9.6 ps at FF; the stage's key-point check of F4R against the 1.1 synthesis: 0 changed. Sign-off of F4R (``frozen``, ``equiv``, ``goals``): see the README's release 1.1 rows.
+     - ``make rate-layout`` (``scripts/feco_cones.py``, ``flow/pipit_ssm/rate_eco.tcl``), commit 33976b4 (runs, Release 1.1 layouts): of 47,922 key points, 34,883 equal by structure, 12,937 proved by ABC, 64 changed (54 by simulation, 10 by a counter-example), all of them the read decision and what follows from it; no register added or removed. 38 CRC key points that the sign-off's prover cannot match between F4 and the 1.1 synthesis were rebuilt in the 1.1 structure. 1,091 cells planned (208 for the change, 883 for the CRC); F4R: 1,187 added, 751 removed, 2,239 resized, 385 moved (added + moved 1,572); setup +7.7 ps at SS, hold +9.6 ps at FF; the stage's key-point check of F4R against the 1.1 synthesis: 0 changed. Sign-off of F4R (``frozen``, ``equiv``, ``goals``): see runs, Release 1.1 (state at this release).
    * - DR-21
      - The fixed base cannot pass a chain check against F4 if the fix adds registers.
      - medium
      - Compare the fixed base's chains with F4's edited by the patch's list of added and removed scan flops; the fixed ECO revision against the fixed base.
-     - The patch adds and removes no register (the stage stops on either), so the list of edits is empty and F4R's chains are F4's. ``make own-scan-flush-rate`` traces and flushes F4R's 16 chains against F4's chain list and compares them with F4's flop by flop; ``make own-scan-flush-eco-rate`` compares the fixed ECO revision's chains with F4R's. A registered form of the credits added four flops, and stitching them into the nearest chain broke the chain balance; that form was dropped (Found while building). Results: see the README's release 1.1 rows.
+     - The patch adds and removes no register (the stage stops on either), so the list of edits is empty and F4R's chains are F4's. ``make own-scan-flush-rate`` traces and flushes F4R's 16 chains against F4's chain list and compares them with F4's flop by flop; ``make own-scan-flush-eco-rate`` compares the fixed ECO revision's chains with F4R's. A registered form of the credits added four flops, and stitching them into the nearest chain broke the chain balance; that form was dropped (Found while building). Results: see runs, Release 1.1 (state at this release).
    * - DR-22
      - "After the scan settles" gives the line-rate window no fixed start; at 1.01 the lag grows until ticks are lost, and a late window may not fit the bench's 40 s.
      - medium
@@ -191,7 +192,7 @@ runs, Line rate.
      - The credit rule charges a new read four and counts later-lap entries of the read in flight: a slot with two due visits followed by a slot holding four entries (of any lap) still stops the scan, and the estimate is about one such pair in seven.
      - medium
      - Not fixed: charging the new read by its own occupancy needs a second read port on the occupancy array or four more registers, beyond the wheel scan. Listed as an open item.
-     - Not covered by the full-line phase, whose wheel holds at most three slow entries a slot. Measured by ``make line-rate-gathered`` (the line-rate run with the slow streams' places at random; a listed miss): at commit c155753, 899 decisions per 1,000 cycles on release 1.1 and on release 1.0, 16 and 17 overflows (runs, Line rate). ``scripts/line_rate_backlog.py`` counts such schedules' backlog at 21 to 79 cycles, over the displacement's 31 slots in 85% of draws: the remedy is architectural. Open item in the README.
+     - Not covered by the full-line phase, whose wheel holds at most three slow entries a slot. Measured by ``make line-rate-gathered`` (the line-rate run with the slow streams' places at random; a listed miss): at commit c155753, 899 decisions per 1,000 cycles on release 1.1 and on release 1.0, 16 and 17 overflows (runs, Line rate). ``scripts/line_rate_backlog.py`` counts such schedules' backlog at 21 to 79 cycles, over the displacement's 31 slots in 85% of draws: the remedy is architectural. Open item (README, Open items).
    * - R3-3
      - The lead bound covers one late visit: at load 1.00 a header-bus hold lets the scan read 27 slots past a waiting gap-8 stream, whose displacement then holds 24 to 27; a second hold takes it past 31.
      - high
@@ -312,6 +313,39 @@ release.
      - Not built: a slot with no entry in any lap is 4.1 to 10.5% of the wheel's slots in gathered draws, and where the lag is zero (R4-2) stepping faster adds no decision.
      - ``scripts/line_rate_backlog.py`` (empty slots); variant ``queue-16-no-recovery`` (lag zero, line short). Not run as a variant.
 
+Release 1.2
+-----------
+
+Rows DR-27 to DR-29 come from the review of release 1.2's plan (the 950 MHz
+grade of release 1.1's function; architecture, section 12). Trial figures are
+from runs, Release 1.2 trials; sign-off figures of F5 and E5 from runs,
+Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and result
+   * - DR-27
+     - The reinsertion loop has no spare cycle to pay for a split of the E4 to E5 stage: split, the write lands at E8 and the clamp must move to ``scan`` + 8, and a gap-7 stream at one tick a cycle, placed exactly on release 1.1, would become late on every visit.
+     - high
+     - No split: the E4 to E5 stage closes in one cycle as built.
+     - Trial 0 (merged RTL at 1.0526 ns): the stage +34.7 ps placed, +88.4 ps routed (``make watched-paths``); sign-off of F5 at 950 MHz: see runs, Release 1.2. The locked bench with DR-1's assertion passes its twelve runs on main. ``make probe-gap7`` (two runs added to a copy of the bench): a gap-8 stream at one tick a cycle is placed exactly (0 late inserts, 0 lost ticks, 2,000 visits of 1,999 due, at burst 1 and 8); a gap-7 stream is late on every visit on release 1.1's function itself (1,902 late inserts, 1,641 ticks lost, 874 visits per 1,000 due): the case's premise does not hold, since an insert is seen from the eighth cycle after its slot's read (interface, Reinsertion). The gap-7 run stays as a listed miss of release 1.1's function, which the grade keeps exactly (README, Open items). ``make probe-gap7-split`` (E4S stage, write at E8, clamp at ``scan`` + 4): gap 8 falls to 889 per 1,000 and the locked bench's ``line_rate`` run fails (``make probe-gap7-split-locked``); with the clamp left at ``scan`` + 3 the split passes every run.
+   * - DR-28
+     - The read decision's credit has two branches, both about 100 ps short at 1.0526 ns from release 1.1's figures: the calendar macro's lap compare through the push count into ``room``, and the occupancy selection from ``address_slot``.
+     - high
+     - The levers in the architecture's order first, the RTL only where a path cannot close physically. Trial 0 closed both branches with the flow's Vt swap and sizing, so release 1.1's read decision stays. The review's restructure (room chosen last by the push count among bounds from registers; the occupancy registered from the scan) was built as a trial and shown cycle-exact, and not taken.
+     - Trial 0's worst paths through ``read_go`` into ``lag`` at SS: calendar branch +31.7 ps and occupancy branch +43.9 ps placed, +84.5 ps and +96.7 ps routed; the watched paths of F5 and its sign-off: see runs, Release 1.2. The locked bench's line-rate run: 1,000 on main. The restructure: ``make dr28-lockstep``, release 1.1's wheel scan in lockstep through all twelve runs, 16 of 16 items (seen failing with one bound off by one); ``make dr28-lockstep-unit``, four seeds of 300,000 cycles; ``make dr28-synth``, 76,758 cells against 79,316.
+   * - DR-29
+     - The ECO revision's ready budget has no margin at 950 MHz, and the ECO may not move or resize the output stage's clock gate: a tree that clocks that gate a few picoseconds early fails 590 ps.
+     - high
+     - F5 is routed only after a trial of the pin move on its clock tree leaves ``hdr_ready`` at least 20 ps at 590 ps (``make pin-trial``: header pins south, port-net repair, propagated clocks, OCV and gating checks at 1.0526 ns, placement wires); the stage fails otherwise and the route waits on it.
+     - F5's pin trial: +30.2 ps at ``clockgate$_797/ENA`` (pass; with a 40 ps margin the stage fails, as it should). E5's flow timing: +43.2 ps on ``hdr_ready``, +53.3 ps on the header outputs at 612 ps. E5's sign-off at 950 MHz: see runs, Release 1.2.
+
 Found while building
 --------------------
 
@@ -327,7 +361,7 @@ so the credit does not exist there, and the model's figure is the safer one.
 The check therefore holds the models to the block timed without that credit
 (within 5 ps; 2.1 ps at most on both revisions) and prints the difference with
 it; the 5 ps target against the block's own timing is not met for outputs and
-stays an open item in the README.
+stays an open item (README, Open items).
 
 Building release 1.1 showed four more faults that no row above names:
 
@@ -350,7 +384,7 @@ Building release 1.1 showed four more faults that no row above names:
   stayed undecided on the first fixed base. The stage now compares key points
   in each netlist's own structure at the sign-off prover's effort and rebuilds
   the 38 that it leaves open, or proves only at that effort, in the 1.1
-  structure. Result: see the README's release 1.1 rows.
+  structure. Result: see runs, Release 1.1 (state at this release).
 * The sign-off's extraction found the 16 nets that the registered form's
   added flops joined only partly extracted: the flops had taken unescaped
   names while the base's are escaped. Fixed at 5a65c96, then gone with that

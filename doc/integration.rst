@@ -16,7 +16,7 @@ Clocks
      - Period
      - Notes
    * - ``clk``
-     - 1.176 ns
+     - 1.176 ns (850 MHz); 1.0526 ns in the 950 MHz grade (release 1.2)
      - The port's clock root, shared with the frame assembler and MAC. The block's tree is built for at most 350 ps of insertion delay and 80 ps of skew over its flops and SRAMs, so you can balance it against those units.
    * - ``ring_clk``
      - 8.0 ns
@@ -86,7 +86,8 @@ Power
 
 The static drop inside the block is held under 3% per rail with the SRAM
 powers of the requirements (2.0 mW for each 256x128 and 1.2 mW for each 128x64
-SRAM, every cycle). The chip grid's own drop adds to it, so leave room for
+SRAM, every cycle), and in release 1.2 with the 950 MHz grade's (2.24 mW and
+1.35 mW). The chip grid's own drop adds to it, so leave room for
 both when you share out the chip's budget.
 
 Scan
@@ -112,11 +113,15 @@ committed)::
 
 A database built elsewhere is read, not rebuilt, when its path is given as
 ``HANDOFF_DB`` (its DEF and GDS lie beside it); ``HANDOFF_SDC_FUNC`` and
-``HANDOFF_SDC_SHIFT`` name other constraints. The base revision takes the
-flow's final stage and ``constraints/pipit_ssm_func.sdc`` and
-``constraints/pipit_ssm_shift.sdc``; the ECO revision takes
-``build/eco/6_final.odb`` and ``constraints/eco/pipit_ssm_eco_func.sdc`` and
-``constraints/eco/pipit_ssm_eco_shift.sdc``. ``MANIFEST.txt`` lists every file
+``HANDOFF_SDC_SHIFT`` name other constraints. From release 1.2 the base
+revision (F5) takes the flow's final stage and the 950 MHz grade's
+``constraints/pipit_ssm_950_func.sdc`` and ``constraints/pipit_ssm_950_shift.sdc``
+for its timing models, and writes the SDC of each mode at both grades (the
+850 MHz part's from ``constraints/pipit_ssm_func.sdc`` and
+``constraints/pipit_ssm_shift.sdc``); the ECO revision (E5) takes
+``build/eco/6_final.odb`` and the same files under ``constraints/eco/``
+(``pipit_ssm_950_eco_*.sdc``, ``pipit_ssm_eco_*.sdc``). A timing model's arcs
+do not depend on the period, and the grade's constraints are the tighter. ``MANIFEST.txt`` lists every file
 with its checksum and the commit that wrote it, and ``logs/times.txt`` the
 run time of each session.
 
@@ -135,10 +140,12 @@ run time of each session.
    * - Abstract
      - ``pipit_ssm.lef``
      - the same session; every routing layer in use is blocked over the die
-   * - SDC of each mode
-     - ``pipit_ssm_func.sdc``, ``pipit_ssm_shift.sdc``
-     - ``views.tcl``, a session for each mode: the committed constraints read
-       after the SS parasitics and written by the timer
+   * - SDC of each mode at each grade
+     - ``pipit_ssm_func_950.sdc``, ``pipit_ssm_shift_950.sdc``,
+       ``pipit_ssm_func_850.sdc``, ``pipit_ssm_shift_850.sdc`` (release 1.2;
+       earlier releases wrote ``pipit_ssm_func.sdc`` and ``pipit_ssm_shift.sdc``)
+     - ``views.tcl``, a session for each mode and grade: the committed
+       constraints read after the SS parasitics and written by the timer
    * - Timing models
      - ``pipit_ssm_MODE_CORNER.lib`` for func and shift at SS, TT and FF
      - ``views.tcl``, one session for each mode and corner, with only that
@@ -310,16 +317,18 @@ slot. For the integrator:
   keeps F4's ports, pins, pin order, outline and clock tree (the sign-off
   command's ``frozen`` check), and the fixed ECO revision is release 1.0's
   pin ECO run again, unchanged, on the fixed base.
-* Take the 1.1 views: ``make handoff HANDOFF_REVISION=rate`` (fixed base,
-  east pins) or ``HANDOFF_REVISION=eco-rate`` (fixed ECO revision, south
-  pins), checked by ``make check-views`` with the same setting. They are
+* Take the 1.1 views from release 1.1's commit (22baf87): ``make handoff
+  HANDOFF_REVISION=rate`` (fixed base, east pins) or
+  ``HANDOFF_REVISION=eco-rate`` (fixed ECO revision, south pins) in that
+  tree, checked by ``make check-views`` with the same setting (``make
+  release-rebuild RELEASE=22baf87`` rebuilds them all). They are
   written and checked as release 1.0's are. The netlist, GDS, parasitics and
   timing models differ from release 1.0's; the abstract and the pin order
   table do not change, since no pin moves.
 * The register map, the ring packets and the counters are unchanged. Seen at
   the ports, the scan's lead over a waiting visit is bounded (Pipit-SSM
   interface, Slot time), and the decision rate at exactly line rate is one a
-  cycle where the due visits are spread (README, open items, for the case
+  cycle where the due visits are spread (README, Open items, for the case
   where several due visits share slots).
 
 Figures of release 1.1's two layouts (runs, Release 1.1 layouts: the layouts
@@ -365,4 +374,29 @@ the 1.1 views' checks):
 
 The reference arrivals at the models' pins, given above for release 1.0,
 were not read out for release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 950 MHz grade of release 1.1's function (plan, Release
+1.2): the same logic, laid out anew at ``clk`` 1.0526 ns, and one database of
+each revision signed off at both 850 MHz and 950 MHz. For the integrator:
+
+* Outline, pins, their edges, layers and order, and the port budgets in
+  picoseconds are unchanged, in both revisions: the base F5 has F4's outline
+  and pin places, and the ECO revision E5 is release 1.0's pin ECO run on F5
+  (``make pin-order`` compares E5's pins with F5's). The supply pins are the
+  M9 straps at F4's pitch; inside, M8 now runs at half M9's pitch.
+* Every view is new: database, DEF, GDS, netlist, abstract, timing models,
+  parasitics, and the SDC of each mode at each grade (Hand-off views above).
+  Take the grade's SDC (``pipit_ssm_func_950.sdc``) for a 950 MHz part and the
+  850 MHz one otherwise; the timing models are written with the grade's
+  constraints.
+* The grade's clock is 1.0526 ns; the ring (8 ns), scan shift (10 ns), the
+  insertion and skew caps and every port budget are the 850 MHz part's. The
+  crossings' bound is one core period, and the scan pins' budget a quarter of
+  it (263.15 ps at the grade).
+* Function, register map, ring packets and counters are release 1.1's.
+
+Figures of F5 and E5 are in runs, Release 1.2.
 

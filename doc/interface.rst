@@ -255,6 +255,13 @@ cycles at offered loads of 1.00 and 1.01 (the bench's line-rate run, where
 each slot holding two due visits cost it a slot read); release 1.1 makes
 1,000.
 
+A stream's own visits cannot come closer than the loop: an insert is seen
+from the eighth cycle after its slot's read, so at one tick a cycle a stream
+with a gap below 8 slots is late on every visit and ticks are lost. A single
+gap-7 stream at one tick a cycle gets 874 visits per 1,000 due, with the
+scan's lag at its limit of 256 (``make probe-gap7``; runs, Release 1.2
+trials); gap 8 is placed exactly.
+
 Where due visits gather in slots, that rate is not met. With the slow
 streams' places drawn at random (up to four entries a slot, a gap-8 stream at
 half the line), release 1.1 makes 904 to 913 decisions per 1,000 cycles at

@@ -238,8 +238,9 @@ register before any logic, but for the calendar's lap-tag compare.
 Clocks and resets
 -----------------
 
-``clk`` is 1.176 ns and ``ring_clk`` 8.0 ns, asynchronous. In shift mode both
-run at 10 ns. Words cross between them only through the two FIFOs. The reset
+``clk`` is 1.176 ns (850 MHz) and ``ring_clk`` 8.0 ns, asynchronous; the
+950 MHz grade of release 1.2 takes ``clk`` to 1.0526 ns, and the layout is
+built at that period (section Release 1.2). In shift mode both run at 10 ns. Words cross between them only through the two FIFOs. The reset
 is synchronised into each domain by ``ssm_sync``; logic behind it resets
 synchronously. Each domain holds its request until it has seen the other in
 reset, so a short pulse resets both. ``test_mode`` makes each synchronised
@@ -514,3 +515,70 @@ Area (DR-26)
    than a 16-entry queue.
    F4's outline leaves about 300 um2 over release 1.0 (runs, Line rate:
    release 2.0 structures).
+
+Release 1.2: the 950 MHz grade
+------------------------------
+
+Release 1.2 is a faster speed grade of the same block: release 1.1's function
+exactly, with ``clk`` at 950 MHz (1.0526 ns) at SS, 0.63 V, 100 C with 5% OCV
+and 35 ps setup uncertainty, and every other target of the requirements
+unchanged (architecture, section 12). One database of each revision serves
+both grades: the base F5 (header pins east) and the ECO revision E5 (release
+1.0's pin ECO stages on F5's routed database) are built at 1.0526 ns and
+signed off against the requirements' limits at 850 MHz and against the
+grade's at 950 MHz. It is a drop-in for the top level: F4's outline (core
+205.578 x 287.280 um, fixed in the floorplan script rather than sized from
+the netlist), F4's pins and pin order, and the port budgets in picoseconds.
+
+Sources. Release 1.1's patch is merged: ``rtl/``, ``tb/`` and ``model/`` carry
+release 1.1's function, and the bench and model equal the locked ones. The
+constraints take the core period from the mode's file
+(``constraints/pipit_ssm_func.sdc`` at 1,176 ps, ``pipit_ssm_950_func.sdc`` at
+1,052.6 ps, and the same for shift and the ECO revision); the crossings' bound
+is one core period and the scan pins' budget a quarter of it (263.15 ps at the
+grade). Releases 1.0 and 1.1 are rebuilt from their commits, each compared
+with a lock made from its own tree's locked files (``make release-rebuild``).
+
+RTL. No change: release 1.1's RTL is frozen for release 1.2. Trial 0 (runs,
+Release 1.2 trials) laid out the merged RTL at 1.0526 ns and closed every
+watched path physically, the flow's repair swapping cells to SLVT where
+needed (3.2% of cells SLVT against a cap of 32%): placed, the read decision's
+calendar branch +31.7 ps and its occupancy branch +43.9 ps, the E4 to E5 stage
++34.7 ps, the checksum to the output stage +75.8 ps; routed, sign-off's worst
+setup at SS +75.2 ps. The restructured read decision that the design review
+asks for (DR-28) was built and shown cycle-exact against release 1.1's in
+lockstep, as a trial, and not taken: the levers' order allows RTL only where a
+path cannot close physically. The E4 to E5 stage closes in one cycle as
+built (DR-27).
+
+Levers used, in the architecture's order. Vt swap and sizing by the flow's
+repair at placement and after routing; no density change; no macro moved.
+Useful skew was not used.
+
+Area. The merged RTL synthesises to 79,316 instances and 12,172.9 um2 of
+standard cells at 1.0526 ns (F4's netlist: 11,946.5 um2), a starting
+utilisation of 52.48% in the fixed outline; the floorplan check holds it to
+52% within 1%, which leaves about 25 um2 (DR-26).
+
+Power and IR. The grade's SRAM power (2.24 mW a 256x128 memory, 1.35 mW a
+128x64 register file, each accessed every cycle) raised the static drop on
+F4's grid to 2.57% (VDD) and 2.76% (VSS) at the north-east register-file
+stacks, against 3%. There each 8.4 um wide stack of two register files had one
+M7 strap of each net above it, and its current ran up to 10.8 um along that
+strap to the next M8 strap. M8 now has half M9's pitch (10.8 um): 1.61% and
+2.10%, with M9, the supply pins, and every signal layer unchanged. M7 at half
+its pitch as well gave 1.36% and 1.06%, but took signal tracks on M7, moved
+the placement and cost 24 ps of setup; it was not taken.
+
+The ECO revision's ready budget (DR-29). The ECO may not touch the clock side,
+so F5 is routed only after a trial of the pin move on its clock tree
+(``make pin-trial``: header pins south, the revision's port-net repair,
+propagated clocks, OCV and clock-gating checks at 1.0526 ns, placement wires)
+leaves ``hdr_ready`` at least 20 ps at 590 ps; the stage fails otherwise.
+Trial 0's tree left +30.2 ps, the trial with the grid change +41.5 ps.
+
+Watched paths. ``make watched-paths`` reports the read decision's two credit
+branches, the E4 to E5 stage, the checksum to the output stage and
+``hdr_ready`` at placement, after the tree and routed, so that every trial is
+read on the same paths.
+

@@ -201,10 +201,15 @@ FORCE:
 # The documents' layout pictures, from both revisions' final pictures
 # Quantised to 32 colours, which keeps them about a sixth of the size with no loss
 # that shows at this width.
-figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png
+# The README's picture is the base's placement: the routed layout's cells
+# coloured by unit, macros named, no wires, and the routed worst setup path.
+figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion.png $(FLOW_BUILD)/6_final.def
 	convert $(FLOW_BUILD)/final.png -colors 32 doc/figures/layout.png
 	convert $(ECO_BUILD)/final.png -colors 32 doc/figures/layout_eco.png
 	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
+	$(PLACE_PICTURE_PYTHON) $(PLACE_PICTURE_SCRIPT) --def $(FLOW_BUILD)/6_final.def --path $(FLOW_BUILD)/6_final.timing.txt \
+	  $(addprefix --lef ,$(PLACE_PICTURE_LEFS)) --width $(PLACE_PICTURE_WIDTH) --convert $(PLACE_PICTURE_CONVERT) \
+	  --title "pipit_ssm F5, placement of the routed base" --output doc/figures/placement.png
 
 # The placement picture: cells coloured by unit, macros named, the worst path
 include $(FLOW_DIR)/place_picture.mk

@@ -284,10 +284,11 @@ Release 1.1: Rebuilt from its commit).
 
 Pictures
    The README showed both revisions routed, side by side:
-   ``doc/figures/layout.png``, the base revision F4 with the header bus on
-   the east edge, and ``doc/figures/layout_eco.png``, the ECO revision E1
+   ``doc/figures/layout_f4.png``, the base revision F4 with the header bus on
+   the east edge, and ``doc/figures/layout_e1.png``, the ECO revision E1
    with it on the south edge, both as committed at this release (``make
-   figures``). The pictures show the routed die without the supply grid,
+   figures`` wrote them as ``layout.png`` and ``layout_eco.png``, which now
+   hold release 1.2's F5 and E5). The pictures show the routed die without the supply grid,
    and name no instance, since the drawing can fit only some names. The
    north band holds the configuration memories CFG0-3 and six two-high
    stacks of register files (stream state ST0-7, calendar CAL0-3); the

@@ -21,7 +21,9 @@ six rounds (64 s). Global routing used layer adjustments of 0.2, 0.2, 0.1,
 0.1, 0.1 and 0.05 on M2 to M7, chosen from the congestion map: larger
 adjustments left one to five global-route cells over capacity. After a
 repair, a full reroute (5 s) replaced the incremental one, which had left two
-cells over. The congestion map is ``doc/figures/congestion.png``.
+cells over. The congestion map of that routing, as last drawn for F3 and F4, is
+``doc/figures/congestion_f4.png`` (``doc/figures/congestion.png`` now holds
+F5's).
 
 .. list-table::
    :header-rows: 1
