@@ -575,7 +575,7 @@ so F5 is routed only after a trial of the pin move on its clock tree
 (``make pin-trial``: header pins south, the revision's port-net repair,
 propagated clocks, OCV and clock-gating checks at 1.0526 ns, placement wires)
 leaves ``hdr_ready`` at least 20 ps at 590 ps; the stage fails otherwise.
-Trial 0's tree left +30.2 ps, the trial with the grid change +41.5 ps.
+Trial 0's tree left +30.2 ps, and F5's, the same tree, the same.
 
 Watched paths. ``make watched-paths`` reports the read decision's two credit
 branches, the E4 to E5 stage, the checksum to the output stage and

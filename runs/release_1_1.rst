@@ -250,6 +250,21 @@ layouts first, then release 1.1's two, then the 1.1 views)::
 Rebuilt from its commit
 -----------------------
 
+Since release 1.2 the lock holds the 950 MHz grade's limits and release 1.1's
+bench, so a rebuild compares the release's tree with the lock as it stood at
+the release: ``make release-tree`` (called by ``release-rebuild`` and
+``release-check``) makes that lock from the tree's own copies of every locked
+file it has (``scripts/release_lock.py``), and links the rest of the
+checkout's surroundings as before. ``make release-check RELEASE=22baf87`` at
+commit 57527ff: the lock made from the tree held 9 files (the grade's limits
+file, which the tree lacks, left out); the tree's ``signoff lock`` printed
+``LOCK PASS`` (0 of 9 locked files missing or changed), and its ``signoff run
+signoff/pipit_ssm.toml --only lock,design,bench`` passed lock (2 of 2), design (14 of
+14) and bench (16 of 16; decisions 1,000 per 1,000 cycles, 0 spill overflows),
+``SIGNOFF PARTIAL`` as a run with ``--only`` ends. The whole rebuild below was
+not run again.
+
+
 ``make release-rebuild RELEASE=22baf87 RELEASE_JOBS=4`` at commit 7d78cf6's
 make file extracted commit 22baf87's tree under ``build/release/22baf87/tree``
 (``git archive``, an empty ``build/``), linked what lies beside the checkout
