@@ -4,7 +4,8 @@ Pipit-SSM runs
 Each row is one run of the layout flow that decided something. Setup is at
 SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
 the specification, as the flow's own report gives them; sign-off figures are
-in each release's record (runs, Release 1.0; runs, Release 1.1). Instances
+in each release's record (runs, Release 1.0; runs, Release 1.1; runs, Release
+1.2). Rows T0, F5 and E5 are timed at 1.0526 ns, the earlier ones at 1.176 ns. Instances
 leave out fill cells and include taps. Cell area is the standard cells' area,
 leaving out taps, fill and the SRAMs (18,820 um2), as
 ``scripts/utilisation.py`` reads it from the run's DEF.
@@ -155,6 +156,40 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 57.7%
      - 15,026
 
+   * - T0
+     - release 1.2's trial 0: release 1.1's RTL merged, commit 09a4fad, at 1.0526 ns (runs, Release 1.2 trials)
+     - final, GDS
+     - +67.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 102,329
+     - 58.2%
+     - 15,317
+   * - F5
+     - release 1.2's base at 1.0526 ns, M8 at half M9's pitch, commit 1b63896 (runs, Release 1.2)
+     - final, GDS
+     - +46.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 102,322
+     - 58.2%
+     - 15,314
+   * - E5
+     - release 1.2's ECO revision: the pin stages on F5, commit 1b63896
+     - final, GDS
+     - +43.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 102,325
+     - 58.2%
+     - 15,319
+
 Records
 -------
 
@@ -176,3 +211,5 @@ Records
    line_rate
    rate_eco
    release_1_1
+   release_1_2_trials
+   release_1_2

@@ -1,0 +1,104 @@
+Release 1.2: the 950 MHz grade, F5 and E5
+==========================================
+
+Release 1.2 is release 1.1's function laid out anew at ``clk`` 1.0526 ns
+(plan, Release 1.2; the trials that decided it: runs, Release 1.2 trials). The
+base F5 and the ECO revision E5 are one database each, signed off against the
+requirements' limits at 850 MHz (``signoff/pipit_ssm.toml``,
+``signoff/pipit_ssm_eco.toml``) and against the grade's at 950 MHz
+(``signoff/pipit_ssm_950.toml``, ``signoff/pipit_ssm_950_eco.toml``).
+
+``rtl/`` is frozen for release 1.2 at commit 09a4fad (release 1.1's function
+merged; unchanged since). The layouts below were built from commit 1b63896 by
+``make layouts`` (eight threads); later commits changed documents, probes and
+the figures' make rule only, and the layout flow rebuilds the same F5 byte for
+byte (its routed DEF equals the grid trial's).
+
+Layouts
+-------
+
+F5: 94,154 instances (taps included, fill left out) with 23 SRAMs, 58.2%
+utilisation, standard-cell area 15,314 um2, SLVT 2.6% of cells; 16 scan
+chains of 404 to 1,357 flops; global route without overflow and detailed
+route without violations; clock insertion at SS 310.5 ps and skew 42.0 ps, at
+FF 194.6 ps and 30.9 ps (``make own-clock-check-base``). The pin trial on its
+tree: ``hdr_ready`` +30.2 ps at 590 ps (at least 20). Flow timing, routed and
+repaired: setup +46.3 ps at SS, hold at FF met.
+
+E5 (the pin ECO stages on F5's routed database): 3 cells added, 227 resized,
+135 moved, 0 removed, no clock cell touched; flow timing +43.2 ps on
+``hdr_ready`` at 590 ps and +53.3 ps on the header outputs at 612 ps.
+
+Sign-off runs, recorded
+-----------------------
+
+Each configuration was run once with ``--record`` on these layouts (``make
+signoff-base signoff-eco SIGNOFF_FLAGS=--record`` beside ``make signoff-950
+signoff-950-eco SIGNOFF_FLAGS=--record``, two lanes of ``-j 5``), and
+``runs/signoff.csv`` holds their figures. A recording run cannot take the
+release bars; the release run from a clean checkout (below) compares with
+this record.
+
+F5 at 850 MHz, 58.5 minutes::
+
+   SIGNOFF PASS pipit_ssm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15314 power_mw=139.23 period_ns=1.176
+     setup_slack_ns=0.17391 hold_slack_ns=0.009414
+
+F5 at 950 MHz, 59.2 minutes::
+
+   SIGNOFF PASS pipit_ssm_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15314 power_mw=155.25 period_ns=1.0526
+     setup_slack_ns=0.050513 hold_slack_ns=0.009414
+
+Worst paths of F5, from the two reports:
+
+* Setup at SS: ``u_sched.u_ri.e5_stored_partial[0]`` to
+  ``u_sched.u_ri.st_wdata[7]`` (the reinsertion's stream-state write data),
+  +173.9 ps at 850 MHz and +50.5 ps at 950 MHz; header outputs +376.4 ps and
+  +253.0 ps (``hdr_desc[58]``); shift mode +465.1 ps and +372.5 ps
+  (``scan_in[0]``).
+* Hold at FF: +9.4 ps, ``u_hdr.u_out.skid_entry[621]`` to
+  ``u_hdr.u_out.hdr_desc[29]``'s scan input, in both.
+* Clocks: port-register spread 23.4 ps (at most 58.8 ps at 850 MHz and 52.6
+  ps at 950), clock slew 37.9 ps at TT (at most 60).
+* Static drop: VDD 1.44% and VSS 1.88% at 850 MHz, 1.61% and 2.10% at 950
+  MHz (``u_cal2`` and ``u_cal3``), at most 3%.
+* Equivalence with the synthesised netlist: 611 outputs, 20,780 registers
+  and 3,281 macro inputs proved; coverage 99.7% of lines and 99.2% of
+  branches; mutants 29 of 30 and 16 of 20; DRC 258 rules, LVS with 0 shorts
+  and 0 of 98,813 nets open.
+
+Own checks and views
+--------------------
+
+Run by ``make signoff``'s third lane on the same layouts (21.5 minutes beside
+the sign-offs); every one passed::
+
+   own-xcheck             xcheck: PASS, 3 seeds
+   own-scan-flush-base    scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list
+   own-clock-check-base   clock check: PASS, SS 310.5 ps insertion and 42.0 ps skew, FF 194.6 ps insertion and 30.9 ps skew (caps 350 and 80 ps)
+   own-pin-order-base     pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base          SLVT share: PASS: 2.6% of 94131 cells, at most 32%
+   own-utilisation-base   utilisation: PASS: 58.2%
+   own-instance-count-base instance count: PASS, 94154 instances (at most 100000), 23 SRAMs
+   own-floorplan-base     floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco     scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco    clock check: PASS, SS 310.5 ps insertion and 42.0 ps skew, FF 194.6 ps insertion and 30.9 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco      pin order: PASS, 578 header pins ... eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco         macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco        eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-budgets-eco-950    eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco           SLVT share: PASS: 2.8% of 94134 cells, at most 32%
+   own-utilisation-eco    utilisation: PASS: 58.2%
+   own-instance-count-eco instance count: PASS, 94157 instances (at most 100000), 23 SRAMs
+   handoff-base           pin order: PASS, 578 header pins: base 578 on the east edge
+   check-views-base       model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -3.53 ps
+   handoff-eco            pin order: PASS, 578 header pins: eco 578 on the south edge
+   check-views-eco        model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -3.53 ps
+
+With the CRPR credit, which no timing model can carry (design review, Found
+while building), the models read up to 28.9 ps (F5, header outputs) and 16.5
+ps (E5) less slack than the block's own timing.
