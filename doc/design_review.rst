@@ -334,17 +334,17 @@ Release 1.2.
      - The reinsertion loop has no spare cycle to pay for a split of the E4 to E5 stage: split, the write lands at E8 and the clamp must move to ``scan`` + 8, and a gap-7 stream at one tick a cycle, placed exactly on release 1.1, would become late on every visit.
      - high
      - No split: the E4 to E5 stage closes in one cycle as built.
-     - Trial 0 (merged RTL at 1.0526 ns): the stage +34.7 ps placed, +88.4 ps routed (``make watched-paths``); sign-off of F5 at 950 MHz: see runs, Release 1.2. The locked bench with DR-1's assertion passes its twelve runs on main. ``make probe-gap7`` (two runs added to a copy of the bench): a gap-8 stream at one tick a cycle is placed exactly (0 late inserts, 0 lost ticks, 2,000 visits of 1,999 due, at burst 1 and 8); a gap-7 stream is late on every visit on release 1.1's function itself (1,902 late inserts, 1,641 ticks lost, 874 visits per 1,000 due): the case's premise does not hold, since an insert is seen from the eighth cycle after its slot's read (interface, Reinsertion). The gap-7 run stays as a listed miss of release 1.1's function, which the grade keeps exactly (README, Open items). ``make probe-gap7-split`` (E4S stage, write at E8, clamp at ``scan`` + 4): gap 8 falls to 889 per 1,000 and the locked bench's ``line_rate`` run fails (``make probe-gap7-split-locked``); with the clamp left at ``scan`` + 3 the split passes every run.
+     - Trial 0 (merged RTL at 1.0526 ns): the stage +34.7 ps placed, +88.4 ps routed (``make watched-paths``); in F5 +34.7 ps placed and +85.5 ps routed, and F5's sign-off at 950 MHz passes with +50.5 ps worst setup on another path, the reinsertion's write data (runs, Release 1.2). The locked bench with DR-1's assertion passes its twelve runs on main. ``make probe-gap7`` (two runs added to a copy of the bench): a gap-8 stream at one tick a cycle is placed exactly (0 late inserts, 0 lost ticks, 2,000 visits of 1,999 due, at burst 1 and 8); a gap-7 stream is late on every visit on release 1.1's function itself (1,902 late inserts, 1,641 ticks lost, 874 visits per 1,000 due): the case's premise does not hold, since an insert is seen from the eighth cycle after its slot's read (interface, Reinsertion). The gap-7 run stays as a listed miss of release 1.1's function, which the grade keeps exactly (README, Open items). ``make probe-gap7-split`` (E4S stage, write at E8, clamp at ``scan`` + 4): gap 8 falls to 889 per 1,000 and the locked bench's ``line_rate`` run fails (``make probe-gap7-split-locked``); with the clamp left at ``scan`` + 3 the split passes every run.
    * - DR-28
      - The read decision's credit has two branches, both about 100 ps short at 1.0526 ns from release 1.1's figures: the calendar macro's lap compare through the push count into ``room``, and the occupancy selection from ``address_slot``.
      - high
      - The levers in the architecture's order first, the RTL only where a path cannot close physically. Trial 0 closed both branches with the flow's Vt swap and sizing, so release 1.1's read decision stays. The review's restructure (room chosen last by the push count among bounds from registers; the occupancy registered from the scan) was built as a trial and shown cycle-exact, and not taken.
-     - Trial 0's worst paths through ``read_go`` into ``lag`` at SS: calendar branch +31.7 ps and occupancy branch +43.9 ps placed, +84.5 ps and +96.7 ps routed; the watched paths of F5 and its sign-off: see runs, Release 1.2. The locked bench's line-rate run: 1,000 on main. The restructure: ``make dr28-lockstep``, release 1.1's wheel scan in lockstep through all twelve runs, 16 of 16 items (seen failing with one bound off by one); ``make dr28-lockstep-unit``, four seeds of 300,000 cycles; ``make dr28-synth``, 76,758 cells against 79,316.
+     - Trial 0's worst paths through ``read_go`` into ``lag`` at SS: calendar branch +31.7 ps and occupancy branch +43.9 ps placed, +84.5 ps and +96.7 ps routed; in F5 the calendar branch +78.5 ps and the occupancy branch +72.9 ps routed (``make watched-paths``), and F5's sign-off at 950 MHz passes with +50.5 ps worst setup elsewhere (runs, Release 1.2). The locked bench's line-rate run: 1,000 on main. The restructure: ``make dr28-lockstep``, release 1.1's wheel scan in lockstep through all twelve runs, 16 of 16 items (seen failing with one bound off by one); ``make dr28-lockstep-unit``, four seeds of 300,000 cycles; ``make dr28-synth``, 76,758 cells against 79,316.
    * - DR-29
      - The ECO revision's ready budget has no margin at 950 MHz, and the ECO may not move or resize the output stage's clock gate: a tree that clocks that gate a few picoseconds early fails 590 ps.
      - high
      - F5 is routed only after a trial of the pin move on its clock tree leaves ``hdr_ready`` at least 20 ps at 590 ps (``make pin-trial``: header pins south, port-net repair, propagated clocks, OCV and gating checks at 1.0526 ns, placement wires); the stage fails otherwise and the route waits on it.
-     - F5's pin trial: +30.2 ps at ``clockgate$_797/ENA`` (pass; with a 40 ps margin the stage fails, as it should). E5's flow timing: +43.2 ps on ``hdr_ready``, +53.3 ps on the header outputs at 612 ps. E5's sign-off at 950 MHz: see runs, Release 1.2.
+     - F5's pin trial: +30.2 ps at ``clockgate$_797/ENA`` (pass; with a 40 ps margin the stage fails, as it should). E5's flow timing: +43.2 ps on ``hdr_ready``, +53.3 ps on the header outputs at 612 ps. E5's sign-off at 950 MHz: ``hdr_ready`` +55.2 ps at 590 ps, the header outputs +84.7 ps at 612 ps, SIGNOFF PASS (runs, Release 1.2).
 
 Found while building
 --------------------

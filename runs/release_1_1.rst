@@ -338,9 +338,9 @@ Open at this release
   corrected, not met; the decision rate falls to about 900 per 1,000 cycles
   where several due visits share slots (below; runs, Line rate; design
   review, R3-2).
-* Release 1.2 (in progress) addresses the first item, the credit path and
-  the rebuilt CRC, with a new layout of release 1.1's function in place of
-  the functional ECO; the others stay open in the README.
+* Release 1.2 addresses the first item, the credit path and the rebuilt
+  CRC, with a new layout of release 1.1's function in place of the
+  functional ECO (runs, Release 1.2); the others stay open in the README.
 
 State at this release, as the README gave it
 --------------------------------------------

@@ -9,10 +9,13 @@ requirements' limits at 850 MHz (``signoff/pipit_ssm.toml``,
 (``signoff/pipit_ssm_950.toml``, ``signoff/pipit_ssm_950_eco.toml``).
 
 ``rtl/`` is frozen for release 1.2 at commit 09a4fad (release 1.1's function
-merged; unchanged since). The layouts below were built from commit 1b63896 by
-``make layouts`` (eight threads); later commits changed documents, probes and
-the figures' make rule only, and the layout flow rebuilds the same F5 byte for
-byte (its routed DEF equals the grid trial's).
+merged; unchanged since). The layouts below were first built from commit
+1b63896 by ``make layouts`` (eight threads); later commits changed documents,
+probes, run records and the figures' make rule only, and the layout flow
+rebuilds the same F5 byte for byte (its routed DEF equals the grid trial's).
+Built again from commit aa58b26 on another host, F5's flow figures came out
+the same to the picosecond (setup +46.33 ps, hold +9.63 ps, pin trial +30.17
+ps), and the E5 sign-offs below were run on that build.
 
 Layouts
 -------
@@ -29,24 +32,63 @@ E5 (the pin ECO stages on F5's routed database): 3 cells added, 227 resized,
 135 moved, 0 removed, no clock cell touched; flow timing +43.2 ps on
 ``hdr_ready`` at 590 ps and +53.3 ps on the header outputs at 612 ps.
 
+F5's watched paths (``make watched-paths``, the flow's timer at SS with OCV,
+1.0526 ns; ``hdr_ready`` against the base's 470 ps budget):
+
+.. list-table:: F5, watched paths (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Calendar branch
+     - Occupancy branch
+     - E4 to E5
+     - Checksum to output
+     - ``hdr_ready`` (470 ps)
+   * - Placed (ideal clocks)
+     - +31.7
+     - +43.9
+     - +34.7
+     - +75.8
+     - +183.9
+   * - Clock tree (propagated, placement wires)
+     - +61.3
+     - +58.9
+     - +38.9
+     - +59.2
+     - +126.7
+   * - Routed, repaired (extracted)
+     - +78.5
+     - +72.9
+     - +85.5
+     - +63.4
+     - +157.6
+
+The worst paths: the calendar branch from ``u_sched.u_cal2``'s
+``rdata_out[4]`` into ``u_sched.u_ws.lag[8]``, the occupancy branch from
+``u_sched.u_ws.address_slot[5]`` into the same flop, the E4 to E5 stage
+``u_sched.u_ri.e4_stream[9]`` to ``e5_bits[10]``, the checksum unit's
+``l4_partial[19]`` to ``u_hdr.u_out.hdr_data[354]``, and ``hdr_ready`` into
+``clockgate$_797``'s enable. Sign-off reads the same routed layout at +50.5
+ps worst (below), on the reinsertion's write data.
+
 Sign-off runs, recorded
 -----------------------
 
-Each configuration was run once with ``--record`` on these layouts (``make
-signoff-base signoff-eco SIGNOFF_FLAGS=--record`` beside ``make signoff-950
-signoff-950-eco SIGNOFF_FLAGS=--record``, two lanes of ``-j 5``), and
-``runs/signoff.csv`` holds their figures. A recording run cannot take the
-release bars; the release run from a clean checkout (below) compares with
-this record.
+Each configuration was run once with ``--record`` on these layouts, two
+side by side at ``-j 5`` (``make signoff-base SIGNOFF_FLAGS=--record``
+beside ``make signoff-950 SIGNOFF_FLAGS=--record``, and the same for
+``signoff-eco`` and ``signoff-950-eco``), and ``runs/signoff.csv`` holds
+their figures. A recording run cannot take the release bars; the release run
+from a clean checkout (below) compares with this record.
 
-F5 at 850 MHz, 58.5 minutes::
+F5 at 850 MHz, from commit 1b63896's build, 58.5 minutes::
 
    SIGNOFF PASS pipit_ssm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
      synth_cells=79293 die_area_um2=61206 cell_area_um2=15314 power_mw=139.23 period_ns=1.176
      setup_slack_ns=0.17391 hold_slack_ns=0.009414
 
-F5 at 950 MHz, 59.2 minutes::
+F5 at 950 MHz, the same build, 59.2 minutes::
 
    SIGNOFF PASS pipit_ssm_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
@@ -70,6 +112,37 @@ Worst paths of F5, from the two reports:
   and 3,281 macro inputs proved; coverage 99.7% of lines and 99.2% of
   branches; mutants 29 of 30 and 16 of 20; DRC 258 rules, LVS with 0 shorts
   and 0 of 98,813 nets open.
+
+E5 at 850 MHz and at 950 MHz were recorded the same way from commit aa58b26's
+build (``make signoff-eco`` beside ``make signoff-950-eco``, ``--record``),
+91.3 and 93.2 minutes with a CI run and a release check on the same host::
+
+   SIGNOFF PASS pipit_ssm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15319 power_mw=139.28 period_ns=1.176
+     setup_slack_ns=0.17391 hold_slack_ns=0.009403 eco_cells_added_or_moved=138 eco_cells_resized=227 eco_cells_removed=0
+
+   SIGNOFF PASS pipit_ssm_950_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15319 power_mw=155.3 period_ns=1.0526
+     setup_slack_ns=0.050513 hold_slack_ns=0.009403 eco_cells_added_or_moved=138 eco_cells_resized=227 eco_cells_removed=0
+
+Worst paths of E5, from the two reports:
+
+* Setup at SS: the same internal path as F5's, +173.9 ps and +50.5 ps.
+  Header outputs at 612 ps: +208.1 ps and +84.7 ps (``hdr_data[175]``).
+  ``hdr_ready`` at 590 ps: +178.6 ps and +55.2 ps, into
+  ``clockgate$_797``'s enable (DR-29 asked for 20 ps at the pin trial).
+* Hold at FF: +9.4 ps, the same path as F5's; outputs +56.9 ps
+  (``scan_out[8]``).
+* ``frozen`` against F5: ports, logic, clock tree and outline with 0 changes;
+  138 cells added or moved, 227 resized, 0 removed (at most 4,000).
+* Clocks: port-register spread 22.9 ps at SS, clock slew 42.2 ps at TT.
+* Static drop: VDD 1.44% and VSS 1.88% at 850 MHz, 1.61% and 2.10% at 950
+  MHz, at ``u_cal2`` and ``u_cal3`` as in F5.
+* Equivalence with the synthesised netlist: 611 outputs, 20,780 registers
+  and 3,281 macro inputs proved; 23 macros with 0 differences; LVS 0 shorts
+  and 0 of 98,816 nets open; DRC 258 rules.
 
 Own checks and views
 --------------------
@@ -102,3 +175,12 @@ the sign-offs); every one passed::
 With the CRPR credit, which no timing model can carry (design review, Found
 while building), the models read up to 28.9 ps (F5, header outputs) and 16.5
 ps (E5) less slack than the block's own timing.
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+8828e31 with an empty ``build/`` (started 14:39 UTC): F5 and E5 built from
+the sources, then the three lanes. The own checks and both revisions' views
+passed, with the lines above (the same figures, 21 of 21). The four
+sign-offs with the release bars are not yet recorded here.

@@ -10,63 +10,70 @@ SRAMs, in two revisions of one outline (209.9 x 291.6 um): the base, header
 bus on the east edge, and the ECO revision, a pin ECO of the base's routed
 database that moves the bus to the south edge for the later port budgets.
 
-<!-- LAYOUT PICTURE: one small picture only. Release 1.2's placement picture of F5 replaces this placeholder. -->
-<img src="doc/figures/layout.png" alt="Placeholder: release 1.0's routed base F4" width="300">
+<img src="doc/figures/placement.png" alt="Placement of the base F5, cells coloured by unit, SRAMs outlined and named, worst setup path drawn" width="420">
 
-*Placeholder until release 1.2's placement picture of F5:* the committed routed
-base, release 1.0's F4: configuration memories and register files north,
-descriptor and template memories in the middle, list memory south-west, output
-stage fenced south-east (plan, Floorplan; runs, Release 1.0: pictures).
+The base F5 placed: configuration memories and register files north,
+descriptor and template memories in the middle, list memory south-west,
+output stage south-east; cells coloured by unit, the worst setup path drawn
+(`make figures`; routed pictures and the congestion map in `doc/figures`).
 
 ## Status
 
-**Release 1.2 in progress, no layout signed off yet.** Release 1.2 is a 950 MHz
-speed grade (core clock 1.0526 ns at SS with OCV; every other target
-unchanged): one database of release 1.1's function, signed off at 850 and 950
-MHz, as a new layout of both revisions in F4's outline with F4's pins: F5, the
-base with east header pins, and E5, release 1.0's pin ECO stages on F5. Main's
-`rtl/`, `tb/` and `model/` carry release 1.1's function; its layout flow
-builds F5 and E5 at 1.0526 ns. Each release's history is in its run record;
-releases 1.0 and 1.1 are rebuilt from their commits by `make release-rebuild
-RELEASE=<commit>` (runs, Release 1.1: rebuilt from its commit).
+**Release 1.2: F5 and E5 pass sign-off at 850 and 950 MHz; the release run
+from a clean checkout is not yet recorded.** Release 1.2 is the 950 MHz speed
+grade (core clock 1.0526 ns at SS with OCV; every other target unchanged),
+one database of release 1.1's function in each revision, signed off at 850
+MHz and at 950 MHz. F5 is the base with east header pins; E5 is release 1.0's
+pin ECO stages on F5's routed database. Each of the four configurations gave
+SIGNOFF PASS in a recording run (F5 built from 1b63896, E5 from aa58b26; the
+layouts are the same at 8828e31), and every own check and both revisions'
+view checks passed (runs, Release 1.2). The release run, one `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 8828e31 with an empty
+`build/`, has passed its own checks and views; its four sign-offs are not
+yet recorded. `rtl/` is frozen for release 1.2 at 09a4fad.
 
-| Release | Commit | State | Record |
+| Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
-| 1.2 | main | in progress, no layout signed off yet; sign-off configurations `signoff/pipit_ssm.toml` and `signoff/pipit_ssm_eco.toml` (850 MHz), `signoff/pipit_ssm_950.toml` and `signoff/pipit_ssm_950_eco.toml` (950 MHz) | - |
-| 1.1 | 22baf87 | signed off: the wheel-scan fix as a functional ECO of F4 (F4R) and the pin ECO on it (E1R); its release run gave `SIGNOFF PASS` on the four configurations of 1.0 and 1.1 | runs, Release 1.1 |
-| 1.0 | a34c66c | signed off (F4, E1); line-rate defect, 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; runs, Line rate |
+| 1.2 | 8828e31 (release run not yet recorded) | F5 and E5 at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_eco.toml`, `pipit_ssm_950.toml`, `pipit_ssm_950_eco.toml`) | runs, Release 1.2 (trials: runs, Release 1.2 trials); `make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | 22baf87 | signed off at 850 MHz: the line-rate fix as a functional ECO of F4 (F4R, E1R) | runs, Release 1.1; `make release-rebuild RELEASE=22baf87` |
+| 1.0 | a34c66c | signed off at 850 MHz (F4, E1); 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; `make release-rebuild RELEASE=a34c66c` |
 | 2.0 | - | stopped before the RTL: no structure tried holds the gathered line rate within the outline | runs, Line rate |
+
+`make release-rebuild` extracts the commit's tree under `build/release/`,
+checks it against a lock made from that tree's own locked files, and runs its
+own `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and measured results
 
-Released parts' figures, base / ECO revision, are from each release's sign-off
-run and own checks; its record gives each row's command.
+Every figure is from the recording sign-off runs and the own checks of F5
+and E5 (runs, Release 1.2), setup at SS with 5% OCV and hold at FF unless a
+row says otherwise.
 
-| Target (specification) | Release 1.2 (F5 / E5) | Release 1.1, 22baf87 (F4R / E1R; runs, Release 1.1) | Release 1.0, a34c66c (F4 / E1; runs, Release 1.0) |
-| --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, OCV 5%: 850 MHz, and 950 MHz (1.0526 ns) in 1.2; hold with 8 ps uncertainty | in progress, no layout signed off yet | setup +27.9 / +27.9 ps at 850 MHz; hold +9.1 / +8.9 ps at FF | setup +75.8 / +74.8 ps; hold +9.1 / +9.1 ps at FF |
-| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | in progress, no layout signed off yet | 36 of 36 slack items in both; worst header output +398.3 / +215.8 ps | 36 of 36 in both; +399.9 / +205.5 ps |
-| Clock at SS: insertion at most 350 ps, skew at most 80 ps; slew at most 60 ps; port registers within 58.8 ps | in progress, no layout signed off yet | insertion 323.2 / 323.2 ps, skew 50.1 / 47.9 ps; slew 39.2 / 40.0 ps; 28.6 / 28.3 ps | insertion 322.8 / 323.3 ps, skew 49.7 / 47.8 ps; slew 39.2 / 40.6 ps; 28.5 / 28.5 ps |
-| Pin ECO: no logic change, at most 4,000 cells added or moved | in progress, no layout signed off yet | E1R: 75 | E1: 75 |
-| SLVT at most 32% of cells | in progress, no layout signed off yet | 7.5 / 7.6% | 5.0 / 5.2% |
-| Die at most 61,300 um2, outline fixed; header pins east / south | in progress, no layout signed off yet | 61,206 um2, 57.7% used; pins pass | 61,206 um2, 57.6% used; pins pass |
-| Scan 16 chains; M1 to M7 signals; DRC, LVS | in progress, no layout signed off yet | pass | pass |
-| Static IR at most 3% per rail; power (no limit) | in progress, no layout signed off yet | VDD 2.30%, VSS 2.47%; 138.8 mW (estimate) | the same; 138.7 / 138.8 mW |
-| One decision per cycle, 1,024 streams; no spill past three slots | in progress, no layout signed off yet | 1,000 per 1,000 cycles on the workload and at full line with spread places, 0 spills; gathered places 904 (listed miss, `make line-rate-1.1` at 78ef8db) | 1,000 on the workload; 996 at full line |
-| About 50,000 instances, 23 SRAMs | in progress, no layout signed off yet | not met: 77,673 synthesised, 92,350 placed | not met: 77,248, 91,914 |
-| Coverage 90%; mutants 26 of 30, 14 of 20 | in progress, no layout signed off yet | 99.7% lines, 99.2% branches; 29 of 30, 16 of 20 | the same |
-| Hand-off views fit for use | in progress, no layout signed off yet | pins agree; models within 2.0 / 2.7 ps, up to 29.2 / 29.2 ps with the CRPR credit (open) | within 2.0 / 2.1 ps, up to 19.1 / 20.0 ps with the credit (open) |
+| Target (specification) | 850 MHz: F5 / E5 | 950 MHz: F5 / E5 |
+| --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV: 850 MHz (1.176 ns), the grade 950 MHz (1.0526 ns); hold at FF with 8 ps uncertainty | setup +173.9 / +173.9 ps; hold +9.4 / +9.4 ps | setup +50.5 / +50.5 ps; hold +9.4 / +9.4 ps |
+| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | 36 of 36 slack items; header outputs +376.4 / +208.1 ps, `hdr_ready` +178.6 ps (E5) | 36 of 36; header outputs +253.0 / +84.7 ps, `hdr_ready` +55.2 ps (E5) |
+| Clock: insertion at most 350 ps and skew at most 80 ps at SS and FF; slew at most 60 ps; port registers within 5% of the period | SS 310.5 ps and 42.0 ps, FF 194.6 ps and 30.9 ps, in both; slew 37.9 / 42.2 ps; port registers 23.4 / 22.9 ps (at most 58.8) | the same tree; port registers 23.4 / 22.9 ps (at most 52.6) |
+| Pin ECO: logic and clock tree unchanged, at most 4,000 cells added or moved | E5: 138 added or moved, 227 resized, 0 removed; `frozen` against F5 passes | the same database |
+| SLVT at most 32% of cells | 2.6 / 2.8% | the same databases |
+| Die at most 61,300 um2, outline fixed; header pins east / south in one order | 61,206 um2, 58.2% used; pin order passes | the same databases |
+| Scan 16 chains; signals on M1 to M7; DRC, LVS | 16 chains of 404 to 1,357 flops, flushed; DRC and LVS pass | the same databases |
+| Static IR at most 3% per rail; power (no limit) | VDD 1.44%, VSS 1.88%; 139.2 / 139.3 mW at TT (estimate) | VDD 1.61%, VSS 2.10%; 155.3 mW (estimate) |
+| One decision per cycle, 1,024 streams; no spill past three slots | 1,000 per 1,000 cycles on the workload and at full line with spread places, 0 spills | the same at 1.0526 ns |
+| About 50,000 instances, 23 SRAMs | not met: 79,293 synthesised, 94,154 / 94,157 placed | the same netlist |
+| Coverage 90%; mutants 26 of 30, 14 of 20 | 99.7% lines, 99.2% branches; 29 of 30, 16 of 20 | the same bench |
+| Hand-off views fit for use | pins agree; timing models within 3.53 ps of the block timed without the CRPR credit, up to 28.9 / 16.5 ps with it (open) | SDC of each mode at each grade; the models are written at the grade |
 
 ## Open items
 
-- **Gathered line rate, a listed miss.** Where due visits gather in slots, the best figure is 904 decisions per 1,000 cycles on release 1.1's function (`make line-rate-1.1` at 78ef8db): the gap-8 stream's 8-cycle loop has one slot to spare and cannot absorb waits in the schedule's dense stretches. Release 2.0 found no structure that fits. The run stays on main's merged sources (`make line-rate-gathered`; runs, Line rate).
-- **Timing models** are up to 29.2 ps pessimistic against the block's own timing with the CRPR credit (`scan_out`), which no model can carry; within 2.7 ps of the block timed without it (integration notes, View checks).
-- **Hold at FF** has 8.9 to 9.1 ps to spare on a scan input; the SRAM pins' 15 ps margin rests on their typical-only timing view (runs, Layout F4).
-- **Instance count** is above the requirements' about 50,000: main's synthesis (`make synth`) gives about 79,000; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
-- **Five event-counter mutants survive**: they show only after 2^24 or 2^32 events, far beyond the bench's 40 s (runs, Mutant check).
-- **Power is an estimate** (138.8 mW at TT in release 1.1), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
-- **Forwarding variant not run** (design review, R4-3): forwarding the write to the compare stage was reasoned from the variant `pairs-gap-add` (903), not run.
-- **Addressed by release 1.2 (in progress):** release 1.1's credit path at +27.9 ps and its CRC rebuilt in 1.1's structure, both from the functional ECO (runs, Release 1.1).
+- **Gathered line rate, a listed miss.** Where due visits gather in slots, 904 decisions per 1,000 cycles on release 1.1's function, which release 1.2 keeps (`make line-rate-gathered`): the gap-8 stream's 8-cycle loop has one slot to spare and cannot absorb waits in the schedule's dense stretches. Three structures were tried in release 2.0 without a fit (runs, Line rate).
+- **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27). The review's premise that release 1.1 places it exactly does not hold.
+- **Timing models** read up to 28.9 ps (F5) and 16.5 ps (E5) less output slack than the block's own timing with the CRPR credit, which no model can carry; within 3.53 ps of the block timed without it (runs, Release 1.2).
+- **Hold at FF** has 9.4 ps to spare (a scan input in the output stage), at both grades; the SRAM pins' margin rests on their typical-only timing view.
+- **Instance count** is above the requirements' about 50,000: 79,293 synthesised, 94,154 placed with taps; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
+- **Five event-counter mutants survive** (one of 30, four of 20): they show only after 2^24 or 2^32 events, far beyond the bench's run time (runs, Mutant check).
+- **Power is an estimate** (139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
+- **Forwarding variant not run** (design review, R4-3): reasoned from the variant `pairs-gap-add` (903), not run.
 
 ## Building and testing
 
@@ -81,10 +88,10 @@ run records in `runs/` (its index is `runs/README.rst`).
 | `make ci` | The test command: the bench with coverage and mutants through `signoff`, then the gathered line-rate run (which must fail); beside them synthesis, layout through placement, the placed netlist's equivalence with the RTL, the early constraint check, the own checks and their self-test |
 | `make bench`, `make mutants` | The bench through `signoff`; the same with coverage and mutants |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | The base F5 stage by stage at 1.0526 ns; a stage is redone only when its inputs' content changes |
+| `make pin-trial`, `make watched-paths` | The pin move tried on F5's tree before routing (the route waits on it); the watched paths at placement, after the tree and routed |
 | `make eco-revision` | The ECO revision E5: release 1.0's pin ECO stages on a copy of F5's routed database |
 | `make signoff` | F5 and E5 to GDS, then `signoff` on the four configurations beside the own checks and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks`; `make handoff-all`, `make check-views-all`; `make selftest` | The own checks of both revisions; their hand-off views under `build/handoff` and the views' checks; each own check shown failing on its bad input |
-| `make line-rate-gathered` | Renamed from `make line-rate-1.1`: the gathered line-rate run on main's sources, a listed miss; the target passes only while the run fails below 1,000 |
-| `make line-rate-variants`, `make line-rate-variant-areas`, `make line-rate-gap16` | Release 2.0's study: the run on each cycle-exact scheduler variant, each variant's trial synthesis, and the gap-16 probe (runs, Line rate) |
-| `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree under `build/release/<commit>`, with that tree's own `make signoff SIGNOFF_FLAGS=--release` |
-| `make figures` | The routed pictures of F5 and E5 and F5's congestion map, written into `doc/figures` |
+| `make line-rate-gathered`, `make probe-gap7` | Listed misses kept as runs: the gathered line rate, and a gap-7 stream at one tick a cycle; each target passes only while its run fails |
+| `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree |
+| `make figures` | F5's placement picture, the routed pictures of F5 and E5 and F5's congestion map, written into `doc/figures` |
