@@ -180,7 +180,102 @@ Release run
 -----------
 
 One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
-8828e31 with an empty ``build/`` (started 14:39 UTC): F5 and E5 built from
-the sources, then the three lanes. The own checks and both revisions' views
-passed, with the lines above (the same figures, 21 of 21). The four
-sign-offs with the release bars are not yet recorded here.
+8828e31 with an empty ``build/``, from 14:39 UTC: synthesis, F5 and E5 built
+from the sources (5.5 minutes), then three lanes side by side: F5 and then E5
+at 850 MHz, F5 and then E5 at 950 MHz (``-j 5`` each), and the own checks
+and both revisions' views. The run ended after 195 minutes with status 0 and
+the line ``25 passed, 0 failed, 0 skipped in 189.5 min`` (the steps after
+synthesis and layout); each sign-off compared its figures with ``runs/signoff.csv`` (``record``, within 2%).
+
+F5 at 850 MHz, 91.5 minutes (``signoff run signoff/pipit_ssm.toml -j 5
+--release``)::
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15314 power_mw=139.23 period_ns=1.176
+     setup_slack_ns=0.17391 hold_slack_ns=0.009414
+   SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+F5 at 950 MHz, 92.4 minutes (``signoff/pipit_ssm_950.toml``)::
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15314 power_mw=155.25 period_ns=1.0526
+     setup_slack_ns=0.050513 hold_slack_ns=0.009414
+   SIGNOFF PASS pipit_ssm_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+E5 at 850 MHz, 95.9 minutes (``signoff/pipit_ssm_eco.toml``)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15319 power_mw=139.28 period_ns=1.176
+     setup_slack_ns=0.17391 hold_slack_ns=0.009403 eco_cells_added_or_moved=138 eco_cells_resized=227 eco_cells_removed=0
+   SIGNOFF PASS pipit_ssm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+E5 at 950 MHz, 97.1 minutes (``signoff/pipit_ssm_950_eco.toml``)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   figures: bench_decisions_per_kcycle=1000 bench_spill_overflows=0 bench_line_rate_decisions_per_kcycle=1000
+     synth_cells=79293 die_area_um2=61206 cell_area_um2=15319 power_mw=155.3 period_ns=1.0526
+     setup_slack_ns=0.050513 hold_slack_ns=0.009403 eco_cells_added_or_moved=138 eco_cells_resized=227 eco_cells_removed=0
+   SIGNOFF PASS pipit_ssm_950_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Worst items of the release run: setup at SS +173.9 ps (850 MHz) and +50.5
+ps (950 MHz) on ``u_sched.u_ri.e5_stored_partial[0]`` to
+``u_sched.u_ri.st_wdata[7]`` in both revisions; hold at FF +9.4 ps
+(``u_hdr.u_out.skid_entry[621]`` to ``hdr_desc[29]``'s scan input); F5's
+header outputs +376.4 and +253.0 ps (``hdr_desc[58]``, 470 ps budget) and
+``hdr_ready`` +293.0 and +169.6 ps; E5's header outputs +208.1 and +84.7 ps (``hdr_data[175]``, 612 ps budget) and ``hdr_ready`` +178.6 and +55.2 ps (590 ps budget); static drop VDD 1.44% and
+VSS 1.88% at 850 MHz, 1.61% and 2.10% at 950 MHz; clock slew 37.9 ps (F5)
+at TT; port-register spread 23.4 ps (F5).
+
+The third lane, own checks and views, 30 minutes; every one passed, with the
+same lines as in the section above (21 of 21)::
+
+   own-xcheck              xcheck: PASS, 3 seeds
+   own-scan-flush-base     scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list
+   own-clock-check-base    clock check: PASS, SS 310.5 ps insertion and 42.0 ps skew, FF 194.6 ps insertion and 30.9 ps skew (caps 350 and 80 ps)
+   own-pin-order-base      pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base           SLVT share: PASS: 2.6% of 94131 cells, at most 32%
+   own-utilisation-base    utilisation: PASS: 58.2%
+   own-instance-count-base instance count: PASS, 94154 instances (at most 100000), 23 SRAMs
+   own-floorplan-base      floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco      scan flush: PASS, 16 chains of 404 to 1357 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco     clock check: PASS, SS 310.5 ps insertion and 42.0 ps skew, FF 194.6 ps insertion and 30.9 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco       pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits; eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco          macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco         eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-budgets-eco-950     eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco            SLVT share: PASS: 2.8% of 94134 cells, at most 32%
+   own-utilisation-eco     utilisation: PASS: 58.2%
+   own-instance-count-eco  instance count: PASS, 94157 instances (at most 100000), 23 SRAMs
+   handoff-base            pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   check-views-base        model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -3.53 ps (base/func/ss scan_in ring_clk setup); 0 entries timed on one side only; 12 set_max_delay groups not compared
+   handoff-eco             pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
+   check-views-eco         model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -3.53 ps (eco/func/ss scan_in ring_clk setup); 0 entries timed on one side only; 12 set_max_delay groups not compared

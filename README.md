@@ -19,22 +19,20 @@ output stage south-east; cells coloured by unit, the worst setup path drawn
 
 ## Status
 
-**Release 1.2: F5 and E5 pass sign-off at 850 and 950 MHz; the release run
-from a clean checkout is not yet recorded.** Release 1.2 is the 950 MHz speed
-grade (core clock 1.0526 ns at SS with OCV; every other target unchanged),
-one database of release 1.1's function in each revision, signed off at 850
-MHz and at 950 MHz. F5 is the base with east header pins; E5 is release 1.0's
-pin ECO stages on F5's routed database. Each of the four configurations gave
-SIGNOFF PASS in a recording run (F5 built from 1b63896, E5 from aa58b26; the
-layouts are the same at 8828e31), and every own check and both revisions'
-view checks passed (runs, Release 1.2). The release run, one `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 8828e31 with an empty
-`build/`, has passed its own checks and views; its four sign-offs are not
-yet recorded. `rtl/` is frozen for release 1.2 at 09a4fad.
+**Release 1.2 is signed off at commit 8828e31**: the 950 MHz speed grade
+(core clock 1.0526 ns at SS with OCV; every other target unchanged), one
+database of release 1.1's function in each revision, signed off at 850 MHz
+and at 950 MHz. F5 is the base with east header pins; E5 is release 1.0's pin
+ECO stages on F5's routed database. One `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of 8828e31 with an empty `build/` gave SIGNOFF PASS in
+all four configurations (F5 29 passed, E5 30 passed, each with its figures
+within 2% of `runs/signoff.csv`), and every own check and both revisions'
+view checks passed: 25 of 25 steps in 195 minutes (runs, Release 1.2). Later
+commits change documents only. `rtl/` is frozen for release 1.2 at 09a4fad.
 
 | Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
-| 1.2 | 8828e31 (release run not yet recorded) | F5 and E5 at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_eco.toml`, `pipit_ssm_950.toml`, `pipit_ssm_950_eco.toml`) | runs, Release 1.2 (trials: runs, Release 1.2 trials); `make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | 8828e31 | signed off: F5 and E5 at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_eco.toml`, `pipit_ssm_950.toml`, `pipit_ssm_950_eco.toml`) | runs, Release 1.2 (trials: runs, Release 1.2 trials); `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | 22baf87 | signed off at 850 MHz: the line-rate fix as a functional ECO of F4 (F4R, E1R) | runs, Release 1.1; `make release-rebuild RELEASE=22baf87` |
 | 1.0 | a34c66c | signed off at 850 MHz (F4, E1); 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; `make release-rebuild RELEASE=a34c66c` |
 | 2.0 | - | stopped before the RTL: no structure tried holds the gathered line rate within the outline | runs, Line rate |
@@ -45,14 +43,14 @@ own `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and measured results
 
-Every figure is from the recording sign-off runs and the own checks of F5
-and E5 (runs, Release 1.2), setup at SS with 5% OCV and hold at FF unless a
-row says otherwise.
+Every figure is from the release run of 8828e31, its four sign-offs and its
+own checks (runs, Release 1.2); setup at SS with 5% OCV and hold at FF
+unless a row says otherwise.
 
 | Target (specification) | 850 MHz: F5 / E5 | 950 MHz: F5 / E5 |
 | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV: 850 MHz (1.176 ns), the grade 950 MHz (1.0526 ns); hold at FF with 8 ps uncertainty | setup +173.9 / +173.9 ps; hold +9.4 / +9.4 ps | setup +50.5 / +50.5 ps; hold +9.4 / +9.4 ps |
-| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | 36 of 36 slack items; header outputs +376.4 / +208.1 ps, `hdr_ready` +178.6 ps (E5) | 36 of 36; header outputs +253.0 / +84.7 ps, `hdr_ready` +55.2 ps (E5) |
+| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | 36 of 36 slack items; header outputs +376.4 / +208.1 ps, `hdr_ready` +293.0 / +178.6 ps | 36 of 36; header outputs +253.0 / +84.7 ps, `hdr_ready` +169.6 / +55.2 ps |
 | Clock: insertion at most 350 ps and skew at most 80 ps at SS and FF; slew at most 60 ps; port registers within 5% of the period | SS 310.5 ps and 42.0 ps, FF 194.6 ps and 30.9 ps, in both; slew 37.9 / 42.2 ps; port registers 23.4 / 22.9 ps (at most 58.8) | the same tree; port registers 23.4 / 22.9 ps (at most 52.6) |
 | Pin ECO: logic and clock tree unchanged, at most 4,000 cells added or moved | E5: 138 added or moved, 227 resized, 0 removed; `frozen` against F5 passes | the same database |
 | SLVT at most 32% of cells | 2.6 / 2.8% | the same databases |
