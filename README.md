@@ -71,6 +71,7 @@ unless a row says otherwise.
 - **Instance count** is above the requirements' about 50,000: 79,293 synthesised, 94,154 placed with taps; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
 - **Five event-counter mutants survive** (one of 30, four of 20): they show only after 2^24 or 2^32 events, far beyond the bench's run time (runs, Mutant check).
 - **Power is an estimate** (139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
+- **CI time**: `make ci` passed 9 of 9 in 20.6 minutes on a clean clone of cdbb971 on this project's build host, just over its 20-minute aim; the coverage and mutant lane takes 19.1 minutes of it (16.2 minutes in all at 09a4fad on an earlier host).
 - **Forwarding variant not run** (design review, R4-3): reasoned from the variant `pairs-gap-add` (903), not run.
 
 ## Building and testing
