@@ -40,6 +40,9 @@ include tools/tools.mk
 # Own checks beside sign-off
 include scripts/checks.mk
 
+# Directed runs of the function faults found in release 1.2
+include tests/directed/directed.mk
+
 # Layout flow
 -include flow/flow.mk
 
@@ -50,11 +53,11 @@ floorplan place:
 endif
 
 # Bench, with the design's description and the lock
-bench:
+bench: $(DIRECTED_BENCH)
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff_bench
 
 # Bench coverage, and faults planted in the RTL
-mutants:
+mutants: $(DIRECTED_BENCH)
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 # Constraints and taps before routing, on the placed design or else the netlist

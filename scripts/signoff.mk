@@ -35,7 +35,7 @@ VIEW_STEPS := handoff-base check-views-base handoff-eco check-views-eco
 
 layouts: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 
-signoff: layouts $(GRADE_DESIGN)
+signoff: layouts $(GRADE_DESIGN) $(DIRECTED_BENCH)
 	@$(PYTHON) scripts/ci_steps.py --log build/signoff_steps --verdict \
 	  --lane "signoff-base signoff-eco" \
 	  --lane "signoff-950 signoff-950-eco" \
@@ -47,16 +47,16 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --source design.json --period-ns 1.0526 --output $@
 
 # The command on each revision at each grade
-signoff-base: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds
+signoff-base: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(DIRECTED_BENCH)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_full
 
-signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(DIRECTED_BENCH)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_eco
 
-signoff-950: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(GRADE_DESIGN)
+signoff-950: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(GRADE_DESIGN) $(DIRECTED_BENCH)
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_950
 
-signoff-950-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(GRADE_DESIGN)
+signoff-950-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(GRADE_DESIGN) $(DIRECTED_BENCH)
 	signoff run $(GRADE_ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_950_eco
 
 # Own checks, without the command

@@ -24,6 +24,16 @@ synth = "build/synth/pipit_ssm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Directed runs, one for each function fault of release 1.2 that the interface
+# description's rules catch (runs, Release 1.3). The bench is the locked one with
+# these runs in place of its own, written by make (tests/directed/directed.mk).
+[[extra_bench]]
+top = "pipit_ssm_directed_tb"
+files = ["model/ssm_model_pkg.sv", "tb/pipit_ssm_bench_pkg.sv", "tb/ssm_header_monitor.sv", "tb/ssm_ring_master.sv",
+         "tb/ssm_ring_monitor.sv", "build/directed/pipit_ssm_directed_tb.sv"]
+inc = ["tests/directed"]
+plusargs = ["+test=drain_headers", "+test=reset_core_only", "+test=cut_pair", "+test=held_bus_ring", "+test=retry_far"]
+
 # Modes: the base's constraints with the revision's header budgets
 [[mode]]
 name = "func"

@@ -40,6 +40,7 @@ module pipit_ssm_tb;
   bit      tick_on;
   longint  ticks_sent;
   realtime last_rise_ns;
+  int      ring_edges_in_pulse;
 
   pipit_ssm dut (
     .clk          (clk),
@@ -150,12 +151,20 @@ module pipit_ssm_tb;
   // Reset
   // ---------------------------------------------------------------------
 
+  // count the rising ring edges that sample a reset pulse
+  always @(posedge ring_clk) begin
+    if (rst_n === 1'b0) begin
+      ring_edges_in_pulse++;
+    end
+  end
+
   // a reset pulse of the given width, starting after a falling ring edge plus offset
   task automatic reset_pulse(realtime width_ns, realtime offset_ns);
     @(negedge ring_clk);
     #(offset_ns);
     ring_reset_window = 1'b1;
     core_reset_window = 1'b1;
+    ring_edges_in_pulse = 0;
     rst_n = 1'b0;
     #(width_ns);
     rst_n = 1'b1;
@@ -2134,11 +2143,13 @@ module pipit_ssm_tb;
   end
 
   // back-to-back ring packets: SCRATCH and unused list rows until late_ns, then list rows only
-  task automatic ring_burst(int packets, realtime late_ns);
+  // Each packet before late_ns is sent before the next is made, so that the time is that of sending.
+  // With scratch_only, every packet before late_ns writes SCRATCH.
+  task automatic ring_burst(int packets, realtime late_ns, bit scratch_only = 1'b0);
     packet_t words;
     for (int k = 0; k < packets; k++) begin
       words.delete();
-      if ($realtime < late_ns && k % 2 == 0) begin
+      if ($realtime < late_ns && (scratch_only || k % 2 == 0)) begin
         words.push_back(ops::packet_header(1'b0, 1, 0, ADDR_SCRATCH, 0, 1'b0));
         words.push_back(32'h5C00_0000 | 32'(k));
       end else begin
@@ -2147,7 +2158,7 @@ module pipit_ssm_tb;
           words.push_back(32'h7100_0000 | 32'(k << 4) | 32'(w));
         end
       end
-      ring_send(words, k == packets - 1);
+      ring_send(words, k == packets - 1 || $realtime < late_ns);
     end
   endtask
 
@@ -2174,8 +2185,10 @@ module pipit_ssm_tb;
     stream_cfg_t c;
     int unsigned frames;
 
-    width = (kind == 0) ? 100.0 : (kind == 1 ? 10.0 : (kind == 2 ? 6.0 : 20.0));
-    offset = (kind == 2) ? 1.0 : 2.3;
+    // Kind 2 starts 1 ns after a rising ring edge and ends 2 ns before the next, so that only the core
+    // samples it.
+    width = (kind == 0) ? 100.0 : (kind == 1 ? 10.0 : (kind == 2 ? 5.0 : 20.0));
+    offset = (kind == 2) ? RING_PERIOD_NS / 2.0 + 1.0 : 2.3;
     note($sformatf("reset: pulse kind %0d, %0.1f ns, in mid-traffic", kind, width));
     for (int r = 0; r < 64; r++) begin
       old_rows[r] = list_rows[128 + r];
@@ -2187,8 +2200,11 @@ module pipit_ssm_tb;
 
     fork
       // ring words before, through and after the pulse
+      // Kind 2 writes only SCRATCH up to the pulse and list rows after it, so SCRATCH must then read 0:
+      // an old ring word that acts after the release shows there.
       begin
-        ring_burst(70, $realtime + 40 * RING_PERIOD_NS + width + (kind == 3 ? 100.0 : 0.0) + 70.0);
+        ring_burst(70, $realtime + 40 * RING_PERIOD_NS
+                       + (kind == 2 ? 0.0 : width + (kind == 3 ? 100.0 : 0.0) + 70.0), kind == 2);
       end
 
       // the pulse, with core clock stopped for kind 3
@@ -2214,6 +2230,9 @@ module pipit_ssm_tb;
           end
         join
         clk_back = $realtime;
+        if (kind == 2 && ring_edges_in_pulse != 0) begin
+          fail($sformatf("the pulse between ring edges met %0d rising ring edges", ring_edges_in_pulse));
+        end
       end
 
       // port_start high every cycle across the core's release
