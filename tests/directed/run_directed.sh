@@ -10,7 +10,7 @@
 # (tests/directed/directed_bench.py). Each run's log is
 # OUT_DIR/NAME.log; one line a run is printed: "NAME: BENCH PASS" or
 # "NAME: BENCH FAIL" with the run's first error. Exits 0 only if every run
-# printed BENCH PASS as its last line.
+# printed BENCH PASS and no error.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "$1" && pwd)
@@ -52,13 +52,14 @@ fi
 status=0
 for run in "${runs[@]}"; do
   (cd "$root" && timeout 300 "$out/obj/directed" +verilator+seed+1 "+test=$run" +period_ns=1.176) > "$out/$run.log" 2>&1
-  last=$(tail -n 1 "$out/$run.log")
-  if [ "$last" = "BENCH PASS" ]; then
+  # Verilator prints its own report after $finish, so the verdict is the bench's
+  # BENCH line, with no BENCH FAIL and no error line anywhere in the log
+  first=$(grep -m 1 -E "ERROR|%Error|BENCH FAIL" "$out/$run.log")
+  if grep -q -x "BENCH PASS" "$out/$run.log" && [ -z "$first" ]; then
     echo "$run: BENCH PASS"
   else
     status=1
-    first=$(grep -m 1 -E "ERROR|Error|error" "$out/$run.log")
-    echo "$run: BENCH FAIL: ${first:-$last}"
+    echo "$run: BENCH FAIL: ${first:-no BENCH PASS line}"
   fi
 done
 exit $status
