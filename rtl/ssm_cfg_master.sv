@@ -171,7 +171,8 @@ module ssm_cfg_master
   // Classify the word taken in this cycle
   assign in_header     = in_valid & (state == STATE_IDLE) & (in_tag == RX_HEADER);
   assign in_write_data = in_valid & (state == STATE_IDLE) & (in_tag == RX_DATA) & write_active;
-  assign in_cut        = in_valid & (state == STATE_IDLE) & (in_tag == RX_CUT);
+  // A cut comes as a cut word, or as the done bit of the taken header that made it (0 in other headers).
+  assign in_cut        = (in_valid & (state == STATE_IDLE) & (in_tag == RX_CUT)) | (in_header & in_data[27]);
   assign header_count  = {1'b0, in_data[25:20]} + 7'd1;
 
   // Decode the word address
@@ -303,7 +304,7 @@ module ssm_cfg_master
 
   // Track the packet
   // A data word marked lost ends the write, as the words after a loss would land at the wrong addresses.
-  // A header ends any packet; a cut word only counts, since the node may push it after the next header.
+  // A header ends any packet; a cut only counts.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_active <= 1'b0;

@@ -56,11 +56,10 @@ module ssm_ring_node
 
   // pushes into the ring to core FIFO
   logic        cut;
-  logic        cut_pending;
   logic        cut_push;
-  logic        cut_overflow;
   logic        word_push;
   logic [1:0]  push_tag;
+  logic [31:0] push_data;
   logic        lost;
 
   // output word
@@ -163,28 +162,21 @@ module ssm_ring_node
   assign word_push = header_taken | data_word;
   assign push_tag  = header_taken ? RX_HEADER : RX_DATA;
 
-  // Push a cut in the next cycle without another push
-  // A cut meeting one still pending is lost like a word, so it still counts as a ring error.
-  assign cut_push     = ~word_push & (cut | cut_pending);
-  assign cut_overflow = cut & cut_pending & ~cut_push;
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      cut_pending <= 1'b0;
-    end else begin
-      cut_pending <= (cut & cut_pending) | ((cut | cut_pending) & ~cut_push);
-    end
-  end
+  // Push each cut in the cycle of the header that makes it, so no cut waits for a free cycle
+  // A taken header carries its cut in its done bit, 0 in every taken header (cut is 0 on data words);
+  // a header that is not taken pushes nothing, so its cut goes as a word of its own.
+  assign cut_push  = cut & ~header_taken;
+  assign push_data = {in_data[31:28], in_data[27] | cut, in_data[26:0]};
 
   assign rx_push  = word_push | cut_push;
-  assign rx_wdata = cut_push ? {lost, RX_CUT, 32'd0} : {lost, push_tag, in_data};
+  assign rx_wdata = cut_push ? {lost, RX_CUT, 32'd0} : {lost, push_tag, push_data};
 
-  // Mark the next pushed word after a loss
+  // Mark the next pushed word after a loss to a full FIFO
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       lost <= 1'b0;
     end else if (rx_push) begin
-      lost <= rx_full | cut_overflow;
+      lost <= rx_full;
     end
   end
 
