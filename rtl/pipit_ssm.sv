@@ -101,6 +101,9 @@ module pipit_ssm #(
   logic [7:0]  dec_dscset;
   logic [13:0] dec_frame_len;
 
+  // header pipeline empty, for the end of a drain
+  logic        header_idle;
+
   ssm_reset u_reset (
     .clk       (clk),
     .ring_clk  (ring_clk),
@@ -235,7 +238,8 @@ module pipit_ssm #(
     .dec_list_row     (dec_list_row),
     .dec_template     (dec_template),
     .dec_dscset       (dec_dscset),
-    .dec_frame_len    (dec_frame_len)
+    .dec_frame_len    (dec_frame_len),
+    .header_idle      (header_idle)
   );
 
   ssm_header #(.NUM_MOD(NUM_MOD)) u_hdr (
@@ -266,7 +270,8 @@ module pipit_ssm #(
     .hdr_data       (hdr_data),
     .hdr_desc       (hdr_desc),
     .hdr_valid      (hdr_valid),
-    .hdr_ready      (hdr_ready)
+    .hdr_ready      (hdr_ready),
+    .idle           (header_idle)
   );
 
   // scan chains are stitched in the layout; until then the outputs are low

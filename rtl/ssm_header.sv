@@ -34,7 +34,9 @@ module ssm_header #(
   output logic [511:0]          hdr_data,
   output logic [63:0]           hdr_desc,
   output logic                  hdr_valid,
-  input  logic                  hdr_ready
+  input  logic                  hdr_ready,
+
+  output logic                  idle
 );
 
   // Stages, by the edge that loads them after the decision is taken:
@@ -415,6 +417,20 @@ module ssm_header #(
     .out_l4_kind          (control[8][12:11]),
     .header_out           (header_out)
   );
+
+  // Register the idle flag that ends the port's drain
+  // Set when, in the cycle before, no decision was taken and no stage or output
+  // register held a header; the skid buffer holds headers only while the output
+  // register does. A header inside now was inside or taken the cycle before, so
+  // the flag is never 1 while one is inside; it rises a cycle after the last one
+  // moves. It takes nothing from hdr_ready, and reaches the port control from a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= ~accept & ~(|valid) & ~hdr_valid;
+    end
+  end
 
   // Send the headers
   ssm_output_stage u_out (

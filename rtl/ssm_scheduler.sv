@@ -37,7 +37,9 @@ module ssm_scheduler (
   output logic [7:0]   dec_list_row,
   output logic [7:0]   dec_template,
   output logic [7:0]   dec_dscset,
-  output logic [13:0]  dec_frame_len
+  output logic [13:0]  dec_frame_len,
+
+  input  logic         header_idle
 );
 
   // port control
@@ -144,9 +146,10 @@ module ssm_scheduler (
   logic reinsert_idle;
   logic expander_idle;
 
-  // the scan reads only while running; draining ends when every unit is idle
+  // the scan reads only while running; draining ends when every unit is idle,
+  // the header pipeline with its output register and skid buffer among them
   assign running    = (port_state == ssm_pkg::PORT_RUNNING);
-  assign drain_done = scan_idle & issue_idle & reinsert_idle & expander_idle;
+  assign drain_done = scan_idle & issue_idle & reinsert_idle & expander_idle & header_idle;
 
   // an entry is written alone: data in all four places, the mask picks one
   always_comb begin
