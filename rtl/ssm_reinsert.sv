@@ -212,7 +212,8 @@ module ssm_reinsert (
   assign target_carry = e4_schedule + gap + 15'd1;
   assign lead_plain   = e4_lead + gap;
 
-  // a target less than 3 slots after the scan, or behind it, is late
+  // a target less than 3 slots after the scan, or behind it, is late; the
+  // schedule is behind the scan, so a target lies at most 32,000 slots ahead
   assign late_plain = (lead_plain < 15'd3) | (lead_plain > 15'd32001);
   assign late_carry = (lead_plain < 15'd2) | (lead_plain > 15'd32000);
 
@@ -220,18 +221,26 @@ module ssm_reinsert (
   assign late        = carry ? late_carry : late_plain;
   assign visit_start = late ? scan_ahead : target;
 
-  // clamp a retry by the same rule
+  // Clamp a retry: a start less than 3 slots after the scan, or in the lap
+  // behind it (a wrapped distance of 32,256 or more), is late. A first search
+  // starts at most 32,000 slots ahead, but each retry starts four slots past a
+  // search that found four full slots, 16 entries of other streams: at most 63
+  // such windows, so a retry starts at most 32,252 slots ahead, which the
+  // first search's bound of 32,001 would take as behind (interface,
+  // Reinsertion). The lap's top bits replace that compare: no deeper.
   logic        retry_ready;
   logic [9:0]  retry_stream;
   logic [14:0] retry_target;
   logic [14:0] retry_next;
   logic [14:0] retry_lead;
+  logic        retry_behind;
   logic        retry_late;
   logic [14:0] retry_start;
 
-  assign retry_lead  = retry_next - scan;
-  assign retry_late  = (retry_lead < 15'd3) | (retry_lead > 15'd32001);
-  assign retry_start = retry_late ? scan_ahead : retry_next;
+  assign retry_lead   = retry_next - scan;
+  assign retry_behind = &retry_lead[14:9];
+  assign retry_late   = (retry_lead < 15'd3) | retry_behind;
+  assign retry_start  = retry_late ? scan_ahead : retry_next;
 
   // seeding probe
   logic        probe_active;
