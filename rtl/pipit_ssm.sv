@@ -65,8 +65,10 @@ module pipit_ssm #(
   logic [1:0]   hmem_sel;
   logic [9:0]   hmem_addr;
   logic [127:0] hmem_wdata;
+  logic         hmem_late;
   logic         hmem_ack;
   logic         hmem_rvalid;
+  logic         hmem_rmiss;
   logic [127:0] hmem_rdata;
 
   // LFSR access
@@ -178,8 +180,10 @@ module pipit_ssm #(
     .hmem_sel         (hmem_sel),
     .hmem_addr        (hmem_addr),
     .hmem_wdata       (hmem_wdata),
+    .hmem_late        (hmem_late),
     .hmem_ack         (hmem_ack),
     .hmem_rvalid      (hmem_rvalid),
+    .hmem_rmiss       (hmem_rmiss),
     .hmem_rdata       (hmem_rdata),
     .lfsr_we          (lfsr_we),
     .lfsr_lane        (lfsr_lane),
@@ -254,8 +258,10 @@ module pipit_ssm #(
     .hmem_sel       (hmem_sel),
     .hmem_addr      (hmem_addr),
     .hmem_wdata     (hmem_wdata),
+    .hmem_late      (hmem_late),
     .hmem_ack       (hmem_ack),
     .hmem_rvalid    (hmem_rvalid),
+    .hmem_rmiss     (hmem_rmiss),
     .hmem_rdata     (hmem_rdata),
     .lfsr_we        (lfsr_we),
     .lfsr_lane      (lfsr_lane),

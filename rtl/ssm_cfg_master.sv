@@ -26,8 +26,10 @@ module ssm_cfg_master
   output logic [1:0]            hmem_sel,
   output logic [9:0]            hmem_addr,
   output logic [127:0]          hmem_wdata,
+  output logic                  hmem_late,
   input  logic                  hmem_ack,
   input  logic                  hmem_rvalid,
+  input  logic                  hmem_rmiss,
   input  logic [127:0]          hmem_rdata,
   output logic                  lfsr_we,
   output logic [2:0]            lfsr_lane,
@@ -130,6 +132,10 @@ module ssm_cfg_master
   logic        memory_open;
   logic        memory_ack;
   logic        memory_rvalid;
+  logic        memory_rmiss;
+  logic        read_give_up;
+  logic [6:0]  owed;
+  logic        owed_step;
   logic [127:0] memory_rdata;
   logic        request_on_sch;
 
@@ -325,11 +331,30 @@ module ssm_cfg_master
     end
   end
 
-  // Read a word when the output register is free
+  // Read a word when the output register is free and no words are owed
   assign tx_push      = out_valid & ~tx_full;
   assign read_hit     = ~region_memory | row_valid;
-  assign read_step    = (state == STATE_READ) & (words_left != 7'd0) & (~out_valid | ~tx_full) & read_hit;
-  assign read_request = (state == STATE_READ) & (words_left != 7'd0) & ~read_hit;
+  assign read_step    = (state == STATE_READ) & (words_left != 7'd0) & (owed == 7'd0) & (~out_valid | ~tx_full)
+                      & read_hit;
+  assign read_request = (state == STATE_READ) & (words_left != 7'd0) & (owed == 7'd0) & ~read_hit;
+
+  // Owe the rest of a read whose row the header fetch gave up
+  // A row is given up only after hmem_late, so a later ring word waits: the node took it
+  // after the read's last slot and drops every word still sent for the read. The packet ends
+  // at once, so later ring words are taken while the owed words go out; a later read waits
+  // until they have gone, as its words must follow them.
+  assign read_give_up = memory_rvalid & memory_rmiss & (state == STATE_READ_MEMORY);
+  assign owed_step    = (owed != 7'd0) & (~out_valid | ~tx_full);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed <= 7'd0;
+    end else if (read_give_up) begin
+      owed <= words_left;
+    end else if (owed_step) begin
+      owed <= owed - 7'd1;
+    end
+  end
 
   // Select the addressed counter and lane
   always_comb begin
@@ -370,7 +395,7 @@ module ssm_cfg_master
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (read_step) begin
+    end else if (read_step | owed_step) begin
       out_valid <= 1'b1;
     end else if (tx_push) begin
       out_valid <= 1'b0;
@@ -399,7 +424,7 @@ module ssm_cfg_master
       row_valid <= 1'b0;
     end else if (in_header) begin
       row_valid <= 1'b0;
-    end else if (memory_rvalid & (state == STATE_READ_MEMORY)) begin
+    end else if (memory_rvalid & ~memory_rmiss & (state == STATE_READ_MEMORY)) begin
       row_valid <= 1'b1;
     end else if (read_step & region_memory & row_last) begin
       row_valid <= 1'b0;
@@ -412,10 +437,23 @@ module ssm_cfg_master
     end
   end
 
+  // Give up a header memory row read once a later ring word waits
+  // While a read runs, the popped word (in_valid) and the FIFO (rx_valid) hold only words that
+  // the node took after the read's header, so its slots have passed; the header fetch returns
+  // the row as missed if the header pipeline still holds.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hmem_late <= 1'b0;
+    end else begin
+      hmem_late <= (state == STATE_READ_MEMORY) & ~request_on_sch & (in_valid | rx_valid);
+    end
+  end
+
   // Follow the port of the open request
   assign memory_ack    = (sch_req & sch_ack) | (hmem_req & hmem_ack);
   assign memory_rvalid = request_on_sch ? sch_rvalid : hmem_rvalid;
   assign memory_rdata  = request_on_sch ? sch_rdata : hmem_rdata;
+  assign memory_rmiss  = ~request_on_sch & hmem_rmiss;
 
   // Open a memory request
   assign memory_open = write_row | read_request;
@@ -474,7 +512,9 @@ module ssm_cfg_master
           end
         end
         default: begin
-          if (memory_rvalid) begin
+          if (read_give_up) begin
+            state <= STATE_IDLE;
+          end else if (memory_rvalid) begin
             state <= STATE_READ;
           end
         end

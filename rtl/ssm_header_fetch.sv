@@ -23,8 +23,10 @@ module ssm_header_fetch
   input  logic [1:0]            hmem_sel,
   input  logic [9:0]            hmem_addr,
   input  logic [127:0]          hmem_wdata,
+  input  logic                  hmem_late,
   output logic                  hmem_ack,
   output logic                  hmem_rvalid,
+  output logic                  hmem_rmiss,
   output logic [127:0]          hmem_rdata,
 
   output logic [3:0]            template_enable,
@@ -64,6 +66,25 @@ module ssm_header_fetch
   logic         template_return;
   logic [127:0] front_data;
   logic [127:0] template_data;
+
+  // access finished while the stages hold
+  logic         held;
+  logic         read_returned;
+  logic         side_access;
+  logic         side_write;
+  logic         side_miss;
+  logic         side_drop;
+
+  // macro pins from the stages
+  logic [3:0]      pipe_template_enable;
+  logic [3:0]      pipe_template_write;
+  logic [3:0][7:0] pipe_template_address;
+  logic [1:0]      pipe_descriptor_enable;
+  logic [1:0]      pipe_descriptor_write;
+  logic [1:0][7:0] pipe_descriptor_address;
+  logic            pipe_list_enable;
+  logic            pipe_list_write;
+  logic [7:0]      pipe_list_address;
 
   // macro enables
   logic         front_valid_next;
@@ -117,6 +138,9 @@ module ssm_header_fetch
     end else if (access_idle && hmem_req) begin
       access_idle <= 1'b0;
       access_wait <= 1'b1;
+    end else if (side_access) begin
+      access_idle <= 1'b1;
+      access_wait <= 1'b0;
     end else if (access_insert) begin
       access_wait <= 1'b0;
     end else if (run && token[5]) begin
@@ -124,9 +148,52 @@ module ssm_header_fetch
     end
   end
 
+  // Finish an open access in a cycle in which the stages hold
+  // held is registered from hold_next, as the stage hold is, so in such a cycle no stage
+  // moves and no chip enable from the stages is high. A write is written at once: a macro
+  // output holds on a write, so a read waiting at the output stays. A read cannot be done
+  // while a waiting frame's row may sit at the macro output; once hmem_late says that a
+  // later ring word waits, so the read's slots have passed, it returns as missed. A front
+  // read that has returned is closed. The access's token is dropped with it: its slot holds
+  // no frame, and a chip enable already registered for it repeats the same write, with the
+  // same data, or reads for that empty slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 1'b0;
+    end else begin
+      held <= hold_next;
+    end
+  end
+
+  assign read_returned = ~access_write & ~template_access & (|token[5:3]);
+  assign side_write    = held & ~access_idle & access_write;
+  assign side_miss     = held & ~access_idle & ~access_write & ~read_returned & hmem_late;
+  assign side_drop     = held & ~access_idle & read_returned;
+  assign side_access   = side_write | side_miss | side_drop;
+
+  // Drive the macro pins, the stages' or a write finished while they hold
+  assign template_enable   = pipe_template_enable | ({4{side_write}} & access_target[3:0]);
+  assign template_write    = pipe_template_write | ({4{side_write}} & access_target[3:0]);
+  assign descriptor_enable = pipe_descriptor_enable | ({2{side_write}} & access_target[5:4]);
+  assign descriptor_write  = pipe_descriptor_write | ({2{side_write}} & access_target[5:4]);
+  assign list_enable       = pipe_list_enable | (side_write & access_target[6]);
+  assign list_write        = pipe_list_write | (side_write & access_target[6]);
+  assign list_address      = side_write ? access_address : pipe_list_address;
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      template_address[quarter] = side_write ? access_address : pipe_template_address[quarter];
+    end
+    for (int half = 0; half < 2; half++) begin
+      descriptor_address[half] = side_write ? access_address : pipe_descriptor_address[half];
+    end
+  end
+
   // Move the access token with the stages
   always_ff @(posedge clk) begin
     if (rst) begin
+      token <= 6'd0;
+    end else if (side_access) begin
       token <= 6'd0;
     end else if (run) begin
       token <= {token[4:0], access_wait};
@@ -154,29 +221,29 @@ module ssm_header_fetch
   // Register the front chip enables
   always_ff @(posedge clk) begin
     if (rst) begin
-      descriptor_enable <= 2'b00;
-      list_enable       <= 1'b0;
+      pipe_descriptor_enable <= 2'b00;
+      pipe_list_enable       <= 1'b0;
     end else begin
-      descriptor_enable <= {2{~hold_next}} & front_use_next[1:0];
-      list_enable       <= ~hold_next & front_use_next[2];
+      pipe_descriptor_enable <= {2{~hold_next}} & front_use_next[1:0];
+      pipe_list_enable       <= ~hold_next & front_use_next[2];
     end
   end
 
   // Register the front addresses
   always_ff @(posedge clk) begin
     if (accept) begin
-      descriptor_address[0] <= dec_dscset;
-      descriptor_address[1] <= dec_dscset;
-      list_address          <= dec_list_row;
+      pipe_descriptor_address[0] <= dec_dscset;
+      pipe_descriptor_address[1] <= dec_dscset;
+      pipe_list_address          <= dec_list_row;
     end else if (access_insert) begin
       if (access_target[4]) begin
-        descriptor_address[0] <= access_address;
+        pipe_descriptor_address[0] <= access_address;
       end
       if (access_target[5]) begin
-        descriptor_address[1] <= access_address;
+        pipe_descriptor_address[1] <= access_address;
       end
       if (access_target[6]) begin
-        list_address <= access_address;
+        pipe_list_address <= access_address;
       end
     end
   end
@@ -184,8 +251,8 @@ module ssm_header_fetch
   // Register the front write enables
   always_ff @(posedge clk) begin
     if (run) begin
-      descriptor_write <= {2{access_wait & access_write}} & access_target[5:4];
-      list_write       <= access_wait & access_write & access_target[6];
+      pipe_descriptor_write <= {2{access_wait & access_write}} & access_target[5:4];
+      pipe_list_write       <= access_wait & access_write & access_target[6];
     end
   end
 
@@ -209,9 +276,9 @@ module ssm_header_fetch
   // Register the template chip enables
   always_ff @(posedge clk) begin
     if (rst) begin
-      template_enable <= 4'd0;
+      pipe_template_enable <= 4'd0;
     end else begin
-      template_enable <= {4{~hold_next}} & template_use_next;
+      pipe_template_enable <= {4{~hold_next}} & template_use_next;
     end
   end
 
@@ -221,9 +288,9 @@ module ssm_header_fetch
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       if (run && valid[2]) begin
-        template_address[quarter] <= template_number;
+        pipe_template_address[quarter] <= template_number;
       end else if (run && token[2] && access_target[quarter]) begin
-        template_address[quarter] <= access_address;
+        pipe_template_address[quarter] <= access_address;
       end
     end
   end
@@ -231,7 +298,7 @@ module ssm_header_fetch
   // Register the template write enables
   always_ff @(posedge clk) begin
     if (run) begin
-      template_write <= {4{token[2] & access_write}} & access_target[3:0];
+      pipe_template_write <= {4{token[2] & access_write}} & access_target[3:0];
     end
   end
 
@@ -254,12 +321,14 @@ module ssm_header_fetch
   assign front_return    = run & token[2] & ~access_write & ~template_access;
   assign template_return = run & token[5] & ~access_write & template_access;
 
-  // Register the read data
+  // Register the read data, or a read missed while the stages hold
   always_ff @(posedge clk) begin
     if (rst) begin
       hmem_rvalid <= 1'b0;
+      hmem_rmiss  <= 1'b0;
     end else begin
-      hmem_rvalid <= front_return | template_return;
+      hmem_rvalid <= front_return | template_return | side_miss;
+      hmem_rmiss  <= side_miss;
     end
   end
 
