@@ -20,6 +20,7 @@ module ssm_reset (
   logic ring_request_n;
   logic ring_request;
   logic ring_hold;
+  logic ring_clear;
   logic ring_reset;
   logic ring_sees_core_hold;
   logic ring_sees_core_reset;
@@ -72,9 +73,11 @@ module ssm_reset (
     .q   (ring_sees_core_reset)
   );
 
-  // Hold the core request until the ring was seen in reset
-  // A domain leaves reset only after the other was seen in reset, so a pulse that one domain alone
-  // samples still resets both; each domain is in reset while either hold is set.
+  // Hold the core request until the ring's registers were seen cleared
+  // A domain leaves reset only after the other domain's registers have been cleared, so a pulse that one
+  // domain alone samples still resets both, and neither domain takes a FIFO pointer from the other before
+  // that pointer was cleared. The core is in reset while either hold is set; the ring while its own hold
+  // is set, and at one edge for the core's hold.
   always_ff @(posedge clk) begin
     if (core_request) begin
       core_hold <= 1'b1;
@@ -97,13 +100,24 @@ module ssm_reset (
     end
   end
 
-  // Register the ring reset
+  // Clear the ring's registers on its own hold, and once on the core's hold
+  // The core's hold, as the synchroniser gives it, clears the ring's registers at the next edge with no
+  // register stage between: before the core's cleared FIFO pointers reach the ring's logic. It clears
+  // them at that one edge only, so the ring node leaves reset within 48 ns of the release even for a
+  // pulse that the core samples late in a ring_clk period; the core's registers were cleared before its
+  // hold reached the ring, and stay so until the core has seen the ring's registers cleared.
+  assign ring_clear = ring_hold | (ring_sees_core_hold & ~ring_reset);
+
+  // Record that the ring's registers have been cleared
+  // ring_reset is set at the edge at which the ring's registers clear, and holds while the ring sees the
+  // core's hold; the core leaves reset only after it has seen ring_reset, so never while the ring side of
+  // a FIFO still holds an old pointer.
   always_ff @(posedge ring_clk) begin
-    ring_reset <= ring_hold | ring_sees_core_hold;
+    ring_reset <= ring_clear | (ring_reset & ring_sees_core_hold);
   end
 
   // Bypass the handshake in test mode
   assign core_rst = test_mode ? ~rst_n : core_reset;
-  assign ring_rst = test_mode ? ~rst_n : ring_reset;
+  assign ring_rst = test_mode ? ~rst_n : ring_clear;
 
 endmodule
