@@ -111,7 +111,7 @@ reason = "each domain's hold and reset reach the other through a two-flop synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_gray*", "u_rx_fifo.read_gray*", "u_tx_fifo.write_gray*", "u_tx_fifo.read_gray*"]
-gated_by = ["u_reset.core_reset*", "u_reset.ring_reset*"]
+gated_by = ["u_reset.core_reset*", "u_reset.ring_reset*", "u_reset.ring_hold*", "u_reset.u_ring_sees_core_hold.stage2*"]
 reason = "Gray-coded FIFO pointers, one synchroniser a bit, cleared by the receiving domain's reset"
 
 [[crossing]]
