@@ -98,6 +98,9 @@ include tests/line_rate/line_rate.mk
 # Design review DR-27's probe: short-gap streams at one tick a cycle
 include tests/probes/gap7/gap7.mk
 
+# The time from a ring write's last word at the node to its act in the core
+include tests/probes/write_latency/write_latency.mk
+
 # Design review DR-28's trial: the read decision restructured, in lockstep with release 1.1's
 include tests/probes/dr28/dr28.mk
 
