@@ -340,13 +340,90 @@ proc bring_ready_buffer {block} {
   }
 }
 
+# The output nets of the repeaters behind hdr_ready's input buffer: buffers
+# that the input buffer's net drives. The base's timing repair may put such a
+# repeater between the east pin and the logic; once the pin is south, it would
+# stand off the path (design review, DR-29).
+proc ready_repeater_nets {block} {
+  set nets {}
+  foreach iterm [ready_buffer_loads $block] {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
+        lappend nets [$pin getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# The input pins that hdr_ready's input buffer drives
+proc ready_buffer_loads {block} {
+  set loads {}
+  foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
+        foreach load [[$pin getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Move each repeater behind hdr_ready's input buffer to the middle of its own
+# loads, so that the wire from the south pin runs straight to the logic; the
+# detailed placement of repair_port_cells legalises it
+proc bring_ready_repeaters {block} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach iterm [ready_buffer_loads $block] {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] == "NULL"} {
+        continue
+      }
+      foreach load [[$pin getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    puts [format "flow: hdr_ready's repeater %s moved from %.2f %.2f to its loads at %.2f %.2f" [$inst getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] \
+      [expr {double($sum_x / $count) / $units}] [expr {double($sum_y / $count) / $units}]]
+  }
+}
+
 # Buffer and size the given cells' nets for slew and load, and repair setup where
 # a path through them fails, with every other cell locked in place; then
 # legalise and free every cell again
 proc repair_port_cells {port_cells} {
   set locked [lock_all_but $port_cells]
   estimate_parasitics -placement
-  repair_design
+  # A margin on slew and load, since the routed port wires come out longer
+  # than the placement estimate: without it one port driver ended 18 ps over
+  # its slew limit after routing
+  repair_design -slew_margin 10 -cap_margin 10
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -few_cells -skip_cell_moves
   }

@@ -67,13 +67,16 @@ place_pin_row $header_pins south $segment_west $segment_east $pin_layers_vertica
 puts [format "flow: header pins on the south edge from %.2f to %.2f um" $segment_west $segment_east]
 
 # Allow edits only on the port nets, the net behind hdr_ready's input buffer,
-# and their non-register cells
+# the nets of the repeaters that it drives, and their non-register cells
 lassign [header_edit_nets $block $header_pins] port_nets ready_nets
+set repeater_nets [ready_repeater_nets $block]
+set ready_nets [concat $ready_nets $repeater_nets]
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 puts "flow: [llength $port_nets] port nets and [llength $port_cells] port cells may change"
 
-# Bring hdr_ready's input buffer to its new pin
+# Bring hdr_ready's input buffer to its new pin, and its repeaters to their loads
 bring_ready_buffer $block
+bring_ready_repeaters $block
 
 # Buffer and size the port nets for slew and load, and repair setup where a port
 # path fails; every other cell is locked in place

@@ -4,7 +4,8 @@
 # hdr_ready's later budget (590 ps) before it is routed (design review, DR-29).
 # This stage reads the base's database after its clock tree, moves the header
 # pins to the south edge as the revision's pin stage does, brings hdr_ready's
-# input buffer to its pin, repairs the port nets alone, and times the ports with
+# input buffer to its pin and its repeaters to their loads, repairs the port
+# nets alone, and times the ports with
 # the revision's constraints: propagated clocks, the SDC's derates and the
 # clock-gating checks, wires estimated from placement. It writes nothing back;
 # it fails when hdr_ready's setup slack, the gating checks included, is under
@@ -50,8 +51,10 @@ place_pin_row $header_pins south $segment_west $segment_east $pin_layers_vertica
 # Edits on the port nets and hdr_ready's buffered net only, and hdr_ready's
 # input buffer at its new pin, as in the pin stage
 lassign [header_edit_nets $block $header_pins] port_nets ready_nets
+set ready_nets [concat $ready_nets [ready_repeater_nets $block]]
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 bring_ready_buffer $block
+bring_ready_repeaters $block
 
 repair_port_cells $port_cells
 
