@@ -81,10 +81,12 @@ selftest:
 # check runs the bench first, so that bench runs once) and the gathered line-rate
 # run, a listed miss that passes only while it fails; beside them synthesis at
 # the grade's clock, the base's layout to global placement, its proof against the
-# RTL, the early constraint check, the own checks and their self-test.
+# RTL, the early constraint check, the own checks and their self-test; and the
+# directed runs, on rtl/ (each must pass) and on release 1.2's RTL (each must fail).
 ci:
 	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants line-rate-gathered" \
-	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest"
+	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest" \
+	  --lane "directed directed-1.2"
 
 # Everything to GDS, both revisions, the four sign-offs, the own checks and the views
 include scripts/signoff.mk

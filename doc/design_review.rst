@@ -132,8 +132,8 @@ Results name the run that produced them.
    * - R2-5
      - A short reset pulse reset the core alone, and old ring words were executed after it.
      - high
-     - Minimum pulse stated; each domain holds its reset until it has seen the other domain in reset.
-     - Bench run ``reset_short``: a 6 ns pulse between ring edges (sampled by the core alone), a 10 ns pulse, and a pulse with ``clk`` stopped, each in mid-traffic; both domains reset and no old ring word acts. Result: bench check of the release 1.0 run on both revisions (commit a34c66c): pass.
+     - Minimum pulse stated; the core leaves reset only after it has seen the ring's registers cleared, and the ring's registers clear on the core's synchronised hold before the core's cleared FIFO pointers reach them.
+     - Bench run ``reset_short``: a 5 ns pulse starting 1 ns after a rising ring edge, which the run checks that no rising ring edge meets, so only the core samples it, with only SCRATCH written before it and only list rows after, so SCRATCH must read 0 after the reset; a 10 ns pulse and a pulse with ``clk`` stopped, each in mid-traffic; the exit times. Directed run ``reset_core_only``: 2 ns pulses 50 ps after a rising ring edge and pulses of 1.5 to 7.5 ns between ring edges, every read slot checked. Result: on release 1.2's RTL (commit 8828e31) both fail (SCRATCH reads 5c000012; the counters' read comes back with status 0); on release 1.3's: pass (runs, Release 1.3).
    * - R2-6
      - A stop during draining did not cancel a held start, so the port transmitted after its last stop.
      - medium

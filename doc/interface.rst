@@ -104,13 +104,18 @@ Clocks and reset
 
 ``rst_n`` is synchronised into each clock domain. Hold it low for at least
 three ``ring_clk`` periods (24 ns) with both clocks running. A shorter pulse
-that only one domain samples still resets both: each domain enters reset on
-its own synchronised request or on the request of the other domain, and
-leaves reset only after the other domain has been seen in reset. With both
-clocks running, the core leaves reset at most 40 ns after ``rst_n`` rises,
-and the ring node at most 48 ns after. A pulse shorter than one ``ring_clk``
-period that falls between two ``ring_clk`` edges is sampled by the core
-alone, and still resets both domains.
+that only one domain samples still resets both. The core enters reset on its
+own synchronised request or on the ring node's, and leaves reset only after
+it has seen the ring node's registers cleared. The ring node enters reset on
+its own synchronised request, and for one ``ring_clk`` cycle on the core's;
+it leaves reset only after it has seen the core in reset. With both clocks
+running, the core is in reset (``hdr_valid`` 0) within five ``clk`` cycles
+after ``rst_n`` falls, and the ring node within four ``ring_clk`` cycles; the
+core leaves reset at most 40 ns after ``rst_n`` rises, and the ring node at
+most 48 ns after. A pulse shorter than one ``ring_clk`` period that falls
+between two ``ring_clk`` edges is sampled by the core alone, and still resets
+both domains. No ring word that reached the node before the reset acts after
+it.
 
 While the core is in reset, ``hdr_valid`` is 0 and ``port_start``,
 ``port_stop``, ``time_tick`` and ``hdr_ready`` are ignored. While the ring node
@@ -159,12 +164,14 @@ The port has four states: idle, seeding, running and draining.
   port then runs.
 * Draining: no slot is scanned any more. Visits already taken out of the
   calendar emit all their frames. When every queue and pipeline stage is
-  empty, the calendar is emptied, every displacement is cleared, and the port
-  is idle. Stream state (sequence, fraction, list index) is kept, so a later
+  empty, the header pipeline's output included, so that the last header has
+  moved on the header bus, the calendar is emptied, every displacement is
+  cleared, and the port is idle. Stream state (sequence, fraction, list index) is kept, so a later
   start continues each stream's sequence.
 
-``time_tick`` advances the slot time ``now`` by one while the port runs.
-``now`` starts at 0 (lap 0, slot 0) at each start.
+``time_tick`` advances the slot time ``now`` by one while the port runs. A
+tick in the same cycle as a stop still counts. ``now`` starts at 0 (lap 0,
+slot 0) at each start.
 
 Scheduler
 ---------
@@ -178,16 +185,15 @@ entry holds a stream ID and the lap in which the stream falls due.
 
 The scan reads the slot at slot time ``scan``, one slot a cycle at most, while
 ``scan`` is not after ``now``. An entry of that slot falls due when its lap is
-the scan's lap. Due streams are visited, entries of one slot in entry order.
+the scan's lap. Due streams are visited, entries of one slot in the order of
+their index, 0 to 3. A stream placed in a slot takes the free entry with the
+lowest index.
 ``now`` runs at most 256 slots ahead of ``scan``. A tick that would take it
 further is lost: ``now`` holds and the lost-tick counter counts.
 
 While a visit waits to be reinserted, the scan reads on only while it is
-fewer than 27 slots past that visit's slot (release 1.1), so a late insert
-lands at most 32 slots past the slot where its stream was found, before a
-spill or a retry. Release 1.0 had no such bound; there, with a read in flight,
-the scan read again only into an empty due queue, so each slot with two due
-visits cost a read, which ``TIME`` showed as ``scan`` falling behind ``now``.
+fewer than 27 slots past that visit's slot, so a late insert lands at most 32
+slots past the slot where its stream was found, before a spill or a retry.
 
 Visits
 ~~~~~~
@@ -214,31 +220,40 @@ Each stream has a scheduled slot time ``sched`` and a displacement ``disp``
 
 where ``G`` is the integer gap. ``t`` is the new scheduled slot time.
 
-* Late insert: if ``t`` lies less than 3 slots after ``scan`` (or before it:
-  a wrapped distance ``(t - scan) mod 2^15`` above 32,001 counts as before), the
-  search starts at ``scan + 3`` instead, and the late-insert counter counts.
+* Late insert: if ``t`` lies less than 3 slots after ``scan``, or before it,
+  the search starts at ``scan + 3`` instead, and the late-insert counter
+  counts. ``t`` lies at most 32,000 slots after ``scan``, so a wrapped distance
+  ``(t - scan) mod 2^15`` above 32,001 counts as before.
 * Spill: the stream takes the first free entry of the first of the four
   slots from the search start that has one. Placed ``d`` slots after the
   search start (``d`` = 1, 2 or 3) counts a spill of depth ``d``.
 * Overflow: with no free entry in those four slots, the stream waits in a
-  retry queue, counted as an overflow, and is placed later by the same rule
-  from the next four slots. It is never lost. Streams leave the retry queue
-  first in, first out. A visit counts one overflow
-  however many searches its stream waits, and a placement from the retry
-  queue counts no spill and no late insert.
+  retry queue, counted as an overflow, and is placed later. Each retry
+  searches four slots from ``s``, four slots past the start of the search
+  before it, or from ``scan + 3`` if ``s`` lies less than 3 slots after
+  ``scan`` or before it. A retry can start up to 32,252 slots after ``scan``,
+  so for a retry only a wrapped distance ``(s - scan) mod 2^15`` of 32,256 or
+  more (the 512 slot times before ``scan``) counts as before. The stream is
+  never lost. Streams leave the retry queue first in, first out. The order of a
+  retry's search and the first searches of visits already started is free. A
+  visit counts one overflow however many searches its stream waits, and a
+  placement from the retry queue counts no spill and no late insert.
 * The displacement stored is the placed slot time less ``t``, at most 31;
   beyond that the schedule slips and only 31 is stored.
 * While a stream waits in the retry queue, no new visit starts, so that the
   retry gets the next free search. A crowded wheel therefore lowers the
   decision rate rather than losing streams.
-* A stream whose enable reads 0 when it falls due makes no frames, keeps its
-  state, and leaves the wheel until the next start.
+* A stream whose enable reads 0 when it falls due makes no frames, counts no
+  visit, keeps its state, and leaves the wheel until the next start.
 
-``scan`` in these rules is the scan position at the time of the insert. The
-insert is visible to a scan read of the same slot from the eighth cycle
-after the stream's own slot was read, so a stream with a burst of 8 and a
-gap of 8 fills the line at one tick a cycle. An entry written for a later lap
-is never taken as due in the current lap.
+``scan`` in these rules is the scan position at the time of the insert.
+Visits leave the due queue one a cycle. The insert of a slot's first due
+visit is visible to a scan read of the same slot from the eighth cycle after
+that slot was read, and each visit ahead of a stream in its slot delays its
+insert by one cycle more. So a stream with a burst of 8 and a gap of 8 that is
+the first due visit of its slots fills the line at one tick a cycle; a gap-8
+stream behind another due visit in its slot is late at one tick a cycle. An
+entry written for a later lap is never taken as due in the current lap.
 
 Seeding places a stream with ``sched`` equal to its placed slot time and
 ``disp`` 0.
@@ -250,29 +265,38 @@ A stream with gap ``G + F / 2^24`` is visited once per ``G + F / 2^24`` slots
 over a long run, within one visit, while the wheel is not oversubscribed and
 no tick is lost. The decision rate is one frame decision a cycle while enough
 visits are due, with every stream active, up to and including an offered load
-of exactly one decision a slot. Release 1.0 made 996 decisions per 1,000
-cycles at offered loads of 1.00 and 1.01 (the bench's line-rate run, where
-each slot holding two due visits cost it a slot read); release 1.1 makes
-1,000.
+of exactly one decision a slot, for start slots as in the bench's line-rate
+run: 1,000 decisions per 1,000 cycles at offered loads of 1.00 and 1.01.
 
 A stream's own visits cannot come closer than the loop: an insert is seen
 from the eighth cycle after its slot's read, so at one tick a cycle a stream
 with a gap below 8 slots is late on every visit and ticks are lost. A single
 gap-7 stream at one tick a cycle gets 874 visits per 1,000 due, with the
 scan's lag at its limit of 256 (``make probe-gap7``; runs, Release 1.2
-trials); gap 8 is placed exactly.
+trials). Gap 8 is placed exactly where the stream is the first due visit of
+its slots. A gap-8 stream that shares a third of its slots with a slow stream
+due before it is late on 1,987 of 2,012 visits and never catches up; the line
+then makes 997.1 decisions per 1,000 cycles at load 1.00, and ticks are lost.
 
-Where due visits gather in slots, that rate is not met. With the slow
+The line rate is lost wherever a slot with two due visits is followed by a
+slot whose four entries are all occupied, in any lap: each such pair costs a
+slot read. At most two due visits in a slot is not enough. At one tick a cycle
+and load 1.00, a gap-8 stream of burst 4 alone in its slots, with 1,023 slow
+streams (burst 1, gap 2,048) in pairs in 256 slots off the multiples of 8,
+mostly side by side, four entries in each of those slots and two due visits
+in 128 of them each lap, makes 940.6 decisions per 1,000 cycles; the scan's
+lag reaches 256 and ticks are lost.
+
+Where due visits gather in slots, the rate falls further. With the slow
 streams' places drawn at random (up to four entries a slot, a gap-8 stream at
-half the line), release 1.1 makes 904 to 913 decisions per 1,000 cycles at
-loads 1.00 and 1.01, spills past three slots, and the gap-8 stream falls about
-one visit in ten behind its rate (runs, Line rate: Release 2.0's line-rate run). The
+half the line), the line-rate run's own draw makes 904 to 913 decisions per
+1,000 cycles at loads 1.00 and 1.01, spills past three slots, and the gap-8
+stream falls about one visit in ten behind its rate (runs, Line rate). Other
+random draws give 896 to 905 at load 1.00 and 904 to 920 at 1.01. The
 schedule itself then queues up to 79 cycles of decisions ahead of a visit;
 how much a traffic generator meets depends on the start slots that the user
-writes. Start slots spread as in the bench's spread places (at most two due
-visits in a slot) keep the line rate in that run. A
-scheduler that meets it for gathered places was not found within the block's
-area (plan, Release 2.0).
+writes. A scheduler that meets the line rate for gathered places was not found
+within the block's area (plan, Release 2.0).
 
 Header edits
 ------------
@@ -311,7 +335,9 @@ descriptor set, in this order.
 
 Offsets are 5-bit word indices. Fields must lie inside the header
 (``SO`` at most 27, ``IO`` at most 22) and must not overlap one another;
-otherwise the result is not specified.
+otherwise the result is not specified. Fields here are the signature words,
+the IPv4 header and the L4 checksum word. A modifier may name any word, and
+later steps overwrite it.
 
 Modifier values
 ~~~~~~~~~~~~~~~
@@ -462,26 +488,44 @@ every word two ``ring_clk`` cycles after it arrives, changed only as below.
 * A header with done = 0 and hop count 0 is taken: it leaves with done = 1.
 
 A taken write carries its data words after the header. Word ``j`` is written
-to address ``A + j``. The words pass unchanged.
+to address ``A + j``; ``A + j`` wraps from 0xFFFF to 0x0000. The words pass
+unchanged.
 
 A taken read is followed by the wait words, then one slot for each word read,
 then one status word. The node fills slot ``j`` with the word at ``A + j``. When
 a word is not ready as its slot passes, the slot passes unchanged. The node
 replaces the status word with 1 if every slot was filled and 0 otherwise. A
 read with at least 8 wait words is always ready while the ring runs at
-125 MHz and ``hdr_ready`` is not holding the header bus. A template,
-descriptor or list access waits for a cycle in which the header pipeline
-moves, so a read of those memories while the frame assembler holds
-``hdr_ready`` low can come back not ready.
+125 MHz and ``hdr_ready`` is not holding the header bus. Reads of other
+addresses than the template, descriptor and list memories are ready also
+while the bus is held. A template, descriptor or list write is written while
+the bus is held as when it moves, and ring words go on being taken. A read of
+those memories waits for the header pipeline to move: while the frame
+assembler holds ``hdr_ready`` low it comes back not ready once a later ring
+word has reached the core. The core then still sends that read's words, which
+the node drops at one a ``ring_clk`` cycle, and a later read waits for them,
+so it can come back not ready too.
 
 A header that arrives before the words of a packet taken by this node are
 complete ends that packet: the rest of a write is not written, the rest of a
-read passes unfilled, and a ring error is counted.
+read passes unfilled, and a ring error is counted. The header that ends a
+packet starts its own packet; each ended packet counts one ring error, also
+when packets are ended back to back.
 
 Into the core, words cross through a FIFO of 8 words. A word that arrives
 while it is full is lost; each run of lost words counts as one ring error.
-The core empties it one word a cycle, so this happens only while ``clk`` is
-slow or stopped.
+The rest of a write after a lost word is not written.
+The core empties it one word a cycle, except while it sends the words of a
+read that was ended or came back not ready: the node drops those at one a
+``ring_clk`` cycle, and a later read waits for them, so it can come back not
+ready. So words are lost while ``clk`` is slow or stopped, or where ended
+reads follow one another faster than their words drain: ten ended 8-word
+reads in a row lose a word.
+
+A ring write acts in the core at most 20 ns after its last word reaches the
+node, except behind the words of reads that were ended or came back not
+ready, which the core sends first: 118 ns after three ended 8-word reads, the
+longest seen (``make probe-write-latency``, every bench run).
 
 Address map
 ~~~~~~~~~~~
@@ -504,7 +548,8 @@ Address map
    * - 0x0002
      - TIME
      - read
-     - bits 14:0 ``now``, bits 30:16 ``scan``
+     - bits 14:0 ``now``, bits 30:16 ``scan``; held while the port is idle;
+       each start sets ``now`` and ``scan`` to 0
    * - 0x0003
      - SCRATCH
      - read, write
@@ -543,7 +588,7 @@ Address map
      - stream ``i``, word ``w``
 
 Any other address reads as 0; a write there is dropped and counts as a ring
-error.
+error. A write to ID, STATUS or TIME is dropped and counts as a ring error.
 
 .. list-table:: Counters, 48 bits
    :header-rows: 1
@@ -576,7 +621,7 @@ count in the same cycle is lost.
 Memory rows are written whole. The words of a row may be written in any
 order, with its last word (word 3, or word 1 of the stream state) last: that
 write writes the row, with the other words as last written to any row of that
-memory. A row of the stream configuration whose gap is 0 or above 32,000 is
+memory. After a reset, write every word of a row. A row of the stream configuration whose gap is 0 or above 32,000 is
 refused and counts as a ring error. A stream state write while the port is
 not idle is refused and counts as a ring error. Other memories may be written
 at any time; while the port runs, a write takes effect from the next read of

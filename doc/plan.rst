@@ -69,7 +69,10 @@ Memory port (CM to scheduler ``sch_*``, CM to header pipeline ``hmem_*``)
    holds them until ``ack`` is 1 for one cycle. ``ack`` comes from a register,
    at the earliest one cycle after ``req`` rises. For a read, ``rvalid`` is 1
    for one cycle with ``rdata``, one or more cycles after ``ack``. CM has one
-   request open at a time. The scheduler answers a stream state write while
+   request open at a time. On ``hmem_*``, CM raises ``hmem_late`` while a read
+   waits and a later ring word has arrived; the header pipeline then returns
+   a read that it cannot do while its stages hold with ``rvalid`` and
+   ``hmem_rmiss`` and no data. The scheduler answers a stream state write while
    the port is not idle with ``ack`` and ``sch_refused`` together and writes
    nothing.
 
@@ -97,10 +100,12 @@ Ring FIFO words
    Ring to core: 35 bits, ``{lost, tag[1:0], data[31:0]}``. ``lost`` means that
    one or more words were lost to a full FIFO before this one. Tags:
    ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of a taken
-   write, ``RX_CUT`` when a taken packet ended early. Core to ring: 32-bit read
-   words. CM pushes exactly the word count of every read header it pops; RN
-   fills a slot with the next word, or, when none is there, lets the slot pass
-   and drops that many words later.
+   write, ``RX_CUT`` when a header that is not taken ends a taken packet. A
+   taken header that ends one carries the cut in its bit 27 (done, 0 in every
+   taken header), so each cut is pushed in the cycle of its header. Core to
+   ring: 32-bit read words. CM pushes exactly the word count of every read
+   header it pops; RN fills a slot with the next word, or, when none is there,
+   lets the slot pass and drops that many words later.
 
 Ring node
 ---------
@@ -118,9 +123,12 @@ CM pops a word a cycle. It decodes the address map, writes registers, stages
 row words in one buffer for each memory, and requests a memory write when a
 row's last word arrives. The staged row is registered near its memory
 group. A read request pushes its words to the return FIFO, waiting while it
-is full. Counters are 48 bits, with one holding register for the high half.
+is full. A read whose row comes back missed ends at once, so ring words go
+on being taken; its remaining words are owed, pushed as filler that RN drops,
+and a later read waits until they are out. Counters are 48 bits, with one holding register for the high half.
 CM checks a configuration row's gap before its write, and counts ring errors
-(lost words, cut packets, refused rows, unmapped addresses).
+(lost words, cut packets, refused rows, writes to read-only addresses and
+unmapped addresses).
 
 Scheduler
 ---------
@@ -166,7 +174,9 @@ register (E0):
 
 A visit with no room in its four slots enters the retry queue (8 entries).
 Retries use cycles in which no visit reaches the pick, with the target moved
-on by four slots. Due-queue pops stop while any retry waits, so that the
+on by four slots. A retry's start is late, and clamped to ``scan + 3``, only
+when it lies less than 3 slots after the scan or in the 512 slot times before
+it: it can lie up to 32,252 slots ahead, beyond a first search's 32,000. Due-queue pops stop while any retry waits, so that the
 retry gets the next free search (with pops stopped only above three entries,
 a retry could wait for thousands of cycles under a visit every cycle), and
 while the visit FIFO lacks room, by registered flags. The
@@ -182,7 +192,13 @@ Header pipeline
 ---------------
 
 Header fetch (HF)
-   Reads TPL0-3, DSC0-1 and LST for each decision; outputs registered.
+   Reads TPL0-3, DSC0-1 and LST for each decision; outputs registered. CM's
+   accesses ride through the stages as a token. In a cycle in which the
+   stages hold, an open access is finished: a write goes to the macro pins at
+   once (a macro's output holds on a write, so a waiting frame's row stays),
+   and a read not yet done is returned as missed once ``hmem_late`` is set.
+   A registered idle flag (no stage, output register or skid entry holds a
+   header) goes to port control, which ends draining only with it.
 
 Modifiers (MOD, ``NUM_MOD`` lanes)
    Each lane makes a 16-bit value. The increment's product is split over two
@@ -242,9 +258,15 @@ Clocks and resets
 950 MHz grade of release 1.2 takes ``clk`` to 1.0526 ns, and the layout is
 built at that period (section Release 1.2). In shift mode both run at 10 ns. Words cross between them only through the two FIFOs. The reset
 is synchronised into each domain by ``ssm_sync``; logic behind it resets
-synchronously. Each domain holds its request until it has seen the other in
-reset, so a short pulse resets both. ``test_mode`` makes each synchronised
-reset follow ``rst_n`` directly.
+synchronously. The core holds its request, and is in reset while either
+domain's hold is set, until it has seen the ring's registers cleared
+(``ring_reset``, set at the edge at which they clear). The ring's registers
+clear on the ring's own hold, which it keeps until it has seen the core in
+reset, and at one edge on its synchronised copy of the core's hold, with no
+register stage between, so that they are cleared before the core's cleared
+FIFO pointers reach them. So a short pulse resets both, and neither domain
+takes a FIFO pointer from the other before that pointer was cleared.
+``test_mode`` makes each domain's reset follow ``rst_n`` directly.
 
 Floorplan
 ---------

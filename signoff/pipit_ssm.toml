@@ -1,6 +1,6 @@
-# Pipit-SSM sign-off configuration: the base (F5) at 850 MHz
+# Pipit-SSM sign-off configuration: the base (F6) at 850 MHz
 #
-# Release 1.2's base is built for the 950 MHz grade (signoff/pipit_ssm_950.toml)
+# The base is built for the 950 MHz grade (signoff/pipit_ssm_950.toml)
 # and signed off here against the requirements' limits at 850 MHz, on the same
 # layout.
 

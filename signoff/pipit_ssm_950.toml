@@ -1,4 +1,4 @@
-# Pipit-SSM sign-off configuration: the base (F5) at the 950 MHz grade
+# Pipit-SSM sign-off configuration: the base (F6) at the 950 MHz grade
 #
 # The grade's locked limits: the requirements' with the core clock at 1.0526 ns,
 # the SRAM power scaled to it and the line-rate goal (architecture, section 12).

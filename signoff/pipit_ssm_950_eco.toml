@@ -1,7 +1,7 @@
-# Pipit-SSM sign-off configuration, ECO revision (E5) at the 950 MHz grade
+# Pipit-SSM sign-off configuration, ECO revision (E6) at the 950 MHz grade
 #
 # The grade's locked limits with the revision's header budgets (612 ps out and
-# 590 ps in, from the mean clock arrival) and [frozen] against the base (F5), as
+# 590 ps in, from the mean clock arrival) and [frozen] against the base (F6), as
 # in the 850 MHz configuration of the revision; the design file is the design's
 # with the core clock at the grade's period.
 

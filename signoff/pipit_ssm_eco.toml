@@ -1,8 +1,8 @@
-# Pipit-SSM sign-off configuration, ECO revision (E5) at 850 MHz
+# Pipit-SSM sign-off configuration, ECO revision (E6) at 850 MHz
 #
 # The revision moves the header pins to the south edge and gives them the later
 # budgets (requirements, ports and timing): 612 ps out and 590 ps in, from the mean
-# clock arrival. It is built on a copy of the base's (F5's) routed layout and keeps the
+# clock arrival. It is built on a copy of the base's (F6's) routed layout and keeps the
 # base's logic, clock tree, ports and outline. Everything else equals the base's
 # configuration.
 
