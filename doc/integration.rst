@@ -400,3 +400,27 @@ each revision signed off at both 850 MHz and 950 MHz. For the integrator:
 
 Figures of F5 and E5 are in runs, Release 1.2.
 
+
+Release 1.3
+-----------
+
+Release 1.3 mends five function faults of release 1.2 (runs, Release 1.3) and
+lays both revisions out anew from the new RTL: the base F6 and the ECO
+revision E6, in release 1.2's outline, pins and floorplan, each signed off at
+850 MHz and at 950 MHz. For the integrator:
+
+* Outline, pins, their edges, layers and order, supply pins and the port
+  budgets are release 1.2's, in both revisions (``make pin-order`` compares
+  E6's pins with F6's).
+* Every view is new (Hand-off views above), written from F6 and E6 as for
+  release 1.2.
+* What the ports and registers do changes where the interface description
+  now says so: draining lasts until the last header has moved on the header
+  bus (Port control); a reset pulse that only one domain samples resets both
+  with the same exit times, and each domain's entry time is stated (Clocks
+  and reset); cut packets back to back each count one ring error and the
+  packet that follows is taken whole, and while ``hdr_ready`` holds the bus,
+  template, descriptor and list writes are written and ring words go on
+  being taken, while reads of those memories come back not ready (Register
+  ring, Words); a retry search starts up to 32,252 slots ahead (Reinsertion).
+  The register map, ring packets and counters are unchanged.

@@ -496,9 +496,11 @@ then one status word. The node fills slot ``j`` with the word at ``A + j``. When
 a word is not ready as its slot passes, the slot passes unchanged. The node
 replaces the status word with 1 if every slot was filled and 0 otherwise. A
 read with at least 8 wait words is always ready while the ring runs at
-125 MHz and ``hdr_ready`` is not holding the header bus. Reads of other
+125 MHz, ``hdr_ready`` is not holding the header bus, and no words of an
+ended or not-ready read are still being sent (below). Reads of other
 addresses than the template, descriptor and list memories are ready also
-while the bus is held. A template, descriptor or list write is written while
+while the bus is held, unless they follow a read that came back not ready
+(below). A template, descriptor or list write is written while
 the bus is held as when it moves, and ring words go on being taken. A read of
 those memories waits for the header pipeline to move: while the frame
 assembler holds ``hdr_ready`` low it comes back not ready once a later ring

@@ -5,7 +5,8 @@ Each row is one run of the layout flow that decided something. Setup is at
 SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
 the specification, as the flow's own report gives them; sign-off figures are
 in each release's record (runs, Release 1.0; runs, Release 1.1; runs, Release
-1.2). Rows T0, F5 and E5 are timed at 1.0526 ns, the earlier ones at 1.176 ns. Instances
+1.2; runs, Release 1.3). Rows T0, F5, E5, F6 and E6 are timed at 1.0526 ns, the
+earlier ones at 1.176 ns. Instances
 leave out fill cells and include taps. Cell area is the standard cells' area,
 leaving out taps, fill and the SRAMs (18,820 um2), as
 ``scripts/utilisation.py`` reads it from the run's DEF.
@@ -189,6 +190,28 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 102,325
      - 58.2%
      - 15,319
+   * - F6
+     - release 1.3's base: the mended RTL, commit 44b154b (runs, Release 1.3)
+     - final, GDS
+     - +35.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 102,738
+     - 58.2%
+     - 15,337
+   * - E6
+     - release 1.3's ECO revision: the pin stages on F6, commit 44b154b
+     - final, GDS
+     - +35.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 102,739
+     - 58.2%
+     - 15,340
 
 Records
 -------
@@ -213,3 +236,4 @@ Records
    release_1_1
    release_1_2_trials
    release_1_2
+   release_1_3
