@@ -5,8 +5,10 @@ Release 1.3 mends five faults of release 1.2's RTL against the interface
 description, each where it occurs, and adds nothing else. Both revisions are
 laid out anew from the new RTL in release 1.2's outline, floorplan and pins:
 the base F6 (header pins east) and the ECO revision E6 (release 1.0's pin ECO
-stages on F6's routed database, header pins south). Each is signed off at
-850 MHz and at the 950 MHz grade, as in release 1.2.
+stages on F6's routed database, header pins south). Each is taken through
+the sign-off at 850 MHz and at the 950 MHz grade, as in release 1.2: F6
+passed at both; E6 passed every check but ``record``, whose two ECO cell
+counts were still release 1.2's (Release run, below).
 
 ``rtl/`` is frozen for release 1.3 at commit 9c7e806.
 
@@ -199,3 +201,101 @@ The runs of F6 at 850 MHz and E6 at 950 MHz lost their routing rules check
 to the host's memory (the kernel killed the check's router, with four
 sign-offs side by side); their figures were written, and the check passed in
 the other two runs on the same layouts (F6 at 950 MHz, E6 at 850 MHz).
+
+Release run
+-----------
+
+A first ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+96b2f81 lost its F6 sign-off at 950 MHz after 6.3 minutes: the kernel killed
+the command for memory, with CI and a crossing check of the main build
+running beside the release's two sign-offs. F6 at 850 MHz passed in it
+(SIGNOFF PASS, 29 passed, 69.0 minutes). It was stopped, and the release run
+started again with nothing beside it.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+c39f94f (documents only after 96b2f81) with an empty ``build/``, started at
+02:38 UTC: synthesis and both layouts from the sources, then three lanes;
+132 minutes, "25 passed, 2 failed, 0 skipped in 129.6 min"::
+
+   signoff-base      passed in 65.1 min: SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-950       passed in 65.3 min: SIGNOFF PASS pipit_ssm_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-eco       failed in 64.2 min: SIGNOFF FAIL pipit_ssm_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   signoff-950-eco   failed in 64.3 min: SIGNOFF FAIL pipit_ssm_950_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+E6's ``record`` check, at both grades::
+
+   FAIL  record       20 of 22 items passed, 0 s
+           fail eco_cells_added_or_moved: 110, recorded as 138 (within 2.76)
+           fail eco_cells_resized: 159, recorded as 227 (within 4.54)
+
+Both figures come from the ``frozen`` check, which the record runs above left
+out, so ``runs/signoff.csv`` still held release 1.2's E5 counts. Every other
+recorded figure of the four configurations agreed. The counts are now
+recorded from E6: ``signoff run signoff/pipit_ssm_eco.toml --record --only
+frozen,goals``, and the same for ``pipit_ssm_950_eco.toml``, on the main
+build's E6 (the same flow files, so the same layout) wrote
+``eco_cells_added_or_moved`` 110, ``eco_cells_resized`` 159 and
+``eco_cells_removed`` 0 (``frozen`` passed, 4 of 4; ``goals`` failed there
+only on the figures that a partial run does not measure). ``--only frozen``
+alone and ``--only frozen,placement`` gave no such figure. E6's release
+sign-offs have not been run again: release 1.3 is not signed off until they
+pass.
+
+Worst paths, from the four reports:
+
+* F6, setup at SS: ``u_hdr.copy_l4_cover[0]`` to
+  ``u_hdr.u_ma0.template_sum[17]``, +171.1 ps at 850 MHz and +47.7 ps at
+  950 MHz; header outputs +375.5 and +252.1 ps (``hdr_data[70]``, 470 ps);
+  ``hdr_ready`` +287.5 and +164.1 ps into ``clockgate$_813``'s enable
+  (470 ps).
+* E6, setup at SS: ``hdr_ready`` into ``clockgate$_813``'s enable at 590 ps,
+  +167.7 and +44.3 ps (the pin trial asked for 20 ps and read +27.6 ps);
+  header outputs +214.4 and +91.0 ps (``hdr_data[456]``, 612 ps).
+* Hold at FF, both: +9.4 ps, ``u_hdr.u_fetch.write_data[56]`` to the scan
+  input of ``u_cm.stage_tpl[56]``.
+* ``frozen``, E6 against F6: ports, logic, clock tree and outline 0 changes;
+  110 cells added or moved, 159 resized, 0 removed (at most 4,000).
+* Clocks: port-register spread 26.6 ps (F6) and 28.5 ps (E6) at SS, against
+  58.8 ps at 850 MHz and 52.6 ps at 950 MHz; clock slew 39.2 and 39.1 ps.
+* Static drop: VDD 1.44% and VSS 1.88% at 850 MHz, 1.60% and 2.10% at
+  950 MHz, at ``u_cal2`` and ``u_cal3``; power 138.9 and 154.9 mW at TT.
+* Equivalence with the synthesised netlist: 611 outputs, 20,790 registers and
+  3,281 macro inputs proved; LVS 0 shorts and 0 of 99,219 nets open; DRC 258
+  rules.
+* Mutants at the release, by the locked bench alone: 27 of 30 and 14 of 20
+  (bars 26 and 14).
+
+Own checks and views, 23 of 23 (the third lane; each step's last line; the
+directed step's last line is its fifth run's)::
+
+   own-directed           retry_far: BENCH PASS
+   own-directed-1.2       expect_all_fail: PASS, all 5 directed runs failed on the faulty RTL
+   own-xcheck             xcheck: PASS, 3 seeds
+   own-scan-flush-base    scan flush: PASS, 16 chains of 403 to 1358 flops flushed, equal to the chain list
+   own-clock-check-base   clock check: PASS, SS 305.7 ps insertion and 59.9 ps skew, FF 196.1 ps insertion and 40.7 ps skew (caps 350 and 80 ps)
+   own-pin-order-base     pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base          SLVT share: PASS: 4.2% of 94547 cells, at most 32%
+   own-utilisation-base   utilisation: PASS: 58.2%
+   own-instance-count-base instance count: PASS, 94570 instances (at most 100000), 23 SRAMs
+   own-floorplan-base     floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco     scan flush: PASS, 16 chains of 403 to 1358 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco    clock check: PASS, SS 305.8 ps insertion and 60.0 ps skew, FF 198.5 ps insertion and 43.1 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco      pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits; eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits, in one order counterclockwise, other pins unchanged
+   own-macros-eco         macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco        eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-budgets-eco-950    eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco           SLVT share: PASS: 4.4% of 94547 cells, at most 32%
+   own-utilisation-eco    utilisation: PASS: 58.2%
+   own-instance-count-eco instance count: PASS, 94570 instances (at most 100000), 23 SRAMs
+   handoff-base           pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   handoff-eco            pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
+   check-views-base       model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -1.88 ps (base/func/ss hdr_out clk hold); 0 entries timed on one side only; 12 set_max_delay groups not compared
+   check-views-eco        model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -2.60 ps (eco/func/ss hdr_out clk hold); 0 entries timed on one side only; 12 set_max_delay groups not compared
+
+With the CRPR credit, which no timing model can carry, the models read up to
+25.7 ps (F6, ``scan_out`` hold) and 22.0 ps (E6, header output hold) less
+slack than the block's own timing.
+
+CI (``.ci/run``, an empty home) on a clean clone of 96b2f81, beside the
+release run's layouts and own checks: 11 of 11 in 22.6 minutes (the mutant
+lane 21.5 minutes).

@@ -40,9 +40,9 @@ pipit_ssm_950_eco,bench_spill_overflows,0
 pipit_ssm_950_eco,cell_area_um2,15339
 pipit_ssm_950_eco,core_area_um2,59058.4
 pipit_ssm_950_eco,die_area_um2,61206.3
-pipit_ssm_950_eco,eco_cells_added_or_moved,138
+pipit_ssm_950_eco,eco_cells_added_or_moved,110
 pipit_ssm_950_eco,eco_cells_removed,0
-pipit_ssm_950_eco,eco_cells_resized,227
+pipit_ssm_950_eco,eco_cells_resized,159
 pipit_ssm_950_eco,excepted_endpoints,16912
 pipit_ssm_950_eco,exceptions,10
 pipit_ssm_950_eco,hold_slack_ns,0.009366
@@ -60,9 +60,9 @@ pipit_ssm_eco,bench_spill_overflows,0
 pipit_ssm_eco,cell_area_um2,15339
 pipit_ssm_eco,core_area_um2,59058.4
 pipit_ssm_eco,die_area_um2,61206.3
-pipit_ssm_eco,eco_cells_added_or_moved,138
+pipit_ssm_eco,eco_cells_added_or_moved,110
 pipit_ssm_eco,eco_cells_removed,0
-pipit_ssm_eco,eco_cells_resized,227
+pipit_ssm_eco,eco_cells_resized,159
 pipit_ssm_eco,excepted_endpoints,16912
 pipit_ssm_eco,exceptions,10
 pipit_ssm_eco,hold_slack_ns,0.009366

@@ -10,29 +10,42 @@ SRAMs, in two revisions of one outline (209.9 x 291.6 um): the base, header
 bus on the east edge, and the ECO revision, a pin ECO of the base's routed
 database that moves the bus to the south edge for the later port budgets.
 
-<img src="doc/figures/placement.png" alt="Placement of the base F5, cells coloured by unit, SRAMs outlined and named, worst setup path drawn" width="420">
+<img src="doc/figures/placement.png" alt="Placement of the base F6, cells coloured by unit, SRAMs outlined and named, worst setup path drawn" width="420">
 
-The base F5 placed: configuration memories and register files north,
+The base F6 placed: configuration memories and register files north,
 descriptor and template memories in the middle, list memory south-west,
 output stage south-east; cells coloured by unit, the worst setup path drawn
 (`make figures`; routed pictures and the congestion map in `doc/figures`).
 
 ## Status
 
-**Release 1.2 is signed off at commit 8828e31**: the 950 MHz speed grade
-(core clock 1.0526 ns at SS with OCV; every other target unchanged), one
-database of release 1.1's function in each revision, signed off at 850 MHz
-and at 950 MHz. F5 is the base with east header pins; E5 is release 1.0's pin
-ECO stages on F5's routed database. One `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of 8828e31 with an empty `build/` gave SIGNOFF PASS in
-all four configurations (F5 29 passed, E5 30 passed, each with its figures
-within 2% of `runs/signoff.csv`), and every own check and both revisions'
-view checks passed: 25 of 25 steps in 195 minutes (runs, Release 1.2). Later
-commits change documents only. `rtl/` is frozen for release 1.2 at 09a4fad.
+**Release 1.3 is laid out and signed off for its base F6; its ECO revision E6
+fails one record check and awaits a repeated release run.** Release 1.3 is
+release 1.2's function with five function faults mended (the port went idle
+with headers still inside; a reset pulse that only the core sampled let old
+ring words act; a write after two cut packets was lost; a header-memory access
+while `hdr_ready` held the bus stopped ring intake; a retry far ahead was taken
+as late), each with a directed run that fails on release 1.2's RTL and passes
+on 1.3's (runs, Release 1.3). Both revisions are laid out anew in release
+1.2's outline and pins: F6 is the base with east header pins; E6 is release
+1.0's pin ECO stages on F6's routed database. `rtl/` is frozen for release 1.3
+at 9c7e806.
+
+One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of c39f94f with
+an empty `build/` (132 minutes) gave SIGNOFF PASS for F6 at 850 MHz and at
+950 MHz (29 passed each, figures within 2% of `runs/signoff.csv`) and passed
+every own check and both revisions' view checks (23 of 23). E6 at both grades
+passed 29 checks and failed `record` alone: the two cell counts of its
+`frozen` check (110 added or moved, 159 resized) were compared with release
+1.2's E5 record (138, 227), since release 1.3's record runs left that check
+out. The record now holds E6's counts (`--record --only frozen,goals` on the
+same layout; runs, Release 1.3); E6's two release sign-offs are to be run
+again (Open items). Until they pass, release 1.2 is the signed-off release.
 
 | Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
-| 1.2 | 8828e31 | signed off: F5 and E5 at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_eco.toml`, `pipit_ssm_950.toml`, `pipit_ssm_950_eco.toml`) | runs, Release 1.2 (trials: runs, Release 1.2 trials); `make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | c39f94f | F6 signed off at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_950.toml`); E6 (`pipit_ssm_eco.toml`, `pipit_ssm_950_eco.toml`) failed `record` only, to be run again | runs, Release 1.3; `make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | 8828e31 | signed off (F5, E5); the release in use; five function faults, mended in 1.3 | runs, Release 1.2; `make release-rebuild RELEASE=8828e31` |
 | 1.1 | 22baf87 | signed off at 850 MHz: the line-rate fix as a functional ECO of F4 (F4R, E1R) | runs, Release 1.1; `make release-rebuild RELEASE=22baf87` |
 | 1.0 | a34c66c | signed off at 850 MHz (F4, E1); 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; `make release-rebuild RELEASE=a34c66c` |
 | 2.0 | - | stopped before the RTL: no structure tried holds the gathered line rate within the outline | runs, Line rate |
@@ -43,35 +56,40 @@ own `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and measured results
 
-Every figure is from the release run of 8828e31, its four sign-offs and its
-own checks (runs, Release 1.2); setup at SS with 5% OCV and hold at FF
-unless a row says otherwise.
+Every figure is from the release run of c39f94f, its four sign-offs (E6's
+failed `record` only) and its own checks (runs, Release 1.3); setup at SS with
+5% OCV and hold at FF unless a row says otherwise.
 
-| Target (specification) | 850 MHz: F5 / E5 | 950 MHz: F5 / E5 |
+| Target (specification) | 850 MHz: F6 / E6 | 950 MHz: F6 / E6 |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV: 850 MHz (1.176 ns), the grade 950 MHz (1.0526 ns); hold at FF with 8 ps uncertainty | setup +173.9 / +173.9 ps; hold +9.4 / +9.4 ps | setup +50.5 / +50.5 ps; hold +9.4 / +9.4 ps |
-| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | 36 of 36 slack items; header outputs +376.4 / +208.1 ps, `hdr_ready` +293.0 / +178.6 ps | 36 of 36; header outputs +253.0 / +84.7 ps, `hdr_ready` +169.6 / +55.2 ps |
-| Clock: insertion at most 350 ps and skew at most 80 ps at SS and FF; slew at most 60 ps; port registers within 5% of the period | SS 310.5 ps and 42.0 ps, FF 194.6 ps and 30.9 ps, in both; slew 37.9 / 42.2 ps; port registers 23.4 / 22.9 ps (at most 58.8) | the same tree; port registers 23.4 / 22.9 ps (at most 52.6) |
-| Pin ECO: logic and clock tree unchanged, at most 4,000 cells added or moved | E5: 138 added or moved, 227 resized, 0 removed; `frozen` against F5 passes | the same database |
-| SLVT at most 32% of cells | 2.6 / 2.8% | the same databases |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV: 850 MHz (1.176 ns), the grade 950 MHz (1.0526 ns); hold at FF with 8 ps uncertainty | setup +171.1 / +167.7 ps; hold +9.4 / +9.4 ps | setup +47.7 / +44.3 ps; hold +9.4 / +9.4 ps |
+| Ring 125 MHz, scan shift 100 MHz; header budgets: base 470 ps, ECO 612 ps out and 590 ps in; port control 530 ps, ring 3.2 ns | 36 of 36 slack items; header outputs +375.5 / +214.4 ps, `hdr_ready` +287.5 / +167.7 ps | 36 of 36; header outputs +252.1 / +91.0 ps, `hdr_ready` +164.1 / +44.3 ps |
+| Clock: insertion at most 350 ps and skew at most 80 ps at SS and FF; slew at most 60 ps; port registers within 5% of the period | SS 305.7 / 305.8 ps and 59.9 / 60.0 ps, FF 196.1 / 198.5 ps and 40.7 / 43.1 ps; slew 39.2 / 39.1 ps; port registers 26.6 / 28.5 ps (at most 58.8) | the same tree; port registers 26.6 / 28.5 ps (at most 52.6) |
+| Pin ECO: logic and clock tree unchanged, at most 4,000 cells added or moved | E6: 110 added or moved, 159 resized, 0 removed; ports, logic, clock tree and outline 0 changes; `frozen` against F6 passes | the same database |
+| SLVT at most 32% of cells | 4.2 / 4.4% | the same databases |
 | Die at most 61,300 um2, outline fixed; header pins east / south in one order | 61,206 um2, 58.2% used; pin order passes | the same databases |
-| Scan 16 chains; signals on M1 to M7; DRC, LVS | 16 chains of 404 to 1,357 flops, flushed; DRC and LVS pass | the same databases |
-| Static IR at most 3% per rail; power (no limit) | VDD 1.44%, VSS 1.88%; 139.2 / 139.3 mW at TT (estimate) | VDD 1.61%, VSS 2.10%; 155.3 mW (estimate) |
-| One decision per cycle, 1,024 streams; no spill past three slots | 1,000 per 1,000 cycles on the workload and at full line with spread places, 0 spills | the same at 1.0526 ns |
-| About 50,000 instances, 23 SRAMs | not met: 79,293 synthesised, 94,154 / 94,157 placed | the same netlist |
-| Coverage 90%; mutants 26 of 30, 14 of 20 | 99.7% lines, 99.2% branches; 29 of 30, 16 of 20 | the same bench |
-| Hand-off views fit for use | pins agree; timing models within 3.53 ps of the block timed without the CRPR credit, up to 28.9 / 16.5 ps with it (open) | SDC of each mode at each grade; the models are written at the grade |
+| Scan 16 chains; signals on M1 to M7; DRC, LVS | 16 chains of 403 to 1,358 flops, flushed; DRC and LVS pass | the same databases |
+| Static IR at most 3% per rail; power (no limit) | VDD 1.44%, VSS 1.88%; 138.9 / 139.0 mW at TT (estimate) | VDD 1.60%, VSS 2.10%; 154.9 mW (estimate) |
+| One decision per cycle, 1,024 streams; no spill past three slots | 1,000 per 1,000 cycles on the workload and in the places of the bench's line-rate run (the slow streams' visits on alternating offsets of each 8-slot block, two due in one slot of every 64 in the first lap), 0 spills | the same at 1.0526 ns |
+| About 50,000 instances, 23 SRAMs | not met: 78,713 synthesised, 94,570 placed | the same netlist |
+| Coverage 90%; mutants 26 of 30, 14 of 20 | 99.2% lines, 98.5% branches; 27 of 30, 14 of 20 (the locked bench alone, which binds at a release; 99.9%, 99.4%, 28 of 30 and 16 of 20 with the directed runs) | the same bench |
+| Hand-off views fit for use | pins agree; timing models within 1.88 / 2.60 ps of the block timed without the CRPR credit, up to 25.7 / 22.0 ps with it (open) | SDC of each mode at each grade; the models are written at the grade |
 
 ## Open items
 
-- **Gathered line rate, a listed miss.** Where due visits gather in slots, 904 decisions per 1,000 cycles on release 1.1's function, which release 1.2 keeps (`make line-rate-gathered`): the gap-8 stream's 8-cycle loop has one slot to spare and cannot absorb waits in the schedule's dense stretches. Three structures were tried in release 2.0 without a fit (runs, Line rate).
-- **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27). The review's premise that release 1.1 places it exactly does not hold.
-- **Timing models** read up to 28.9 ps (F5) and 16.5 ps (E5) less output slack than the block's own timing with the CRPR credit, which no model can carry; within 3.53 ps of the block timed without it (runs, Release 1.2).
-- **Hold at FF** has 9.4 ps to spare (a scan input in the output stage), at both grades; the SRAM pins' margin rests on their typical-only timing view.
-- **Instance count** is above the requirements' about 50,000: 79,293 synthesised, 94,154 placed with taps; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
-- **Five event-counter mutants survive** (one of 30, four of 20): they show only after 2^24 or 2^32 events, far beyond the bench's run time (runs, Mutant check).
-- **Power is an estimate** (139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
-- **CI time**: `make ci` passed 9 of 9 in 20.6 minutes on a clean clone of cdbb971 on this project's build host, just over its 20-minute aim; the coverage and mutant lane takes 19.1 minutes of it (16.2 minutes in all at 09a4fad on an earlier host).
+- **E6's release sign-offs to be run again.** In the release run of c39f94f, `signoff` on E6 at 850 and 950 MHz failed `record` only (29 other checks passed): its `frozen` cell counts were compared with release 1.2's record. The record is renewed; a release run of a commit that holds it must give SIGNOFF PASS on E6 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, about 135 minutes) before release 1.3 is signed off.
+- **Gathered line rate, a listed miss.** The line rate is lost wherever a slot with two due visits is followed by a slot whose four entries are all occupied, in any lap (design review, R3-2): 940.6 decisions per 1,000 cycles with slow streams in pairs beside a gap-8 stream (interface, Rate), and 904 per 1,000 where the slow streams' places are drawn at random (`make line-rate-gathered`). A gap-8 stream behind another due visit in its slot is late at one tick a cycle (997.1 per 1,000 where it shares a third of its slots). Three structures were tried in release 2.0 without a fit (runs, Line rate).
+- **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27).
+- **Ended and not-ready reads are still answered.** The core sends every word of a read that a header ended, or that came back not ready while `hdr_ready` held the bus, and the node drops them at one a `ring_clk` cycle: ten ended 8-word reads in a row overflow the ring-to-core FIFO at full `clk` speed, a read behind such words can come back not ready, and a write behind them acts up to 118 ns after its last word (19.7 ns otherwise; `make probe-write-latency`). The interface states this (Register ring, Words). By reasoning, not run: a not-ready read of more than about 16 words followed at once by a read and a long write can overflow the FIFO as well.
+- **Reset edge cases, by reasoning, not run.** With `clk` stopped across a pulse, the core may take one old ring word in the cycle before its registered reset acts; a second pulse within about 50 ns of the first may find the handshake still set and not clear the ring again. Neither is in the interface's exit-time rule, and neither was seen in a run.
+- **A retry passed by more than 512 slots** would now count as ahead (interface, Reinsertion); a stream can wait in the retry queue only while searches fail, and the reasoned worst case is about 500 slots. No run comes near it.
+- **Header-memory writes while the bus is held** rest on the SRAM model's output holding on a write, which the fakeram view gives; the integrator's macro must keep it.
+- **Timing models** read up to 25.7 ps (F6) and 22.0 ps (E6) less output slack than the block's own timing with the CRPR credit, which no model can carry.
+- **Hold at FF** has 9.4 ps to spare, at both grades; the SRAM pins' margin rests on their typical-only timing view.
+- **Instance count** is above the requirements' about 50,000: 78,713 synthesised; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
+- **Mutant survivors**: five event-counter mutants that show only after 2^32 events, and the enable of the configuration master's row copy stuck at 1, which by reasoning no input can observe (runs, Release 1.3); the command's proof did not decide it.
+- **Power is an estimate** (about 139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
+- **CI time**: `make ci` passed 11 of 11 in 22.6 minutes on a clean clone of 96b2f81, beside the release run on the same host, over its 20-minute aim; the coverage and mutant lane is most of it.
 - **Forwarding variant not run** (design review, R4-3): reasoned from the variant `pairs-gap-add` (903), not run.
 
 ## Building and testing
@@ -84,13 +102,15 @@ run records in `runs/` (its index is `runs/README.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with coverage and mutants through `signoff`, then the gathered line-rate run (which must fail); beside them synthesis, layout through placement, the placed netlist's equivalence with the RTL, the early constraint check, the own checks and their self-test |
+| `make ci` | The test command: the bench with coverage and mutants through `signoff`, then the gathered line-rate run (which must fail); beside them synthesis, layout through placement, the placed netlist's equivalence with the RTL, the early constraint check, the own checks and their self-test; and the directed runs on `rtl/` and on release 1.2's RTL |
 | `make bench`, `make mutants` | The bench through `signoff`; the same with coverage and mutants |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | The base F5 stage by stage at 1.0526 ns; a stage is redone only when its inputs' content changes |
-| `make pin-trial`, `make watched-paths` | The pin move tried on F5's tree before routing (the route waits on it); the watched paths at placement, after the tree and routed |
-| `make eco-revision` | The ECO revision E5: release 1.0's pin ECO stages on a copy of F5's routed database |
-| `make signoff` | F5 and E5 to GDS, then `signoff` on the four configurations beside the own checks and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make directed`, `make directed-1.2` | The directed runs of release 1.2's five function faults (`tests/directed`) on `rtl/`, where each must pass, and on release 1.2's RTL, where each must fail |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | The base F6 stage by stage at 1.0526 ns; a stage is redone only when its inputs' content changes |
+| `make pin-trial`, `make watched-paths` | The pin move tried on F6's tree before routing (the route waits on it); the watched paths at placement, after the tree and routed |
+| `make eco-revision` | The ECO revision E6: release 1.0's pin ECO stages on a copy of F6's routed database |
+| `make signoff` | F6 and E6 to GDS, then `signoff` on the four configurations beside the own checks and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks`; `make handoff-all`, `make check-views-all`; `make selftest` | The own checks of both revisions; their hand-off views under `build/handoff` and the views' checks; each own check shown failing on its bad input |
 | `make line-rate-gathered`, `make probe-gap7` | Listed misses kept as runs: the gathered line rate, and a gap-7 stream at one tick a cycle; each target passes only while its run fails |
+| `make probe-write-latency` | The ring write latency over every run of both benches, on a copy of the RTL with display lines |
 | `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree |
-| `make figures` | F5's placement picture, the routed pictures of F5 and E5 and F5's congestion map, written into `doc/figures` |
+| `make figures` | F6's placement picture, the routed pictures of F6 and E6 and F6's congestion map, written into `doc/figures` |
