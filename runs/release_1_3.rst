@@ -139,8 +139,9 @@ one act removed.
 Layouts
 -------
 
-``make layouts`` from an empty build at commit 44b154b (eight threads, about
-12 minutes for both). Synthesis: 78,713 cells, 20,780 registers.
+``make layouts`` at commit 44b154b (eight threads; from an empty build the
+release run's synthesis and both layouts took under 4 minutes). Synthesis: 78,736 instances by its own count (78,713
+cells by the sign-off's), 20,790 registers.
 
 F6: 102,738 instances after the repair rounds (taps included, fill left out),
 58.2% utilisation, standard-cell area 15,337 um2; global route without
