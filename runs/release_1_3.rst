@@ -300,3 +300,5 @@ slack than the block's own timing.
 CI (``.ci/run``, an empty home) on a clean clone of 96b2f81, beside the
 release run's layouts and own checks: 11 of 11 in 22.6 minutes (the mutant
 lane 21.5 minutes).
+On a clean clone of 8f9f284 with the host otherwise idle: 11 of 11 in 20.6
+minutes.

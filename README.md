@@ -89,7 +89,7 @@ failed `record` only) and its own checks (runs, Release 1.3); setup at SS with
 - **Instance count** is above the requirements' about 50,000: 78,713 synthesised; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
 - **Mutant survivors**: five event-counter mutants that show only after 2^32 events, and the enable of the configuration master's row copy stuck at 1, which by reasoning no input can observe (runs, Release 1.3); the command's proof did not decide it.
 - **Power is an estimate** (about 139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
-- **CI time**: `make ci` passed 11 of 11 in 22.6 minutes on a clean clone of 96b2f81, beside the release run on the same host, over its 20-minute aim; the coverage and mutant lane is most of it.
+- **CI time**: `make ci` passed 11 of 11 in 20.6 minutes on a clean clone of 8f9f284 on an idle host (22.6 minutes at 96b2f81 beside a release run), just over its 20-minute aim; the coverage and mutant lane is most of it.
 - **Forwarding variant not run** (design review, R4-3): reasoned from the variant `pairs-gap-add` (903), not run.
 
 ## Building and testing
