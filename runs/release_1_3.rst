@@ -6,9 +6,10 @@ description, each where it occurs, and adds nothing else. Both revisions are
 laid out anew from the new RTL in release 1.2's outline, floorplan and pins:
 the base F6 (header pins east) and the ECO revision E6 (release 1.0's pin ECO
 stages on F6's routed database, header pins south). Each is taken through
-the sign-off at 850 MHz and at the 950 MHz grade, as in release 1.2: F6
-passed at both; E6 passed every check but ``record``, whose two ECO cell
-counts were still release 1.2's (Release run, below).
+the sign-off at 850 MHz and at the 950 MHz grade, as in release 1.2. All four
+configurations end in SIGNOFF PASS in one release run of commit d41f2f1
+(Release run, below); a first full run of c39f94f had failed E6 on
+``record`` alone, whose two ECO cell counts were still release 1.2's.
 
 ``rtl/`` is frozen for release 1.3 at commit 9c7e806.
 
@@ -238,9 +239,33 @@ build's E6 (the same flow files, so the same layout) wrote
 ``eco_cells_added_or_moved`` 110, ``eco_cells_resized`` 159 and
 ``eco_cells_removed`` 0 (``frozen`` passed, 4 of 4; ``goals`` failed there
 only on the figures that a partial run does not measure). ``--only frozen``
-alone and ``--only frozen,placement`` gave no such figure. E6's release
-sign-offs have not been run again: release 1.3 is not signed off until they
-pass.
+alone and ``--only frozen,placement`` gave no such figure.
+
+The release run was then repeated on a commit that holds the renewed record:
+one ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+d41f2f1 (documents only after 8f9f284, which renewed the record) with an
+empty ``build/``, the host otherwise idle, started at 06:16 UTC: synthesis
+and both layouts from the sources, then three lanes; 133 minutes, "27 passed,
+0 failed, 0 skipped in 133.0 min"::
+
+   signoff-base      passed in 67.5 min: SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-950       passed in 68.5 min: SIGNOFF PASS pipit_ssm_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-eco       passed in 62.7 min: SIGNOFF PASS pipit_ssm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-950-eco   passed in 64.6 min: SIGNOFF PASS pipit_ssm_950_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+E6's ``frozen`` and ``record`` checks at 850 MHz (the same at 950 MHz, with
+``frozen`` in 337 s)::
+
+   PASS  frozen       4 of 4 items passed, 411 s
+   PASS  record       22 of 22 items passed, 0 s
+
+Every figure below and in the README is this run's. Each equals the first
+run's to the last digit given (setup +171.1 / +167.7 ps at 850 MHz, +47.7 /
++44.3 ps at 950 MHz, hold +9.4 ps, 138.9 / 139.0 mW and 154.9 mW, drop
+1.88% and 2.10% on VSS, wire 854,748 and 894,314 um, ECO counts 110, 159 and
+0; ``hdr_ready`` +287.5 and +164.1 ps on F6): both layouts came out as in
+the first run. The own checks and views gave the lines below again, 23 of
+23.
 
 Worst paths, from the four reports:
 

@@ -19,33 +19,29 @@ output stage south-east; cells coloured by unit, the worst setup path drawn
 
 ## Status
 
-**Release 1.3 is laid out and signed off for its base F6; its ECO revision E6
-fails one record check and awaits a repeated release run.** Release 1.3 is
-release 1.2's function with five function faults mended (the port went idle
-with headers still inside; a reset pulse that only the core sampled let old
-ring words act; a write after two cut packets was lost; a header-memory access
-while `hdr_ready` held the bus stopped ring intake; a retry far ahead was taken
-as late), each with a directed run that fails on release 1.2's RTL and passes
-on 1.3's (runs, Release 1.3). Both revisions are laid out anew in release
-1.2's outline and pins: F6 is the base with east header pins; E6 is release
-1.0's pin ECO stages on F6's routed database. `rtl/` is frozen for release 1.3
-at 9c7e806.
+**Release 1.3 is laid out and signed off, both revisions at 850 and
+950 MHz.** Release 1.3 is release 1.2's function with five function faults
+mended (the port went idle with headers still inside; a reset pulse that only
+the core sampled let old ring words act; a write after two cut packets was
+lost; a header-memory access while `hdr_ready` held the bus stopped ring
+intake; a retry far ahead was taken as late), each with a directed run that
+fails on release 1.2's RTL and passes on 1.3's (runs, Release 1.3). Both
+revisions are laid out anew in release 1.2's outline and pins: F6 is the base
+with east header pins; E6 is release 1.0's pin ECO stages on F6's routed
+database. `rtl/` is frozen for release 1.3 at 9c7e806.
 
-One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of c39f94f with
-an empty `build/` (132 minutes) gave SIGNOFF PASS for F6 at 850 MHz and at
-950 MHz (29 passed each, figures within 2% of `runs/signoff.csv`) and passed
-every own check and both revisions' view checks (23 of 23). E6 at both grades
-passed 29 checks and failed `record` alone: the two cell counts of its
-`frozen` check (110 added or moved, 159 resized) were compared with release
-1.2's E5 record (138, 227), since release 1.3's record runs left that check
-out. The record now holds E6's counts (`--record --only frozen,goals` on the
-same layout; runs, Release 1.3); E6's two release sign-offs are to be run
-again (Open items). Until they pass, release 1.2 is the signed-off release.
+One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of d41f2f1
+with an empty `build/` (133 minutes, 27 of 27 steps) gave SIGNOFF PASS for
+all four configurations: F6 at 850 and 950 MHz (29 passed each) and E6 at 850
+and 950 MHz (30 passed each, `frozen` included), and passed every own check
+and both revisions' view checks (23 of 23). An earlier release run of c39f94f
+had failed E6 on `record` alone, whose ECO cell counts were still release
+1.2's; the record was renewed before this run (runs, Release 1.3).
 
 | Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
-| 1.3 | c39f94f | F6 signed off at 850 and 950 MHz (`signoff/pipit_ssm.toml`, `pipit_ssm_950.toml`); E6 (`pipit_ssm_eco.toml`, `pipit_ssm_950_eco.toml`) failed `record` only, to be run again | runs, Release 1.3; `make signoff SIGNOFF_FLAGS=--release` |
-| 1.2 | 8828e31 | signed off (F5, E5); the release in use; five function faults, mended in 1.3 | runs, Release 1.2; `make release-rebuild RELEASE=8828e31` |
+| 1.3 | d41f2f1 | signed off at 850 and 950 MHz (F6, E6); the release in use | runs, Release 1.3; `make release-rebuild RELEASE=d41f2f1` |
+| 1.2 | 8828e31 | signed off (F5, E5); five function faults, mended in 1.3 | runs, Release 1.2; `make release-rebuild RELEASE=8828e31` |
 | 1.1 | 22baf87 | signed off at 850 MHz: the line-rate fix as a functional ECO of F4 (F4R, E1R) | runs, Release 1.1; `make release-rebuild RELEASE=22baf87` |
 | 1.0 | a34c66c | signed off at 850 MHz (F4, E1); 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; `make release-rebuild RELEASE=a34c66c` |
 | 2.0 | - | stopped before the RTL: no structure tried holds the gathered line rate within the outline | runs, Line rate |
@@ -56,8 +52,8 @@ own `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and measured results
 
-Every figure is from the release run of c39f94f, its four sign-offs (E6's
-failed `record` only) and its own checks (runs, Release 1.3); setup at SS with
+Every figure is from the release run of d41f2f1, its four sign-offs and its
+own checks (runs, Release 1.3); setup at SS with
 5% OCV and hold at FF unless a row says otherwise.
 
 | Target (specification) | 850 MHz: F6 / E6 | 950 MHz: F6 / E6 |
@@ -77,7 +73,6 @@ failed `record` only) and its own checks (runs, Release 1.3); setup at SS with
 
 ## Open items
 
-- **E6's release sign-offs to be run again.** In the release run of c39f94f, `signoff` on E6 at 850 and 950 MHz failed `record` only (29 other checks passed): its `frozen` cell counts were compared with release 1.2's record. The record is renewed; a release run of a commit that holds it must give SIGNOFF PASS on E6 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, about 135 minutes) before release 1.3 is signed off.
 - **Gathered line rate, a listed miss.** The line rate is lost wherever a slot with two due visits is followed by a slot whose four entries are all occupied, in any lap (design review, R3-2): 940.6 decisions per 1,000 cycles with slow streams in pairs beside a gap-8 stream (interface, Rate), and 904 per 1,000 where the slow streams' places are drawn at random (`make line-rate-gathered`). A gap-8 stream behind another due visit in its slot is late at one tick a cycle (997.1 per 1,000 where it shares a third of its slots). Three structures were tried in release 2.0 without a fit (runs, Line rate).
 - **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27).
 - **Ended and not-ready reads are still answered.** The core sends every word of a read that a header ended, or that came back not ready while `hdr_ready` held the bus, and the node drops them at one a `ring_clk` cycle: ten ended 8-word reads in a row overflow the ring-to-core FIFO at full `clk` speed, a read behind such words can come back not ready, and a write behind them acts up to 118 ns after its last word (19.7 ns otherwise; `make probe-write-latency`). The interface states this (Register ring, Words). By reasoning, not run: a not-ready read of more than about 16 words followed at once by a read and a long write can overflow the FIFO as well.
