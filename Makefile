@@ -40,7 +40,7 @@ include tools/tools.mk
 # Own checks beside sign-off
 include scripts/checks.mk
 
-# Directed runs of the function faults found in release 1.2
+# Directed runs of the function faults found in releases 1.2 and 1.3
 include tests/directed/directed.mk
 
 # Layout flow
@@ -82,11 +82,12 @@ selftest:
 # run, a listed miss that passes only while it fails; beside them synthesis at
 # the grade's clock, the base's layout to global placement, its proof against the
 # RTL, the early constraint check, the own checks and their self-test; and the
-# directed runs, on rtl/ (each must pass) and on release 1.2's RTL (each must fail).
+# directed runs, on rtl/ (each must pass) and on release 1.2's and 1.3's RTL (each
+# of that release's runs must fail).
 ci:
 	@$(PYTHON) scripts/ci_steps.py --log build/ci --lane "mutants line-rate-gathered" \
 	  --lane "synth place:synth placed-equiv:place early:synth checks:place check-floorplan:place selftest" \
-	  --lane "directed directed-1.2"
+	  --lane "directed directed-1.2 directed-1.3"
 
 # Everything to GDS, both revisions, the four sign-offs, the own checks and the views
 include scripts/signoff.mk

@@ -7,11 +7,11 @@ module ssm_cfg_master
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rx_valid,
-  input  logic [34:0]           rx_rdata,
+  input  logic [39:0]           rx_rdata,
   output logic                  rx_pop,
   input  logic                  tx_full,
   output logic                  tx_push,
-  output logic [31:0]           tx_wdata,
+  output logic [36:0]           tx_wdata,
   output logic                  sch_req,
   output logic                  sch_we,
   output logic                  sch_sel_st,
@@ -75,6 +75,7 @@ module ssm_cfg_master
 
   // popped ring word
   logic        in_valid;
+  logic [4:0]  in_read_tag;
   logic        in_lost;
   logic [1:0]  in_tag;
   logic [31:0] in_data;
@@ -88,6 +89,7 @@ module ssm_cfg_master
   logic        write_active;
   logic [6:0]  words_left;
   logic [6:0]  header_count;
+  logic [4:0]  read_tag;
 
   // decoded address
   logic [3:0]  region;
@@ -134,8 +136,7 @@ module ssm_cfg_master
   logic        memory_rvalid;
   logic        memory_rmiss;
   logic        read_give_up;
-  logic [6:0]  owed;
-  logic        owed_step;
+  logic        read_over;
   logic [127:0] memory_rdata;
   logic        request_on_sch;
 
@@ -168,6 +169,7 @@ module ssm_cfg_master
   // The FIFO word crosses from the ring clock here, behind rx_valid.
   always_ff @(posedge clk) begin
     if (rx_pop) begin
+      in_read_tag <= rx_rdata[39:35];
       in_lost <= rx_rdata[34];
       in_tag  <= rx_rdata[33:32];
       in_data <= rx_rdata[31:0];
@@ -326,36 +328,28 @@ module ssm_cfg_master
     if (in_header) begin
       address    <= in_data[15:0];
       words_left <= header_count;
+      read_tag   <= in_read_tag;
     end else if (write_step | read_step) begin
       address    <= address + 16'd1;
       words_left <= words_left - 7'd1;
     end
   end
 
-  // Read a word when the output register is free and no words are owed
+  // End a read that is over
+  // While a read runs, the popped word (in_valid) and the FIFO (rx_valid) hold only words that
+  // the node took after the read's header: after its status word, or as the header that ended
+  // it. Its slots have passed, and the node drops every word still sent with its tag, so the
+  // read stops at once and later ring words are taken. A row that the header fetch gives up
+  // (after hmem_late, for the same reason) ends the read the same way.
+  assign read_over    = (state == STATE_READ) & (in_valid | rx_valid);
+  assign read_give_up = memory_rvalid & memory_rmiss & (state == STATE_READ_MEMORY);
+
+  // Read a word when the output register is free
   assign tx_push      = out_valid & ~tx_full;
   assign read_hit     = ~region_memory | row_valid;
-  assign read_step    = (state == STATE_READ) & (words_left != 7'd0) & (owed == 7'd0) & (~out_valid | ~tx_full)
+  assign read_step    = (state == STATE_READ) & ~read_over & (words_left != 7'd0) & (~out_valid | ~tx_full)
                       & read_hit;
-  assign read_request = (state == STATE_READ) & (words_left != 7'd0) & (owed == 7'd0) & ~read_hit;
-
-  // Owe the rest of a read whose row the header fetch gave up
-  // A row is given up only after hmem_late, so a later ring word waits: the node took it
-  // after the read's last slot and drops every word still sent for the read. The packet ends
-  // at once, so later ring words are taken while the owed words go out; a later read waits
-  // until they have gone, as its words must follow them.
-  assign read_give_up = memory_rvalid & memory_rmiss & (state == STATE_READ_MEMORY);
-  assign owed_step    = (owed != 7'd0) & (~out_valid | ~tx_full);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owed <= 7'd0;
-    end else if (read_give_up) begin
-      owed <= words_left;
-    end else if (owed_step) begin
-      owed <= owed - 7'd1;
-    end
-  end
+  assign read_request = (state == STATE_READ) & ~read_over & (words_left != 7'd0) & ~read_hit;
 
   // Select the addressed counter and lane
   always_comb begin
@@ -396,7 +390,7 @@ module ssm_cfg_master
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (read_step | owed_step) begin
+    end else if (read_step) begin
       out_valid <= 1'b1;
     end else if (tx_push) begin
       out_valid <= 1'b0;
@@ -405,7 +399,7 @@ module ssm_cfg_master
 
   always_ff @(posedge clk) begin
     if (read_step) begin
-      tx_wdata <= read_value;
+      tx_wdata <= {read_tag, read_value};
     end
   end
 
@@ -506,7 +500,9 @@ module ssm_cfg_master
           end
         end
         STATE_READ: begin
-          if (read_request) begin
+          if (read_over) begin
+            state <= STATE_IDLE;
+          end else if (read_request) begin
             state <= STATE_READ_MEMORY;
           end else if (words_left == 7'd0) begin
             state <= STATE_IDLE;

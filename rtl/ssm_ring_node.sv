@@ -11,10 +11,10 @@ module ssm_ring_node
   output logic        ring_out_sop,
   output logic [31:0] ring_out_dat,
   output logic        rx_push,
-  output logic [34:0] rx_wdata,
+  output logic [39:0] rx_wdata,
   input  logic        rx_full,
   input  logic        tx_valid,
-  input  logic [31:0] tx_rdata,
+  input  logic [36:0] tx_rdata,
   output logic        tx_pop
 );
 
@@ -47,12 +47,16 @@ module ssm_ring_node
   logic        slot_word;
   logic        status_word;
 
-  // read slots
-  logic [9:0]  owed;
+  // read tags and slots
+  logic [4:0]  read_tag;
+  logic        tag_step;
+  logic [4:0]  tx_tag;
+  logic [31:0] tx_word;
+  logic        stale;
+  logic [6:0]  owed;
   logic        fill;
   logic        drop;
   logic        slot_missed;
-  logic [6:0]  owed_by_cut;
 
   // pushes into the ring to core FIFO
   logic        cut;
@@ -98,24 +102,45 @@ module ssm_ring_node
   // Detect a header inside a taken packet
   assign cut = header_word & active;
 
-  // Fill a slot only when no earlier slot owes a word
-  assign fill        = slot_word & served & tx_valid & (owed == 10'd0);
-  assign slot_missed = slot_word & served & ~fill;
+  // Tag each read
+  // A taken read header steps the tag and carries the new tag to the core, which
+  // sends the read's words with it. A header inside a taken read ends that read and
+  // steps the tag too. So a word whose tag is not the node's belongs to a read that
+  // is over: it is stale and dropped as it arrives, one a ring_clk cycle, and the
+  // core need not send the rest of such a read. The core sends a read's words only
+  // until a later ring word reaches it, so a stale word is at most a few ring
+  // cycles old once the tag steps; 32 tags keep it from matching a read 32 headers
+  // on, which would take the core's clk stopped while those headers pass.
+  assign tag_step = header_word & ((header_taken & header_read) | (active & active_read));
+  assign tx_tag   = tx_rdata[36:32];
+  assign tx_word  = tx_rdata[31:0];
+  assign stale    = tx_valid & (tx_tag != read_tag);
 
-  // Drop owed words before filling new slots
-  assign drop   = tx_valid & (owed != 10'd0);
-  assign tx_pop = fill | drop;
-
-  // Owe the slots that a cut read will never see
-  assign owed_by_cut = (cut & active_read & served) ? slot_left : 7'd0;
-
-  // Count owed words
-  // The count stays below 1,024: at most ten reads of 64 words wait in the core, and eight words in the FIFO.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      owed <= 10'd0;
+      read_tag <= 5'd0;
+    end else if (tag_step) begin
+      read_tag <= read_tag + 5'd1;
+    end
+  end
+
+  // Fill a slot only when no earlier slot of the read owes a word
+  assign fill        = slot_word & served & tx_valid & ~stale & (owed == 7'd0);
+  assign slot_missed = slot_word & served & ~fill;
+
+  // Drop stale words, and words of this read whose slots have passed
+  assign drop   = stale | (tx_valid & (owed != 7'd0));
+  assign tx_pop = fill | drop;
+
+  // Count the words that this read owes: its missed slots, at most 64
+  // A new tag starts the count again, as the words of the read before are stale.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      owed <= 7'd0;
+    end else if (tag_step) begin
+      owed <= 7'd0;
     end else begin
-      owed <= owed + 10'(slot_missed) + 10'(owed_by_cut) - 10'(drop);
+      owed <= owed + 7'(slot_missed) - 7'(drop & ~stale);
     end
   end
 
@@ -169,7 +194,8 @@ module ssm_ring_node
   assign push_data = {in_data[31:28], in_data[27] | cut, in_data[26:0]};
 
   assign rx_push  = word_push | cut_push;
-  assign rx_wdata = cut_push ? {lost, RX_CUT, 32'd0} : {lost, push_tag, push_data};
+  // Every word carries the tag that a taken read header steps to; the core uses it with headers alone.
+  assign rx_wdata = cut_push ? {read_tag + 5'd1, lost, RX_CUT, 32'd0} : {read_tag + 5'd1, lost, push_tag, push_data};
 
   // Mark the next pushed word after a loss to a full FIFO
   always_ff @(posedge ring_clk) begin
@@ -190,7 +216,7 @@ module ssm_ring_node
         out_data[31:28] = header_hop - 4'd1;
       end
     end else if (fill) begin
-      out_data = tx_rdata;
+      out_data = tx_word;
     end else if (status_word) begin
       out_data = {31'd0, all_filled};
     end

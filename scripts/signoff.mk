@@ -24,13 +24,13 @@ ECO_LAYOUT := build/eco/6_final
 PLATFORM_LEF_FLAGS = $(addprefix --lef ,$(PLATFORM_LEFS))
 
 # The own checks, in the order they run
-OWN_CHECKS_BASE := own-directed own-directed-1.2 own-xcheck own-scan-flush-base own-clock-check-base own-pin-order-base own-slvt-base \
+OWN_CHECKS_BASE := own-directed own-directed-1.2 own-directed-1.3 own-xcheck own-scan-flush-base own-clock-check-base own-pin-order-base own-slvt-base \
   own-utilisation-base own-instance-count-base own-floorplan-base
 OWN_CHECKS_ECO := own-scan-flush-eco own-clock-check-eco own-pin-order-eco own-macros-eco own-budgets-eco \
   own-budgets-eco-950 own-slvt-eco own-utilisation-eco own-instance-count-eco
 VIEW_STEPS := handoff-base check-views-base handoff-eco check-views-eco
 
-.PHONY: signoff layouts signoff-base signoff-eco signoff-950 signoff-950-eco own-checks own-directed own-directed-1.2 \
+.PHONY: signoff layouts signoff-base signoff-eco signoff-950 signoff-950-eco own-checks own-directed own-directed-1.2 own-directed-1.3 \
   $(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO) $(VIEW_STEPS)
 
 layouts: $(BASE_LAYOUT).def $(BASE_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
@@ -63,13 +63,16 @@ signoff-950-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(GRADE_DESIGN) $(DIRECTED_
 own-checks: layouts
 	@$(PYTHON) scripts/ci_steps.py --log build/own_checks/steps --verdict --lane "$(OWN_CHECKS_BASE) $(OWN_CHECKS_ECO)"
 
-# The directed runs of release 1.2's function faults: on rtl/ each must pass, on
-# release 1.2's RTL each must fail (the sign-off command counts them only outside
-# a release, as an extra bench of its coverage and mutant checks)
+# The directed runs of release 1.2's and release 1.3's function faults: on rtl/ each
+# must pass, on the release's RTL each of its runs must fail (the sign-off command
+# counts them only outside a release, as an extra bench of its coverage and mutant
+# checks)
 own-directed:
 	$(MAKE) directed
 own-directed-1.2:
 	$(MAKE) directed-1.2
+own-directed-1.3:
+	$(MAKE) directed-1.3
 
 # Base (F6): reset in four states, scan flush, clock insertion and skew, pin order,
 # SLVT share, utilisation, instance count, floorplan and scan targets

@@ -71,5 +71,18 @@ expect pass "release lock from a tree that holds the locked files" \
 expect fail "release lock from a tree that holds none of them" \
   $python scripts/release_lock.py --lock build/selftest_lock --tree build/selftest_empty_tree --output build/selftest_lock_out
 
+# The directed runs on a past release's RTL: every named run must have failed
+mkdir -p build/selftest_directed
+printf 'not_ready_write: BENCH FAIL: ERROR at 1 ps\nended_reads: BENCH FAIL: ERROR at 2 ps\n' \
+  > build/selftest_directed/all_failed.txt
+printf 'not_ready_write: BENCH FAIL: ERROR at 1 ps\nended_reads: BENCH PASS\n' > build/selftest_directed/one_passed.txt
+printf 'not_ready_write: BENCH FAIL: ERROR at 1 ps\n' > build/selftest_directed/one_missing.txt
+expect pass "directed runs that all failed on a past release" \
+  $python tests/directed/expect_all_fail.py build/selftest_directed/all_failed.txt not_ready_write ended_reads
+expect fail "directed runs of which one passed on a past release" \
+  $python tests/directed/expect_all_fail.py build/selftest_directed/one_passed.txt not_ready_write ended_reads
+expect fail "directed runs of which one has no verdict" \
+  $python tests/directed/expect_all_fail.py build/selftest_directed/one_missing.txt not_ready_write ended_reads
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

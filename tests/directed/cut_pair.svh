@@ -35,7 +35,6 @@ task automatic cut_pair_case(string kinds, logic [31:0] data);
   packet_t header;
   packet_t one;
   int      cuts;
-  int      reads;
 
   note($sformatf("cut_pair: %s, then a write to SCRATCH", kinds));
   if (data === scratch) begin
@@ -45,15 +44,11 @@ task automatic cut_pair_case(string kinds, logic [31:0] data);
 
   // queued in one step, so the ring master sends them with no idle cycle between
   cuts = cut_pair_cuts(kinds);
-  reads = 0;
   for (int k = 0; k < kinds.len(); k++) begin
     header.delete();
     case (kinds[k])
       "W": header.push_back(ops::packet_header(1'b0, 8, 0, ADDR_LFSR + 16'(k % num_mod), 0, 1'b0));
-      "R": begin
-        header.push_back(ops::packet_header(1'b1, 8, 8, ADDR_LFSR, 0, 1'b0));
-        reads++;
-      end
+      "R": header.push_back(ops::packet_header(1'b1, 8, 8, ADDR_LFSR, 0, 1'b0));
       default: header.push_back(ops::packet_header(1'b0, 8, 0, ADDR_SCRATCH, 1, 1'b0));
     endcase
     ring_send(header, 1'b0);
@@ -62,9 +57,10 @@ task automatic cut_pair_case(string kinds, logic [31:0] data);
   one.push_back(data);
   ring_write(ADDR_SCRATCH, one);
 
-  // the core answers each ended read in full and the node drops those words
-  // one a ring cycle, so let them drain before a read that must be filled
-  repeat (8 * reads + 16) @(posedge ring_clk);
+  // a read whose header comes 16 ring cycles after the end of the last ended
+  // read must be filled (interface, Register ring, Words): ring_write returns
+  // once the write's two words have left, two cycles after its header
+  repeat (14) @(posedge ring_clk);
 
   expect_read(ADDR_SCRATCH, data, $sformatf("SCRATCH after %s and a write", kinds));
   read_counters();

@@ -1,9 +1,13 @@
 # Directed runs: one for each function fault of release 1.2 that a rule of the
-# interface description catches (runs, Release 1.3)
+# interface description catches (runs, Release 1.3), and one for each input of
+# release 1.3's fault, ring words lost behind the words of a read that is over
+# (runs, Release 1.4)
 #
-#   make directed        the directed runs on rtl/; every run must pass
-#   make directed-1.2    the same runs on release 1.2's rtl/ (commit 8828e31);
-#                        every run must fail
+#   make directed        every directed run on rtl/; each must pass
+#   make directed-1.2    release 1.2's runs on release 1.2's rtl/ (commit 8828e31);
+#                        each must fail
+#   make directed-1.3    release 1.3's runs on release 1.3's rtl/ (commit 9c7e806);
+#                        each must fail
 #
 # The directed bench is the locked testbench under another name with the runs of
 # tests/directed/*.svh in place of its own (tests/directed/directed_bench.py). The
@@ -13,8 +17,11 @@
 
 DIRECTED_BENCH := build/directed/pipit_ssm_directed_tb.sv
 DIRECTED_RELEASE ?= 8828e31
+DIRECTED_RUNS_1_2 := drain_headers reset_core_only cut_pair held_bus_ring retry_far
+DIRECTED_RELEASE_1_3 ?= 9c7e806
+DIRECTED_RUNS_1_3 := not_ready_write ended_reads
 
-.PHONY: directed directed-1.2
+.PHONY: directed directed-1.2 directed-1.3
 
 $(DIRECTED_BENCH): tb/pipit_ssm_tb.sv tests/directed/directed_bench.py
 	@mkdir -p $(dir $@)
@@ -23,12 +30,20 @@ $(DIRECTED_BENCH): tb/pipit_ssm_tb.sv tests/directed/directed_bench.py
 directed:
 	bash tests/directed/run_directed.sh rtl build/directed/main
 
-# Release 1.2's RTL from its commit; each run must end in BENCH FAIL
+# A past release's RTL from its commit; each run of that release's faults must end
+# in BENCH FAIL: $(call directed_release,FOLDER,COMMIT,RUNS)
+define directed_release
+	rm -rf build/directed/$(1)
+	mkdir -p build/directed/$(1)/src
+	git archive --output=build/directed/$(1)/src.tar $(2) rtl
+	tar -xf build/directed/$(1)/src.tar -C build/directed/$(1)/src
+	-bash tests/directed/run_directed.sh build/directed/$(1)/src/rtl build/directed/$(1) $(3) \
+	  | tee build/directed/$(1)/verdicts.txt
+	$(PYTHON) tests/directed/expect_all_fail.py build/directed/$(1)/verdicts.txt $(3)
+endef
+
 directed-1.2:
-	rm -rf build/directed/release_1_2
-	mkdir -p build/directed/release_1_2/src
-	git archive --output=build/directed/release_1_2/src.tar $(DIRECTED_RELEASE) rtl
-	tar -xf build/directed/release_1_2/src.tar -C build/directed/release_1_2/src
-	-bash tests/directed/run_directed.sh build/directed/release_1_2/src/rtl build/directed/release_1_2 \
-	  | tee build/directed/release_1_2/verdicts.txt
-	$(PYTHON) tests/directed/expect_all_fail.py build/directed/release_1_2/verdicts.txt
+	$(call directed_release,release_1_2,$(DIRECTED_RELEASE),$(DIRECTED_RUNS_1_2))
+
+directed-1.3:
+	$(call directed_release,release_1_3,$(DIRECTED_RELEASE_1_3),$(DIRECTED_RUNS_1_3))

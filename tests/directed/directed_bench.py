@@ -17,7 +17,8 @@ import re
 import sys
 
 # The directed runs: plusarg name, task
-RUNS = ["drain_headers", "reset_core_only", "cut_pair", "held_bus_ring", "retry_far"]
+RUNS = ["drain_headers", "reset_core_only", "cut_pair", "held_bus_ring", "retry_far", "not_ready_write",
+        "ended_reads"]
 
 
 def main():

@@ -18,7 +18,7 @@ out=$2
 shift 2
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(drain_headers reset_core_only cut_pair held_bus_ring retry_far)
+  runs=(drain_headers reset_core_only cut_pair held_bus_ring retry_far not_ready_write ended_reads)
 fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
