@@ -420,7 +420,32 @@ revision E6, in release 1.2's outline, pins and floorplan, each signed off at
   with the same exit times, and each domain's entry time is stated (Clocks
   and reset); cut packets back to back each count one ring error and the
   packet that follows is taken whole, and while ``hdr_ready`` holds the bus,
-  template, descriptor and list writes are written and ring words go on
-  being taken, while reads of those memories come back not ready (Register
-  ring, Words); a retry search starts up to 32,252 slots ahead (Reinsertion).
-  The register map, ring packets and counters are unchanged.
+  template, descriptor and list writes are written, while reads of those
+  memories come back not ready (Register ring, Words); a retry search starts
+  up to 32,252 slots ahead (Reinsertion). Ring words behind a read that is
+  over can still be lost in release 1.3 (Release 1.4). The register map, ring
+  packets and counters are unchanged.
+
+
+Release 1.4
+-----------
+
+Release 1.4 mends one function fault of release 1.3 (runs, Release 1.4): the
+core stopped taking ring words while it sent the words of a read that was
+over, so at the rated ``clk`` complete writes were lost behind a template read
+that came back not ready while ``hdr_ready`` held the bus, and behind ten or
+more ended reads in a row. Both revisions are laid out anew from the new RTL
+in release 1.3's outline, pins and floorplan: the base F7 and the ECO revision
+E7, each signed off at 850 MHz and at 950 MHz. For the integrator:
+
+* Outline, pins, their edges, layers and order, supply pins and the port
+  budgets are release 1.3's, in both revisions.
+* Every view is new, written from F7 and E7 as for release 1.3.
+* What the ring does (Register ring, Words): no ring word is lost while
+  ``clk`` runs at its rated speed; the core sends no more words of a read
+  that is over, and the node drops the few still on their way; a read with
+  at least 8 wait words is ready except while ``hdr_ready`` holds a read of
+  the header memories, or within 16 ``ring_clk`` cycles after the end of a
+  read that was ended or came back not ready; a ring write acts in the core
+  at most 20 ns after its last word reaches the node. The register map, ring
+  packets and counters are unchanged.

@@ -494,19 +494,27 @@ unchanged.
 A taken read is followed by the wait words, then one slot for each word read,
 then one status word. The node fills slot ``j`` with the word at ``A + j``. When
 a word is not ready as its slot passes, the slot passes unchanged. The node
-replaces the status word with 1 if every slot was filled and 0 otherwise. A
-read with at least 8 wait words is always ready while the ring runs at
-125 MHz, ``hdr_ready`` is not holding the header bus, and no words of an
-ended or not-ready read are still being sent (below). Reads of other
-addresses than the template, descriptor and list memories are ready also
-while the bus is held, unless they follow a read that came back not ready
-(below). A template, descriptor or list write is written while
-the bus is held as when it moves, and ring words go on being taken. A read of
-those memories waits for the header pipeline to move: while the frame
-assembler holds ``hdr_ready`` low it comes back not ready once a later ring
-word has reached the core. The core then still sends that read's words, which
-the node drops at one a ``ring_clk`` cycle, and a later read waits for them,
-so it can come back not ready too.
+replaces the status word with 1 if every slot was filled and 0 otherwise.
+
+A read is over once its status word has passed or a header has ended it. The
+core sends no more of its words once the next ring word reaches it; those
+already on their way, at most 9 (the 8 words of the FIFO out of the core and
+the core's output register), are dropped by the node at one a ``ring_clk``
+cycle. A read with at least 8 wait
+words is always ready while the ring runs at 125 MHz and ``clk`` at its rated
+speed, except:
+
+* a read of the template, descriptor and list memories while the frame
+  assembler holds ``hdr_ready`` low: such a read waits for the header pipeline
+  to move, and comes back not ready once a later ring word has reached the
+  core;
+* a read whose header arrives less than 16 ``ring_clk`` cycles after the end
+  of a read that was ended or came back not ready: the words of that read
+  still on their way go first.
+
+Reads of other addresses are ready also while the bus is held. A template,
+descriptor or list write is written while the bus is held as when it moves,
+and ring words go on being taken.
 
 A header that arrives before the words of a packet taken by this node are
 complete ends that packet: the rest of a write is not written, the rest of a
@@ -516,18 +524,15 @@ when packets are ended back to back.
 
 Into the core, words cross through a FIFO of 8 words. A word that arrives
 while it is full is lost; each run of lost words counts as one ring error.
-The rest of a write after a lost word is not written.
-The core empties it one word a cycle, except while it sends the words of a
-read that was ended or came back not ready: the node drops those at one a
-``ring_clk`` cycle, and a later read waits for them, so it can come back not
-ready. So words are lost while ``clk`` is slow or stopped, or where ended
-reads follow one another faster than their words drain: ten ended 8-word
-reads in a row lose a word.
+The rest of a write after a lost word is not written. The core takes one word
+a cycle and waits only for one memory access at a time, never for the words
+of a read, so words are lost only while ``clk`` is slow or stopped.
 
 A ring write acts in the core at most 20 ns after its last word reaches the
-node, except behind the words of reads that were ended or came back not
-ready, which the core sends first: 118 ns after three ended 8-word reads, the
-longest seen (``make probe-write-latency``, every bench run).
+node, also behind reads that were ended or came back not ready: the words
+ahead of it are taken one a cycle, with at most one memory access waited for
+(``make probe-write-latency``, every run of the locked and directed benches:
+19,623 writes, the longest 19.7 ns).
 
 Address map
 ~~~~~~~~~~~

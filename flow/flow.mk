@@ -209,7 +209,7 @@ figures: $(FLOW_BUILD)/final.png $(ECO_BUILD)/final.png $(FLOW_BUILD)/congestion
 	cp $(FLOW_BUILD)/congestion.png doc/figures/congestion.png
 	$(PLACE_PICTURE_PYTHON) $(PLACE_PICTURE_SCRIPT) --def $(FLOW_BUILD)/6_final.def --path $(FLOW_BUILD)/6_final.timing.txt \
 	  $(addprefix --lef ,$(PLACE_PICTURE_LEFS)) --width $(PLACE_PICTURE_WIDTH) --convert $(PLACE_PICTURE_CONVERT) \
-	  --title "pipit_ssm F6 placement" --output doc/figures/placement.png
+	  --title "pipit_ssm F7 placement" --output doc/figures/placement.png
 
 # The placement picture: cells coloured by unit, macros named, the worst path
 include $(FLOW_DIR)/place_picture.mk

@@ -8,7 +8,7 @@
 #   make check-views [HANDOFF_REVISION=base|eco]
 #     checks the abstract, netlist and pin order against each other, and the timing
 #     models under a wrapper top against the block's own timing at SS and FF.
-#   make handoff-all, check-views-all: both revisions (F6 and E6).
+#   make handoff-all, check-views-all: both revisions (F7 and E7).
 #
 # The timing models are written and checked with the 950 MHz grade's constraints:
 # a model's arcs do not depend on the period, and the grade's is the tighter. A
@@ -22,8 +22,8 @@ HANDOFF_BLOCK ?= $(or $(FLOW_BLOCK),flow/pipit_ssm)
 HANDOFF_DIR ?= build/handoff/$(HANDOFF_REVISION)
 HANDOFF_CHECK_DIR ?= build/view_checks/$(HANDOFF_REVISION)
 
-# Each revision's database and its SDC of each mode at each grade: the base (F6)
-# and the ECO revision (E6)
+# Each revision's database and its SDC of each mode at each grade: the base (F7)
+# and the ECO revision (E7)
 ifeq ($(HANDOFF_REVISION),eco)
 HANDOFF_DB ?= build/eco/6_final.odb
 HANDOFF_PIN_EDGE := eco

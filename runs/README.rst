@@ -5,7 +5,7 @@ Each row is one run of the layout flow that decided something. Setup is at
 SS (0.63 V, 100 C) and hold at FF, both with 5% OCV and the uncertainties of
 the specification, as the flow's own report gives them; sign-off figures are
 in each release's record (runs, Release 1.0; runs, Release 1.1; runs, Release
-1.2; runs, Release 1.3). Rows T0, F5, E5, F6 and E6 are timed at 1.0526 ns, the
+1.2; runs, Release 1.3; runs, Release 1.4). Rows T0, F5, E5, F6, E6, F7 and E7 are timed at 1.0526 ns, the
 earlier ones at 1.176 ns. Instances
 leave out fill cells and include taps. Cell area is the standard cells' area,
 leaving out taps, fill and the SRAMs (18,820 um2), as
@@ -212,6 +212,28 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 102,739
      - 58.2%
      - 15,340
+   * - F7
+     - release 1.4's base: the mended RTL, commit 5584758 (runs, Release 1.4)
+     - final, GDS
+     - +31.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 104,004
+     - 58.5%
+     - 15,475
+   * - E7
+     - release 1.4's ECO revision: the pin stages on F7, commit 5584758
+     - final, GDS
+     - +10.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 104,004
+     - 58.5%
+     - 15,479
 
 Records
 -------
@@ -237,3 +259,4 @@ Records
    release_1_2_trials
    release_1_2
    release_1_3
+   release_1_4

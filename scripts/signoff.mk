@@ -1,7 +1,7 @@
-# Sign-off of release 1.3: both revisions at both grades
+# Sign-off of release 1.4: both revisions at both grades
 #
-#   make signoff                       the two layouts to GDS: the base (F6) and the
-#                                      ECO revision (E6). Then in three lanes side by
+#   make signoff                       the two layouts to GDS: the base (F7) and the
+#                                      ECO revision (E7). Then in three lanes side by
 #                                      side: the signoff command on both revisions
 #                                      at 850 MHz, one after the other; on both at
 #                                      950 MHz; and every own check on both layouts,
@@ -74,7 +74,7 @@ own-directed-1.2:
 own-directed-1.3:
 	$(MAKE) directed-1.3
 
-# Base (F6): reset in four states, scan flush, clock insertion and skew, pin order,
+# Base (F7): reset in four states, scan flush, clock insertion and skew, pin order,
 # SLVT share, utilisation, instance count, floorplan and scan targets
 own-xcheck:
 	$(MAKE) xcheck
@@ -102,7 +102,7 @@ own-instance-count-base: $(BASE_LAYOUT).def
 own-floorplan-base: $(PLACED_DB)
 	$(MAKE) check-floorplan
 
-# ECO revision (E6): scan flush with the base's chains, clock insertion and skew, pin
+# ECO revision (E7): scan flush with the base's chains, clock insertion and skew, pin
 # order against the base's, macros in the base's places, the revision's header
 # budgets as the timer reads them, SLVT share, utilisation, instance count
 own-scan-flush-eco: $(ECO_LAYOUT).def $(BASE_LAYOUT).def

@@ -1,0 +1,203 @@
+Release 1.4: ring words no longer lost behind a read that is over, F7 and E7
+===========================================================================
+
+Release 1.4 mends one function fault of release 1.3's RTL against the
+interface description, in every place where it occurred, and adds nothing
+else. Both revisions are laid out anew from the new RTL in release 1.3's
+outline, floorplan and pins: the base F7 (header pins east) and the ECO
+revision E7 (release 1.0's pin ECO stages on F7's routed database, header
+pins south), each taken through the sign-off at 850 MHz and at the 950 MHz
+grade.
+The release run is not yet complete (Release run, below).
+
+``rtl/`` is frozen for release 1.4 at commit 5584758.
+
+The fault
+---------
+
+The configuration master stopped taking ring words while it waited for the
+words of a read that was over, so at the rated ``clk`` the 8-word
+ring-to-core FIFO overflowed and complete writes were lost (interface,
+Register ring, Words: a template, descriptor or list write is written while
+the bus is held, ring words go on being taken, and each ended packet counts
+one ring error).
+
+* A template read that came back not ready while ``hdr_ready`` held the bus:
+  the header fetch returned the row as missed once the next read's header had
+  reached the FIFO; the master ended the read and owed its remaining words,
+  popped the next read and waited for every owed word to be pushed, which the
+  node dropped at one a ``ring_clk`` cycle, the rate at which ring words
+  arrive. Of a 64-word list write behind them only two rows were written, and
+  one ring error was counted.
+* Ended reads in a row: the master pushed all 8 words of each ended 8-word
+  read before it took the next ring word, which held it for 8 ring cycles
+  while a header arrived every cycle; ten in a row lost the write behind
+  them.
+
+Release 1.3's interface text made the second case a rule ("ten ended 8-word
+reads in a row lose a word") and gave the write latency behind such reads as
+the longest seen (118 ns). Neither stands in release 1.4.
+
+Mend (``ssm_ring_node``, ``ssm_cfg_master``, ``pipit_ssm``): the node steps a
+5-bit read tag at each taken read header and at each header that ends a taken
+read, and passes the new tag to the core with every word (ring-to-core FIFO
+40 bits wide). The master keeps the tag of the read it answers and sends each
+word with it (core-to-ring FIFO 37 bits). It ends a read as soon as a later
+ring word has reached it, since the node pushes a later word only after the
+read's status word or as the header that ends it; a row given up by the
+header fetch ends the read the same way. The node drops a word whose tag is
+not its own as it arrives, and counts only the current read's missed slots.
+The master's owed-word count and the node's owed-by-cut count are gone: at
+most 9 words of a read that is over are still dropped (the core-to-ring
+FIFO's 8 and the master's output register), and the master waits only for
+one memory access at a time. The tag has 32 values; a stale word could match
+a later read's tag only if it waited while 32 read headers passed, which
+needs ``clk`` stopped (README, Open items).
+
+Directed runs
+-------------
+
+Two runs join the directed bench (``tests/directed``). ``make directed`` runs
+all seven on ``rtl/``, where each must pass; ``make directed-1.3`` runs the
+two new ones on release 1.3's RTL (commit 9c7e806), where each must fail;
+``make directed-1.2`` runs release 1.2's five on its RTL as before. All three
+are CI steps and own checks of ``make signoff``.
+
+* ``not_ready_write``: the fault's first input. The port runs; a burst-8
+  stream with gap 40 and start slot 3 is visited while ``hdr_ready`` is held
+  at 0, so its eight headers wait. Then, back to back with no idle ring
+  cycle: a 64-word template read with 8 wait words, a one-word SCRATCH read,
+  a 64-word write of list rows 16 to 31 and a one-word SCRATCH write. Both
+  reads may come back not ready (a ready one must carry the right words);
+  while the bus still holds, SCRATCH must read back ready with the written
+  word; 2 us after ``hdr_ready`` returns, the 16 rows must read back as
+  written, no ring error may be counted, and the eight headers must leave
+  intact. Again with a 32-word template read (rows 32 to 47). Release 1.3:
+  ``not_ready_write, 64-word template read, list rows written behind the
+  reads: word 8 reads 00000000, expected 7eff1202``. Release 1.4: both
+  template reads came back not ready, both SCRATCH reads ready.
+* ``ended_reads``: the fault's second input. The port idle; n read headers
+  (8 words, 8 wait words, nothing after them), each ending the one before,
+  then a one-word SCRATCH write that ends the last. SCRATCH must hold the
+  word 3 us later and n ring errors must be counted; n is 10, then 2, 9, 10,
+  16, 40 and 64 (64-word reads), and in every case after the first a SCRATCH
+  read 16 ring cycles after the write's header must come back ready (the
+  interface's ready rule). Release 1.3: ``ended_reads, 10 reads of 8 words,
+  SCRATCH 3 us after the write: read 00000000 at 0003, expected e4de0010``.
+
+``cut_pair`` read SCRATCH after waiting for the ended reads' words to drain
+(8 ring cycles a read); it now reads 16 ring cycles after the header that
+ended the last read, as the interface allows.
+
+Benches
+-------
+
+At commit 5584758: the locked bench, 16 of 16 items (``make bench``); the
+directed runs, 7 of 7 on ``rtl/``, 2 of 2 failing on release 1.3's RTL and 5 of
+5 failing on release 1.2's. ``make mutants`` (coverage and mutants, the
+directed bench as an extra bench): lines 99.9%, branches 99.4% (99.4% and
+98.7% by the locked bench alone, which binds at a release); mutants 27 of 30
+and 15 of 20 (26 of 30 and 15 of 20 by the locked bench alone, against bars
+of 26 and 14). The survivors of both benches, by reasoning:
+
+* Five that show only after more events of one counter than any run gives:
+  four in the event counters' segments and carry flags (after 2^8 events of
+  the spill-2 counter, or 2^16 of the spill-1, overflow or lost-tick
+  counter),
+  and one in the capture of a counter's high half (``read_step`` stuck at 0
+  in ``holding``), which is 0 until a counter passes 2^32.
+* ``memory_rvalid & (state == STATE_READ_MEMORY)`` stuck at 1 in the enable
+  of the master's row copy, as in release 1.3: the copy is read only while
+  ``row_valid`` is set, which only a returned row sets.
+* ``memory_rvalid & memory_rmiss`` stuck at 0 in ``read_give_up``: a row is
+  given up only after ``hmem_late``, which only a waiting later ring word
+  raises, and that word stays; the missed row then returns the master to
+  ``STATE_READ``, where the later word ends the read one cycle later. No
+  output differs.
+* The reset value of bit 0 of the core-to-ring FIFO's write pointer, as the
+  ring side synchronises it, inverted: the ring side sees a word that is not
+  there for one ring cycle after reset. Since the mend the node drops such a
+  word as stale, so its read pointer runs ahead until both pointers agree
+  again 16 words on; a read right after reset whose tag matched a stale
+  array word could take it. No run gives a read in that window.
+
+The two new runs do not kill any of these; the locked bench cannot be
+changed.
+
+Ring write latency
+------------------
+
+``make probe-write-latency`` at commit 5584758 (every run of the locked and
+directed benches on a copy of the RTL with display lines): 19,623 writes
+paired from the last word at the node to the register or macro write in the
+core; median 14.5 ns, 99th percentile 16.0 ns, the longest 19.7 ns (a
+template write in ``headers``). Behind ended reads: 13.7 ns at most in
+``cut_pair`` (118.2 ns in release 1.3), 15.1 ns in ``ended_reads``; behind
+the not-ready template reads of ``not_ready_write``: 19.5 ns. The pairing
+script fails on a log with one act removed. The interface states 20 ns as
+the bound.
+
+Layouts
+-------
+
+``make layouts`` at commit 5584758 (eight threads; synthesis and both
+layouts under 5 minutes). Synthesis: 79,718 cells by its own count (79,695 by
+the sign-off's), 20,880 registers (release 1.3: 20,790; the read tags and the
+wider FIFOs).
+
+F7: 95,836 instances (taps included, fill left out), 58.5% utilisation,
+standard-cell area 15,475 um2; global route without overflow, detailed route
+without violations; flow timing routed and repaired: setup +31.9 ps at SS,
+hold +8.8 ps at FF, at 1.0526 ns. The pin trial on F7's tree: ``hdr_ready``
++77.9 ps at 590 ps on the south edge (at least 20).
+
+E7: 0 cells added, 215 resized, 121 moved, 0 removed; flow timing setup
++10.4 ps (header outputs at 612 ps), hold +8.8 ps.
+
+Sign-off runs, recorded
+-----------------------
+
+Each configuration was run once on these layouts with ``--record --only
+bench,size,placement,routing,power,slack,exceptions,constrained``, and E7's
+two with ``frozen,goals`` added, at most two side by side (``-j`` 5 or 6), so
+``runs/signoff.csv`` holds F7's and E7's figures, E7's ECO cell counts among
+them (runs at commit 5584758's build). Every check run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Wire (um)
+   * - F7 at 850 MHz
+     - +166.6
+     - +7.4
+     - 139.1
+     - 858,316
+   * - E7 at 850 MHz
+     - +166.3
+     - +7.4
+     - 139.1
+     - 900,918
+   * - F7 at 950 MHz
+     - +43.2
+     - +7.4
+     - 155.1
+     - 858,316
+   * - E7 at 950 MHz
+     - +42.9
+     - +7.4
+     - 155.1
+     - 900,918
+
+E7's ``frozen`` against F7: 4 of 4 items; 121 cells added or moved, 215
+resized, 0 removed. A partial run of F7 at 850 MHz with ``--only
+rtl,structure,crossings,sdc,electrical,clocks`` passed each check it ran
+before the release run.
+
+Release run
+-----------
+
+Not yet complete.

@@ -10,37 +10,31 @@ SRAMs, in two revisions of one outline (209.9 x 291.6 um): the base, header
 bus on the east edge, and the ECO revision, a pin ECO of the base's routed
 database that moves the bus to the south edge for the later port budgets.
 
-<img src="doc/figures/placement.png" alt="Placement of the base F6, cells coloured by unit, SRAMs outlined and named, worst setup path drawn" width="420">
+<img src="doc/figures/placement.png" alt="Placement of the base F7, cells coloured by unit, SRAMs outlined and named, worst setup path drawn" width="420">
 
-The base F6 placed: configuration memories and register files north,
+The base F7 placed: configuration memories and register files north,
 descriptor and template memories in the middle, list memory south-west,
 output stage south-east; cells coloured by unit, the worst setup path drawn
 (`make figures`; routed pictures and the congestion map in `doc/figures`).
 
 ## Status
 
-**Release 1.3 is laid out and signed off, both revisions at 850 and
-950 MHz.** Release 1.3 is release 1.2's function with five function faults
-mended (the port went idle with headers still inside; a reset pulse that only
-the core sampled let old ring words act; a write after two cut packets was
-lost; a header-memory access while `hdr_ready` held the bus stopped ring
-intake; a retry far ahead was taken as late), each with a directed run that
-fails on release 1.2's RTL and passes on 1.3's (runs, Release 1.3). Both
-revisions are laid out anew in release 1.2's outline and pins: F6 is the base
-with east header pins; E6 is release 1.0's pin ECO stages on F6's routed
-database. `rtl/` is frozen for release 1.3 at 9c7e806.
-
-One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of d41f2f1
-with an empty `build/` (133 minutes, 27 of 27 steps) gave SIGNOFF PASS for
-all four configurations: F6 at 850 and 950 MHz (29 passed each) and E6 at 850
-and 950 MHz (30 passed each, `frozen` included), and passed every own check
-and both revisions' view checks (23 of 23). An earlier release run of c39f94f
-had failed E6 on `record` alone, whose ECO cell counts were still release
-1.2's; the record was renewed before this run (runs, Release 1.3).
+**Release 1.4 is laid out; its release run is not yet complete, so release
+1.3 stays the signed-off release.** Release 1.4 is release 1.3's function with
+one fault mended: the core stopped taking ring words while it sent the words
+of a read that was over, so complete writes were lost at the rated `clk`
+behind a template read that came back not ready while `hdr_ready` held the
+bus, and behind ten or more ended reads in a row. Two directed runs fail on
+release 1.3's RTL and pass on 1.4's (runs, Release 1.4). Both revisions are
+laid out anew in release 1.3's outline and pins: F7 is the base with east
+header pins; E7 is release 1.0's pin ECO stages on F7's routed database.
+`rtl/` is frozen for release 1.4 at 5584758. Each configuration's record was
+renewed from partial sign-off runs on these layouts (runs, Release 1.4).
 
 | Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
-| 1.3 | d41f2f1 | signed off at 850 and 950 MHz (F6, E6); the release in use | runs, Release 1.3; `make release-rebuild RELEASE=d41f2f1` |
+| 1.4 | - | laid out (F7, E7); release run not yet complete | runs, Release 1.4 |
+| 1.3 | d41f2f1 | signed off at 850 and 950 MHz (F6, E6); the release in use; ring words lost behind a read that is over, mended in 1.4 | runs, Release 1.3; `make release-rebuild RELEASE=d41f2f1` |
 | 1.2 | 8828e31 | signed off (F5, E5); five function faults, mended in 1.3 | runs, Release 1.2; `make release-rebuild RELEASE=8828e31` |
 | 1.1 | 22baf87 | signed off at 850 MHz: the line-rate fix as a functional ECO of F4 (F4R, E1R) | runs, Release 1.1; `make release-rebuild RELEASE=22baf87` |
 | 1.0 | a34c66c | signed off at 850 MHz (F4, E1); 996 decisions per 1,000 cycles at full line, fixed in 1.1 | runs, Release 1.0; `make release-rebuild RELEASE=a34c66c` |
@@ -75,14 +69,15 @@ own checks (runs, Release 1.3); setup at SS with
 
 - **Gathered line rate, a listed miss.** The line rate is lost wherever a slot with two due visits is followed by a slot whose four entries are all occupied, in any lap (design review, R3-2): 940.6 decisions per 1,000 cycles with slow streams in pairs beside a gap-8 stream (interface, Rate), and 904 per 1,000 where the slow streams' places are drawn at random (`make line-rate-gathered`). A gap-8 stream behind another due visit in its slot is late at one tick a cycle (997.1 per 1,000 where it shares a third of its slots). Three structures were tried in release 2.0 without a fit (runs, Line rate).
 - **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27).
-- **Ended and not-ready reads are still answered.** The core sends every word of a read that a header ended, or that came back not ready while `hdr_ready` held the bus, and the node drops them at one a `ring_clk` cycle: ten ended 8-word reads in a row overflow the ring-to-core FIFO at full `clk` speed, a read behind such words can come back not ready, and a write behind them acts up to 118 ns after its last word (19.7 ns otherwise; `make probe-write-latency`). The interface states this (Register ring, Words). By reasoning, not run: a not-ready read of more than about 16 words followed at once by a read and a long write can overflow the FIFO as well.
+- **Release 1.3 loses ring words behind a read that is over** (the release in use): ten ended 8-word reads in a row, or a template read that comes back not ready while `hdr_ready` holds the bus followed by a read and a long write, overflow the ring-to-core FIFO at the rated `clk`. Mended in 1.4's RTL (runs, Release 1.4), whose release run is not yet complete.
+- **A stale read word could fill a later read's slot, by reasoning, not run.** The read tag has 32 values; a word of a read that is over matches a later read's tag only if it waits in the core's output register while 32 read headers pass, which takes `clk` stopped while the ring runs (ring words are lost then too; interface, Words).
 - **Reset edge cases, by reasoning, not run.** With `clk` stopped across a pulse, the core may take one old ring word in the cycle before its registered reset acts; a second pulse within about 50 ns of the first may find the handshake still set and not clear the ring again. Neither is in the interface's exit-time rule, and neither was seen in a run.
 - **A retry passed by more than 512 slots** would now count as ahead (interface, Reinsertion); a stream can wait in the retry queue only while searches fail, and the reasoned worst case is about 500 slots. No run comes near it.
 - **Header-memory writes while the bus is held** rest on the SRAM model's output holding on a write, which the fakeram view gives; the integrator's macro must keep it.
 - **Timing models** read up to 25.7 ps (F6) and 22.0 ps (E6) less output slack than the block's own timing with the CRPR credit, which no model can carry.
 - **Hold at FF** has 9.4 ps to spare, at both grades; the SRAM pins' margin rests on their typical-only timing view.
 - **Instance count** is above the requirements' about 50,000: 78,713 synthesised; the planned size is corrected in the limits, not met (runs, NUM_MOD trial synthesis).
-- **Mutant survivors**: five event-counter mutants that show only after 2^32 events, and the enable of the configuration master's row copy stuck at 1, which by reasoning no input can observe (runs, Release 1.3); the command's proof did not decide it.
+- **Mutant survivors** (26 of 30 and 15 of 20 caught by the locked bench against bars of 26 and 14, 27 of 30 with the directed runs; runs, Release 1.4). Those that survive both benches: five that show only after more events of one counter than any run gives (four in the counters' segments and carry flags, one in the capture of a counter's high half); the enable of the configuration master's row copy stuck at 1 and `read_give_up` stuck at 0, which by reasoning no input can observe (a given-up read then ends one cycle later); and the reset value of one bit of the core-to-ring FIFO's synchronised write pointer, seen only in the ring cycle after reset. The command proved none of them equivalent.
 - **Power is an estimate** (about 139 mW at 850 MHz, 155 mW at 950 MHz, at TT), most of it the SRAMs' own Liberty view; static IR uses the requirements' SRAM figures.
 - **CI time**: `make ci` passed 11 of 11 in 20.6 minutes on a clean clone of 8f9f284 on an idle host (22.6 minutes at 96b2f81 beside a release run), just over its 20-minute aim; the coverage and mutant lane is most of it.
 - **Forwarding variant not run** (design review, R4-3): reasoned from the variant `pairs-gap-add` (903), not run.
@@ -97,15 +92,15 @@ run records in `runs/` (its index is `runs/README.rst`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the bench with coverage and mutants through `signoff`, then the gathered line-rate run (which must fail); beside them synthesis, layout through placement, the placed netlist's equivalence with the RTL, the early constraint check, the own checks and their self-test; and the directed runs on `rtl/` and on release 1.2's RTL |
+| `make ci` | The test command: the bench with coverage and mutants through `signoff`, then the gathered line-rate run (which must fail); beside them synthesis, layout through placement, the placed netlist's equivalence with the RTL, the early constraint check, the own checks and their self-test; and the directed runs on `rtl/` and on release 1.2's and 1.3's RTL |
 | `make bench`, `make mutants` | The bench through `signoff`; the same with coverage and mutants |
-| `make directed`, `make directed-1.2` | The directed runs of release 1.2's five function faults (`tests/directed`) on `rtl/`, where each must pass, and on release 1.2's RTL, where each must fail |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | The base F6 stage by stage at 1.0526 ns; a stage is redone only when its inputs' content changes |
-| `make pin-trial`, `make watched-paths` | The pin move tried on F6's tree before routing (the route waits on it); the watched paths at placement, after the tree and routed |
-| `make eco-revision` | The ECO revision E6: release 1.0's pin ECO stages on a copy of F6's routed database |
-| `make signoff` | F6 and E6 to GDS, then `signoff` on the four configurations beside the own checks and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make directed`, `make directed-1.2`, `make directed-1.3` | The directed runs of release 1.2's five function faults and release 1.3's fault (`tests/directed`) on `rtl/`, where each must pass, and each release's runs on its RTL, where each must fail |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | The base F7 stage by stage at 1.0526 ns; a stage is redone only when its inputs' content changes |
+| `make pin-trial`, `make watched-paths` | The pin move tried on F7's tree before routing (the route waits on it); the watched paths at placement, after the tree and routed |
+| `make eco-revision` | The ECO revision E7: release 1.0's pin ECO stages on a copy of F7's routed database |
+| `make signoff` | F7 and E7 to GDS, then `signoff` on the four configurations beside the own checks and the hand-off views with their checks; one verdict line a step. `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks`; `make handoff-all`, `make check-views-all`; `make selftest` | The own checks of both revisions; their hand-off views under `build/handoff` and the views' checks; each own check shown failing on its bad input |
 | `make line-rate-gathered`, `make probe-gap7` | Listed misses kept as runs: the gathered line rate, and a gap-7 stream at one tick a cycle; each target passes only while its run fails |
 | `make probe-write-latency` | The ring write latency over every run of both benches, on a copy of the RTL with display lines |
 | `make release-rebuild RELEASE=<commit>` | A past release rebuilt from its commit's tree |
-| `make figures` | F6's placement picture, the routed pictures of F6 and E6 and F6's congestion map, written into `doc/figures` |
+| `make figures` | F7's placement picture, the routed pictures of F7 and E7 and F7's congestion map, written into `doc/figures` |
