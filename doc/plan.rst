@@ -97,15 +97,18 @@ Events
    ``ev_ready_stall``) that CM counts.
 
 Ring FIFO words
-   Ring to core: 35 bits, ``{lost, tag[1:0], data[31:0]}``. ``lost`` means that
-   one or more words were lost to a full FIFO before this one. Tags:
-   ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of a taken
-   write, ``RX_CUT`` when a header that is not taken ends a taken packet. A
-   taken header that ends one carries the cut in its bit 27 (done, 0 in every
-   taken header), so each cut is pushed in the cycle of its header. Core to
-   ring: 32-bit read words. CM pushes exactly the word count of every read
-   header it pops; RN fills a slot with the next word, or, when none is there,
-   lets the slot pass and drops that many words later.
+   Ring to core: 40 bits, ``{read_tag[4:0], lost, tag[1:0], data[31:0]}``.
+   ``lost`` means that one or more words were lost to a full FIFO before this
+   one. Tags: ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of
+   a taken write, ``RX_CUT`` when a header that is not taken ends a taken
+   packet. A taken header that ends one carries the cut in its bit 27 (done, 0
+   in every taken header), so each cut is pushed in the cycle of its header.
+   RN steps ``read_tag`` at each taken read header and at each header that
+   ends a taken read; a read header carries its new value. Core to ring:
+   37 bits, ``{read_tag[4:0], data[31:0]}``. CM sends a read's words with its
+   tag until a later ring word reaches it; RN drops a word whose tag is not its
+   own, fills a slot with the next word of its own tag, or, when none is
+   there, lets the slot pass and drops that many of the read's words later.
 
 Ring node
 ---------
@@ -123,9 +126,11 @@ CM pops a word a cycle. It decodes the address map, writes registers, stages
 row words in one buffer for each memory, and requests a memory write when a
 row's last word arrives. The staged row is registered near its memory
 group. A read request pushes its words to the return FIFO, waiting while it
-is full. A read whose row comes back missed ends at once, so ring words go
-on being taken; its remaining words are owed, pushed as filler that RN drops,
-and a later read waits until they are out. Counters are 48 bits, with one holding register for the high half.
+is full. A read ends as soon as a later ring word has reached CM, which RN
+pushes only after the read's slots or as the header that ends it, and a read
+whose row comes back missed ends the same way; so ring words go on being
+taken, and CM waits only for one memory access at a time. Counters are 48
+bits, with one holding register for the high half.
 CM checks a configuration row's gap before its write, and counts ring errors
 (lost words, cut packets, refused rows, writes to read-only addresses and
 unmapped addresses).

@@ -10,8 +10,8 @@
 // hdr_ready back at 1: every row written reads back, SCRATCH and the ring error
 // count again, and the waiting headers leave intact (the header monitor checks
 // each one) with the frame, visit and ready-stall counts of the bench. The last
-// case reads a whole template: its words, sent too late for their slots, go out
-// while the 64 words of the write behind it are taken.
+// case reads a whole template, which ends unanswered once the 64-word write
+// behind it reaches the core; the write's words are taken.
 
 // Gap of the stream: one visit for each case
 localparam int HB_GAP = 4000;
@@ -159,7 +159,7 @@ task automatic run_held_bus_ring();
   packets.push_back(ops::write_packet(ADDR_LIST + 16'(4 * 20), words, 0, 1'b0));
   held_bus_case("list row read and write", packets, ADDR_LIST, 4, ADDR_LIST + 16'(4 * 20), 4, 32'h600D_F300);
 
-  // a whole-template read, whose owed words go out while a 64-word write of templates 4 to 7 is taken
+  // a whole-template read, then a 64-word write of templates 4 to 7 behind it
   words = ops::random_words(64);
   packets.delete();
   packets.push_back(ops::read_packet(ADDR_TEMPLATE, 16, 8, 0, 1'b0));
