@@ -97,15 +97,16 @@ Events
    ``ev_ready_stall``) that CM counts.
 
 Ring FIFO words
-   Ring to core: 40 bits, ``{read_tag[4:0], lost, tag[1:0], data[31:0]}``.
-   ``lost`` means that one or more words were lost to a full FIFO before this
-   one. Tags: ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of
-   a taken write, ``RX_CUT`` when a header that is not taken ends a taken
-   packet. A taken header that ends one carries the cut in its bit 27 (done, 0
-   in every taken header), so each cut is pushed in the cycle of its header.
-   RN steps ``read_tag`` at each taken read header and at each header that
-   ends a taken read; a read header carries its new value. Core to ring:
-   37 bits, ``{read_tag[4:0], data[31:0]}``. CM sends a read's words with its
+   Ring to core: 35 bits, ``{lost, tag[1:0], data[31:0]}``. ``lost`` means
+   that one or more words were lost to a full FIFO before this one. Tags:
+   ``RX_HEADER`` for a taken header, ``RX_DATA`` for a data word of a taken
+   write, ``RX_CUT`` when a header that is not taken ends a taken packet. A
+   taken header that ends one carries the cut in its bit 27 (done, 0 in every
+   taken header), so each cut is pushed in the cycle of its header. RN steps a
+   4-bit read tag at each taken read header and at each header that ends a
+   taken read; a taken header carries the value it steps to in its hop count
+   field, bits 31 to 28 (0 in every taken header). Core to ring: 36 bits,
+   ``{read_tag[3:0], data[31:0]}``. CM sends a read's words with its
    tag until a later ring word reaches it; RN drops a word whose tag is not its
    own, fills a slot with the next word of its own tag, or, when none is
    there, lets the slot pass and drops that many of the read's words later.

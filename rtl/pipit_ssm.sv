@@ -34,19 +34,19 @@ module pipit_ssm #(
 
   // ring FIFOs, ring side
   logic        rx_push;
-  logic [39:0] rx_wdata;
+  logic [34:0] rx_wdata;
   logic        rx_full;
   logic        tx_valid_ring;
-  logic [36:0] tx_rdata_ring;
+  logic [35:0] tx_rdata_ring;
   logic        tx_pop_ring;
 
   // ring FIFOs, core side
   logic        rx_valid;
-  logic [39:0] rx_rdata;
+  logic [34:0] rx_rdata;
   logic        rx_pop;
   logic        tx_full;
   logic        tx_push;
-  logic [36:0] tx_wdata;
+  logic [35:0] tx_wdata;
 
   // scheduler memory port
   logic         sch_req;
@@ -133,7 +133,7 @@ module pipit_ssm #(
   );
 
   // ring to core
-  ssm_async_fifo #(.WIDTH(40)) u_rx_fifo (
+  ssm_async_fifo #(.WIDTH(35)) u_rx_fifo (
     .wclk   (ring_clk),
     .wrst   (ring_rst),
     .wpush  (rx_push),
@@ -147,7 +147,7 @@ module pipit_ssm #(
   );
 
   // core to ring
-  ssm_async_fifo #(.WIDTH(37)) u_tx_fifo (
+  ssm_async_fifo #(.WIDTH(36)) u_tx_fifo (
     .wclk   (clk),
     .wrst   (core_rst),
     .wpush  (tx_push),

@@ -7,11 +7,11 @@ module ssm_cfg_master
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rx_valid,
-  input  logic [39:0]           rx_rdata,
+  input  logic [34:0]           rx_rdata,
   output logic                  rx_pop,
   input  logic                  tx_full,
   output logic                  tx_push,
-  output logic [36:0]           tx_wdata,
+  output logic [35:0]           tx_wdata,
   output logic                  sch_req,
   output logic                  sch_we,
   output logic                  sch_sel_st,
@@ -75,7 +75,6 @@ module ssm_cfg_master
 
   // popped ring word
   logic        in_valid;
-  logic [4:0]  in_read_tag;
   logic        in_lost;
   logic [1:0]  in_tag;
   logic [31:0] in_data;
@@ -89,7 +88,7 @@ module ssm_cfg_master
   logic        write_active;
   logic [6:0]  words_left;
   logic [6:0]  header_count;
-  logic [4:0]  read_tag;
+  logic [3:0]  read_tag;
 
   // decoded address
   logic [3:0]  region;
@@ -169,7 +168,6 @@ module ssm_cfg_master
   // The FIFO word crosses from the ring clock here, behind rx_valid.
   always_ff @(posedge clk) begin
     if (rx_pop) begin
-      in_read_tag <= rx_rdata[39:35];
       in_lost <= rx_rdata[34];
       in_tag  <= rx_rdata[33:32];
       in_data <= rx_rdata[31:0];
@@ -328,7 +326,7 @@ module ssm_cfg_master
     if (in_header) begin
       address    <= in_data[15:0];
       words_left <= header_count;
-      read_tag   <= in_read_tag;
+      read_tag   <= in_data[31:28];
     end else if (write_step | read_step) begin
       address    <= address + 16'd1;
       words_left <= words_left - 7'd1;

@@ -11,10 +11,10 @@ module ssm_ring_node
   output logic        ring_out_sop,
   output logic [31:0] ring_out_dat,
   output logic        rx_push,
-  output logic [39:0] rx_wdata,
+  output logic [34:0] rx_wdata,
   input  logic        rx_full,
   input  logic        tx_valid,
-  input  logic [36:0] tx_rdata,
+  input  logic [35:0] tx_rdata,
   output logic        tx_pop
 );
 
@@ -48,9 +48,9 @@ module ssm_ring_node
   logic        status_word;
 
   // read tags and slots
-  logic [4:0]  read_tag;
+  logic [3:0]  read_tag;
   logic        tag_step;
-  logic [4:0]  tx_tag;
+  logic [3:0]  tx_tag;
   logic [31:0] tx_word;
   logic        stale;
   logic [6:0]  owed;
@@ -103,24 +103,27 @@ module ssm_ring_node
   assign cut = header_word & active;
 
   // Tag each read
-  // A taken read header steps the tag and carries the new tag to the core, which
-  // sends the read's words with it. A header inside a taken read ends that read and
-  // steps the tag too. So a word whose tag is not the node's belongs to a read that
-  // is over: it is stale and dropped as it arrives, one a ring_clk cycle, and the
-  // core need not send the rest of such a read. The core sends a read's words only
-  // until a later ring word reaches it, so a stale word is at most a few ring
-  // cycles old once the tag steps; 32 tags keep it from matching a read 32 headers
-  // on, which would take the core's clk stopped while those headers pass.
+  // A taken read header steps the tag and carries the new tag to the core in its hop
+  // count field, which is 0 in every taken header; the core sends the read's words
+  // with it. A header inside a taken read ends that read and steps the tag too. So a
+  // word whose tag is not the node's belongs to a read that is over: it is stale and
+  // dropped as it arrives, one a ring_clk cycle, and the core need not send the rest
+  // of such a read. The core stops sending a read's words once a later ring word
+  // reaches it, within a ring cycle of the step at the rated clk, so at most 9 words
+  // are stale (the FIFO's 8 and the core's output register), and the last of them
+  // goes about 12 ring cycles after the step. The tag steps at most once a ring cycle,
+  // so its 16 values keep a stale word from matching a later read; that would take
+  // clk stopped while 16 read headers pass.
   assign tag_step = header_word & ((header_taken & header_read) | (active & active_read));
-  assign tx_tag   = tx_rdata[36:32];
+  assign tx_tag   = tx_rdata[35:32];
   assign tx_word  = tx_rdata[31:0];
   assign stale    = tx_valid & (tx_tag != read_tag);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      read_tag <= 5'd0;
+      read_tag <= 4'd0;
     end else if (tag_step) begin
-      read_tag <= read_tag + 5'd1;
+      read_tag <= read_tag + 4'd1;
     end
   end
 
@@ -190,12 +193,12 @@ module ssm_ring_node
   // Push each cut in the cycle of the header that makes it, so no cut waits for a free cycle
   // A taken header carries its cut in its done bit, 0 in every taken header (cut is 0 on data words);
   // a header that is not taken pushes nothing, so its cut goes as a word of its own.
+  // A taken header's hop count (0) is replaced by the read tag that it steps to.
   assign cut_push  = cut & ~header_taken;
-  assign push_data = {in_data[31:28], in_data[27] | cut, in_data[26:0]};
+  assign push_data = {header_taken ? read_tag + 4'd1 : in_data[31:28], in_data[27] | cut, in_data[26:0]};
 
   assign rx_push  = word_push | cut_push;
-  // Every word carries the tag that a taken read header steps to; the core uses it with headers alone.
-  assign rx_wdata = cut_push ? {read_tag + 5'd1, lost, RX_CUT, 32'd0} : {read_tag + 5'd1, lost, push_tag, push_data};
+  assign rx_wdata = cut_push ? {lost, RX_CUT, 32'd0} : {lost, push_tag, push_data};
 
   // Mark the next pushed word after a loss to a full FIFO
   always_ff @(posedge ring_clk) begin

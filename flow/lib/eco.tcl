@@ -414,10 +414,54 @@ proc bring_ready_repeaters {block} {
   }
 }
 
+# The nets of the logic between hdr_ready's repeaters and the registers and clock
+# gates that it reaches, up to depth cells deep
+# The base sizes this logic for its own budget (470 ps), so a weak gate there can
+# leave too little at the revision's 590 ps: on release 1.4's first F7 an AO21x1
+# drove seven clock-gate enables with a 129 ps slew, which also raised their
+# setup time to 93 ps. Its cells may be sized, never changed in function.
+proc ready_cone_nets {block depth} {
+  set nets {}
+  set front [ready_repeater_nets $block]
+  foreach iterm [[[$block findBTerm hdr_ready] getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] != "NULL"} {
+        lappend front [$pin getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]] || [is_clock_cell $inst]} {
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] != "NULL" && ![dict exists $seen [[$pin getNet] getName]]} {
+            dict set seen [[$pin getNet] getName] 1
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets [concat $nets $next]
+    set front $next
+  }
+  return $nets
+}
+
 # Buffer and size the given cells' nets for slew and load, and repair setup where
-# a path through them fails, with every other cell locked in place; then
-# legalise and free every cell again
-proc repair_port_cells {port_cells} {
+# a path through them fails, with every other cell locked in place; then, with a
+# setup margin above 0, size those cells (no buffers, no change of function) for
+# that margin; legalise and free every cell again
+proc repair_port_cells {port_cells {setup_margin 0}} {
   set locked [lock_all_but $port_cells]
   estimate_parasitics -placement
   # A margin on slew and load, since the routed port wires come out longer
@@ -426,6 +470,10 @@ proc repair_port_cells {port_cells} {
   repair_design -slew_margin 10 -cap_margin 10
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -few_cells -skip_cell_moves
+  }
+  if {$setup_margin > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_pin_swap -skip_gate_cloning
   }
   detailed_placement
   unlock $locked

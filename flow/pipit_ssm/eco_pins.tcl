@@ -67,10 +67,11 @@ place_pin_row $header_pins south $segment_west $segment_east $pin_layers_vertica
 puts [format "flow: header pins on the south edge from %.2f to %.2f um" $segment_west $segment_east]
 
 # Allow edits only on the port nets, the net behind hdr_ready's input buffer,
-# the nets of the repeaters that it drives, and their non-register cells
+# the nets of the repeaters that it drives, the logic behind them up to the
+# registers and clock gates, and their non-register cells
 lassign [header_edit_nets $block $header_pins] port_nets ready_nets
 set repeater_nets [ready_repeater_nets $block]
-set ready_nets [concat $ready_nets $repeater_nets]
+set ready_nets [concat $ready_nets $repeater_nets [ready_cone_nets $block $ready_cone_depth]]
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 puts "flow: [llength $port_nets] port nets and [llength $port_cells] port cells may change"
 
@@ -78,9 +79,10 @@ puts "flow: [llength $port_nets] port nets and [llength $port_cells] port cells 
 bring_ready_buffer $block
 bring_ready_repeaters $block
 
-# Buffer and size the port nets for slew and load, and repair setup where a port
-# path fails; every other cell is locked in place
-repair_port_cells $port_cells
+# Buffer and size the port nets for slew and load, repair setup where a port
+# path fails, and size the cells for hdr_ready's margin; every other cell is
+# locked in place
+repair_port_cells $port_cells $ready_setup_margin
 global_connect
 
 # Route the port nets and every net of a changed cell again

@@ -5,7 +5,7 @@
 # This stage reads the base's database after its clock tree, moves the header
 # pins to the south edge as the revision's pin stage does, brings hdr_ready's
 # input buffer to its pin and its repeaters to their loads, repairs the port
-# nets alone, and times the ports with
+# nets and sizes the logic behind hdr_ready's repeaters, and times the ports with
 # the revision's constraints: propagated clocks, the SDC's derates and the
 # clock-gating checks, wires estimated from placement. It writes nothing back;
 # it fails when hdr_ready's setup slack, the gating checks included, is under
@@ -48,15 +48,15 @@ set segment_west [expr {$die_left + ($die_right - $die_left) / 3.0 + 2.0}]
 set segment_east [expr {$die_right - 4.0}]
 place_pin_row $header_pins south $segment_west $segment_east $pin_layers_vertical
 
-# Edits on the port nets and hdr_ready's buffered net only, and hdr_ready's
-# input buffer at its new pin, as in the pin stage
+# Edits on the port nets, hdr_ready's buffered nets and the logic behind them
+# only, and hdr_ready's input buffer at its new pin, as in the pin stage
 lassign [header_edit_nets $block $header_pins] port_nets ready_nets
-set ready_nets [concat $ready_nets [ready_repeater_nets $block]]
+set ready_nets [concat $ready_nets [ready_repeater_nets $block] [ready_cone_nets $block $ready_cone_depth]]
 set port_cells [allow_edits_on [concat $port_nets $ready_nets]]
 bring_ready_buffer $block
 bring_ready_repeaters $block
 
-repair_port_cells $port_cells
+repair_port_cells $port_cells $ready_setup_margin
 
 # Time the moved ports: outputs and hdr_ready, setup with its gating checks
 estimate_parasitics -placement

@@ -93,6 +93,13 @@ set route_congestion_iterations 100
 set eco_rounds 3
 set eco_hold_margin 5
 
+# The revision's pin stage (and the base's pin trial) sizes the logic between
+# hdr_ready's repeaters and its registers and clock gates, this many cells deep,
+# for this setup margin (ps) at the revision's 590 ps budget, so that the trial's
+# 20 ps stands after routing (design review, DR-29)
+set ready_cone_depth 3
+set ready_setup_margin 30
+
 # SRAM input pins get a wider hold margin, by a buffer before each pin short
 # of it: their one typical view stands in at FF. On F3 sign-off read +1.3 ps
 # at an SRAM data pin where the flow read +5.4. A 15 ps margin at every
