@@ -213,27 +213,27 @@ stages, so it cannot be rebuilt, and R1 and R2 stopped in detailed route.
      - 58.2%
      - 15,340
    * - F7
-     - release 1.4's base: the mended RTL, commit 5584758 (runs, Release 1.4)
+     - release 1.4's base: the mended RTL, commit 134defa (runs, Release 1.4)
      - final, GDS
-     - +31.9
+     - +19.0
      - 0
-     - +8.8
+     - +9.7
      - 0
      - 0
-     - 104,004
-     - 58.5%
-     - 15,475
+     - 100,186
+     - 57.8%
+     - 15,099
    * - E7
-     - release 1.4's ECO revision: the pin stages on F7, commit 5584758
+     - release 1.4's ECO revision: the pin stages on F7, commit 134defa
      - final, GDS
-     - +10.4
+     - +19.0
      - 0
-     - +8.8
+     - +9.7
      - 0
      - 0
-     - 104,004
-     - 58.5%
-     - 15,479
+     - 100,186
+     - 57.8%
+     - 15,102
 
 Records
 -------

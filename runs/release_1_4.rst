@@ -10,7 +10,7 @@ pins south), each taken through the sign-off at 850 MHz and at the 950 MHz
 grade.
 The release run is not yet complete (Release run, below).
 
-``rtl/`` is frozen for release 1.4 at commit 5584758.
+``rtl/`` is frozen for release 1.4 at commit 134defa.
 
 The fault
 ---------
@@ -39,20 +39,39 @@ reads in a row lose a word") and gave the write latency behind such reads as
 the longest seen (118 ns). Neither stands in release 1.4.
 
 Mend (``ssm_ring_node``, ``ssm_cfg_master``, ``pipit_ssm``): the node steps a
-5-bit read tag at each taken read header and at each header that ends a taken
-read, and passes the new tag to the core with every word (ring-to-core FIFO
-40 bits wide). The master keeps the tag of the read it answers and sends each
-word with it (core-to-ring FIFO 37 bits). It ends a read as soon as a later
-ring word has reached it, since the node pushes a later word only after the
-read's status word or as the header that ends it; a row given up by the
-header fetch ends the read the same way. The node drops a word whose tag is
-not its own as it arrives, and counts only the current read's missed slots.
-The master's owed-word count and the node's owed-by-cut count are gone: at
-most 9 words of a read that is over are still dropped (the core-to-ring
-FIFO's 8 and the master's output register), and the master waits only for
-one memory access at a time. The tag has 32 values; a stale word could match
-a later read's tag only if it waited while 32 read headers passed, which
-needs ``clk`` stopped (README, Open items).
+4-bit read tag at each taken read header and at each header that ends a taken
+read, and passes the new tag to the core in the taken header's hop count
+field, which is 0 in every taken header (the ring-to-core FIFO stays 35 bits).
+The master keeps the tag of the read it answers and sends each word with it
+(core-to-ring FIFO 36 bits). It ends a read as soon as a later ring word has
+reached it, since the node pushes a later word only after the read's status
+word or as the header that ends it; a row given up by the header fetch ends
+the read the same way. The node drops a word whose tag is not its own as it
+arrives, and counts only the current read's missed slots. The master's
+owed-word count and the node's owed-by-cut count are gone: at most 9 words of
+a read that is over are still dropped (the core-to-ring FIFO's 8 and the
+master's output register), the last about 12 ring cycles after the tag
+steps, and the master waits only for one memory access at a time. The tag
+steps at most once a ring cycle, so its 16 values keep a stale word from
+matching a later read's tag, unless ``clk`` stops while 16 read headers pass
+(README, Open items).
+
+A first version of the mend (commit 5584758) passed the tag in a 5-bit field
+of its own, which widened the ring-to-core FIFO to 40 bits and the
+core-to-ring FIFO to 37. It was laid out and its record renewed, but its
+release run (commit a97888e) failed the own floorplan check and was stopped:
+12,230.1 um2 of synthesised cells (release 1.3: 30,579.9 um2 by synthesis'
+own count, this one 30,667.7) give a starting utilisation of 52.58% in the
+fixed outline, over the 52% target's 1% (at most 12,201.6 um2; architecture,
+Area)::
+
+   FAIL outline: core 59058 um2 against (12230 + 18820) / 0.52 = 59712 um2
+
+The tag in the hop count field, 4 bits wide, recovers the room with no change
+of function: 30,546.7 um2 by synthesis' count, 12,109.1 um2 and 52.37% in the
+floorplan (commit 134defa)::
+
+   PASS outline: core 59058 um2 against (12109 + 18820) / 0.52 = 59479 um2
 
 Directed runs
 -------------
@@ -92,7 +111,7 @@ ended the last read, as the interface allows.
 Benches
 -------
 
-At commit 5584758: the locked bench, 16 of 16 items (``make bench``); the
+At commit 134defa: the locked bench, 16 of 16 items (``make bench``); the
 directed runs, 7 of 7 on ``rtl/``, 2 of 2 failing on release 1.3's RTL and 5 of
 5 failing on release 1.2's. ``make mutants`` (coverage and mutants, the
 directed bench as an extra bench): lines 99.9%, branches 99.4% (99.4% and
@@ -122,12 +141,12 @@ of 26 and 14). The survivors of both benches, by reasoning:
   array word could take it. No run gives a read in that window.
 
 The two new runs do not kill any of these; the locked bench cannot be
-changed.
+changed. The first tagged RTL (5584758) gave the same counts and survivors.
 
 Ring write latency
 ------------------
 
-``make probe-write-latency`` at commit 5584758 (every run of the locked and
+``make probe-write-latency`` at commit 134defa (every run of the locked and
 directed benches on a copy of the RTL with display lines): 19,623 writes
 paired from the last word at the node to the register or macro write in the
 core; median 14.5 ns, 99th percentile 16.0 ns, the longest 19.7 ns (a
@@ -140,64 +159,51 @@ the bound.
 Layouts
 -------
 
-``make layouts`` at commit 5584758 (eight threads; synthesis and both
-layouts under 5 minutes). Synthesis: 79,718 cells by its own count (79,695 by
-the sign-off's), 20,880 registers (release 1.3: 20,790; the read tags and the
-wider FIFOs).
+``make layouts`` at commit 134defa (eight threads; synthesis and both
+layouts in about 5 minutes). Synthesis: 78,134 cells by its own count,
+20,824 registers (release 1.3: 78,736 and 20,790; the tags, less the owed
+counts).
 
-F7: 95,836 instances (taps included, fill left out), 58.5% utilisation,
-standard-cell area 15,475 um2; global route without overflow, detailed route
-without violations; flow timing routed and repaired: setup +31.9 ps at SS,
-hold +8.8 ps at FF, at 1.0526 ns. The pin trial on F7's tree: ``hdr_ready``
-+77.9 ps at 590 ps on the south edge (at least 20).
+The first F7's pin trial failed::
 
-E7: 0 cells added, 215 resized, 121 moved, 0 removed; flow timing setup
-+10.4 ps (header outputs at 612 ps), hold +8.8 ps.
+   flow: pin trial: FAIL, hdr_ready 12.1 ps at clockgate$_819/ENA (at least 20.0 ps)
+
+The path, from the trial's report: ``hdr_ready`` at 590 ps, its input buffer
+(50.9 ps) and repeater (41.3 ps), then ``remap7862`` (OA21x2, 46.4 ps) and
+``_107056_`` (AO21x1, 77.5 ps), which drove seven clock-gate enables
+(10.3 fF) with a 129 ps slew; the clock gate's setup time at that slew was
+93.1 ps. The base sizes this logic for its own 470 ps budget, and the trial
+and the pin stage could edit only the port nets and ``hdr_ready``'s buffer and
+repeaters. Both now may also size the logic between the repeaters and the
+registers and clock gates that ``hdr_ready`` reaches, three cells deep, and
+size the editable cells for a 30 ps setup margin (sizing only: no buffers,
+no change of function; ``flow/lib/eco.tcl``). The trial then read::
+
+   flow: south   outputs setup at SS     42.8 ps at hdr_valid
+   flow: south   input   setup at SS     44.6 ps at clockgate$_819/ENA
+   flow: pin trial: PASS, hdr_ready 44.6 ps at clockgate$_819/ENA (at least 20.0 ps)
+
+F7: 100,186 instances (taps included, fill left out), 57.8% utilisation,
+standard-cell area 15,099 um2; global route without overflow, detailed route
+without violations; flow timing routed and repaired: setup +19.0 ps at SS,
+hold +9.7 ps at FF, at 1.0526 ns.
+
+E7: 0 cells added, 222 resized, 143 moved, 0 removed; flow timing setup
++19.0 ps, hold +9.7 ps; header outputs +55.0 ps at 612 ps, ``hdr_ready``
++30.4 ps at 590 ps.
+
+The first layouts, of commit 5584758 (F7 and E7 of the first tagged RTL):
+F7 58.5% utilisation, flow setup +31.9 ps and hold +8.8 ps at 1.0526 ns, pin
+trial +77.9 ps; E7 0 added, 215 resized, 121 moved. Their record runs passed
+every check run (F7 / E7 setup +166.6 / +166.3 ps at 850 MHz, +43.2 /
++42.9 ps at 950 MHz, hold +7.4 ps); they are not released.
 
 Sign-off runs, recorded
 -----------------------
 
-Each configuration was run once on these layouts with ``--record --only
-bench,size,placement,routing,power,slack,exceptions,constrained``, and E7's
-two with ``frozen,goals`` added, at most two side by side (``-j`` 5 or 6), so
-``runs/signoff.csv`` holds F7's and E7's figures, E7's ECO cell counts among
-them (runs at commit 5584758's build). Every check run passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Setup (ps)
-     - Hold (ps)
-     - Power (mW)
-     - Wire (um)
-   * - F7 at 850 MHz
-     - +166.6
-     - +7.4
-     - 139.1
-     - 858,316
-   * - E7 at 850 MHz
-     - +166.3
-     - +7.4
-     - 139.1
-     - 900,918
-   * - F7 at 950 MHz
-     - +43.2
-     - +7.4
-     - 155.1
-     - 858,316
-   * - E7 at 950 MHz
-     - +42.9
-     - +7.4
-     - 155.1
-     - 900,918
-
-E7's ``frozen`` against F7: 4 of 4 items; 121 cells added or moved, 215
-resized, 0 removed. A partial run of F7 at 850 MHz with ``--only
-rtl,structure,crossings,sdc,electrical,clocks`` passed each check it ran
-before the release run.
+Not yet complete for commit 134defa's layouts.
 
 Release run
 -----------
 
-Not yet complete.
+Not yet run for commit 134defa.

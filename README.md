@@ -28,8 +28,9 @@ bus, and behind ten or more ended reads in a row. Two directed runs fail on
 release 1.3's RTL and pass on 1.4's (runs, Release 1.4). Both revisions are
 laid out anew in release 1.3's outline and pins: F7 is the base with east
 header pins; E7 is release 1.0's pin ECO stages on F7's routed database.
-`rtl/` is frozen for release 1.4 at 5584758. Each configuration's record was
-renewed from partial sign-off runs on these layouts (runs, Release 1.4).
+`rtl/` is frozen for release 1.4 at 134defa. A first version of the mend
+(5584758) overran the area budget of the fixed outline and was not released
+(runs, Release 1.4).
 
 | Release | Commit | State | Record, rebuild |
 | --- | --- | --- | --- |
@@ -70,7 +71,7 @@ own checks (runs, Release 1.3); setup at SS with
 - **Gathered line rate, a listed miss.** The line rate is lost wherever a slot with two due visits is followed by a slot whose four entries are all occupied, in any lap (design review, R3-2): 940.6 decisions per 1,000 cycles with slow streams in pairs beside a gap-8 stream (interface, Rate), and 904 per 1,000 where the slow streams' places are drawn at random (`make line-rate-gathered`). A gap-8 stream behind another due visit in its slot is late at one tick a cycle (997.1 per 1,000 where it shares a third of its slots). Three structures were tried in release 2.0 without a fit (runs, Line rate).
 - **Gap 7 at one tick a cycle, a listed miss.** The loop's shortest exact gap is 8: a gap-7 stream is late on every visit, 874 visits per 1,000 due (`make probe-gap7`; design review, DR-27).
 - **Release 1.3 loses ring words behind a read that is over** (the release in use): ten ended 8-word reads in a row, or a template read that comes back not ready while `hdr_ready` holds the bus followed by a read and a long write, overflow the ring-to-core FIFO at the rated `clk`. Mended in 1.4's RTL (runs, Release 1.4), whose release run is not yet complete.
-- **A stale read word could fill a later read's slot, by reasoning, not run.** The read tag has 32 values; a word of a read that is over matches a later read's tag only if it waits in the core's output register while 32 read headers pass, which takes `clk` stopped while the ring runs (ring words are lost then too; interface, Words).
+- **A stale read word could fill a later read's slot, by reasoning, not run.** The read tag has 16 values; a word of a read that is over matches a later read's tag only if it waits in the core's output register while 16 read headers pass, which takes `clk` stopped while the ring runs (ring words are lost then too; interface, Words).
 - **Reset edge cases, by reasoning, not run.** With `clk` stopped across a pulse, the core may take one old ring word in the cycle before its registered reset acts; a second pulse within about 50 ns of the first may find the handshake still set and not clear the ring again. Neither is in the interface's exit-time rule, and neither was seen in a run.
 - **A retry passed by more than 512 slots** would now count as ahead (interface, Reinsertion); a stream can wait in the retry queue only while searches fail, and the reasoned worst case is about 500 slots. No run comes near it.
 - **Header-memory writes while the bus is held** rest on the SRAM model's output holding on a write, which the fakeram view gives; the integrator's macro must keep it.
