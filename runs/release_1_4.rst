@@ -201,7 +201,46 @@ every check run (F7 / E7 setup +166.6 / +166.3 ps at 850 MHz, +43.2 /
 Sign-off runs, recorded
 -----------------------
 
-Not yet complete for commit 134defa's layouts.
+Each configuration was run once on the layouts of commit 134defa with
+``--record --only bench,size,placement,routing,power,slack,exceptions,constrained``,
+and E7's two with ``frozen,goals`` added, two side by side at ``-j`` 5 or 6,
+so ``runs/signoff.csv`` holds F7's and E7's figures, E7's ECO cell counts
+among them. Every check run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Wire (um)
+   * - F7 at 850 MHz
+     - +148.0
+     - +8.2
+     - 138.9
+     - 847,183
+   * - E7 at 850 MHz
+     - +148.0
+     - +8.5
+     - 138.9
+     - 885,537
+   * - F7 at 950 MHz
+     - +24.6
+     - +8.2
+     - 154.9
+     - 847,183
+   * - E7 at 950 MHz
+     - +24.6
+     - +8.5
+     - 154.9
+     - 885,537
+
+E7's ``frozen`` against F7: 4 of 4 items; 143 cells added or moved, 222
+resized, 0 removed. F7's worst setup path at SS is in the reinsertion unit
+(``u_sched.u_ri.e5_list_length[3]`` to ``u_sched.u_ri.st_wdata[7]``), as the
+flow's was; hold at FF is a scan path (``scan_in[2]`` to
+``u_sched.u_ri.cfg_data[131]``'s scan input).
 
 Release run
 -----------
