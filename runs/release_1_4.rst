@@ -8,7 +8,8 @@ outline, floorplan and pins: the base F7 (header pins east) and the ECO
 revision E7 (release 1.0's pin ECO stages on F7's routed database, header
 pins south), each taken through the sign-off at 850 MHz and at the 950 MHz
 grade.
-The release run is not yet complete (Release run, below).
+All four configurations end in SIGNOFF PASS in one release run of commit
+7f3b3b8 (Release run, below).
 
 ``rtl/`` is frozen for release 1.4 at commit 134defa.
 
@@ -245,4 +246,72 @@ flow's was; hold at FF is a scan path (``scan_in[2]`` to
 Release run
 -----------
 
-Not yet run for commit 134defa.
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+7f3b3b8 (record renewed from these layouts) with an empty ``build/``, nothing
+else running on the host: synthesis and both layouts from the sources, then
+three lanes; 126 minutes, "28 passed, 0 failed, 0 skipped in 125.9 min"::
+
+   signoff-base      passed in 63.3 min: SIGNOFF PASS pipit_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-950       passed in 64.4 min: SIGNOFF PASS pipit_ssm_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-eco       passed in 61.1 min: SIGNOFF PASS pipit_ssm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-950-eco   passed in 61.6 min: SIGNOFF PASS pipit_ssm_950_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the recorded runs above came out again. Worst paths, from
+the four reports:
+
+* F7, setup at SS: ``u_sched.u_ri.e5_list_length[3]`` to
+  ``u_sched.u_ri.st_wdata[7]``, +148.0 ps at 850 MHz and +24.6 ps at
+  950 MHz; header outputs +374.0 and +250.6 ps (``hdr_data[496]``, 470 ps);
+  ``hdr_ready`` +293.5 and +170.1 ps into ``clockgate$_819``'s enable.
+* E7, setup at SS: +148.0 and +24.6 ps on the same path; header outputs
+  +203.6 and +80.2 ps (``hdr_data[498]``, 612 ps); ``hdr_ready`` +175.3 and
+  +51.9 ps into ``clockgate$_819``'s enable at 590 ps.
+* Hold at FF: +8.2 ps (F7) and +8.5 ps (E7), ``scan_in[2]`` to the scan
+  input of ``u_sched.u_ri.cfg_data[131]``.
+* ``frozen``, E7 against F7: ports, logic, clock tree and outline 0 changes;
+  143 cells added or moved, 222 resized, 0 removed (at most 4,000);
+  ``record`` 22 of 22.
+* Clocks: port-register spread 22.0 ps (F7) and 21.3 ps (E7) at SS, against
+  58.8 ps at 850 MHz and 52.6 ps at 950 MHz; clock slew 42.4 and 44.0 ps.
+* Static drop: VDD 1.44% and VSS 1.88% at 850 MHz, 1.61% and 2.10% at
+  950 MHz, at ``u_cal2`` and ``u_cal3``; power 138.9 and 154.9 mW at TT
+  (estimates).
+* LVS 0 shorts and 0 of 96,714 nets open; DRC 258 rules; gate-level runs of
+  all twelve bench runs pass on the synthesised and the final netlists.
+* Coverage and mutants at the release, by the locked bench alone: lines
+  99.4%, branches 98.7%; 26 of 30 and 15 of 20 (bars 26 and 14).
+
+Own checks and views, 24 of 24 (the third lane; each step's last line; the
+directed step's last line is its seventh run's)::
+
+   own-directed           ended_reads: BENCH PASS
+   own-directed-1.2       expect_all_fail: PASS, all 5 directed runs failed on the faulty RTL
+   own-directed-1.3       expect_all_fail: PASS, all 2 directed runs failed on the faulty RTL
+   own-xcheck             xcheck: PASS, 3 seeds
+   own-scan-flush-base    scan flush: PASS, 16 chains of 404 to 1360 flops flushed, equal to the chain list
+   own-clock-check-base   clock check: PASS, SS 315.2 ps insertion and 40.3 ps skew, FF 196.2 ps insertion and 25.8 ps skew (caps 350 and 80 ps)
+   own-pin-order-base     pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   own-slvt-base          SLVT share: PASS: 2.8% of 91995 cells, at most 32%
+   own-utilisation-base   utilisation: PASS: 57.8%
+   own-instance-count-base instance count: PASS, 92018 instances (at most 100000), 23 SRAMs
+   own-floorplan-base     floorplan check: PASS, outline, utilisation, macros, keep-outs, pins, layers, taps and scan chains
+   own-scan-flush-eco     scan flush: PASS, 16 chains of 404 to 1360 flops flushed, equal to the chain list and the base's chains
+   own-clock-check-eco    clock check: PASS, SS 315.2 ps insertion and 40.3 ps skew, FF 200.2 ps insertion and 29.8 ps skew (caps 350 and 80 ps)
+   own-pin-order-eco      pin order: PASS (base east, eco south from 71.952 to 205.920 um, in one order, other pins unchanged)
+   own-macros-eco         macro check: PASS, 23 macros (11 fakeram_256x128, 12 fakeregfile_128x64) with the base's name, master, status, location and orientation
+   own-budgets-eco        eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-budgets-eco-950    eco sdc check: PASS, func and shift: 577 header outputs at 612.0 ps and hdr_ready at 590.0 ps -max, from the mean clock arrival of clk
+   own-slvt-eco           SLVT share: PASS: 3.0% of 91995 cells, at most 32%
+   own-utilisation-eco    utilisation: PASS: 57.8%
+   own-instance-count-eco instance count: PASS, 92018 instances (at most 100000), 23 SRAMs
+   handoff-base           pin order: PASS, 578 header pins: base 578 on the east edge from 4.128 to 143.840 um, 1.968 um inside the corner limits
+   handoff-eco            pin order: PASS, 578 header pins: eco 578 on the south edge from 71.952 to 205.920 um, 1.818 um inside the corner limits
+   check-views-base       model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -1.21 ps (base/func/ff scan_in ring_clk setup)
+   check-views-eco        model timing: PASS, 4 cases, 72 clocked port group comparisons at 5 ps against the block timed without the CRPR credit: 0 over, largest -1.74 ps (eco/func/ss hdr_out clk hold)
+
+(``own-pin-order-eco``'s line is shortened here.) With the CRPR credit,
+which no timing model can carry, the models read up to 19.9 ps (F7) and
+23.9 ps (E7) less slack at ``scan_out`` than the block's own timing.
+
+CI (``.ci/run``, an empty home) on a clean clone of db2c8dc, beside two
+record runs: 12 of 12 in 22.8 minutes.
